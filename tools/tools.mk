@@ -1,0 +1,23 @@
+# Tool commands for synthesis (gatesyn), place and route (laypnr), simulation (poppy) and
+# equivalence (eqcheck). The rest of the build names only the variables below.
+
+THREADS ?= 4
+
+# synthesis
+# $(call synthesize,TOP,FILE_LIST,SDC,OUT_DIR,BLACK_BOXES,BOX_LIBERTY)
+SYNTH_TOOL = gatesyn
+synthesize = $(SYNTH_TOOL) tools/synth.tcl top $(1) files $(2) sdc $(3) out $(4) \
+	threads $(THREADS) boxes "$(5)" box_libs "$(6)"
+SYNTH_VERSION = $(shell $(SYNTH_TOOL) --version)
+
+# place and route: an OpenROAD Tcl script from flow/, run as $(PNR) SCRIPT, on its own cores
+PNR_THREADS ?= 6
+PNR_CPUS ?= 8-13
+PNR = taskset -c $(PNR_CPUS) laypnr -threads $(PNR_THREADS) -no_init -no_splash -exit
+
+# simulation: $(SIM) -f FILE_LIST +PLUSARGS
+SIM = poppy sim --threads $(THREADS)
+
+# equivalence
+# $(call equivalence,TOP,FILE_LIST,NETLIST,STAGES,WORK_DIR,CLOCKS)
+equivalence = bash tools/equiv.sh $(1) $(2) $(3) $(4) $(5) $(THREADS) "$(6)"
