@@ -1,0 +1,771 @@
+=====================================
+markaryd-trig: causal cluster trigger
+=====================================
+
+The design
+==========
+
+markaryd-trig is the causal cluster trigger of the shore-station trigger ASIC of a deep-sea
+neutrino telescope. The array has about 2,000 optical modules, and the shore station carries four
+of these chips, each serving a sector of up to 32 strings of 32 floors. The block is built in IHP
+SG13G2 and runs at 156.25 MHz, the receive word clock of the 10GBASE-R links that bring the hits.
+
+Each hit is a local coincidence on one optical module, with a 48-bit time in ns, the string, the
+floor and a local multiplicity. Four hit streams arrive on the west edge. The block merges them into
+one stream in time order, one hit per core cycle, and tests every hit against the 64 hits issued
+before it. A pair of hits is causal when light could have travelled from one to the other. A hit
+triggers when its causal partners that no earlier trigger has claimed reach a programmed majority
+M. The hit and those partners are then claimed, and the claim applies to the very next hit. Every
+trigger leaves the east edge as a 64-bit record for the event builder. Software programs the block
+and loads its distance table through a 32-bit AHB-Lite port on the north edge.
+
+The block is one top level (``trig_top``) and one window tile (``trig_tile``) that is hardened once
+and placed four times. The data flow is::
+
+   hit0..3 --> feeders (FIFO) --> merge --> distance table --> hub broadcast
+                                                                   |
+                         +-----------+-----------+-----------+-----+
+                         |           |           |           |
+                      u_tile0     u_tile1     u_tile2     u_tile3   (16 entries each)
+                         |           |           |           |
+                         +-----------+--- counts a, b -------+
+                                                 |
+                                   hub decision (sum, compare with M)
+                                      |                    |
+                              trigger back to tiles   record queue --> east slice --> trig_*
+
+The port list, the hit and record formats and the register map are in the interface
+specification. This document explains how the block works and derives its main sizes.
+
+Normal operation
+================
+
+After both resets, software loads the distance table into the idle page, writes the
+configuration (M, V, G, L, stream enables and the merge wait limit), writes APPLY and switches the
+active page. From then on the receivers push hits whenever ``hit*_ready`` is high, the merge issues
+one hit per cycle while all enabled streams have hits, and records leave whenever the event
+builder takes them. With all enabled streams backlogged and ``trig_ready`` high, the block takes
+one hit per core cycle in total, and the window pipeline does not stall.
+
+A new table is loaded into the idle page while the other page runs, and one PAGE write then swaps
+them between two hits. A configuration change is written into the registers and takes effect at
+the next APPLY, which empties the window and costs about 18 core cycles of issue.
+
+Function
+========
+
+Feeders
+-------
+
+Each of the four streams has a feeder at the top level. The hit is registered at the west pins and
+written into a FIFO built from two two-port 256x32 SRAMs, one for bits 31:0 and one for bits 63:32.
+A read-ahead of three head registers lets the merge take one hit from the same stream in every
+cycle. The FIFO reserves an SRAM word for the hit in its input register and for one more that may
+be accepted at the coming edge, so ``hit*_ready`` falls before the FIFO can overflow. As a side
+effect, a write never lands on the word that is being read, which the SRAM requires because it has
+no conflict handling. A stream buffers at least 256 hits.
+
+A hit accepted on a stream at rising edge c (valid and ready both high there) reaches the stream's
+head three edges later and can be issued at edge c + 4 at the earliest. We call this delay
+``FEED_LATENCY`` (4 cycles, in the package).
+
+Merge and its eligibility rule
+------------------------------
+
+The merge loads one hit per cycle into its output register (cycle 0 of the pipeline). The bench's
+model predicts the issue order from the following rules, so they are exact.
+
+* A hit accepted at edge c is eligible for the merge decision made in the cycle that ends at edge
+  c + 4, and in every later cycle until it is issued. A stream has an eligible hit in a cycle when
+  its oldest hit not yet issued is eligible. Hits of one stream are issued in arrival order.
+* Each enabled stream has a starve count, the number of consecutive cycles up to and including the
+  current one in which it had no eligible hit. It is zero in a cycle in which the stream has one,
+  and it saturates at 255.
+* The merge issues at the edge that ends a cycle when nothing holds it, at least one enabled stream
+  has an eligible hit, and every enabled stream either has an eligible hit or has a starve count
+  of at least the wait limit. The merge is held by a lack of record-queue credits, by a waiting
+  table write and by an apply.
+* It issues the earliest eligible head, comparing two times by the sign of their 48-bit modular
+  difference, with ties going to the lower stream number. The counter wraps every 78 hours, and
+  this comparison needs no special case for it.
+* A disabled stream is never issued and never holds the merge. Its FIFO fills, and its ready then
+  stays low until a later apply enables it again.
+
+With the default wait limit of 64, a stream that runs dry holds the merge for 64 cycles and is then
+passed over until it has an eligible hit again. The hits that it delivers later may be older than
+hits already issued, and the window handles such late hits with the magnitude of the time
+difference. Wait limits of 0 and 1 both pass an empty stream over at once. The PASS_COUNT register
+counts the issues made while at least one enabled stream had no eligible hit.
+
+Distance table and pages
+------------------------
+
+The distance table holds, for each string s, a row of 32 bytes. Byte j of row s is H(s, j), the
+horizontal light travel time from string s to string j in units of 8 ns. The table has two pages of
+32 rows. It is built from four single-port 64x64 SRAMs that are read together with the address
+``{page, string}``, and SRAM k holds bytes 8k to 8k+7 of each row. The issued hit reads the row of
+its own string on the active page, so H is taken from the arriving hit's row at the byte of the
+stored hit's string. The table need not be symmetric.
+
+A table write from the register port carries 32 bits (four bytes) and uses the single port for one
+cycle. The merge issues nothing in the cycle whose lookup that write replaces. Hits issued before
+that slot read the old bytes, and hits issued after it read the new ones. A page swap sets the
+active page at one edge, between the lookups of two issued hits, so every hit is decided on one
+page. The interface specification gives the outcomes that software and the bench can observe.
+
+The window and its compare
+--------------------------
+
+The window holds the last 64 issued hits, in four tiles of 16 entries (``TILE_ENTRIES``, set in the
+package, range 8 to 18). The hub's write pointer steps through the 64 positions round robin, with
+the tile index changing fastest, so consecutive hits land in different tiles. An entry stores the
+hit's time, its string and ``floor*V`` (15 bits), which the hub computes once per hit, together with
+an occupied flag and a claimed flag. The local multiplicity is carried in the hit but not used.
+
+Every entry tests its stored hit e against each arriving hit n. With d = t_n - t_e, the pair counts
+when the entry is occupied and
+
+* \|d\| <= T, with T = 8 H(s_n, s_e) + \|f_n V - f_e V\| + G (the pair is causal), and
+* \|d\| <= L (the stored hit is inside the window length).
+
+V is 10 bits, G is 16 bits and L is 20 bits, all in ns. T is at most 2,040 + 31,713 + 65,535 =
+99,288 ns, so it fits in 17 bits. An entry is never removed because of its age. It stops counting
+once \|d\| exceeds L and is overwritten when its turn comes round.
+
+The time difference uses the split of an adder into a least and a most significant part from
+"A Robust Power Downgrading Technique using Sparse Modulo 2^n+1 Adder" (Surabhi and Jagadeeswari,
+sections II.B and II.D). We take only its detection logic, not its latches. A 21-bit subtractor
+forms the least significant part of d, and a detector checks that the upper 27 bits of the 48-bit
+modular difference are pure sign extension of bit 20, without a carry chain through them. Because
+L is below 2^20, a pair whose upper bits are not a sign extension is neither causal nor inside the
+window, so the detector result simply gates the pair. The model may use a plain 48-bit difference
+read as a signed number, and the results are the same. Each entry then takes its H from the
+256-bit row with its own string as the select (a 32:1 multiplexer per bit), which is most of the
+tile's logic.
+
+A new hit overwrites the oldest entry as it enters E1. At that same edge the arriving hit's compare
+captures the old occupant, so hit n is compared with exactly the hits n-64 to n-1, whatever their
+spacing in cycles.
+
+The decision rule
+-----------------
+
+The reference model computes the decision on the issue order alone. Hits are numbered n = 0, 1,
+2 ... in issue order since the last window clear (a core reset or an apply). The window of hit n is
+the hits max(0, n-64) to n-1.
+
+* A partner of n is a hit e in its window for which the pair counts as defined above.
+* The count of n is the number of its partners that are not claimed.
+* Hit n triggers when its count is at least M (2 to 16).
+* On a trigger, hit n and every partner that it counted become claimed. A claim lasts while the
+  hit is in the window, and hit n+1 already sees it.
+* A trigger makes a record ``{t_n, s_n, f_n, min(63, 1 + count)}``. Records leave in issue order.
+* A cycle without a hit (a bubble) changes nothing.
+
+The claim loop
+--------------
+
+The decision of one hit must reach the next hit's count in the following cycle, across the tiles
+and the hub. We keep the loop inside single-cycle register-to-register paths by computing both
+outcomes of the previous decision. For back-to-back hits, the work in one cycle is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - stage
+     - hit
+     - work in the cycle
+   * - E3 to P
+     - n
+     - Each tile counts two sums over its entries, a and b, and registers them in P.
+   * - P to D
+     - n-1
+     - The hub adds the four tiles' counts, takes sum(b) if hit n-2 triggered and sum(a)
+       otherwise, and compares the result with M into the trigger register D.
+   * - D
+     - n-2
+     - The trigger register drives every tile. If it is set, the claim set of n-2 is removed from
+       a and b at once and is written into the claimed flags at the end of the cycle.
+
+For the hit in E3, a counts its partners (causal pairs with an occupied entry) whose claimed flag is
+clear and which are not in the claim set of the triggering hit in D. b counts the same entries less
+the claim set of the hit in P, the one being decided now. One cycle later the hub knows whether that
+hit triggered and picks b if it did and a if it did not. The picked sum is the count of the decision
+rule, and it is also the number of newly claimed partners in the record. A bubble in P or D has no
+trigger and an empty claim set, so gaps in the hit stream need no special case.
+
+The claim set of a hit is its own window position together with its causal vector. Being a
+compare result, it goes stale when an entry changes occupant. Two rules keep it correct:
+
+* The claimed flag of a reused entry is cleared only when its new occupant reaches P. Hits behind
+  the new occupant compared themselves with the old occupant, so they still need its flag until
+  then. The clear wins over a claim on the same edge.
+* Before a claim set is applied to the flags or used in a or b, it is masked with the write
+  position of every hit that has reached P since the set was computed.
+
+Without the mask, a trigger whose partners include the oldest entry would mark the next hit, which
+has just overwritten that entry, as claimed, and the hit after it would lose its trigger. The
+design review records this case (R1).
+
+The cross-hierarchy paths of the loop are then two, each one cycle long: from the tile count
+registers to the hub's adders, compares and select into the trigger register, and from the trigger
+register to every entry's claimed mask and the 16-input popcounts into the count registers. No
+multicycle or false path is used on the loop.
+
+Example: M = 2
+--------------
+
+Take seven back-to-back hits h0 to h6, all causal with each other and inside the window length, in
+an empty window with M = 2. The claim set of a hit includes its own entry, and H is irrelevant here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 8 8 14 10 10 18
+
+   * - hit
+     - unclaimed partners (model)
+     - a
+     - b
+     - previous hit triggered
+     - count used
+     - trigger
+     - record multiplicity
+   * - h0
+     - none
+     - 0
+     - 0
+     - no
+     - 0
+     - no
+     -
+   * - h1
+     - h0
+     - 1
+     - 0
+     - no
+     - 1
+     - no
+     -
+   * - h2
+     - h0, h1
+     - 2
+     - 0
+     - no
+     - 2
+     - yes
+     - 3
+   * - h3
+     - none (h0 to h2 claimed by h2)
+     - 3
+     - 0
+     - yes
+     - 0
+     - no
+     -
+   * - h4
+     - h3
+     - 1
+     - 0
+     - no
+     - 1
+     - no
+     -
+   * - h5
+     - h3, h4
+     - 2
+     - 0
+     - no
+     - 2
+     - yes
+     - 3
+   * - h6
+     - none
+     - 3
+     - 0
+     - yes
+     - 0
+     - no
+     -
+
+For h3, the tiles do not yet know that h2 triggered, so a still counts h0, h1 and h2. b leaves out
+h2's claim set, and the hub takes b because h2 triggered. For h4, h2's trigger sits in D while h4's
+counts are formed, so a already leaves out h0 to h2. By the time h5 is counted, h2's claims are in
+the flags.
+
+Records
+-------
+
+Each trigger makes one record, formed in D together with the decision. Records are written into a
+24-entry record queue and leave through a two-entry register slice at the east pins, so
+``trig_ready`` only reaches flip-flops next to its pin. The queue uses credits, so the merge stops
+issuing while the free slots do not cover the hits in flight, and the window pipeline never stalls.
+Records leave in issue order and are never dropped, except by a core reset.
+
+Pipeline
+========
+
+Stages are counted from the merge output register (cycle 0). A hit issued at edge x is in stage k
+during the cycle that follows edge x + k.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 10 60
+
+   * - cycle
+     - stage
+     - level
+     - work
+   * - 0
+     - merge output
+     - top
+     - Earliest head registered. Its string and the active page form the table address.
+   * - 1
+     - table read
+     - top
+     - The four table SRAMs read the row (5.2 to 5.4 ns at the slow corner).
+   * - 2
+     - row register
+     - top
+     - Row captured in flip-flops at the SRAM pins. The hub computes ``floor*V``.
+   * - 3
+     - hub broadcast
+     - top
+     - Hit, ``floor*V``, row and write position in registers near the tile pins.
+   * - 4
+     - tile input
+     - tile
+     - Broadcast captured in each tile. Every entry computes the time difference, the detector
+       and the floor term against its occupant and selects its H.
+   * - 5
+     - E1
+     - tile
+     - The new hit is in its entry. Compare results against the old occupants are registered.
+   * - 6
+     - E2
+     - tile
+     - Threshold T and the compares with T and L.
+   * - 7
+     - E3
+     - tile
+     - Pair results. The counts a and b are formed with the claim masks.
+   * - 8
+     - P
+     - tile
+     - Tile counts in registers at the tile pins.
+   * - 9
+     - D
+     - top
+     - Trigger register, record formed.
+   * - 10
+     - record queue
+     - top
+     - Record written into the queue.
+   * - 11
+     - east slice
+     - top
+     - Record on ``trig_data`` with ``trig_valid`` high.
+
+A record therefore reaches the east pins 11 cycles after its hit was issued when the queue is empty
+and ``trig_ready`` is high. The block implementation specification allows 16, which leaves five
+spare stages for wire registers that placement may ask for. Such stages may go on the way to the
+tiles or after D, but never inside the claim loop, between P and D or between D and the tiles.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 36 36
+
+   * - memory
+     - count
+     - cell
+     - size (LEF)
+   * - feeder FIFO
+     - 8
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97 um, 0.0963 mm2
+   * - distance table
+     - 4
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 784.48 x 64.36 um, 0.0505 mm2
+
+The twelve macros take 0.972 mm2, more than the 0.76 mm2 estimated in the block implementation
+specification. All their signal pins are on the bottom edge, and their supply pins (VDD, VDDARRAY,
+VSS) are on Metal4. Their clock-to-output at the slow corner is 5.2 to 5.4 ns, so read data goes
+straight into flip-flops placed at the macro pins with no logic in front of them. The BIST pins are
+tied off, and ``A_DLY`` and ``B_DLY`` are tied to 1. Each macro sits behind a wrapper
+(``trig_sram_2p``, ``trig_sram_1p``), as do the clock gates and the synchronizers.
+
+Clocks and crossings
+====================
+
+``core_clk`` (156.25 MHz, 6.4 ns) clocks the feeders, the merge, the table, the hub, the tiles and
+the record queue. ``fabric_clk`` (50 MHz, 20 ns, asynchronous to the core) clocks only the AHB-Lite
+slave and its registers. In the scan shift mode both run at 25 MHz. The setup uncertainty is 190 ps
+and the hold uncertainty 50 ps. Setup is met at the slow corner (1.08 V, 125 C) and hold also at
+the fast corner.
+
+The configuration lives in the fabric domain, and the core works from shadow copies. Two four-phase
+handshakes cross between the domains, and each carries its data in holding registers that are
+loaded at the request and have no reset.
+
+* The command handshake goes from the fabric to the core. It carries an apply (with the whole
+  configuration), a table write, a page swap, a page query and the counter reads. One command is in
+  flight at a time, because the AHB access that starts it stalls its data phase until the answer.
+* The copy handshake goes from the core to the fabric. The core uses it after each core reset to
+  fetch the whole configuration and the active page.
+* Two levels are synchronized as well: ``core_ready`` (the core is out of reset and its copy
+  has landed) into the fabric, and ``fabric_ready`` (the fabric is out of reset) into the core.
+
+A reset of the sending side only drops the request, and never changes data that the other side is
+capturing. Each serving side takes a request only after it has seen the request line low since its
+own reset, so a request left over from before a reset is never served. A requester that learns that
+the other side was reset drops its request, and an AHB access waiting on it ends with ERROR.
+
+The crossing paths are constrained with ``set_max_delay -ignore_clock_latency`` of one core period
+(6.4 ns) and ``set_false_path -hold``. The reason is that the holding registers are stable from
+before the request rises until after the acknowledge, and the receiver samples them only after two
+synchronizer stages, so only the skew between their bits matters.
+
+Configuration apply
+-------------------
+
+An apply stops the merge, waits 16 core cycles for the window pipeline to drain, loads the shadow
+registers, clears the window and lets the merge go on. The drain covers the 16-cycle bound from the
+merge output to the east pins, so spare wire stages need no change here. The merge issues nothing
+for at most 24 core cycles, and the throughput figure is measured without applies. Hits issued
+before the apply are decided with the old configuration against the old window, and their records
+leave as usual. The first hit issued after it is hit 0 of an empty window. If the command is
+dropped during the drain (a fabric reset), the merge is released and nothing is loaded.
+
+Resets
+======
+
+Both resets are active low. ``core_rst_n`` is sampled by a synchronizer in the core domain, which
+asserts and releases the domain's reset net on clock edges, so ``core_clk`` must run during a core
+reset. ``fabric_rst_n`` clears the fabric domain asynchronously and is released through two
+flip-flops. Both clocks run during any reset.
+
+Number the rising ``core_clk`` edges at which the synchronizer has captured a low pin e1, e2 and so
+on. At e3 a flip-flop raises ``quiesce``, which turns off every table SRAM enable, every
+``hit*_ready`` and ``trig_valid``. At e4 the domain's flip-flops are cleared. No SRAM write or port
+transfer is therefore half done when the flip-flops clear, and a table write cut off at e3 is not
+acknowledged. The release is counted the same way: four edges after the synchronizer first captures
+the high pin, the domain leaves reset and ``quiesce`` falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - reset alone
+     - what it clears
+     - what it keeps
+   * - core
+     - FIFOs, merge, window and claims, hub, record queue and slice, counters. ``hit*_ready``
+       and ``trig_valid`` are low from e3 on.
+     - Table SRAM contents. The fabric registers.
+   * - fabric
+     - Registers to their defaults, the AHB slave. ``ahb_hreadyout`` is low from the assertion
+       until the third ``fabric_clk`` edge after the release.
+     - The core's shadow configuration and active page, until the next apply or core reset. The
+       core keeps running.
+
+When the core leaves reset it asks the fabric for a full copy of the configuration and the active
+page, and keeps every ``hit*_ready`` low until the copy has landed. If the fabric is in reset at
+that time, or enters reset before it answers, the core takes the defaults. The core therefore always
+resumes with the values that the registers hold, which are the defaults whenever the fabric was
+reset too. Values written to the configuration registers while the core is in reset take effect
+with the copy, without an apply.
+
+When the fabric leaves reset while the core runs, it asks the core for its active page before it
+takes any access that needs the core. While the core is in reset or waiting for its copy, the
+fabric's own page register is the one that the core will copy, so no question is needed. The page
+therefore returns to the default only when both domains were reset.
+
+No port accepts a transfer while the logic behind it is in reset. Transfers that complete before
+e3 on the hit and record ports are real transfers. The hits are then emptied by the reset, and a
+record is delivered. A record that is offered but not taken by e3 is withdrawn. The interconnect
+must hold HREADY low while ``ahb_hreadyout`` is low after a fabric reset, so that no address phase
+can reach the slave in the synchronizer's release cycles.
+
+Minimum reset lengths
+---------------------
+
+``core_rst_n`` must be low for at least 32 ``core_clk`` cycles, and ``fabric_rst_n`` for at least 8
+``fabric_clk`` cycles. Each must last until both handshakes are idle on both sides, so that the
+domain leaves reset with no request left over and the other side knows that it was reset. The
+worst cases follow from the two-stage synchronizers, where a level is seen at most three cycles of
+the receiving clock after it changes.
+
+.. list-table:: Core reset, counted from e4
+   :header-rows: 1
+   :widths: 64 36
+
+   * - step
+     - worst case
+   * - The domain is cleared, ``core_ready`` and the copy request fall.
+     - 0
+   * - The fabric's synchronizer shows ``core_ready`` low, and the fabric serving side sees the
+       copy request low.
+     - 3 fabric cycles, 60 ns
+   * - The fabric drops its command request and its copy acknowledge, and ends a waiting access
+       with ERROR.
+     - 1 fabric cycle, 80 ns in all
+   * - The core's synchronizers show both lines low.
+     - 3 core cycles, 99.2 ns in all
+
+The domain stays in reset for as many edges as the pin is sampled low, so 99.2 ns (15.5 cycles)
+is needed and 32 cycles (204.8 ns) give a factor of two.
+
+.. list-table:: Fabric reset, counted from the pin falling
+   :header-rows: 1
+   :widths: 64 36
+
+   * - step
+     - worst case
+   * - The domain is cleared, ``fabric_ready``, the command request and the copy acknowledge fall.
+     - 0
+   * - The core's synchronizers show all three low.
+     - 3 core cycles, 19.2 ns
+   * - The core drops a pending copy request and takes the defaults, and drops its command
+       acknowledge.
+     - 1 core cycle, 25.6 ns in all
+   * - The fabric's synchronizers show both lines low, and the ``core_ready`` that the fabric sees
+       includes every copy that it served before the reset.
+     - 3 fabric cycles, 85.6 ns in all
+
+85.6 ns is 4.3 fabric cycles, so 8 cycles (160 ns) give a factor of 1.9. The two release edges of
+the fabric synchronizer add another 40 ns. The fabric's minimum also makes sure that the core sees
+``fabric_ready`` low for every fabric reset, which the copy needs.
+
+DFT
+===
+
+The block has full scan with ``sg13g2_sdfrbpq_1``. The flip-flops are swapped after the floorplan
+and stitched by location after a first global placement. There are 24 chains: four in each tile
+(``scan_in[4k+j]`` feeds chain j of tile k), seven in the top's core domain and one in its fabric
+domain. A chain stays in one clock domain, holds at most about 1,000 flip-flops and never ends on a
+synchronizer's first stage. The SRAMs are not in the chains, and the flip-flops at their pins are.
+
+In test mode (``test_mode`` = 1) each reset synchronizer passes its reset pin straight to the
+domain's reset net. The synchronizer flip-flops can then sit in a chain without resetting the domain
+while it shifts, and the tester controls both domains' resets. ``test_mode`` is 1 in the shift mode
+and 0 in the functional mode. Clock gates are ``sg13g2_slgcp_1`` behind the ``trig_clock_gate``
+wrapper, with their test enable on ``scan_en``. Each window entry has one gate for its hit fields,
+and each record-queue slot has one. The scan ports exist in the RTL at both levels, with the outputs
+tied low until stitching, and are listed as inserted.
+
+The two timed modes are ``func`` and ``shift`` (both clocks at 25 MHz). Capture cycles run at the
+shift clock with ``scan_en`` low, on the functional paths at a longer period, so the functional
+mode covers them.
+
+Floorplan and clocking
+======================
+
+::
+
+                     north: ahb_*, fabric_clk, fabric_rst_n
+   +--------------------------------------------------------------------+
+   | AHB slave, table SRAMs |                 |       |                 |
+   |------------------------+  u_tile0 (MX)   | spine |  u_tile1 (R180) |
+   | FIFO pair, stream 0    |                 |  hub  |                 | east: trig_*,
+   | FIFO pair, stream 1  m |-----------------+ queue +-----------------| register slice
+   | FIFO pair, stream 2  e |  u_tile2 (R0)   | keep- |  u_tile3 (MY)   |
+   | FIFO pair, stream 3  r |                 |  out  |                 |
+   +--------------------------------------------------------------------+
+     west: hit0..3_*, core_clk, core_rst_n        south: scan_*, test_mode
+
+* The four tiles form two rows of two around a vertical spine of top logic. The hub sits in the
+  spine at the centre of the cluster, so all four tiles are equally far from the decision. Each
+  tile has its pins on its spine-facing edge at the corner nearest the cluster centre, and the
+  orientations (R0, MX, MY, R180) bring each pin corner to the hub.
+* The keep-out for the chip's process and temperature monitor is 200 x 200 um at the south end of
+  the spine, between ``u_tile2`` and ``u_tile3``, with its south side on the block's south edge. It
+  gets a placement blockage and routing blockages on Metal1 to Metal5, so the chip's wires can reach
+  the monitor from the south. The spine is therefore at least 220 um wide, and the hub and the
+  record queue use the rest of it. The scan pins stay clear of the keep-out.
+* The channel between the north and south tiles is a plain channel of at most 30 um.
+* Each stream's two FIFO SRAMs face each other with their pin edges inward, and the stream's FIFO
+  logic fills the strip between them. The hit pins of stream k are on the west edge in front of its
+  strip. The table SRAMs are paired in the same way, with their row registers in the strips. The
+  merge runs as a narrow column in the space between the FIFO SRAMs and the cluster, which the
+  wider table SRAMs leave free.
+* Metal5 runs east-west. The hit path from the merge to the hub and the records from the hub to the
+  east edge cross the tiles on Metal5. Tiles route Metal1 to Metal4 and keep Metal5 free apart from
+  their power vias.
+
+Power
+-----
+
+The tiles have Metal1 rails and TopMetal1 straps, with their supply pins on TopMetal1. The top has
+Metal1 rails, TopMetal1 and TopMetal2 straps, and Metal5 straps over the SRAMs to reach their Metal4
+supply pins, and it connects the tiles from TopMetal2. The block's VDD and VSS pins are its
+TopMetal2 straps. The static IR-drop limit of 3% per rail is shared as 1% in the tile and 2% at the
+top, since their drops add. At the 1.2 V nominal supply that is 12 mV and 24 mV.
+
+Clock tree
+----------
+
+``core_clk`` enters on the west edge. Its trunk serves the FIFO and table strips on its way to the
+hub, and from there drives the four tile clock pins, which lie at the pin corners. The tiles'
+insertion delay is taken from their timing views, and the skew across tiles and top must stay
+within 0.6 ns because the claim loop spans both. The SRAM clock pins must not be more than about
+0.25 ns late against their capture flip-flops (see the read path below). ``fabric_clk`` enters on
+the north edge and drives a small tree for the AHB slave and the fabric side of the crossings.
+
+Sizes and margins
+=================
+
+Record queue depth
+------------------
+
+Every issued hit takes a queue slot, because any hit may trigger. A slot comes back when the hit is
+decided without a trigger, or when its record moves from the queue into the east slice. For a
+record, the slot is held from the issue edge x until the edge at which it can be issued again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - event
+     - edge
+   * - hit issued
+     - x
+   * - record written into the queue
+     - x + 10
+   * - record moved to the east slice, returned slot registered
+     - x + 11
+   * - credit count and the registered issue permission updated
+     - x + 12
+   * - slot issued again
+     - x + 13
+
+The holding time is 13 cycles, so at one hit per cycle 13 slots are in use. The issue permission is
+registered, so it assumes an issue in the cycle that it has not seen yet, which keeps one more slot
+back. With one slot of margin the depth must be at least 13 + 2 = 15. We use 24, which also covers
+the five spare stages if they all go ahead of the queue (18 + 2 = 20). The depth is derived again
+whenever a stage is added between the merge and the queue's read port or on the return path.
+
+Timing budgets at the slow corner
+---------------------------------
+
+The 6.4 ns period leaves 6.21 ns after the 190 ps setup uncertainty, before 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - path
+     - budget
+     - use
+   * - SRAM read to capture flip-flop
+     - 6.21 ns
+     - 5.33 ns clock-to-output at the slow corner, 0.27 ns OCV, 0.34 ns scan flip-flop setup,
+       5.94 ns in all. The SRAM clock pin may be at most about 0.25 ns late (estimate).
+   * - hit inputs
+     - 3.61 ns
+     - 2.6 ns outside. Pins go straight into the input registers.
+   * - ``hit*_ready``
+     - 3.61 ns
+     - 2.6 ns outside. A flip-flop gated with ``core_ready`` and ``quiesce``.
+   * - ``trig_ready``
+     - 3.01 ns
+     - 3.2 ns outside. Reaches only the slice registers.
+   * - ``trig_valid``, ``trig_data``
+     - 3.01 ns
+     - 3.2 ns outside. Slice flip-flops, valid through the ``quiesce`` gate.
+   * - AHB-Lite inputs and outputs
+     - 10.81 ns
+     - 9 ns outside a 20 ns period.
+   * - broadcast and trigger into a tile
+     - 4.61 ns inside
+     - 1.6 ns outside, which holds 0.6 ns of skew and 1.0 ns for the hub flip-flop and the wire.
+       Inside go the claim masks, the 16-input popcounts, the a and b select and setup.
+   * - counts out of a tile
+     - 1.2 ns inside
+     - 5.01 ns outside, which holds 0.6 ns of skew. The remaining 4.41 ns take the wire, the
+       four-way sums, the compares with M, the select and setup, about 4.1 ns with OCV (estimate).
+
+The tile's port budgets are the project's own, and each outside figure includes the 0.6 ns of skew
+allowed between tile and top. A flat timing run across the hierarchy checks both loop crossings
+with the real skew. The SRAM figures come from the kit's Liberty for the macros, which is a
+characterized abstract model, so they are estimates until the routed design confirms them. At the
+fast corner the SRAM clock-to-output is about 1.9 ns, which leaves no hold risk at the capture
+flip-flops.
+
+Area and outline
+----------------
+
+The average cell area (16.9 um2) and the macro halos (5 um) are estimates, to be replaced by the
+first synthesis and floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - item
+     - size
+     - area
+   * - tile, 26,000 cells
+     - 0.44 mm2 of cells at 66%
+     - 0.668 mm2, 800 x 835 um
+   * - top logic, 24,000 cells
+     - 0.41 mm2 of cells at 60%
+     - 0.68 mm2 placeable
+   * - SRAMs with halos
+     - 8 x 0.1048, 4 x 0.0591 mm2
+     - 1.074 mm2
+   * - keep-out
+     - 200 x 200 um
+     - 0.04 mm2
+   * - cluster (2 x 2 tiles, 220 um spine, 30 um channel)
+     - 1,820 x 1,700 um
+     - 3.094 mm2
+   * - west column (FIFO pairs, table SRAMs, merge, AHB slave)
+     - 800 x 1,700 um
+     - 1.36 mm2
+   * - core
+     - 2,620 x 1,700 um
+     - 4.454 mm2
+   * - die, 25 um margin on each side
+     - 2,670 x 1,750 um
+     - 4.67 mm2
+
+The placeable area of the top is the core less the tiles (2.672 mm2), the SRAMs with their halos
+(1.074 mm2) and the keep-out (0.040 mm2), which leaves 0.668 mm2, so 0.41 mm2 of cells gives 61%.
+The die is well within the 7 mm2 of the die plan. The height is set by the west column, where four
+FIFO pairs of about 335 um and two table pairs of about 160 um take 1,660 um, and the AHB slave
+fills the north end beside the table strips. If it does not fit there, it moves to the north end of
+the spine. The tiles are sized at 66% and the top at 60% on the routed design of the first full
+pass, and the outline is then fixed. ``TILE_ENTRIES`` is then set within 8 to 18 to come nearest
+26,000 cells per tile. Utilization is measured as standard-cell area, without fill and decap, over
+the placeable area.
+
+Pins and edges
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - edge
+     - pins
+     - note
+   * - west
+     - 266
+     - Four streams of 66 and the core clock and reset, 6.4 um apart on average over 1,700 um.
+   * - east
+     - 66
+     - Records.
+   * - north
+     - 95
+     - AHB-Lite and the fabric clock and reset, over the west column.
+   * - south
+     - 50
+     - Scan, outside the keep-out's span.
+   * - tile, spine side
+     - 393
+     - Broadcast and trigger (369), counts (10), tile index, clock, reset and scan. At two Metal3
+       tracks (0.84 um) they take about 330 um of the 835 um edge, at the corner nearest the hub.
