@@ -584,5 +584,5 @@ pipeline.
      -
      - 50% of the period
 
-The widths of ``write_entry`` and the counts are for 16 entries per tile. Every path through these
+The widths of ``write_entry`` and the counts are for 18 entries per tile. Every path through these
 ports is a single-cycle path on ``core_clk``.

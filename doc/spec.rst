@@ -12,7 +12,7 @@ SG13G2 and runs at 156.25 MHz, the receive word clock of the 10GBASE-R links tha
 
 Each hit is a local coincidence on one optical module, with a 48-bit time in ns, the string, the
 floor and a local multiplicity. Four hit streams arrive on the west edge. The block merges them into
-one stream in time order, one hit per core cycle, and tests every hit against the 64 hits issued
+one stream in time order, one hit per core cycle, and tests every hit against the 72 hits issued
 before it. A pair of hits is causal when light could have travelled from one to the other. A hit
 triggers when its causal partners that no earlier trigger has claimed reach a programmed majority
 M. The hit and those partners are then claimed, and the claim applies to the very next hit. Every
@@ -26,7 +26,7 @@ and placed four times. The data flow is::
                                                                    |
                          +-----------+-----------+-----------+-----+
                          |           |           |           |
-                      u_tile0     u_tile1     u_tile2     u_tile3   (16 entries each)
+                      u_tile0     u_tile1     u_tile2     u_tile3   (18 entries each)
                          |           |           |           |
                          +-----------+--- counts a, b -------+
                                                  |
@@ -116,8 +116,8 @@ page. The interface specification gives the outcomes that software and the bench
 The window and its compare
 --------------------------
 
-The window holds the last 64 issued hits, in four tiles of 16 entries (``TILE_ENTRIES``, set in the
-package, range 8 to 18). The hub's write pointer steps through the 64 positions round robin, with
+The window holds the last 72 issued hits, in four tiles of 18 entries (``TILE_ENTRIES``, set in the
+package, range 8 to 18). The hub's write pointer steps through the 72 positions round robin, with
 the tile index changing fastest, so consecutive hits land in different tiles. An entry stores the
 hit's time, its string and ``floor*V`` (15 bits), which the hub computes once per hit, together with
 an occupied flag and a claimed flag. The local multiplicity is carried in the hit but not used.
@@ -144,7 +144,7 @@ read as a signed number, and the results are the same. Each entry then takes its
 tile's logic.
 
 A new hit overwrites the oldest entry as it enters E1. At that same edge the arriving hit's compare
-captures the old occupant, so hit n is compared with exactly the hits n-64 to n-1, whatever their
+captures the old occupant, so hit n is compared with exactly the hits n-72 to n-1, whatever their
 spacing in cycles.
 
 The decision rule
@@ -152,7 +152,7 @@ The decision rule
 
 The reference model computes the decision on the issue order alone. Hits are numbered n = 0, 1,
 2 ... in issue order since the last window clear (a core reset or an apply). The window of hit n is
-the hits max(0, n-64) to n-1.
+the hits max(0, n-72) to n-1.
 
 * A partner of n is a hit e in its window for which the pair counts as defined above.
 * The count of n is the number of its partners that are not claimed.
@@ -362,12 +362,17 @@ during the cycle that follows edge x + k.
      - top
      - Record written into the queue.
    * - 11
+     - spine slice
+     - top
+     - Record in a two-entry register slice beside the queue, ahead of the run across the east
+       tiles.
+   * - 12
      - east slice
      - top
      - Record on ``trig_data`` with ``trig_valid`` high.
 
-A record therefore reaches the east pins 11 cycles after its hit was issued when the queue is empty
-and ``trig_ready`` is high. The block implementation specification allows 16, which leaves five
+A record therefore reaches the east pins 12 cycles after its hit was issued when the queue is empty
+and ``trig_ready`` is high. The block implementation specification allows 16, which leaves four
 spare stages for wire registers that placement may ask for. Such stages may go on the way to the
 tiles or after D, but never inside the claim loop, between P and D or between D and the tiles.
 
@@ -622,7 +627,7 @@ Record queue depth
 ------------------
 
 Every issued hit takes a queue slot, because any hit may trigger. A slot comes back when the hit is
-decided without a trigger, or when its record moves from the queue into the east slice. For a
+decided without a trigger, or when its record moves from the queue into the spine slice. For a
 record, the slot is held from the issue edge x until the edge at which it can be issued again:
 
 .. list-table::
@@ -635,7 +640,7 @@ record, the slot is held from the issue edge x until the edge at which it can be
      - x
    * - record written into the queue
      - x + 10
-   * - record moved to the east slice, returned slot registered
+   * - record moved to the spine slice, returned slot registered
      - x + 11
    * - credit count and the registered issue permission updated
      - x + 12
@@ -645,7 +650,8 @@ record, the slot is held from the issue edge x until the edge at which it can be
 The holding time is 13 cycles, so at one hit per cycle 13 slots are in use. The issue permission is
 registered, so it assumes an issue in the cycle that it has not seen yet, which keeps one more slot
 back. With one slot of margin the depth must be at least 13 + 2 = 15. We use 24, which also covers
-the five spare stages if they all go ahead of the queue (18 + 2 = 20). The depth is derived again
+the four spare stages if they all go ahead of the queue (17 + 2 = 19). The spine slice sits after
+the queue's read port, so it does not lengthen the holding time. The depth is derived again
 whenever a stage is added between the merge and the queue's read port or on the return path.
 
 Timing budgets at the slow corner

@@ -1,7 +1,7 @@
 package trig_pkg;
 
   // window sizing
-  localparam int TILE_ENTRIES = 16;
+  localparam int TILE_ENTRIES = 18;
   localparam int NUM_TILES = 4;
   localparam int WINDOW_DEPTH = NUM_TILES * TILE_ENTRIES;
   localparam int ENTRY_INDEX_WIDTH = $clog2(TILE_ENTRIES);

@@ -1,6 +1,7 @@
-// Two-entry register slice at the east pins. The output register drives trig_valid and
-// trig_data, a second register takes the record that arrives while the output is stalled, and
-// the ready towards the queue is a register, so trig_ready only reaches these flip-flops.
+// Two-entry register slice on the record path. The output register drives out_valid and
+// out_data, a second register takes the record that arrives while the output is stalled, and
+// in_ready is a register, so out_ready only reaches these flip-flops. One slice sits at the
+// queue in the spine and one at the east pins.
 module trig_slice
   import trig_pkg::*;
 (
@@ -12,12 +13,12 @@ module trig_slice
   output logic                 in_ready,
   input  logic [HIT_WIDTH-1:0] in_data,
 
-  output logic                 trig_valid,
-  input  logic                 trig_ready,
-  output logic [HIT_WIDTH-1:0] trig_data
+  output logic                 out_valid,
+  input  logic                 out_ready,
+  output logic [HIT_WIDTH-1:0] out_data
 );
 
-  logic                 out_valid;
+  logic                 held_valid;
   logic                 spare_valid;
   logic [HIT_WIDTH-1:0] spare_data;
   logic                 in_take;
@@ -25,18 +26,18 @@ module trig_slice
 
   assign in_ready = ~spare_valid;
   assign in_take = in_valid & in_ready;
-  assign out_free = ~out_valid | (trig_ready & ~core_quiesce);
+  assign out_free = ~held_valid | (out_ready & ~core_quiesce);
 
   // Quiesce takes the valid off the pins one cycle before the core reset clears the slice.
-  assign trig_valid = out_valid & ~core_quiesce;
+  assign out_valid = held_valid & ~core_quiesce;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      out_valid <= 1'b0;
+      held_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
       if (out_free) begin
-        out_valid <= spare_valid | in_take;
+        held_valid <= spare_valid | in_take;
         spare_valid <= 1'b0;
       end else if (in_take) begin
         spare_valid <= 1'b1;
@@ -46,7 +47,7 @@ module trig_slice
 
   always_ff @(posedge core_clk) begin
     if (out_free) begin
-      trig_data <= spare_valid ? spare_data : in_data;
+      out_data <= spare_valid ? spare_data : in_data;
     end
     if (~out_free & in_take) begin
       spare_data <= in_data;

@@ -494,16 +494,33 @@ module trig_top
     .out_ready(queue_ready)
   );
 
+  // A slice in the spine registers the queue's read select ahead of the long run to the east pins.
+  logic                 spine_valid;
+  logic                 spine_ready;
+  logic [HIT_WIDTH-1:0] spine_data;
+
+  trig_slice u_spine_slice (
+    .core_clk(core_clk),
+    .core_rst_n(core_reset_n),
+    .core_quiesce(1'b0),
+    .in_valid(queue_valid),
+    .in_ready(queue_ready),
+    .in_data(queue_data),
+    .out_valid(spine_valid),
+    .out_ready(spine_ready),
+    .out_data(spine_data)
+  );
+
   trig_slice u_slice (
     .core_clk(core_clk),
     .core_rst_n(core_reset_n),
     .core_quiesce(core_quiesce),
-    .in_valid(queue_valid),
-    .in_ready(queue_ready),
-    .in_data(queue_data),
-    .trig_valid(trig_valid),
-    .trig_ready(trig_ready),
-    .trig_data(trig_data)
+    .in_valid(spine_valid),
+    .in_ready(spine_ready),
+    .in_data(spine_data),
+    .out_valid(trig_valid),
+    .out_ready(trig_ready),
+    .out_data(trig_data)
   );
 
 endmodule
