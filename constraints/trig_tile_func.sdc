@@ -1,0 +1,55 @@
+# trig_tile, functional mode
+source /opt/signoff/sdc.tcl
+
+set core_period 6.4
+
+# clocks
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 0.19 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# mode
+# Functional mode: test_mode is low at the top, so the tile's reset comes from the synchronizer.
+set_case_analysis 0 [get_ports test_mode]
+# Functional mode: the entry clock gates follow their functional enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# port drive and load
+# The timing views are written without port drivers, because a driver on core_clk would be
+# counted into every arc of the view.
+if {![info exists ::abstract_view] || !$::abstract_view} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.010 [all_outputs]
+set_max_fanout 8 [current_design]
+
+set core [at_mean_arrival core_clk]
+
+# broadcast and trigger from the hub
+# Hub flops launch them, and they arrive 1.6 ns after the clock, 0.6 ns of skew included.
+set hub_inputs [get_ports {core_rst_n tile_index[*] hit_* write_tile[*] write_entry[*] window_clear gap[*] window_length[*] trigger}]
+set_input_delay {*}$core -max 1.6 $hub_inputs
+set_input_delay {*}$core -min 0.0 $hub_inputs
+
+# counts to the hub
+# The counts leave tile flops at most 1.2 ns after the clock, which leaves 5.0 ns outside.
+set hub_outputs [get_ports {count_a[*] count_b[*]}]
+set_output_delay {*}$core -max 5.0 $hub_outputs
+set_output_delay {*}$core -min 0.0 $hub_outputs
+
+# scan and test
+set core_half [expr {0.5 * $core_period}]
+set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$core -max $core_half $test_inputs
+set_input_delay {*}$core -min 0.0 $test_inputs
+set_output_delay {*}$core -max $core_half [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]

@@ -1,0 +1,11 @@
+# trig_top, constraints for layout: the functional ones with scan_en free
+source constraints/trig_top_func.sdc
+
+# scan_en is left free so that shift paths get hold repair as well. test_mode stays at 0: the
+# reset bypass it selects is timed by the shift constraints at 40 ns.
+unset_case_analysis [get_ports scan_en]
+
+# scan_en carries an input delay on both clocks, and only its own clock's paths are real: it is
+# static in the functional mode and timed by the shift constraints in the shift mode.
+set_false_path -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
