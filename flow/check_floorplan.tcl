@@ -1,0 +1,436 @@
+# Holds a placed (or later) DEF and the flow's settings to the floorplan and scan targets.
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+set design $::env(DESIGN_NAME)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set halo [lindex $::env(MACRO_PLACE_HALO) 0]
+set passed 0
+set failed 0
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc result {ok name detail} {
+  if {$ok} {
+    puts "PASS $name: $detail"
+    incr ::passed
+  } else {
+    puts "FAIL $name: $detail"
+    incr ::failed
+  }
+}
+
+proc box_um {box} {
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc overlaps {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+}
+
+# Area of the union of rectangles within a clip box, on the grid of their edges.
+proc union_area {rects clip} {
+  lassign $clip cx1 cy1 cx2 cy2
+  set clipped {}
+  set xs [list $cx1 $cx2]
+  set ys [list $cy1 $cy2]
+  foreach rect $rects {
+    lassign $rect x1 y1 x2 y2
+    set x1 [expr {max($x1, $cx1)}]
+    set y1 [expr {max($y1, $cy1)}]
+    set x2 [expr {min($x2, $cx2)}]
+    set y2 [expr {min($y2, $cy2)}]
+    if {$x2 > $x1 && $y2 > $y1} {
+      lappend clipped [list $x1 $y1 $x2 $y2]
+      lappend xs $x1 $x2
+      lappend ys $y1 $y2
+    }
+  }
+  set xs [lsort -real -unique $xs]
+  set ys [lsort -real -unique $ys]
+  set area 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set xa [lindex $xs $i]
+    set xb [lindex $xs [expr {$i + 1}]]
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set ya [lindex $ys $j]
+      set yb [lindex $ys [expr {$j + 1}]]
+      foreach rect $clipped {
+        lassign $rect x1 y1 x2 y2
+        if {$x1 <= $xa && $xb <= $x2 && $y1 <= $ya && $yb <= $y2} {
+          set area [expr {$area + ($xb - $xa) * ($yb - $ya)}]
+          break
+        }
+      }
+    }
+  }
+  return $area
+}
+
+set die [box_um [$block getDieArea]]
+set core [box_um [$block getCoreArea]]
+lassign $die die_x1 die_y1 die_x2 die_y2
+
+# outline
+set die_area [expr {($die_x2 - $die_x1) * ($die_y2 - $die_y1)}]
+result [expr {$die_area <= 7.0e6}] die [format "%.1f x %.1f um, %.3f mm2 of the 7 mm2 plan" \
+  [expr {$die_x2 - $die_x1}] [expr {$die_y2 - $die_y1}] [expr {$die_area / 1e6}]]
+
+# macros, blockages and cells
+set macros {}
+set cell_area 0.0
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    continue
+  }
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match *decap* [$master getName]] ||
+      [string match *fill* [$master getName]]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  lappend cells $inst
+}
+# The keep-out is the 200 um square placement blockage; the others cover halos and clearances.
+set blockages {}
+set keepouts {}
+foreach blockage [$block getBlockages] {
+  set box [box_um [$blockage getBBox]]
+  lappend blockages $box
+  lassign $box x1 y1 x2 y2
+  if {abs($x2 - $x1 - 200) < 0.01 && abs($y2 - $y1 - 200) < 0.01} {
+    lappend keepouts $box
+  }
+}
+
+# utilization: cells over the core less halo boxes and the keep-out
+set blocked $blockages
+foreach inst $macros {
+  lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+  lappend blocked [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
+}
+set placeable [expr {([lindex $core 2] - [lindex $core 0]) * ([lindex $core 3] - [lindex $core 1]) - [union_area $blocked $core]}]
+set utilization [expr {100.0 * $cell_area / $placeable}]
+set target $::env(CORE_UTILIZATION)
+
+# The placed design carries repair buffers, so it may lie a few points off the floorplan's aim.
+set tolerance 3.0
+result [expr {abs($utilization - $target) <= $tolerance}] utilization [format \
+  "%.1f%% (target %s%% within %.0f points): %.0f um2 of cells on %.0f um2 placeable, core %.1f x %.1f um" \
+  $utilization $target $tolerance $cell_area $placeable \
+  [expr {[lindex $core 2] - [lindex $core 0]}] [expr {[lindex $core 3] - [lindex $core 1]}]]
+
+# routing layers
+set max_layer [$tech findLayer $::env(MAX_ROUTING_LAYER)]
+set max_level [$max_layer getRoutingLevel]
+set expected [expr {$design eq "trig_tile" ? "Metal4" : "Metal5"}]
+result [expr {$::env(MAX_ROUTING_LAYER) eq $expected && [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel] >= 1}] \
+  routing_layers "signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), the level's limit is Metal1 to $expected"
+set high_pins {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $max_level} {
+        lappend high_pins [$bterm getName]
+      }
+    }
+  }
+}
+result [expr {$high_pins eq {}}] pin_layers "[llength $high_pins] signal pins above $::env(MAX_ROUTING_LAYER) [lrange $high_pins 0 4]"
+
+# signal wires stay within the layers, and off the keep-out below TopMetal1
+set top_metal [[$tech findLayer TopMetal1] getRoutingLevel]
+set high_wires 0
+set wired_nets 0
+set keepout_wires {}
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  incr wired_nets
+  $decoder begin $wire
+  set previous {}
+  while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$code in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set previous {}
+    }
+    if {$code in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set layer [$decoder getLayer]
+      if {[$layer getRoutingLevel] > $max_level} {
+        incr high_wires
+      }
+      if {$code in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        lassign [$decoder getPoint] x y
+        set point [list [um $x] [um $y]]
+        set span [expr {$previous eq {} ? [concat $point $point] : [concat \
+          [expr {min([lindex $previous 0], [lindex $point 0])}] [expr {min([lindex $previous 1], [lindex $point 1])}] \
+          [expr {max([lindex $previous 0], [lindex $point 0])}] [expr {max([lindex $previous 1], [lindex $point 1])}]]}]
+        foreach keepout $keepouts {
+          if {[$layer getRoutingLevel] < $top_metal && [overlaps $keepout [list \
+              [expr {[lindex $span 0] - 0.1}] [expr {[lindex $span 1] - 0.1}] \
+              [expr {[lindex $span 2] + 0.1}] [expr {[lindex $span 3] + 0.1}]]]} {
+            lappend keepout_wires [$net getName]
+          }
+        }
+        set previous $point
+      }
+    }
+  }
+}
+result [expr {$high_wires == 0}] wire_layers "$wired_nets routed nets, $high_wires wire points above $::env(MAX_ROUTING_LAYER)"
+
+# scan: every flop a scan flop, with its enable and data pins driven
+set flops 0
+set plain {}
+set loose {}
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[$master findMTerm CLK] eq "NULL" || [$master findMTerm D] eq "NULL"} {
+    continue
+  }
+  incr flops
+  if {[$master findMTerm SCE] eq "NULL" || [$master findMTerm SCD] eq "NULL"} {
+    lappend plain [$inst getName]
+  } elseif {[[$inst findITerm SCE] getNet] eq "NULL" || [[$inst findITerm SCD] getNet] eq "NULL"} {
+    lappend loose [$inst getName]
+  }
+}
+result [expr {$flops > 0 && $plain eq {}}] scan_flops "$flops flops, [llength $plain] without scan [lrange $plain 0 4]"
+result [expr {$loose eq {}}] scan_pins "[llength $loose] scan flops with an open SCE or SCD [lrange $loose 0 4]"
+puts "NOTE scan_chains: not judged, the chains are stitched after the first global placement in a later round"
+
+# pin sides
+proc side_of {bterm} {
+  upvar #0 die_x1 x1 die_y1 y1 die_x2 x2 die_y2 y2
+  set box [box_um [[lindex [$bterm getBPins] 0] getBBox]]
+  lassign $box bx1 by1 bx2 by2
+  if {abs($bx1 - $x1) < 0.01} {
+    return west
+  } elseif {abs($bx2 - $x2) < 0.01} {
+    return east
+  } elseif {abs($by2 - $y2) < 0.01} {
+    return north
+  } elseif {abs($by1 - $y1) < 0.01} {
+    return south
+  }
+  return inside
+}
+
+if {$design eq "trig_tile"} {
+  set rules {* east}
+} else {
+  set rules {hit* west core_* west trig_* east ahb_* north fabric_* north scan_* south test_mode south}
+}
+set wrong 0
+set pins 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr pins
+  set name [$bterm getName]
+  set expected {}
+  foreach {pattern side} $rules {
+    if {[string match $pattern $name]} {
+      set expected $side
+      break
+    }
+  }
+  set side [side_of $bterm]
+  if {$side ne $expected} {
+    incr wrong
+    puts "FAIL pin $name: on the [expr {$side eq "inside" ? "inside" : "$side edge"}], expected $expected"
+  }
+}
+result [expr {$wrong == 0}] pin_sides "$pins signal pins, $wrong on the wrong edge"
+
+if {$design eq "trig_tile"} {
+
+  # the pin corner: every pin in the north half of the east edge
+  set low {}
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND} &&
+        [lindex [box_um [[lindex [$bterm getBPins] 0] getBBox]] 1] < ($die_y1 + $die_y2) / 2} {
+      lappend low [$bterm getName]
+    }
+  }
+  result [expr {$low eq {}}] pin_corner "[llength $low] pins below the north half of the east edge [lrange $low 0 4]"
+
+} else {
+
+  # tiles: orientation, pin corner toward the cluster centre, channel, spine
+  set centre_x 0.0
+  set centre_y 0.0
+  foreach name {u_tile0 u_tile1 u_tile2 u_tile3} {
+    set inst [$block findInst $name]
+    set tile_box($name) [box_um [$inst getBBox]]
+    lassign $tile_box($name) x1 y1 x2 y2
+    set centre_x [expr {$centre_x + ($x1 + $x2) / 8}]
+    set centre_y [expr {$centre_y + ($y1 + $y2) / 8}]
+  }
+  foreach {name orient} {u_tile0 MX u_tile1 R180 u_tile2 R0 u_tile3 MY} {
+    set inst [$block findInst $name]
+    lassign $tile_box($name) x1 y1 x2 y2
+    set pin_x 0.0
+    set pin_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      lassign [box_um [$iterm getBBox]] px1 py1 px2 py2
+      set pin_x [expr {$pin_x + ($px1 + $px2) / 2}]
+      set pin_y [expr {$pin_y + ($py1 + $py2) / 2}]
+      incr count
+    }
+    set pin_x [expr {$pin_x / $count}]
+    set pin_y [expr {$pin_y / $count}]
+    set toward_x [expr {($pin_x - ($x1 + $x2) / 2) * ($centre_x - ($x1 + $x2) / 2) > 0}]
+    set toward_y [expr {($pin_y - ($y1 + $y2) / 2) * ($centre_y - ($y1 + $y2) / 2) > 0}]
+    result [expr {[$inst getOrient] eq $orient && $toward_x && $toward_y}] tile_$name \
+      [format "%s (expected %s), pins centred at %.0f %.0f, cluster centre %.0f %.0f" \
+        [$inst getOrient] $orient $pin_x $pin_y $centre_x $centre_y]
+  }
+  set channel [expr {[lindex $tile_box(u_tile0) 1] - [lindex $tile_box(u_tile2) 3]}]
+  result [expr {$channel > 0 && $channel <= 30.0}] channel [format "%.2f um between the tile rows (at most 30)" $channel]
+  set spine [expr {[lindex $tile_box(u_tile3) 0] - [lindex $tile_box(u_tile2) 2]}]
+
+  # keep-out: 200 um square, south half, between u_tile2 and u_tile3
+  set found [lindex $keepouts 0]
+  if {[llength $keepouts] != 1} {
+    result 0 keepout "[llength $keepouts] placement blockages of 200 x 200 um, expected one"
+  } else {
+    lassign $found x1 y1 x2 y2
+    set between [expr {$x1 >= [lindex $tile_box(u_tile2) 2] && $x2 <= [lindex $tile_box(u_tile3) 0]}]
+    set south [expr {$y2 <= ($die_y1 + $die_y2) / 2}]
+    set off_centre [expr {($x1 + $x2) / 2 != ($die_x1 + $die_x2) / 2}]
+    result [expr {$between && $south && $off_centre}] keepout_place \
+      [format "(%.1f %.1f) to (%.1f %.1f), spine %.1f um wide, south half %d, between u_tile2 and u_tile3 %d" \
+        $x1 $y1 $x2 $y2 $spine $south $between]
+
+    # every layer below TopMetal1 obstructed over it
+    set covered {}
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      set layer [$box getTechLayer]
+      lassign [box_um $box] ox1 oy1 ox2 oy2
+      if {$layer ne "NULL" && $ox1 <= $x1 && $oy1 <= $y1 && $ox2 >= $x2 && $oy2 >= $y2} {
+        lappend covered [$layer getName]
+      }
+    }
+    set missing {}
+    foreach layer [$tech getLayers] {
+      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < $top_metal &&
+          [lsearch $covered [$layer getName]] < 0} {
+        lappend missing [$layer getName]
+      }
+    }
+    result [expr {$missing eq {}}] keepout_routing "routing blockages on [lsort -unique $covered], missing [list $missing]"
+
+    # no cells or rows in it
+    set inside {}
+    foreach inst [$block getInsts] {
+      if {[overlaps $found [box_um [$inst getBBox]]]} {
+        lappend inside [$inst getName]
+      }
+    }
+    set rows 0
+    foreach row [$block getRows] {
+      if {[overlaps $found [box_um [$row getBBox]]]} {
+        incr rows
+      }
+    }
+    result [expr {$inside eq {} && $rows == 0}] keepout_cells "[llength $inside] cells and $rows rows in it [lrange $inside 0 4]"
+
+    # no supply shape or via below TopMetal1 over it
+    set grid 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox isVia]} {
+            set via [$sbox getTechVia]
+            if {$via eq "NULL"} {
+              set via [$sbox getBlockVia]
+            }
+            set layer [$via getBottomLayer]
+          } else {
+            set layer [$sbox getTechLayer]
+          }
+          if {[$layer getRoutingLevel] < $top_metal && [overlaps $found [box_um $sbox]]} {
+            incr grid
+          }
+        }
+      }
+    }
+    set keepout_wires [lsort -unique $keepout_wires]
+    result [expr {$grid == 0 && $keepout_wires eq {}}] keepout_wires \
+      "$grid supply shapes and [llength $keepout_wires] signal nets below TopMetal1 over it [lrange $keepout_wires 0 4]"
+  }
+
+  # SRAMs: the pin edge faces rows, with no other macro in front of it
+  foreach inst $macros {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [box_um [$inst getBBox]]
+    lassign $box x1 y1 x2 y2
+    set pin_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lassign [box_um [$iterm getBBox]] px1 py1 px2 py2
+      set pin_y [expr {$pin_y + ($py1 + $py2) / 2}]
+      incr count
+    }
+    set pin_y [expr {$pin_y / $count}]
+    if {abs($pin_y - $y1) < abs($pin_y - $y2)} {
+      set front [list $x1 [expr {$y1 - $halo - 4}] $x2 $y1]
+      set facing south
+    } else {
+      set front [list $x1 $y2 $x2 [expr {$y2 + $halo + 4}]]
+      set facing north
+    }
+    set blocked_by {}
+    foreach other $macros {
+      if {$other ne $inst && [overlaps $front [box_um [$other getBBox]]]} {
+        lappend blocked_by [$other getName]
+      }
+    }
+    set rows 0
+    foreach row [$block getRows] {
+      if {[overlaps $front [box_um [$row getBBox]]]} {
+        incr rows
+      }
+    }
+    result [expr {$blocked_by eq {} && $rows > 0}] sram_[$inst getName] \
+      "[$inst getOrient], pins face $facing onto $rows rows [expr {$blocked_by eq {} ? {} : "and macro $blocked_by"}]"
+  }
+}
+
+puts "floorplan check: $passed passed, $failed failed"
+if {$failed > 0} {
+  exit 1
+}

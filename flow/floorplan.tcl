@@ -1,0 +1,460 @@
+# Floorplan: outline from cell area, macros, keep-out, rows, tracks and pins.
+
+source $::env(FLOW_DIR)/load.tcl
+
+set design $::env(DESIGN_NAME)
+set util [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set halo [lindex $::env(MACRO_PLACE_HALO) 0]
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+set track_y [um [[$tech findLayer Metal1] getPitch]]
+
+proc snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+proc library_master {pattern} {
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[string match $pattern [$master getName]]} {
+        return $master
+      }
+    }
+  }
+  error "floorplan: no master $pattern"
+}
+
+# Area of the union of rectangles within a clip box, on the grid of their edges.
+proc union_area {rects clip} {
+  lassign $clip cx1 cy1 cx2 cy2
+  set clipped {}
+  set xs [list $cx1 $cx2]
+  set ys [list $cy1 $cy2]
+  foreach rect $rects {
+    lassign $rect x1 y1 x2 y2
+    set x1 [expr {max($x1, $cx1)}]
+    set y1 [expr {max($y1, $cy1)}]
+    set x2 [expr {min($x2, $cx2)}]
+    set y2 [expr {min($y2, $cy2)}]
+    if {$x2 > $x1 && $y2 > $y1} {
+      lappend clipped [list $x1 $y1 $x2 $y2]
+      lappend xs $x1 $x2
+      lappend ys $y1 $y2
+    }
+  }
+  set xs [lsort -real -unique $xs]
+  set ys [lsort -real -unique $ys]
+  set area 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set xa [lindex $xs $i]
+    set xb [lindex $xs [expr {$i + 1}]]
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set ya [lindex $ys $j]
+      set yb [lindex $ys [expr {$j + 1}]]
+      foreach rect $clipped {
+        lassign $rect x1 y1 x2 y2
+        if {$x1 <= $xa && $xb <= $x2 && $y1 <= $ya && $yb <= $y2} {
+          set area [expr {$area + ($xb - $xa) * ($yb - $ya)}]
+          break
+        }
+      }
+    }
+  }
+  return $area
+}
+
+proc port_names {pattern} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return $names
+}
+
+# Cell area once every flop is a scan flop, and with the tie cells, buffers and resized cells that
+# placement adds. The factors were measured on the first placement of each level: the top gains
+# a tie cell for each SRAM test pin and buffers on its long SRAM, hub and tile wires.
+array set repair_growth {trig_tile 1.05 trig_top 1.25}
+set scan_area [expr {[um [$scan_master getWidth]] * [um [$scan_master getHeight]]}]
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {[is_flop $master]} {
+    set cell_area [expr {$cell_area + $scan_area}]
+  } else {
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set cell_area [expr {$cell_area * $repair_growth($::env(DESIGN_NAME))}]
+puts [format "floorplan: %s standard-cell area with scan and repair %.0f um2, target utilization %.0f%%" \
+  $design $cell_area [expr {$util * 100}]]
+
+# die margins keep pins and rows apart
+set margin_x [expr {16 * $site_width}]
+set margin_y [expr {2 * $row_height}]
+
+# The west SRAM column sets the height of the top, and so of the tiles: two table pairs and four
+# stream pairs, each pair facing a strip, with a halo between pairs. The strip holds the registers
+# at the SRAM pins, at most an input word and two head entries of a stream (three hits of two
+# SRAM words each) at the top's utilization.
+set fifo_master [library_master RM_IHPSG13_2P_*]
+set table_master [library_master RM_IHPSG13_1P_*]
+set word_width 0
+foreach mterm [$fifo_master getMTerms] {
+  if {[string match {A_DIN*} [$mterm getName]]} {
+    incr word_width
+  }
+}
+set top_util [expr {$::env(TOP_UTILIZATION) / 100.0}]
+set strip_min [expr {2 * $halo + [snap_up [expr {3 * 2 * $word_width * $scan_area / $top_util / [um [$fifo_master getWidth]]}] $row_height]}]
+set pair_gap $halo
+set column_height [expr {4 * (2 * [um [$fifo_master getHeight]] + $strip_min) + 2 * (2 * [um [$table_master getHeight]] + $strip_min) + 5 * $pair_gap}]
+
+# The north and south tile rows stand beside the column, around a plain channel that the tile
+# halos fill.
+set channel [expr {2 * $halo}]
+
+if {$design eq "trig_tile"} {
+
+  # two tiles and the channel as tall as the column
+  set core_height [snap_down [expr {([snap_up $column_height $row_height] - $channel) / 2 - 2 * $margin_y}] $row_height]
+  set core_width [snap_up [expr {$cell_area / $util / $core_height}] $site_width]
+  set die_width [expr {$core_width + 2 * $margin_x}]
+  set die_height [expr {$core_height + 2 * $margin_y}]
+  initialize_floorplan -site $::env(PLACE_SITE) \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+
+} else {
+
+  # tiles by name, SRAMs by master
+  foreach name {u_tile0 u_tile1 u_tile2 u_tile3} {
+    set tile($name) [$block findInst $name]
+    if {$tile($name) eq "NULL"} {
+      error "floorplan: no instance $name"
+    }
+  }
+  set tile_master [$tile(u_tile0) getMaster]
+  set tile_width [um [$tile_master getWidth]]
+  set tile_height [um [$tile_master getHeight]]
+  set fifo_srams {}
+  set table_srams {}
+  foreach inst $macros {
+    set name [[$inst getMaster] getName]
+    if {[string match RM_IHPSG13_2P_* $name]} {
+      lappend fifo_srams $inst
+    } elseif {[string match RM_IHPSG13_1P_* $name]} {
+      lappend table_srams $inst
+    }
+  }
+  if {[llength $fifo_srams] != 8 || [llength $table_srams] != 4} {
+    error "floorplan: expected 8 FIFO and 4 table SRAMs, found [llength $fifo_srams] and [llength $table_srams]"
+  }
+
+  # stream k owns the two SRAMs that its hit data reaches first
+  set streams {}
+  foreach port [port_names hit*_data*] {
+    regexp {^hit([0-9]+)_} $port -> k
+    lappend data_nets($k) [[$block findBTerm $port] getNet]
+  }
+  foreach k [lsort -integer [array names data_nets]] {
+    set frontier {}
+    foreach net $data_nets($k) {
+      foreach iterm [$net getITerms] {
+        lappend frontier [$iterm getInst]
+      }
+    }
+    array unset seen
+    set found {}
+    for {set depth 0} {$depth < 12 && $found eq {} && $frontier ne {}} {incr depth} {
+      set next {}
+      foreach inst $frontier {
+        if {[info exists seen([$inst getName])]} {
+          continue
+        }
+        set seen([$inst getName]) 1
+        if {[lsearch $fifo_srams $inst] >= 0} {
+          lappend found $inst
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+          }
+          foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+              lappend next [$load getInst]
+            }
+          }
+        }
+      }
+      set frontier $next
+    }
+    set found [lsort -unique $found]
+    if {[llength $found] != 2} {
+      error "floorplan: hit$k data reaches [llength $found] FIFO SRAMs, expected 2"
+    }
+    lappend streams $k
+    set pair(fifo$k) [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+  }
+  set table_srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $table_srams]
+  set pair(table0) [lrange $table_srams 0 1]
+  set pair(table1) [lrange $table_srams 2 3]
+
+  # west column, north to south: table pairs, then streams 0 to 3
+  set column {table0 table1}
+  foreach k $streams {
+    lappend column fifo$k
+  }
+  set column_width 0.0
+  foreach inst [concat $fifo_srams $table_srams] {
+    set column_width [expr {max($column_width, [um [[$inst getMaster] getWidth]])}]
+  }
+
+  set cluster_height [expr {2 * $tile_height + $channel}]
+  set core_height [snap_up [expr {max($column_height, $cluster_height)}] $row_height]
+  set strip_extra [expr {floor(($core_height - $column_height) / [llength $column] / $track_y) * $track_y}]
+  set strip [expr {$strip_min + $strip_extra}]
+
+  # The spine holds the hub and the record queue north of the keep-out. Beside the keep-out only
+  # the tile halos remain, since rows there would be too narrow for a strap to feed.
+  set keepout_size 200.0
+  set spine_width [expr {$keepout_size + 2 * $halo}]
+  set east_strip 20.0
+
+  # north and south pins stand over the merge column, so it must hold them
+  set north_pins [concat [port_names ahb_*] [port_names fabric_*]]
+  set south_pins [concat [port_names scan_*] [port_names test_mode]]
+  set merge_min [expr {max([llength $north_pins], [llength $south_pins]) * $site_width + 2 * $halo}]
+
+  # Every macro box with its halo, and the keep-out, for a merge column of the given width.
+  proc layout_boxes {merge_width} {
+    upvar #0 column column pair pair strip strip pair_gap pair_gap halo halo margin_x margin_x \
+      margin_y margin_y core_height core_height column_width column_width tile_width tile_width \
+      tile_height tile_height channel channel spine_width spine_width east_strip east_strip \
+      keepout_size keepout_size site_width site_width track_y track_y cluster_height cluster_height
+    set boxes {}
+    set x0 $margin_x
+    set y [expr {$margin_y + $core_height}]
+    foreach name $column {
+      lassign $pair($name) upper lower
+      set upper_height [um [[$upper getMaster] getHeight]]
+      set lower_height [um [[$lower getMaster] getHeight]]
+      set y [snap [expr {$y - $upper_height}] $track_y]
+      lappend boxes [list $upper R0 $x0 $y]
+      set y [snap [expr {$y - $strip - $lower_height}] $track_y]
+      lappend boxes [list $lower MX $x0 $y]
+      set y [expr {$y - $pair_gap}]
+    }
+    set cluster_x [snap_up [expr {$x0 + $column_width + 2 * $halo + $merge_width}] $site_width]
+    set cluster_y [snap [expr {$margin_y + ($core_height - $cluster_height) / 2}] $track_y]
+    set east_x [snap_up [expr {$cluster_x + $tile_width + $spine_width}] $site_width]
+    set north_y [snap_up [expr {$cluster_y + $tile_height + $channel}] $track_y]
+    lappend boxes [list u_tile0 MX $cluster_x $north_y]
+    lappend boxes [list u_tile1 R180 $east_x $north_y]
+    lappend boxes [list u_tile2 R0 $cluster_x $cluster_y]
+    lappend boxes [list u_tile3 MY $east_x $cluster_y]
+    set core_width [snap_up [expr {$east_x + $tile_width + $halo + $east_strip - $margin_x}] $site_width]
+    set keepout_x [snap [expr {$cluster_x + $tile_width + ($spine_width - $keepout_size) / 2}] $site_width]
+    set keepout [list $keepout_x $margin_y [expr {$keepout_x + $keepout_size}] [expr {$margin_y + $keepout_size}]]
+    return [list $core_width $boxes $keepout]
+  }
+
+  # Placeable area: the core less the union of halo boxes and the keep-out.
+  proc placeable_area {core boxes keepout} {
+    upvar #0 halo halo
+    set rects [list $keepout]
+    foreach box $boxes {
+      lassign $box inst orient x y
+      if {[string match u_tile* $inst]} {
+        set master [$::tile($inst) getMaster]
+      } else {
+        set master [$inst getMaster]
+      }
+      set width [um [$master getWidth]]
+      set height [um [$master getHeight]]
+      lappend rects [list [expr {$x - $halo}] [expr {$y - $halo}] [expr {$x + $width + $halo}] [expr {$y + $height + $halo}]]
+    }
+    lassign $core x1 y1 x2 y2
+    return [expr {($x2 - $x1) * ($y2 - $y1) - [union_area $rects $core]}]
+  }
+
+  set need [expr {$cell_area / $util}]
+  lassign [layout_boxes 0.0] core_width boxes keepout
+  set core [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+  set base [placeable_area $core $boxes $keepout]
+  set merge_width [expr {max($merge_min, ($need - $base) / $core_height)}]
+  lassign [layout_boxes $merge_width] core_width boxes keepout
+  set core [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+  set placeable [placeable_area $core $boxes $keepout]
+  puts [format "floorplan: core %.2f x %.2f um, merge column %.1f um, strips %.1f um, placeable %.0f um2, utilization %.1f%%" \
+    $core_width $core_height $merge_width $strip $placeable [expr {100 * $cell_area / $placeable}]]
+
+  initialize_floorplan -site $::env(PLACE_SITE) \
+    -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
+    -core_area $core
+
+  # macros
+  foreach box $boxes {
+    lassign $box inst orient x y
+    if {[string match u_tile* $inst]} {
+      set inst $tile($inst)
+    }
+    $inst setOrient $orient
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus FIRM
+  }
+
+  # strips between the facing pairs
+  foreach box $boxes {
+    lassign $box inst orient x y
+    set where($inst) [list $x $y]
+  }
+  foreach name $column {
+    lassign $pair($name) upper lower
+    set strip_at($name) [list [expr {[lindex $where($lower) 1] + [um [[$lower getMaster] getHeight]]}] [lindex $where($upper) 1]]
+  }
+
+  # keep-out: no cells, and no wires below TopMetal1
+  lassign $keepout x1 y1 x2 y2
+  odb::dbBlockage_create $block [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+  set top_level [[$tech findLayer TopMetal1] getRoutingLevel]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < $top_level} {
+      odb::dbObstruction_create $block $layer [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+    }
+  }
+}
+
+# rows around macros and the keep-out
+if {$macros ne {}} {
+  cut_rows -halo_width_x $halo -halo_width_y $halo
+
+  # Global placement sees blockages, not cut rows: block each halo, or cells spread into it and
+  # legalization drags them far away.
+  foreach inst $macros {
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - [dbu $halo]}] [expr {[$box yMin] - [dbu $halo]}] \
+      [expr {[$box xMax] + [dbu $halo]}] [expr {[$box yMax] + [dbu $halo]}]
+  }
+
+  # The keep-out's rows go, with one row of clearance so that no rail's via stack meets its
+  # routing blockages.
+  lassign $keepout x1 y1 x2 y2
+  set clearance [list [expr {$x1 - $row_height}] [expr {$y1 - $row_height}] \
+    [expr {$x2 + $row_height}] [expr {$y2 + $row_height}]]
+  odb::dbBlockage_create $block {*}[lmap value $clearance {dbu $value}]
+  lassign [lmap value $clearance {dbu $value}] x1 y1 x2 y2
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y1 || [$box yMin] >= $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {
+      continue
+    }
+    set site [$row getSite]
+    set step [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set row_x [$box xMin]
+    set row_y [$box yMin]
+    set row_end [$box xMax]
+    odb::dbRow_destroy $row
+    set west [expr {($x1 - $row_x) / $step}]
+    if {$west > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $west $step
+    }
+    set start [expr {$row_x + int(ceil(double($x2 - $row_x) / $step)) * $step}]
+    set east [expr {($row_end - $start) / $step}]
+    if {$east > 0} {
+      odb::dbRow_create $block ${name}_east $site $start $row_y $orient HORIZONTAL $east $step
+    }
+  }
+}
+
+# tracks on the cell grid
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING"} {
+    continue
+  }
+  if {[$layer getRoutingLevel] <= 5} {
+    make_tracks [$layer getName] -x_offset 0 -x_pitch $site_width -y_offset 0 -y_pitch $track_y
+  } else {
+    make_tracks [$layer getName]
+  }
+}
+
+# pins
+set die [$block getDieArea]
+set die_width [um [$die xMax]]
+set die_height [um [$die yMax]]
+set pin_pitch [expr {2 * $track_y}]
+
+if {$design eq "trig_tile"} {
+
+  # Every port sits on the east edge at the north corner. The top turns each tile so that this
+  # corner faces the hub.
+  set names [port_names *]
+  set top_y [expr {$die_height - $margin_y}]
+  set bottom_y [expr {$top_y - [llength $names] * $pin_pitch}]
+  set_io_pin_constraint -pin_names $names -region right:$bottom_y-$top_y
+  place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+
+} else {
+
+  # hits in front of their own stream's strip, clock and reset in the strip nearest the hub
+  set hub_y [expr {([lindex $where(u_tile2) 1] + $tile_height + [lindex $where(u_tile0) 1]) / 2}]
+  set best_strip {}
+  foreach k $streams {
+    lassign $strip_at(fifo$k) low high
+    set distance [expr {abs(($low + $high) / 2 - $hub_y)}]
+    if {$best_strip eq {} || $distance < $best_distance} {
+      set best_strip fifo$k
+      set best_distance $distance
+    }
+  }
+  foreach k $streams {
+    set names [port_names hit${k}_*]
+    if {"fifo$k" eq $best_strip} {
+      set names [concat $names [port_names core_*]]
+    }
+    lassign $strip_at(fifo$k) low high
+    set_io_pin_constraint -pin_names $names -region left:[expr {$low + $halo}]-[expr {$high - $halo}]
+  }
+
+  # records on the east edge level with the hub
+  set names [port_names trig_*]
+  set span [expr {[llength $names] * $pin_pitch}]
+  set_io_pin_constraint -pin_names $names \
+    -region right:[expr {$hub_y - $span / 2}]-[expr {$hub_y + $span / 2}]
+
+  # register port on the north edge and scan on the south edge, both over the merge column
+  set merge_low [expr {$margin_x + $column_width + $halo}]
+  set merge_high [expr {$merge_low + $merge_width}]
+  set_io_pin_constraint -pin_names $north_pins -region top:$merge_low-$merge_high
+  set_io_pin_constraint -pin_names $south_pins -region bottom:$merge_low-$merge_high
+
+  place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
+}
+
+save_stage 2_1_floorplan

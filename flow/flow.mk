@@ -1,0 +1,157 @@
+# Layout stages of trig_tile and trig_top, included by the top Makefile after tools/tools.mk.
+# PNR (the place-and-route command that runs one script) comes from tools/tools.mk.
+# A stage is redone when the content of its inputs or settings changes, not their dates.
+
+FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+BUILD_DIR ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+NUM_CORES ?= $(or $(PNR_THREADS),6)
+TOP_UTILIZATION := 60
+OPENROAD ?= openroad
+
+TILE_DIR := $(BUILD_DIR)/trig_tile
+TOP_DIR := $(BUILD_DIR)/trig_top
+TILE_VIEWS := $(TILE_DIR)/views
+tile_view = $(TILE_VIEWS)/trig_tile_$(1).lib
+
+SYNTH_NETLIST_trig_tile ?= $(or $(TILE_NETLIST),$(TILE_DIR)/synth/trig_tile.v)
+SYNTH_NETLIST_trig_top ?= $(or $(TOP_NETLIST),$(TOP_DIR)/synth/trig_top.v)
+SDC_trig_tile ?= $(or $(TILE_SDC_FLOW),constraints/trig_tile.sdc)
+SDC_trig_top ?= $(or $(TOP_SDC_FLOW),constraints/trig_top.sdc)
+FUNC_SDC_trig_tile ?= $(or $(TILE_SDC_FUNC),constraints/trig_tile_func.sdc)
+FUNC_SDC_trig_top ?= $(or $(TOP_SDC_FUNC),constraints/trig_top_func.sdc)
+
+# libraries by corner
+SRAMS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+CORNERS := slow typ fast
+CELL_CORNER_slow := slow_1p08V_125C
+CELL_CORNER_typ := typ_1p20V_25C
+CELL_CORNER_fast := fast_1p32V_m40C
+CELL_LIB_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELL_CORNER_slow).lib
+CELL_LIB_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELL_CORNER_typ).lib
+CELL_LIB_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELL_CORNER_fast).lib
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_typ := typ_1p20V_25C
+SRAM_CORNER_fast := fast_1p32V_m55C
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+sram_libs = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_$(SRAM_CORNER_$(1)).lib)
+
+# settings common to both levels
+COMMON_ENV = FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
+  TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  PLACE_SITE=CoreSite MACRO_PLACE_HALO='10 10' MIN_ROUTING_LAYER=Metal2 TOP_UTILIZATION=$(TOP_UTILIZATION)
+
+# tile: 66 % of its core, signals on Metal2 to Metal4
+ENV_trig_tile = $(COMMON_ENV) DESIGN_NAME=trig_tile \
+  SYNTH_NETLIST_FILES=$(SYNTH_NETLIST_trig_tile) SDC_FILE=$(SDC_trig_tile) \
+  CORE_UTILIZATION=66 MAX_ROUTING_LAYER=Metal4 PLACE_DENSITY=0.72 \
+  ADDITIONAL_LEFS='$(SRAM_LEFS)' LIB_FILES='$(CELL_LIB_slow)'
+INPUTS_trig_tile = $(SYNTH_NETLIST_trig_tile) $(SDC_trig_tile) $(FUNC_SDC_trig_tile)
+
+# top: 60 % of its placeable area, signals on Metal2 to Metal5, tiles as macros
+ENV_trig_top = $(COMMON_ENV) DESIGN_NAME=trig_top \
+  SYNTH_NETLIST_FILES=$(SYNTH_NETLIST_trig_top) SDC_FILE=$(SDC_trig_top) \
+  CORE_UTILIZATION=$(TOP_UTILIZATION) MAX_ROUTING_LAYER=Metal5 PLACE_DENSITY=0.68 \
+  ADDITIONAL_LEFS='$(SRAM_LEFS) $(TILE_VIEWS)/trig_tile.lef' \
+  LIB_FILES='$(CELL_LIB_slow) $(call sram_libs,slow) $(call tile_view,slow)'
+INPUTS_trig_top = $(SYNTH_NETLIST_trig_top) $(SDC_trig_top) $(FUNC_SDC_trig_top) $(TILE_VIEWS)/trig_tile.lef $(call tile_view,slow)
+
+# Writes the digest of a stage's inputs and settings, and touches it only when that changes.
+define digest
+@mkdir -p $(@D)
+@{ md5sum $(filter-out FORCE,$^); echo "$(subst ",\",$(1))"; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs one flow script with a level's settings; the log stays beside the database.
+define run_stage
+@echo "== $(2) $(1)"
+@cd $(CURDIR) && env $(ENV_$(1)) RESULTS_DIR=$(BUILD_DIR)/$(1) $(3) \
+  $(PNR) $(FLOW_DIR)$(2).tcl > $(BUILD_DIR)/$(1)/$(4).log 2>&1 \
+  || { tail -n 30 $(BUILD_DIR)/$(1)/$(4).log; exit 1; }
+endef
+
+FORCE:
+.PHONY: FORCE
+
+define level_rules
+$(BUILD_DIR)/$(1)/2_1_floorplan.digest: $(INPUTS_$(1)) $(FLOW_DIR)load.tcl $(FLOW_DIR)floorplan.tcl FORCE
+	$$(call digest,$$(ENV_$(1)))
+$(BUILD_DIR)/$(1)/2_1_floorplan.odb: $(BUILD_DIR)/$(1)/2_1_floorplan.digest
+	$$(call run_stage,$(1),floorplan,,2_1_floorplan)
+
+$(BUILD_DIR)/$(1)/2_2_scan.digest: $(BUILD_DIR)/$(1)/2_1_floorplan.odb $(SDC_$(1)) $(FUNC_SDC_$(1)) $(FLOW_DIR)load.tcl $(FLOW_DIR)scan_swap.tcl FORCE
+	$$(call digest,$$(ENV_$(1)))
+$(BUILD_DIR)/$(1)/2_2_scan.odb: $(BUILD_DIR)/$(1)/2_2_scan.digest
+	$$(call run_stage,$(1),scan_swap,INPUT_DB=$(BUILD_DIR)/$(1)/2_1_floorplan.odb,2_2_scan)
+
+$(BUILD_DIR)/$(1)/2_3_pdn.digest: $(BUILD_DIR)/$(1)/2_2_scan.odb $(SDC_$(1)) $(FUNC_SDC_$(1)) $(FLOW_DIR)load.tcl $(FLOW_DIR)pdn.tcl FORCE
+	$$(call digest,$$(ENV_$(1)))
+$(BUILD_DIR)/$(1)/2_3_pdn.odb: $(BUILD_DIR)/$(1)/2_3_pdn.digest
+	$$(call run_stage,$(1),pdn,INPUT_DB=$(BUILD_DIR)/$(1)/2_2_scan.odb,2_3_pdn)
+
+$(BUILD_DIR)/$(1)/3_place.digest: $(BUILD_DIR)/$(1)/2_3_pdn.odb $(SDC_$(1)) $(FUNC_SDC_$(1)) $(FLOW_DIR)load.tcl $(FLOW_DIR)place.tcl FORCE
+	$$(call digest,$$(ENV_$(1)))
+$(BUILD_DIR)/$(1)/3_place.odb: $(BUILD_DIR)/$(1)/3_place.digest
+	$$(call run_stage,$(1),place,INPUT_DB=$(BUILD_DIR)/$(1)/2_3_pdn.odb,3_place)
+
+$(BUILD_DIR)/$(1)/layout.png: $(BUILD_DIR)/$(1)/3_place.odb $(FLOW_DIR)picture.tcl
+	@cd $(CURDIR) && env $(ENV_$(1)) DEF_FILE=$(BUILD_DIR)/$(1)/3_place.def IMAGE=$$@ \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(FLOW_DIR)picture.tcl > $(BUILD_DIR)/$(1)/picture.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/$(1)/picture.log; exit 1; }
+
+# placed timing with the flow's constraints and with the functional ones
+$(BUILD_DIR)/$(1)/3_place.timing.rpt: $(BUILD_DIR)/$(1)/3_place.odb $(FLOW_DIR)report.tcl $(SDC_$(1)) $(FUNC_SDC_$(1))
+	$$(call run_stage,$(1),report,INPUT_DB=$(BUILD_DIR)/$(1)/3_place.odb REPORT=$(BUILD_DIR)/$(1)/3_place.flow.rpt,3_place.flow_report)
+	$$(call run_stage,$(1),report,INPUT_DB=$(BUILD_DIR)/$(1)/3_place.odb SDC_FILE=$(FUNC_SDC_$(1)) REPORT=$$@,3_place.func_report)
+	@head -n 8 $(BUILD_DIR)/$(1)/3_place.flow.rpt $$@
+
+floorplan-$(1): $(BUILD_DIR)/$(1)/2_1_floorplan.odb
+scan-$(1): $(BUILD_DIR)/$(1)/2_2_scan.odb
+pdn-$(1): $(BUILD_DIR)/$(1)/2_3_pdn.odb
+place-$(1): $(BUILD_DIR)/$(1)/3_place.odb
+picture-$(1): $(BUILD_DIR)/$(1)/layout.png
+report-$(1): $(BUILD_DIR)/$(1)/3_place.timing.rpt
+
+# floorplan and scan targets on the placed design
+check-$(1): $(BUILD_DIR)/$(1)/3_place.odb
+	@$$(call check_floorplan,$(1),$(BUILD_DIR)/$(1)/3_place.def)
+
+.PHONY: floorplan-$(1) scan-$(1) pdn-$(1) place-$(1) picture-$(1) report-$(1) check-$(1)
+endef
+
+check_floorplan = cd $(CURDIR) && env $(ENV_$(1)) DEF_FILE=$(2) \
+  $(OPENROAD) -no_splash -exit $(FLOW_DIR)check_floorplan.tcl
+
+$(eval $(call level_rules,trig_tile))
+$(eval $(call level_rules,trig_top))
+
+# tile views, one session per corner
+
+define view_rules
+$(TILE_VIEWS)/view_$(1).digest: $(TILE_DIR)/3_place.odb $(SDC_trig_tile) $(FUNC_SDC_trig_tile) $(FLOW_DIR)load.tcl $(FLOW_DIR)views.tcl FORCE
+	$$(call digest,$$(ENV_trig_tile) $(1))
+$(call tile_view,$(1)): $(TILE_VIEWS)/view_$(1).digest
+	@mkdir -p $(TILE_VIEWS)
+	$$(call run_stage,trig_tile,views,INPUT_DB=$(TILE_DIR)/3_place.odb CORNER=$(1) \
+	  LIB_FILES=$(CELL_LIB_$(1)),views/view_$(1))
+endef
+$(foreach corner,$(CORNERS),$(eval $(call view_rules,$(corner))))
+$(TILE_VIEWS)/trig_tile.lef: $(call tile_view,slow)
+
+views-trig_tile: $(foreach corner,$(CORNERS),$(call tile_view,$(corner)))
+.PHONY: views-trig_tile
+
+# The check must fail on a placed top whose register port has a pin moved to the south edge.
+check-bad-pin: $(TOP_DIR)/3_place.odb tests/cases/pin_on_wrong_edge.tcl
+	@cd $(CURDIR) && env $(ENV_trig_top) DEF_FILE=$(TOP_DIR)/3_place.def BAD_DEF=$(TOP_DIR)/bad_pin.def \
+	  $(OPENROAD) -no_splash -exit tests/cases/pin_on_wrong_edge.tcl > $(TOP_DIR)/bad_pin.log 2>&1
+	@if $(call check_floorplan,trig_top,$(TOP_DIR)/bad_pin.def) > $(TOP_DIR)/bad_pin.check.log 2>&1; then \
+	  echo "check-bad-pin: the check passed a pin on the wrong edge"; exit 1; fi
+	@grep -h "FAIL" $(TOP_DIR)/bad_pin.check.log
+	@grep -q "FAIL pin ahb_hsel" $(TOP_DIR)/bad_pin.check.log
+.PHONY: check-bad-pin
+
+layout: place-trig_tile views-trig_tile place-trig_top
+.PHONY: layout
