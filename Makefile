@@ -1,0 +1,172 @@
+# markaryd-trig build. Stages rerun when the content of their inputs changes, not their dates:
+# each stage has a stamp that holds a hash of its inputs and settings, and the stamp is
+# rewritten only when that hash changes.
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := test
+
+include tools/tools.mk
+
+BUILD = build
+LEVELS = trig_tile trig_top
+
+# sources, from the design files
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+TILE_RTL := $(call design_files,designs/trig_tile.json)
+TOP_RTL := $(call design_files,design.json)
+
+# constraints: one file per level and mode, and one for layout with the test inputs free
+TILE_SDC_FLOW = constraints/trig_tile.sdc
+TOP_SDC_FLOW = constraints/trig_top.sdc
+TILE_SDC_FUNC = constraints/trig_tile_func.sdc
+TILE_SDC_SHIFT = constraints/trig_tile_shift.sdc
+TOP_SDC_FUNC = constraints/trig_top_func.sdc
+TOP_SDC_SHIFT = constraints/trig_top_shift.sdc
+
+# netlists
+TILE_SYNTH = $(BUILD)/trig_tile/synth
+TOP_SYNTH = $(BUILD)/trig_top/synth
+TILE_NETLIST = $(TILE_SYNTH)/trig_tile.v
+TOP_NETLIST = $(TOP_SYNTH)/trig_top.v
+
+# The top reads the tile's slow timing view once the flow has written it.
+TILE_VIEW_SLOW = $(BUILD)/trig_tile/views/trig_tile_slow.lib
+TOP_BOX_LIBS = $(wildcard $(TILE_VIEW_SLOW))
+
+export TILE_NETLIST TOP_NETLIST TILE_SDC_FUNC TILE_SDC_SHIFT TOP_SDC_FUNC TOP_SDC_SHIFT
+
+# content stamps
+# $(call stamp,FILE,INPUT_FILES,SETTINGS)
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ echo '$(3)'; sha256sum $(2); } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# synthesis
+.PHONY: synth-tile synth-top synth
+synth: synth-tile synth-top
+synth-tile: $(TILE_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+TILE_SYNTH_INPUTS = $(TILE_RTL) $(TILE_SDC_FUNC) tools/synth.tcl
+TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC_FUNC) tools/synth.tcl $(TOP_BOX_LIBS)
+SYNTH_SETTINGS = $(SYNTH_VERSION) $(subst $$,,$(value synthesize)) threads $(THREADS)
+
+$(TILE_SYNTH)/inputs.sha256: FORCE
+	$(call stamp,$@,$(TILE_SYNTH_INPUTS),$(SYNTH_SETTINGS) files $(TILE_RTL))
+
+$(TOP_SYNTH)/inputs.sha256: FORCE
+	$(call stamp,$@,$(TOP_SYNTH_INPUTS),$(SYNTH_SETTINGS) files $(TOP_RTL) boxes $(TOP_BOX_LIBS))
+
+$(TILE_NETLIST): $(TILE_SYNTH)/inputs.sha256
+	rm -rf $(TILE_SYNTH)/stages
+	printf '%s\n' $(TILE_RTL) > $(TILE_SYNTH)/files.f
+	$(call synthesize,trig_tile,$(TILE_SYNTH)/files.f,$(TILE_SDC_FUNC),$(TILE_SYNTH),,) \
+		> $(TILE_SYNTH)/synth.log 2>&1 || { tail -20 $(TILE_SYNTH)/synth.log; exit 1; }
+	cat $(TILE_SYNTH)/counts.txt
+
+$(TOP_NETLIST): $(TOP_SYNTH)/inputs.sha256
+	rm -rf $(TOP_SYNTH)/stages
+	printf '%s\n' $(TOP_RTL) > $(TOP_SYNTH)/files.f
+	$(call synthesize,trig_top,$(TOP_SYNTH)/files.f,$(TOP_SDC_FUNC),$(TOP_SYNTH),trig_tile,$(TOP_BOX_LIBS)) \
+		> $(TOP_SYNTH)/synth.log 2>&1 || { tail -20 $(TOP_SYNTH)/synth.log; exit 1; }
+	cat $(TOP_SYNTH)/counts.txt
+
+# equivalence of the tile's netlist with its RTL
+.PHONY: equiv-tile
+TILE_EQUIV = $(BUILD)/trig_tile/equiv
+
+equiv-tile: $(TILE_EQUIV)/passed
+
+$(TILE_EQUIV)/passed: $(TILE_NETLIST) tools/equiv.sh
+	rm -f $@
+	$(call equivalence,trig_tile,$(TILE_SYNTH)/files.f,$(TILE_NETLIST),$(TILE_SYNTH)/stages,$(TILE_EQUIV),core_clk)
+	touch $@
+
+# testbench in the simulator, four-state; SEED and PLUSARGS pick the run
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+SEED ?= 1
+PLUSARGS ?=
+
+.PHONY: sim
+sim:
+	mkdir -p $(BUILD)/sim
+	printf '%s\n' $(KIT_MODELS) $(TOP_RTL) $(BENCH_FILES) > $(BUILD)/sim/files.f
+	$(SIM) -f $(BUILD)/sim/files.f --top trig_tb --seed $(SEED) $(PLUSARGS)
+
+# unit testbenches of the tile and hub, the control unit and the top's datapath
+UNIT_BENCHES = trig_loop_tb trig_ctrl_tb trig_top_smoke_tb
+UNIT_SEEDS ?= 1 2
+
+.PHONY: unit
+unit:
+	mkdir -p $(BUILD)/unit
+	printf '%s\n' +define+FUNCTIONAL $(addprefix -v ,$(KIT_MODELS)) $(TOP_RTL) > $(BUILD)/unit/files.f
+	@for bench in $(UNIT_BENCHES); do \
+	  for seed in $(UNIT_SEEDS); do \
+	    $(SIM) -f $(BUILD)/unit/files.f tests/unit/$$bench.sv --top $$bench --seed $$seed \
+	      --timescale 1ns/1ps > $(BUILD)/unit/$$bench.$$seed.log 2>&1 \
+	      || { tail -20 $(BUILD)/unit/$$bench.$$seed.log; echo "unit: $$bench seed $$seed failed"; exit 1; }; \
+	    echo "unit: $$bench seed $$seed passed"; \
+	  done; \
+	done
+
+# sign-off checks that need only the sources
+.PHONY: test test-tile test-top
+test: test-top test-tile
+
+test-top:
+	signoff run signoff/trig_top.toml --only lock,design,bench --out $(BUILD)/signoff/test-trig_top
+
+test-tile:
+	signoff run signoff/trig_tile.toml --only lock,design,bench --out $(BUILD)/signoff/test-trig_tile
+
+# constraints and taps on each level's placed design, before routing
+.PHONY: early-trig_tile early-trig_top
+early-trig_tile: $(BUILD)/trig_tile/3_place.def
+	signoff run signoff/trig_tile.toml --early $< --out $(BUILD)/signoff/early-trig_tile
+
+early-trig_top: $(BUILD)/trig_top/3_place.def
+	signoff run signoff/trig_top.toml --early $< --out $(BUILD)/signoff/early-trig_top
+
+# continuous integration: every step runs, each in its own log, and the summary line counts them
+CI_STEPS = unit test-top test-tile synth equiv-tile layout check-trig_tile check-trig_top \
+	check-bad-pin early-trig_tile early-trig_top
+
+.PHONY: ci
+ci:
+	@mkdir -p $(BUILD)/ci
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step FAILED ($$(( $$(date +%s) - start )) s)"; \
+	    tail -n 30 $(BUILD)/ci/$$step.log; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# place and route
+SYNTH_NETLIST_trig_tile = $(TILE_NETLIST)
+SYNTH_NETLIST_trig_top = $(TOP_NETLIST)
+SDC_trig_tile = $(TILE_SDC_FLOW)
+SDC_trig_top = $(TOP_SDC_FLOW)
+-include flow/flow.mk
+
+.PHONY: clean
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth $(BUILD)/$(level)/equiv)

@@ -1,0 +1,51 @@
+# trig_tile: window tile, hardened once and placed four times in trig_top
+include = "signoff/trig_tile.limits.toml"
+design = "designs/trig_tile.json"
+
+[files]
+synth = "build/trig_tile/synth/trig_tile.v"
+def = "build/trig_tile/final/trig_tile.def"
+gds = "build/trig_tile/final/trig_tile.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/trig_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trig_tile_shift.sdc"]
+
+# The top's SRAMs, which the tile's bench simulates around it
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# port budgets, from the tile's share of the claim loop
+# Broadcast and trigger come from hub flops and arrive 1.6 ns after the clock; the counts leave
+# tile flops and have 5.0 ns outside. Both figures include 0.6 ns of skew between tile and top.
+[[timing.port]]
+name = ["core_rst_n", "tile_index*", "hit_*", "write_tile*", "write_entry*", "window_clear", "gap*", "window_length*", "trigger"]
+modes = ["func"]
+input_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = ["count_a*", "count_b*"]
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement; the RTL ties scan_out low and leaves scan_in unread"
