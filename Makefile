@@ -127,10 +127,10 @@ unit:
 test: test-top test-tile
 
 test-top:
-	signoff run signoff/trig_top.toml --only lock,design,bench --out $(BUILD)/signoff/test-trig_top
+	signoff run signoff/trig_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/test-trig_top
 
 test-tile:
-	signoff run signoff/trig_tile.toml --only lock,design,bench --out $(BUILD)/signoff/test-trig_tile
+	signoff run signoff/trig_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/test-trig_tile
 
 # constraints and taps on each level's placed design, before routing
 .PHONY: early-trig_tile early-trig_top

@@ -27,7 +27,7 @@ and the specification describes the design after the fix.
      - A claim set is masked with the write position of each hit that has reached P since it
        was computed, both for the flags and in b. The clear of a reused entry wins over a claim
        on the same edge.
-     - bench run (name to be fixed): partner in the oldest entry, and two partners of which one
+     - ``+test=stale_claim``: partner in the oldest entry, and two partners of which one
        is overwritten, back to back and with one bubble, against the model
    * - R2
      - Both stages of a reset synchronizer are scan flip-flops, and stage 2 drives the domain's
@@ -36,7 +36,8 @@ and the specification describes the design after the fix.
      - high
      - In test mode the synchronizer passes the reset pin straight to the domain's reset net.
        ``test_mode`` is 1 in shift and 0 in the functional mode.
-     - scan shift simulation through every chain at both levels, right after each reset
+     - scan shift simulation through every chain at both levels, right after each reset (not
+       yet run: the chains are not stitched). ``+test=resets_traffic`` checks the bypass itself
    * - R3
      - An apply raises its request and ``fabric_rst_n`` falls about 12 ns later, while the core
        synchronizes the request. The source registers reset during the capture, and the core
@@ -45,8 +46,8 @@ and the specification describes the design after the fix.
      - medium
      - Every crossing carries its data in holding registers that are loaded at the request and
        have no reset. A reset of the sending side only drops the request.
-     - bench run (name to be fixed): each reset asserted in every cycle of an apply, a table
-       write and a counter read
+     - ``+test=resets_apply``, ``+test=resets_table`` and ``+test=resets_counter``: each reset
+       asserted in every cycle of an apply, a table write and a counter read
    * - R4
      - M = 5 is applied, page 1 is active and page 0 half loaded. A core reset alone of minimum
        length in mid-traffic makes the core decide with the default configuration on page 0,
@@ -54,7 +55,7 @@ and the specification describes the design after the fix.
      - medium
      - On leaving reset the core fetches the whole configuration and the active page, and holds
        ``hit*_ready`` low until they land. It takes the defaults if the fabric is in reset too.
-     - bench run (name to be fixed): core reset alone in mid-traffic, first records checked
+     - ``+test=resets_traffic``: core reset alone in mid-traffic, first records checked
        against the model with the registered configuration
    * - R5
      - The throughput workload keeps the window pipeline full, and an apply that waits for an
@@ -62,7 +63,7 @@ and the specification describes the design after the fix.
      - medium
      - An apply stops the merge, drains the pipeline, loads the shadows, clears the window and
        releases the merge, in at most 24 core cycles. Throughput is measured without applies.
-     - bench run (name to be fixed): apply during sustained traffic, completion time and the
+     - ``+test=apply``: apply during sustained traffic, completion time and the
        records on both sides of it
    * - R6
      - A slot is held 13 cycles from issue until the freed count is back at the merge. With four
@@ -71,8 +72,9 @@ and the specification describes the design after the fix.
      - medium
      - The queue depth is the holding time plus two, 24 entries, derived again whenever a stage
        is added ahead of the queue.
-     - sustained workload at M = 2 with a record after nearly every hit, ``FIGURE
-       hits_per_cycle`` 1.0
+     - ``+test=workload`` at M = 2, ``FIGURE hits_per_cycle`` 1.0. The claim rule allows at most
+       one record in three hits at M = 2, and the run reaches that rate (2,000 records for 6,000
+       hits). A queue of 12 entries gives 0.923 in the same run.
    * - R7
      - The trigger crossing was budgeted 2.5 ns outside and 3.71 ns inside the tile, and the
        counts 2.71 ns inside and 3.5 ns outside, each using all of 6.21 ns. Tile registers 0.3 ns
@@ -83,18 +85,18 @@ and the specification describes the design after the fix.
        arrive 1.6 ns after the clock (4.6 ns inside). Each outside figure includes 0.6 ns of
        skew.
      - flat timing across the hierarchy at both corners, placed and routed, with the worst path
-       of each loop crossing
+       of each loop crossing (not yet run: the levels are placed, not routed)
    * - note 1
      - The two-port SRAM has no conflict handling. No failing case was shown.
      - note
      - A FIFO never reads and writes one address in the same cycle.
-     - bench run (name to be fixed): a FIFO filled and drained through every pointer wrap
+     - ``+test=backpressure``: a FIFO filled and drained through every pointer wrap
    * - note 2
      - The 48-bit time counter wraps every 78 hours. No failing case was shown.
      - note
      - The merge compares times by the sign of their 48-bit difference, which needs no special
        case at the wrap.
-     - bench run (name to be fixed): hit times across the wrap, against the model
+     - ``+test=limits_merge``: hit times across the wrap, against the model
    * - case 1
      - A table write to row {1,5} is at the SRAM pins when ``core_rst_n`` falls just before the
        clock edge. The address's page bit clears before the write enable, so row {0,5} of the
@@ -104,7 +106,7 @@ and the specification describes the design after the fix.
      - The core reset's assertion is synchronized too. A flip-flop first turns off the table SRAM
        enables, ``hit*_ready`` and ``trig_valid``, and the domain is cleared one cycle later. A
        table write cut off this way is not acknowledged and ends with ERROR.
-     - bench run (name to be fixed): core reset in each cycle of a table write, with the table
+     - ``+test=resets_table``: core reset in each cycle of a table write, with the table
        checked by later hits
    * - case 2
      - The core runs on page 1. A fabric reset alone returns the fabric's page to 0, so software
@@ -114,7 +116,7 @@ and the specification describes the design after the fix.
      - After a fabric reset alone, the fabric asks the core for its active page before it takes
        any access that needs the core. The default page is used only when both domains were
        reset.
-     - bench run (name to be fixed): fabric reset alone with page 1 active, then PAGE reads and
+     - ``+test=resets_traffic``: fabric reset alone with page 1 active, then PAGE reads and
        table writes
    * - case 3
      - ``fabric_rst_n`` rises and the slave stays in reset for two more edges. A write address
@@ -123,5 +125,5 @@ and the specification describes the design after the fix.
      - medium
      - ``ahb_hreadyout`` is low while the fabric is in reset and in the synchronizer's release
        cycles. The interface specification requires the interconnect to hold HREADY low then.
-     - bench run (name to be fixed): access in the first cycle after a fabric reset, with
+     - ``+test=resets_traffic``: access in the first cycle after a fabric reset, with
        ``ahb_hready`` driven apart from ``ahb_hreadyout``

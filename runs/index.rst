@@ -1,0 +1,125 @@
+Runs
+====
+
+One line for each run that decided something. Timing is at the slow corner (1.08 V, 125 C)
+with 5% OCV and the 190 ps setup uncertainty, from each level's functional constraints;
+until the clock tree is built the clocks are ideal. Area is the die area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC count
+     - Area
+   * - S1
+     - pre-d328c35
+     - trig_tile
+     - synthesis
+     - +0.02 [#]_
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 17,472 cells
+   * - S1
+     - pre-d328c35
+     - trig_top
+     - synthesis
+     - +0.03 [#]_
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13,290 cells
+   * - P1
+     - d328c35
+     - trig_tile
+     - placement
+     - +0.629
+     - 0
+     - not run
+     - not run
+     - not run
+     - 0.552 mm2
+   * - P1
+     - d328c35
+     - trig_top
+     - placement
+     - -0.584
+     - -4.087
+     - not run
+     - not run
+     - not run
+     - 4.338 mm2
+   * - S2
+     - cea5058
+     - trig_tile
+     - synthesis
+     - -0.444 [#]_
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 19,843 cells
+   * - S2
+     - cea5058
+     - trig_top
+     - synthesis
+     - n/a [#]_
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13,777 cells
+   * - P2
+     - cea5058
+     - trig_tile
+     - placement
+     - +0.619
+     - 0
+     - not run
+     - not run
+     - not run
+     - 0.618 mm2
+   * - P2
+     - cea5058
+     - trig_top
+     - placement
+     - +0.041
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4.633 mm2
+   * - B1
+     - c017d8b
+     - trig_top
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - hits_per_cycle 1.0
+
+.. [#] S1 is the trial synthesis of the working tree before the RTL was first committed
+   (``synth_trial.rst``). Its slack is the synthesis tool's own estimate with estimated
+   wires and clock tree.
+.. [#] The top's S1 figure leaves out every path into and out of the tiles (no timing view
+   of the tile yet).
+.. [#] S2 figures are the plain timer's, with ideal clocks and unbuffered large nets, before
+   any repair; the tool's own estimate met 6.4 ns at both levels.
+.. [#] At S2 the top read the tile's placed timing view, and the plain timer's worst path
+   ran into a tile through nets that layout buffers; it is not a layout figure.
+
+P1 ran on the RTL of ``d328c35`` with ``TILE_ENTRIES = 16`` and the layout scripts that
+``fee435b`` then committed. Records: ``synth_trial.rst`` (S1), ``place_queue_path.rst`` (P1
+and P2). B1 is sign-off's bench check, all twelve runs passing, with
+``bench_hits_per_cycle = 1``.
