@@ -6,6 +6,11 @@ SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
 .DEFAULT_GOAL := test
 
+# installed kit and flow platform
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
 include tools/tools.mk
 
 BUILD = build
@@ -166,6 +171,7 @@ SYNTH_NETLIST_trig_top = $(TOP_NETLIST)
 SDC_trig_tile = $(TILE_SDC_FLOW)
 SDC_trig_top = $(TOP_SDC_FLOW)
 -include flow/flow.mk
+-include flow/flat.mk
 
 .PHONY: clean
 clean:

@@ -9,3 +9,7 @@ unset_case_analysis [get_ports scan_en]
 # static in the functional mode and timed by the shift constraints in the shift mode.
 set_false_path -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
+
+# scan_en is held low in the functional mode and timed at the shift period by the shift
+# constraints, so its setup at the core period is not checked here. Its hold stays checked.
+set_false_path -setup -from [get_ports scan_en]

@@ -42,20 +42,42 @@ COMMON_ENV = FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_C
   TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   PLACE_SITE=CoreSite MACRO_PLACE_HALO='10 10' MIN_ROUTING_LAYER=Metal2 TOP_UTILIZATION=$(TOP_UTILIZATION)
 
+ADDITIONAL_LEFS_trig_tile = $(SRAM_LEFS)
+ADDITIONAL_LEFS_trig_top = $(SRAM_LEFS) $(TILE_VIEWS)/trig_tile.lef
+
 # tile: 66 % of its core, signals on Metal2 to Metal4
 ENV_trig_tile = $(COMMON_ENV) DESIGN_NAME=trig_tile \
   SYNTH_NETLIST_FILES=$(SYNTH_NETLIST_trig_tile) SDC_FILE=$(SDC_trig_tile) \
   CORE_UTILIZATION=66 MAX_ROUTING_LAYER=Metal4 PLACE_DENSITY=0.72 \
-  ADDITIONAL_LEFS='$(SRAM_LEFS)' LIB_FILES='$(CELL_LIB_slow)'
+  ADDITIONAL_LEFS='$(ADDITIONAL_LEFS_trig_tile)' LIB_FILES='$(CELL_LIB_slow)'
 INPUTS_trig_tile = $(SYNTH_NETLIST_trig_tile) $(SDC_trig_tile) $(FUNC_SDC_trig_tile)
 
 # top: 60 % of its placeable area, signals on Metal2 to Metal5, tiles as macros
 ENV_trig_top = $(COMMON_ENV) DESIGN_NAME=trig_top \
   SYNTH_NETLIST_FILES=$(SYNTH_NETLIST_trig_top) SDC_FILE=$(SDC_trig_top) \
   CORE_UTILIZATION=$(TOP_UTILIZATION) MAX_ROUTING_LAYER=Metal5 PLACE_DENSITY=0.68 \
-  ADDITIONAL_LEFS='$(SRAM_LEFS) $(TILE_VIEWS)/trig_tile.lef' \
+  ADDITIONAL_LEFS='$(ADDITIONAL_LEFS_trig_top)' \
   LIB_FILES='$(CELL_LIB_slow) $(call sram_libs,slow) $(call tile_view,slow)'
 INPUTS_trig_top = $(SYNTH_NETLIST_trig_top) $(SDC_trig_top) $(FUNC_SDC_trig_top) $(TILE_VIEWS)/trig_tile.lef $(call tile_view,slow)
+
+# From the clock tree on, stages time the slow and the fast corner together. The tree's trunk
+# gets a buffer at least every CTS_BUF_DISTANCE um. Hold into the SRAMs needs 0.1 ns of margin
+# over the placement estimate, and the tile takes the same, since its routed hold came out
+# 0.08 ns below the estimate. Global routing leaves Metal2 the most room for pin access, and
+# the tile, which has no Metal5, keeps Metal3 open. At the top, Metal3 at 0.15 cut the global
+# overflow by two thirds, but the detailed router then stalled on a few Metal5 spacing markers.
+LATE_ENV = CTS_BUF_DISTANCE=160 HOLD_SLACK_MARGIN=0.1 RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+LATE_ENV_trig_tile = $(LATE_ENV) FAST_LIB_FILES='$(CELL_LIB_fast)' CTS_MAX_SKEW=0.15 \
+  GRT_ADJUSTMENTS='Metal2 0.65 Metal3 0.15 Metal4 0.15'
+LATE_ENV_trig_top = $(LATE_ENV) FAST_LIB_FILES='$(CELL_LIB_fast) $(call sram_libs,fast) $(call tile_view,fast)' \
+  CTS_MAX_SKEW=0.25 GRT_ADJUSTMENTS='Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15'
+LATE_INPUTS_trig_tile =
+LATE_INPUTS_trig_top = $(call tile_view,fast)
+
+# cell layouts for the GDS, blocks first
+GDS_trig_tile = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+GDS_trig_top = $(TILE_DIR)/final/trig_tile.gds $(GDS_trig_tile) $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+KLAYOUT ?= klayout
 
 # Writes the digest of a stage's inputs and settings, and touches it only when that changes.
 define digest
@@ -67,9 +89,10 @@ endef
 # Runs one flow script with a level's settings; the log stays beside the database.
 define run_stage
 @echo "== $(2) $(1)"
-@cd $(CURDIR) && env $(ENV_$(1)) RESULTS_DIR=$(BUILD_DIR)/$(1) $(3) \
+@start=$$(date +%s); cd $(CURDIR) && env $(ENV_$(1)) RESULTS_DIR=$(BUILD_DIR)/$(1) $(3) \
   $(PNR) $(FLOW_DIR)$(2).tcl > $(BUILD_DIR)/$(1)/$(4).log 2>&1 \
-  || { tail -n 30 $(BUILD_DIR)/$(1)/$(4).log; exit 1; }
+  || { tail -n 30 $(BUILD_DIR)/$(1)/$(4).log; exit 1; }; \
+  echo "   $(2) $(1): $$(( $$(date +%s) - start )) s"
 endef
 
 FORCE:
@@ -96,8 +119,40 @@ $(BUILD_DIR)/$(1)/3_place.digest: $(BUILD_DIR)/$(1)/2_3_pdn.odb $(SDC_$(1)) $(FU
 $(BUILD_DIR)/$(1)/3_place.odb: $(BUILD_DIR)/$(1)/3_place.digest
 	$$(call run_stage,$(1),place,INPUT_DB=$(BUILD_DIR)/$(1)/2_3_pdn.odb,3_place)
 
-$(BUILD_DIR)/$(1)/layout.png: $(BUILD_DIR)/$(1)/3_place.odb $(FLOW_DIR)picture.tcl
-	@cd $(CURDIR) && env $(ENV_$(1)) DEF_FILE=$(BUILD_DIR)/$(1)/3_place.def IMAGE=$$@ \
+$(BUILD_DIR)/$(1)/3_2_stitch.digest: $(BUILD_DIR)/$(1)/3_place.odb $(SDC_$(1)) $(FUNC_SDC_$(1)) $(FLOW_DIR)load.tcl $(FLOW_DIR)scan_stitch.tcl FORCE
+	$$(call digest,$$(ENV_$(1)))
+$(BUILD_DIR)/$(1)/3_2_stitch.odb: $(BUILD_DIR)/$(1)/3_2_stitch.digest
+	$$(call run_stage,$(1),scan_stitch,INPUT_DB=$(BUILD_DIR)/$(1)/3_place.odb,3_2_stitch)
+
+$(BUILD_DIR)/$(1)/4_cts.digest: $(BUILD_DIR)/$(1)/3_2_stitch.odb $(SDC_$(1)) $(FUNC_SDC_$(1)) $(LATE_INPUTS_$(1)) $(FLOW_DIR)load.tcl $(FLOW_DIR)cts.tcl $(FLOW_DIR)clock_report.tcl FORCE
+	$$(call digest,$$(ENV_$(1)) $$(LATE_ENV_$(1)))
+$(BUILD_DIR)/$(1)/4_cts.odb: $(BUILD_DIR)/$(1)/4_cts.digest
+	$$(call run_stage,$(1),cts,INPUT_DB=$(BUILD_DIR)/$(1)/3_2_stitch.odb $$(LATE_ENV_$(1)),4_cts)
+
+$(BUILD_DIR)/$(1)/5_2_route.digest: $(BUILD_DIR)/$(1)/4_cts.odb $(SDC_$(1)) $(FUNC_SDC_$(1)) $(LATE_INPUTS_$(1)) $(FLOW_DIR)load.tcl $(FLOW_DIR)route.tcl FORCE
+	$$(call digest,$$(ENV_$(1)) $$(LATE_ENV_$(1)))
+$(BUILD_DIR)/$(1)/5_2_route.odb: $(BUILD_DIR)/$(1)/5_2_route.digest
+	$$(call run_stage,$(1),route,INPUT_DB=$(BUILD_DIR)/$(1)/4_cts.odb $$(LATE_ENV_$(1)),5_route)
+
+$(BUILD_DIR)/$(1)/6_final.digest: $(BUILD_DIR)/$(1)/5_2_route.odb $(SDC_$(1)) $(FUNC_SDC_$(1)) $(LATE_INPUTS_$(1)) $(FLOW_DIR)load.tcl $(FLOW_DIR)finish.tcl $(FLOW_DIR)clock_report.tcl FORCE
+	$$(call digest,$$(ENV_$(1)) $$(LATE_ENV_$(1)))
+$(BUILD_DIR)/$(1)/6_final.odb: $(BUILD_DIR)/$(1)/6_final.digest
+	$$(call run_stage,$(1),finish,INPUT_DB=$(BUILD_DIR)/$(1)/5_2_route.odb $$(LATE_ENV_$(1)),6_final)
+	@head -n 4 $(BUILD_DIR)/$(1)/6_final.timing.rpt
+$(foreach file,$(1).def $(1).v $(1)_slow.spef $(1)_typ.spef $(1)_fast.spef,$(BUILD_DIR)/$(1)/final/$(file)): $(BUILD_DIR)/$(1)/6_final.odb
+
+# GDS: the final DEF with the cells' own layouts, merged by KLayout
+$(BUILD_DIR)/$(1)/6_gds.digest: $(BUILD_DIR)/$(1)/final/$(1).def $(GDS_$(1)) $(ADDITIONAL_LEFS_$(1)) $(FLOW_DIR)merge_gds.py FORCE
+	$$(call digest,$(PLATFORM_DIR))
+$(BUILD_DIR)/$(1)/final/$(1).gds: $(BUILD_DIR)/$(1)/6_gds.digest
+	@echo "== gds $(1)"
+	@cd $(CURDIR) && $(KLAYOUT) -zz -r $(FLOW_DIR)merge_gds.py -rd def=$(BUILD_DIR)/$(1)/final/$(1).def \
+	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd gds="$(GDS_$(1))" -rd out=$$@ \
+	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $$(ADDITIONAL_LEFS_$(1))" \
+	  > $(BUILD_DIR)/$(1)/6_gds.log 2>&1 || { tail -n 20 $(BUILD_DIR)/$(1)/6_gds.log; exit 1; }
+
+$(BUILD_DIR)/$(1)/layout.png: $(BUILD_DIR)/$(1)/6_final.odb $(FLOW_DIR)picture.tcl
+	@cd $(CURDIR) && env $(ENV_$(1)) DEF_FILE=$(BUILD_DIR)/$(1)/final/$(1).def IMAGE=$$@ \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(FLOW_DIR)picture.tcl > $(BUILD_DIR)/$(1)/picture.log 2>&1 \
 	  || { tail -n 20 $(BUILD_DIR)/$(1)/picture.log; exit 1; }
 
@@ -113,12 +168,18 @@ pdn-$(1): $(BUILD_DIR)/$(1)/2_3_pdn.odb
 place-$(1): $(BUILD_DIR)/$(1)/3_place.odb
 picture-$(1): $(BUILD_DIR)/$(1)/layout.png
 report-$(1): $(BUILD_DIR)/$(1)/3_place.timing.rpt
+stitch-$(1): $(BUILD_DIR)/$(1)/3_2_stitch.odb
+cts-$(1): $(BUILD_DIR)/$(1)/4_cts.odb
+route-$(1): $(BUILD_DIR)/$(1)/5_2_route.odb
+final-$(1): $(BUILD_DIR)/$(1)/6_final.odb
+gds-$(1): $(BUILD_DIR)/$(1)/final/$(1).gds
 
 # floorplan and scan targets on the placed design
 check-$(1): $(BUILD_DIR)/$(1)/3_place.odb
 	@$$(call check_floorplan,$(1),$(BUILD_DIR)/$(1)/3_place.def)
 
-.PHONY: floorplan-$(1) scan-$(1) pdn-$(1) place-$(1) picture-$(1) report-$(1) check-$(1)
+.PHONY: floorplan-$(1) scan-$(1) pdn-$(1) place-$(1) picture-$(1) report-$(1) check-$(1) \
+  stitch-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1)
 endef
 
 check_floorplan = cd $(CURDIR) && env $(ENV_$(1)) DEF_FILE=$(2) \
@@ -127,15 +188,14 @@ check_floorplan = cd $(CURDIR) && env $(ENV_$(1)) DEF_FILE=$(2) \
 $(eval $(call level_rules,trig_tile))
 $(eval $(call level_rules,trig_top))
 
-# tile views, one session per corner
-
+# tile views from the routed tile, one session per corner
 define view_rules
-$(TILE_VIEWS)/view_$(1).digest: $(TILE_DIR)/3_place.odb $(SDC_trig_tile) $(FUNC_SDC_trig_tile) $(FLOW_DIR)load.tcl $(FLOW_DIR)views.tcl FORCE
+$(TILE_VIEWS)/view_$(1).digest: $(TILE_DIR)/6_final.odb $(SDC_trig_tile) $(FUNC_SDC_trig_tile) $(FLOW_DIR)load.tcl $(FLOW_DIR)views.tcl FORCE
 	$$(call digest,$$(ENV_trig_tile) $(1))
 $(call tile_view,$(1)): $(TILE_VIEWS)/view_$(1).digest
 	@mkdir -p $(TILE_VIEWS)
-	$$(call run_stage,trig_tile,views,INPUT_DB=$(TILE_DIR)/3_place.odb CORNER=$(1) \
-	  LIB_FILES=$(CELL_LIB_$(1)),views/view_$(1))
+	$$(call run_stage,trig_tile,views,INPUT_DB=$(TILE_DIR)/6_final.odb CORNER=$(1) \
+	  LIB_FILES=$(CELL_LIB_$(1)) SPEF_FILE=$(TILE_DIR)/final/trig_tile_$(1).spef,views/view_$(1))
 endef
 $(foreach corner,$(CORNERS),$(eval $(call view_rules,$(corner))))
 $(TILE_VIEWS)/trig_tile.lef: $(call tile_view,slow)
@@ -153,5 +213,8 @@ check-bad-pin: $(TOP_DIR)/3_place.odb tests/cases/pin_on_wrong_edge.tcl
 	@grep -q "FAIL pin ahb_hsel" $(TOP_DIR)/bad_pin.check.log
 .PHONY: check-bad-pin
 
-layout: place-trig_tile views-trig_tile place-trig_top
+# The top's netlist links the tile's slow view, so its synthesis waits for the views.
+$(BUILD)/trig_top/synth/inputs.sha256: $(TILE_VIEWS)/trig_tile.lef $(foreach corner,$(CORNERS),$(call tile_view,$(corner)))
+
+layout: gds-trig_tile views-trig_tile gds-trig_top
 .PHONY: layout

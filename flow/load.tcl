@@ -5,6 +5,14 @@ if {[info exists ::env(NUM_CORES)]} {
   set_thread_count $::env(NUM_CORES)
 }
 
+# Stages after placement time the slow and the fast corner together, so that hold is repaired
+# where it is tightest.
+set corners {}
+if {[info exists ::env(FAST_LIB_FILES)]} {
+  set corners {slow fast}
+  define_corners {*}$corners
+}
+
 # libraries and design
 if {[info exists ::env(INPUT_DB)]} {
   read_db $::env(INPUT_DB)
@@ -15,8 +23,17 @@ if {[info exists ::env(INPUT_DB)]} {
     read_lef $lef
   }
 }
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+if {$corners eq {}} {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
 }
 if {![info exists ::env(INPUT_DB)]} {
   read_verilog $::env(SYNTH_NETLIST_FILES)

@@ -93,8 +93,9 @@ puts "place: [llength $pin_registers] SRAM capture flops placed beside their pin
 # weighed the same way. Routability is weighed too, since the tile has only Metal2 to Metal4.
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
-# The ports are not buffered: every port meets a register beside its pin, and a buffer would
-# spend the 1.2 ns and 1.6 ns that the tile keeps at its edge.
+# Every switching port gets a buffer of its own, as sign-off asks, though it costs a buffer
+# delay of the 1.2 ns and 1.6 ns that the tile keeps at its edge.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 

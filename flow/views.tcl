@@ -3,11 +3,12 @@
 # The constraints leave out their port drivers for a view: a driver on core_clk would be counted
 # into every arc.
 set ::abstract_view 1
+set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
+read_spef $::env(SPEF_FILE)
 
 set views $::env(RESULTS_DIR)/views
 file mkdir $views
-estimate_parasitics -placement
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(CORNER) $views/$::env(DESIGN_NAME)_$::env(CORNER).lib
 
 # The tile owns its signal layers and TopMetal1 over the core, so the abstract blocks them whole

@@ -1,0 +1,92 @@
+# Flat timing across the hierarchy: trig_top linked with the tile's own netlist under
+# u_tile0..u_tile3, each tile instance annotated with the tile's own parasitics.
+# Included by the top Makefile after flow/flow.mk, whose level settings and libraries it uses.
+
+FLAT_DIR := $(BUILD_DIR)/flat
+FLAT_THREADS ?= 4
+FLAT_CPUS ?= 0-3
+STA ?= sta
+FLAT_STA = taskset -c $(FLAT_CPUS) $(STA) -threads $(FLAT_THREADS) -no_init -no_splash -exit
+FLAT_SDC ?= $(FUNC_SDC_trig_top)
+FLAT_TILES := u_tile0 u_tile1 u_tile2 u_tile3
+FLAT_CORNERS := slow fast
+
+# placed: each level's netlist and estimated parasitics, written from its placement database.
+# The export runs on the check's own cores. Only its command gets them, because a setting
+# inherited by the layout stages would change their digests and rebuild them.
+flat_pnr = $(let PNR_THREADS PNR_CPUS,$(FLAT_THREADS) $(FLAT_CPUS),$(PNR))
+define flat_export
+$(FLAT_DIR)/placed/$(1).v $(FLAT_DIR)/placed/$(1).spef &: $(BUILD_DIR)/$(1)/3_place.odb $(SDC_$(1)) $(FLOW_DIR)load.tcl $(FLOW_DIR)flat_export.tcl
+	@mkdir -p $(FLAT_DIR)/placed
+	@echo "== flat export $(1)"
+	@start=$$$$(date +%s); cd $(CURDIR) && env $(ENV_$(1)) NUM_CORES=$(FLAT_THREADS) INPUT_DB=$(BUILD_DIR)/$(1)/3_place.odb \
+	  NETLIST_FILE=$(FLAT_DIR)/placed/$(1).v SPEF_FILE=$(FLAT_DIR)/placed/$(1).spef \
+	  $$(flat_pnr) $(FLOW_DIR)flat_export.tcl > $(FLAT_DIR)/placed/$(1).export.log 2>&1 \
+	  || { tail -n 20 $(FLAT_DIR)/placed/$(1).export.log; exit 1; }; \
+	  echo "   flat export $(1): $$$$(( $$$$(date +%s) - start )) s"
+endef
+$(eval $(call flat_export,trig_tile))
+$(eval $(call flat_export,trig_top))
+
+# One timing session: $(call flat_session,STAGE,CORNER,TILE_NETLIST TOP_NETLIST TILE_SPEF TOP_SPEF,OUT_DIR,EXTRA_SDC)
+# A session that stops early leaves its summary without the closing line, which the verdict counts.
+define flat_session
+@mkdir -p $(4)
+@echo "== flat timing $(1) $(2)"
+@rm -f $(4)/$(2).summary
+@cd $(CURDIR) && env STAGE=$(1) CORNER=$(2) LIB_FILES='$(CELL_LIB_$(2)) $(call sram_libs,$(2))' \
+  TILE_NETLIST=$(word 1,$(3)) TOP_NETLIST=$(word 2,$(3)) TILE_SPEF=$(word 3,$(3)) TOP_SPEF=$(word 4,$(3)) \
+  SDC_FILE=$(FLAT_SDC) EXTRA_SDC='$(5)' TILES='$(FLAT_TILES)' OUT_DIR=$(4) \
+  $(FLAT_STA) $(FLOW_DIR)flat_timing.tcl > $(4)/$(2).log 2>&1 || true
+endef
+
+# $(call flat_verdict,OUT_DIR): the summary of both corners, and failure on any FAIL line
+define flat_verdict
+@for corner in $(FLAT_CORNERS); do \
+  if ! tail -n 1 $(1)/$$corner.summary 2>/dev/null | grep -q '^checked'; then \
+    echo "FAIL  run    $$corner session did not finish, see $(1)/$$corner.log" >> $(1)/$$corner.summary; \
+  fi; \
+done
+@cat $(foreach corner,$(FLAT_CORNERS),$(1)/$(corner).summary) > $(1)/summary.txt
+@cat $(1)/summary.txt
+@if grep -q '^FAIL' $(1)/summary.txt; then echo "flat timing: FAIL ($(1)/summary.txt)"; exit 1; fi
+@echo "flat timing: PASS"
+endef
+
+# placed: ideal clocks, each level's estimated parasitics
+FLAT_PLACED = $(FLAT_DIR)/placed
+FLAT_PLACED_INPUTS = $(FLAT_PLACED)/trig_tile.v $(FLAT_PLACED)/trig_top.v $(FLAT_PLACED)/trig_tile.spef $(FLAT_PLACED)/trig_top.spef
+
+flat-placed: $(FLAT_PLACED_INPUTS) $(FLAT_SDC) $(FLOW_DIR)flat_timing.tcl
+	$(call flat_session,placed,slow,$(FLAT_PLACED_INPUTS),$(FLAT_PLACED),)
+	$(call flat_session,placed,fast,$(FLAT_PLACED_INPUTS),$(FLAT_PLACED),)
+	$(call flat_verdict,$(FLAT_PLACED))
+
+.PHONY: flat-placed
+
+# routed: propagated clocks, each level's extracted parasitics at the session's corner
+FLAT_ROUTED = $(FLAT_DIR)/routed
+flat_routed_inputs = $(BUILD_DIR)/trig_tile/final/trig_tile.v $(BUILD_DIR)/trig_top/final/trig_top.v \
+  $(BUILD_DIR)/trig_tile/final/trig_tile_$(1).spef $(BUILD_DIR)/trig_top/final/trig_top_$(1).spef
+
+flat-routed: $(foreach corner,$(FLAT_CORNERS),$(call flat_routed_inputs,$(corner))) $(FLAT_SDC) $(FLOW_DIR)flat_timing.tcl
+	$(call flat_session,routed,slow,$(call flat_routed_inputs,slow),$(FLAT_ROUTED),)
+	$(call flat_session,routed,fast,$(call flat_routed_inputs,fast),$(FLAT_ROUTED),)
+	$(call flat_verdict,$(FLAT_ROUTED))
+
+.PHONY: flat-routed
+
+# The check must fail on a placed design whose u_tile1 is clocked 0.9 ns late: the broadcast
+# into that tile then misses hold at the fast corner.
+FLAT_BAD = $(FLAT_DIR)/bad
+FLAT_BAD_CASE = tests/cases/tile1_clock_late.sdc
+
+flat-bad: $(FLAT_PLACED_INPUTS) $(FLAT_SDC) $(FLOW_DIR)flat_timing.tcl $(FLAT_BAD_CASE)
+	$(call flat_session,placed,fast,$(FLAT_PLACED_INPUTS),$(FLAT_BAD),$(FLAT_BAD_CASE))
+	@grep '^FAIL' $(FLAT_BAD)/fast.summary || { echo "flat-bad: the check passed a tile clocked late"; exit 1; }
+	@tail -n 1 $(FLAT_BAD)/fast.summary | grep -q '^checked' || { echo "flat-bad: the check did not finish"; exit 1; }
+	@grep -q '^FAIL  hold   fast   broadcast u_hub -> u_tile1 ' $(FLAT_BAD)/fast.summary \
+	  || { echo "flat-bad: the check failed, but not on the broadcast into u_tile1"; exit 1; }
+	@echo "flat-bad: the check failed as expected"
+
+.PHONY: flat-bad
