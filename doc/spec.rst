@@ -749,6 +749,14 @@ pass, and the outline is then fixed. ``TILE_ENTRIES`` is then set within 8 to 18
 26,000 cells per tile. Utilization is measured as standard-cell area, without fill and decap, over
 the placeable area.
 
+The first synthesis replaced the estimates. A tile came to 17,472 cells at 16 entries and 19,843
+at 18 entries, about 1,200 cells an entry, so ``TILE_ENTRIES`` is 18, the value in the allowed
+range nearest 26,000, and the window holds 72 hits. The top came to 13,777 cells with the four
+tiles and twelve SRAMs counted as one cell each, well below the 24,000 estimated. The cells are
+larger than estimated (16.5 um2 on average in the tile), so the placed tile is 736 x 839 um at 65%
+and the placed top 2,694 x 1,720 um (4.63 mm2) at 58% of its placeable area (run P2 in the run
+table). The outline is fixed at RTL freeze from the routed design.
+
 Pins and edges
 --------------
 
