@@ -145,9 +145,23 @@ early-trig_tile: $(BUILD)/trig_tile/3_place.def
 early-trig_top: $(BUILD)/trig_top/3_place.def
 	signoff run signoff/trig_top.toml --early $< --out $(BUILD)/signoff/early-trig_top
 
+# flat timing on the routed levels; a miss passes only while signoff/pending lists its key
+.PHONY: flat-routed-ci
+flat-routed-ci:
+	@rm -f $(BUILD)/flat/routed/summary.txt
+	@$(MAKE) --no-print-directory flat-routed || true
+	@test "$$(grep -c '^checked' $(BUILD)/flat/routed/summary.txt)" -eq 2 \
+	  || { echo "flat-routed-ci: the flat timing did not finish at both corners"; exit 1; }
+	@status=0; \
+	for key in $$(awk '$$1 == "FAIL" {print "flat_" $$2 "_" $$3}' $(BUILD)/flat/routed/summary.txt | sort -u); do \
+	  if grep -q "^$$key " signoff/pending; then echo "open: $$key, listed in signoff/pending"; \
+	  else echo "FAIL: $$key is not listed in signoff/pending"; status=1; fi; \
+	done; \
+	exit $$status
+
 # continuous integration: every step runs, each in its own log, and the summary line counts them
 CI_STEPS = unit test-top test-tile synth equiv-tile layout check-trig_tile check-trig_top \
-	check-bad-pin early-trig_tile early-trig_top
+	check-bad-pin early-trig_tile early-trig_top flat-routed-ci flat-bad
 
 .PHONY: ci
 ci:

@@ -49,3 +49,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL ties scan_out low and leaves scan_in unread"
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the scan interface is declared alike at both levels; the tile has no reset synchronizer, so test mode changes nothing inside it"
