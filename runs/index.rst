@@ -108,6 +108,36 @@ until the clock tree is built the clocks are ideal. Area is the die area.
      - n/a
      - n/a
      - hits_per_cycle 1.0
+   * - R2
+     - 9dc4877
+     - trig_tile
+     - routed
+     - +0.352
+     - 0
+     - +0.102
+     - 2 tracks
+     - 0
+     - 0.618 mm2
+   * - R2
+     - 9dc4877
+     - trig_top
+     - routed
+     - +0.173
+     - 0
+     - +0.042
+     - 2,335 tracks (161%)
+     - 0
+     - 4.631 mm2
+   * - T1
+     - 2aa6a50
+     - trig_tile
+     - whole sign-off
+     - +0.352
+     - 0
+     - +0.102
+     - n/a
+     - 0 (router and KLayout)
+     - 0.618 mm2
 
 .. [#] S1 is the trial synthesis of the working tree before the RTL was first committed
    (``synth_trial.rst``). Its slack is the synthesis tool's own estimate with estimated
@@ -121,5 +151,9 @@ until the clock tree is built the clocks are ideal. Area is the die area.
 
 P1 ran on the RTL of ``d328c35`` with ``TILE_ENTRIES = 16`` and the layout scripts that
 ``fee435b`` then committed. Records: ``synth_trial.rst`` (S1), ``place_queue_path.rst`` (P1
-and P2). B1 is sign-off's bench check, all twelve runs passing, with
-``bench_hits_per_cycle = 1``.
+and P2), ``route_first.rst`` (R1 and R2). B1 is sign-off's bench check, all twelve runs
+passing, with ``bench_hits_per_cycle = 1``. R2's timing is sign-off's ``slack`` check run
+alone; T1 is the tile's first whole sign-off run, whose report lines are in
+``signoff_trig_tile_T1.txt``. It passed 25 checks, left the mutant score open (21 of 30) and
+failed ``structure`` (the tile's unread ``test_mode``, now allowed with its reason) and
+``record`` (no recorded figures yet).

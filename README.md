@@ -7,26 +7,33 @@ coincidence, and emits a trigger record when the unclaimed causal partners of a 
 programmed majority. The design is one top level (`trig_top`, with 12 SRAMs) and one window tile
 (`trig_tile`) that is hardened once and placed four times.
 
-![trig_top after placement](runs/trig_top_placed.png)
+![trig_top after routing](runs/trig_top_routed.png)
 
-The design is **not signed off**. Both levels are placed at full size; clock trees, routing, GDS
-and the whole sign-off run are still to come, and every open item is listed in `signoff/pending`.
+The design is **not signed off**. Both levels are routed at full size and reach GDS. The tile's
+whole sign-off run (T1) passed 25 checks and failed two, and every open item is listed in
+`signoff/pending`.
 
 ## Targets and measured results
 
+Timing figures are sign-off's, on extracted parasitics with propagated clocks, 5% OCV and the
+locked uncertainty, unless the row names another check. Run names refer to `runs/index.rst`.
+
 | target | required | measured | commit, run |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C), setup | 6.4 ns, WNS >= 0 | tile +0.619 ns, top +0.041 ns after placement (ideal clocks, 5% OCV, 190 ps) | cea5058, run P2 |
-| hold at the fast corner | >= 0 | not measured yet (no clock tree) | |
-| throughput | 1.0 hit per cycle | see the bench's `FIGURE hits_per_cycle` (runs/index.rst) | |
-| latency, merge output to east pins | <= 16 cycles | 12 cycles (unit test of the datapath) | cea5058, `make unit` |
-| tile utilization | 66% | 65.0% placed | cea5058, run P2 |
-| top utilization (placeable area) | 60% | 57.8% placed | cea5058, run P2 |
-| die | <= 7 mm2 | 4.633 mm2 (2693.8 x 1719.9 um) | cea5058, run P2 |
-| tile cells (first synthesis) | about 26,000 | 19,843 at TILE_ENTRIES = 18 | cea5058, run S2 |
-| top cells (first synthesis) | about 24,000 | 13,777 with the tiles as macros | cea5058, run S2 |
-| core skew across tiles and top | <= 0.6 ns | not measured yet | |
-| static IR drop | 3% per rail (1% tile, 2% top) | not measured yet | |
+| core clock setup, slow corner (1.08 V, 125 C) | 6.4 ns, slack >= 0 | tile +0.352 ns, top +0.173 ns | 2aa6a50 T1 (tile); 9dc4877 R2 (top, `--only slack`) |
+| hold, fast corner | slack >= 0 | tile +0.102 ns, top +0.042 ns | as above |
+| claim-loop crossings, flat across the hierarchy | slack >= 0, no exception | all pass; worst setup +0.265 ns (configuration into u_tile2), worst hold +0.316 ns | 9dc4877 R2, `make flat-routed` |
+| core skew across tiles and top | <= 0.6 ns | 0.645 ns slow, 0.314 ns fast (**open**) | 9dc4877 R2, `make flat-routed` |
+| throughput | 1.0 hit per cycle | 1.0 (`bench_hits_per_cycle`) | 2aa6a50 T1 |
+| latency, merge output to east pins | <= 16 cycles | 12 cycles | cea5058, `make unit` |
+| static IR drop, tile share | <= 1% | 0.089% | 2aa6a50 T1 |
+| static IR drop, top share | <= 2% | not measured yet | |
+| tile utilization | 66% | 68.8% routed | 9dc4877 R2 |
+| top utilization (placeable area) | 60% | 61.4% routed | 9dc4877 R2 |
+| die | <= 7 mm2 | 4.631 mm2 (2692.8 x 1719.9 um) | 9dc4877 R2 |
+| tile cells (first synthesis) | about 26,000 | 19,843 at TILE_ENTRIES = 18 | cea5058 S2 |
+| top cells (first synthesis) | about 24,000 | 13,777 with the tiles as macros | cea5058 S2 |
+| tile DRC, LVS, antennas, routing | clean | clean | 2aa6a50 T1 |
 
 ## Building and testing
 
@@ -39,9 +46,11 @@ The test command is
 
     make ci
 
-It runs the unit testbenches, sign-off's lock, design and bench checks at both levels, synthesis,
-equivalence of the tile's netlist, the layout through placement, the floorplan checks (and their
-failing case), and sign-off's early checks on each placed design. Each step logs to `build/ci/`.
+It runs the unit testbenches, sign-off's lock, design, bench, coverage and mutant checks at both
+levels, synthesis, equivalence of the tile's netlist, the layout of both levels to GDS, the
+floorplan checks (and their failing case), sign-off's early checks on each placed design, and the
+flat timing across the hierarchy (and its failing case). Each step logs to `build/ci/`. A miss of
+the project's own checks passes there only while `signoff/pending` lists it.
 
 Other targets: `make synth`, `make layout`, `make report-trig_top`, `make picture-trig_top`,
 `make unit`, `make sim PLUSARGS=+test=workload`.
