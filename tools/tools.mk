@@ -21,3 +21,7 @@ SIM = poppy sim --threads $(THREADS)
 # equivalence
 # $(call equivalence,TOP,FILE_LIST,NETLIST,STAGES,WORK_DIR,CLOCKS)
 equivalence = bash tools/equiv.sh $(1) $(2) $(3) $(4) $(5) $(THREADS) "$(6)"
+
+# gate-level runs of a routed netlist: cell timing off, so the netlist starts from X and runs
+# with zero delays
+SIM_NETLIST = -nospecify --timescale 1ns/1ps
