@@ -127,6 +127,10 @@ unit:
 	  done; \
 	done
 
+# scan shift simulation on the final netlists, and the four-state check after reset
+include tests/scan/scan.mk
+include tests/xcheck/xcheck.mk
+
 # sign-off checks that need only the sources
 .PHONY: test test-tile test-top
 test: test-top test-tile
@@ -161,7 +165,8 @@ flat-routed-ci:
 
 # continuous integration: every step runs, each in its own log, and the summary line counts them
 CI_STEPS = unit test-top test-tile synth equiv-tile layout check-trig_tile check-trig_top \
-	check-bad-pin early-trig_tile early-trig_top flat-routed-ci flat-bad
+	check-bad-pin early-trig_tile early-trig_top flat-routed-ci flat-bad \
+	scan-tile scan-top scan-bad xcheck xcheck-bad
 
 .PHONY: ci
 ci:
