@@ -77,6 +77,10 @@ LATE_INPUTS_trig_top = $(call tile_view,fast)
 # cell layouts for the GDS, blocks first
 GDS_trig_tile = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 GDS_trig_top = $(TILE_DIR)/final/trig_tile.gds $(GDS_trig_tile) $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+# hardened blocks that the top places, turned by their DEF orientation
+BLOCKS_trig_tile =
+BLOCKS_trig_top = trig_tile
 KLAYOUT ?= klayout
 
 # Writes the digest of a stage's inputs and settings, and touches it only when that changes.
@@ -147,7 +151,7 @@ $(BUILD_DIR)/$(1)/6_gds.digest: $(BUILD_DIR)/$(1)/final/$(1).def $(GDS_$(1)) $(A
 $(BUILD_DIR)/$(1)/final/$(1).gds: $(BUILD_DIR)/$(1)/6_gds.digest
 	@echo "== gds $(1)"
 	@cd $(CURDIR) && $(KLAYOUT) -zz -r $(FLOW_DIR)merge_gds.py -rd def=$(BUILD_DIR)/$(1)/final/$(1).def \
-	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd gds="$(GDS_$(1))" -rd out=$$@ \
+	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd gds="$(GDS_$(1))" -rd out=$$@ -rd blocks="$(BLOCKS_$(1))" \
 	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $$(ADDITIONAL_LEFS_$(1))" \
 	  > $(BUILD_DIR)/$(1)/6_gds.log 2>&1 || { tail -n 20 $(BUILD_DIR)/$(1)/6_gds.log; exit 1; }
 

@@ -32,6 +32,17 @@ merge.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for gds in gds_files:
     layout.read(gds, merge)
 
+# A hardened block comes in from its LEF as an empty cell, so the DEF reader placed a turned
+# copy as if its outline had no size. Each such instance is moved so that its outline's lower
+# left corner lands on the point that the DEF gives, as for every other cell.
+blocks = set(names.get("blocks", "").split())
+for instance in top.each_inst():
+    if instance.cell.name in blocks:
+        placed = instance.trans.disp
+        corner = instance.bbox().p1
+        shift = pya.Vector(placed.x - corner.x, placed.y - corner.y)
+        instance.trans = pya.Trans(instance.trans.rot, instance.trans.is_mirror(), placed + shift)
+
 # Every cell that the design places must have a layout now. Cells inside the kit's own layouts
 # are left as they come (some SRAM bit-cell frames are empty there).
 missing = []
