@@ -2,6 +2,9 @@
 include = "signoff/trig_top.limits.toml"
 design = "design.json"
 
+# The decks of a die this size run longer than the default time-outs allow.
+patience = 3
+
 [files]
 synth = "build/trig_top/synth/trig_top.v"
 def = "build/trig_top/final/trig_top.def"
@@ -70,3 +73,9 @@ reason = "scan chains are stitched by the flow after placement; the RTL ties sca
 # release; the main rules run on every sign-off.
 [decks]
 extra_rules = false
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave takes 32-bit accesses only, so the byte address bits carry nothing; an AHB-Lite slave may ignore the burst type and the protection control; a sequential transfer is served as a non-sequential one, so only htrans[1] is read"
