@@ -138,6 +138,36 @@ until the clock tree is built the clocks are ideal. Area is the die area.
      - n/a
      - 0 (router and KLayout)
      - 0.618 mm2
+   * - T2
+     - 9081946
+     - trig_top
+     - whole sign-off
+     - +0.173
+     - 0
+     - +0.042
+     - n/a
+     - 0 (router); decks failed on the GDS
+     - 4.631 mm2
+   * - D2
+     - 5461b23
+     - trig_top
+     - decks (drc, lvs)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (main rules), LVS clean
+     - 4.631 mm2
+   * - T3
+     - 5461b23
+     - trig_tile
+     - whole sign-off
+     - +0.352
+     - 0
+     - +0.102
+     - n/a
+     - 0 (router and KLayout)
+     - 0.618 mm2, SIGNOFF PASS
 
 .. [#] S1 is the trial synthesis of the working tree before the RTL was first committed
    (``synth_trial.rst``). Its slack is the synthesis tool's own estimate with estimated
@@ -157,3 +187,12 @@ alone; T1 is the tile's first whole sign-off run, whose report lines are in
 ``signoff_trig_tile_T1.txt``. It passed 25 checks, left the mutant score open (21 of 30) and
 failed ``structure`` (the tile's unread ``test_mode``, now allowed with its reason) and
 ``record`` (no recorded figures yet).
+
+T2 is the top's first whole sign-off run (``signoff_trig_top_T2.txt``). Its LVS and DRC found
+the turned tiles misplaced in the merged GDS; D2 repeated both decks on the mended GDS with
+``--only drc,lvs``. Record: ``signoff_first.rst``.
+
+T3 repeated the tile's whole run after the fixes that T1 asked for and gave SIGNOFF PASS, with
+27 of 30 drawn mutants caught (90%) and all 20 control mutants (``signoff_trig_tile_T3.txt``).
+``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote in T3 and in the
+top's last whole run; sign-off's ``record`` check compares later runs with it.

@@ -9,9 +9,10 @@ programmed majority. The design is one top level (`trig_top`, with 12 SRAMs) and
 
 ![trig_top after routing](runs/trig_top_routed.png)
 
-The design is **not signed off**. Both levels are routed at full size and reach GDS. The tile's
-whole sign-off run (T1) passed 25 checks and failed two, and every open item is listed in
-`signoff/pending`.
+The design is **not signed off**. Both levels are routed at full size and reach GDS. The tile
+gave SIGNOFF PASS in its whole sign-off run T3. The top's first whole run (T2) failed on a GDS
+merge fault, since mended, and the project's flat timing still measures 0.645 ns of core skew
+against the 0.6 ns target; both are listed in `signoff/pending` or `runs/`.
 
 ## Targets and measured results
 
@@ -20,20 +21,21 @@ locked uncertainty, unless the row names another check. Run names refer to `runs
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| core clock setup, slow corner (1.08 V, 125 C) | 6.4 ns, slack >= 0 | tile +0.352 ns, top +0.173 ns | 2aa6a50 T1 (tile); 9dc4877 R2 (top, `--only slack`) |
-| hold, fast corner | slack >= 0 | tile +0.102 ns, top +0.042 ns | as above |
+| core clock setup, slow corner (1.08 V, 125 C) | 6.4 ns, slack >= 0 | tile +0.352 ns, top +0.173 ns | 5461b23 T3 (tile); 9081946 T2 (top) |
+| hold, fast corner | slack >= 0 | tile +0.102 ns, top +0.042 ns | 5461b23 T3 (tile); 9081946 T2 (top) |
 | claim-loop crossings, flat across the hierarchy | slack >= 0, no exception | all pass; worst setup +0.265 ns (configuration into u_tile2), worst hold +0.316 ns | 9dc4877 R2, `make flat-routed` |
 | core skew across tiles and top | <= 0.6 ns | 0.645 ns slow, 0.314 ns fast (**open**) | 9dc4877 R2, `make flat-routed` |
-| throughput | 1.0 hit per cycle | 1.0 (`bench_hits_per_cycle`) | 2aa6a50 T1 |
+| throughput | 1.0 hit per cycle | 1.0 (`bench_hits_per_cycle`) | 5461b23 T3 |
 | latency, merge output to east pins | <= 16 cycles | 12 cycles | cea5058, `make unit` |
-| static IR drop, tile share | <= 1% | 0.089% | 2aa6a50 T1 |
-| static IR drop, top share | <= 2% | not measured yet | |
+| static IR drop, tile share | <= 1% | 0.089% | 5461b23 T3 |
+| static IR drop, top share | <= 2% | 0.181% | 9081946 T2 |
 | tile utilization | 66% | 68.8% routed | 9dc4877 R2 |
 | top utilization (placeable area) | 60% | 61.4% routed | 9dc4877 R2 |
 | die | <= 7 mm2 | 4.631 mm2 (2692.8 x 1719.9 um) | 9dc4877 R2 |
 | tile cells (first synthesis) | about 26,000 | 19,843 at TILE_ENTRIES = 18 | cea5058 S2 |
 | top cells (first synthesis) | about 24,000 | 13,777 with the tiles as macros | cea5058 S2 |
-| tile DRC, LVS, antennas, routing | clean | clean | 2aa6a50 T1 |
+| DRC (main rules), LVS, antennas, routing | clean | clean at both levels; the top's decks without the kit's extra rules | 2aa6a50 T1 (tile); 5461b23 D2 (top decks), 9081946 T2 (top routing) |
+| power, workload | | tile 22.5 mW, top 140.0 mW with its tiles | 2aa6a50 T1, 9081946 T2 |
 
 ## Building and testing
 
