@@ -36,8 +36,8 @@ and the specification describes the design after the fix.
      - high
      - In test mode the synchronizer passes the reset pin straight to the domain's reset net.
        ``test_mode`` is 1 in shift and 0 in the functional mode.
-     - scan shift simulation through every chain at both levels, right after each reset (not
-       yet run: the chains are not stitched). ``+test=resets_traffic`` checks the bypass itself
+     - scan shift simulation through every chain at both levels, right after each reset
+       (``make scan-tile``, ``make scan-top``). ``+test=resets_traffic`` checks the bypass itself
    * - R3
      - An apply raises its request and ``fabric_rst_n`` falls about 12 ns later, while the core
        synchronizes the request. The source registers reset during the capture, and the core
@@ -85,7 +85,7 @@ and the specification describes the design after the fix.
        arrive 1.6 ns after the clock (4.6 ns inside). Each outside figure includes 0.6 ns of
        skew.
      - flat timing across the hierarchy at both corners, placed and routed, with the worst path
-       of each loop crossing (not yet run: the levels are placed, not routed)
+       of each loop crossing (``make flat-placed``, ``make flat-routed``)
    * - note 1
      - The two-port SRAM has no conflict handling. No failing case was shown.
      - note
