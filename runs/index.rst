@@ -168,6 +168,16 @@ until the clock tree is built the clocks are ideal. Area is the die area.
      - n/a
      - 0 (router and KLayout)
      - 0.618 mm2, SIGNOFF PASS
+   * - T4
+     - 5461b23
+     - trig_top
+     - whole sign-off
+     - +0.173
+     - 0
+     - +0.042
+     - n/a
+     - 0 (router and KLayout)
+     - 4.631 mm2, SIGNOFF PASS
 
 .. [#] S1 is the trial synthesis of the working tree before the RTL was first committed
    (``synth_trial.rst``). Its slack is the synthesis tool's own estimate with estimated
@@ -196,3 +206,6 @@ T3 repeated the tile's whole run after the fixes that T1 asked for and gave SIGN
 27 of 30 drawn mutants caught (90%) and all 20 control mutants (``signoff_trig_tile_T3.txt``).
 ``runs/signoff.csv`` holds the figures that ``signoff run --record`` wrote in T3 and in the
 top's last whole run; sign-off's ``record`` check compares later runs with it.
+
+T4 repeated the top's whole run at ``5461b23`` with ``--record`` and gave SIGNOFF PASS, with
+the tile's T3 report behind its ``levels`` check (``signoff_trig_top_T4.txt``).

@@ -65,3 +65,8 @@ T3 repeated the tile's whole run at ``5461b23`` with ``--record`` and gave SIGNO
 checks passed, the mutant check caught 27 of 30 (90%) and 20 of 20 control mutants, and
 lines and branches were covered in full. D2 repeated the top's decks on the mended GDS
 (``--only drc,lvs``): DRC (main rules) and LVS passed.
+
+T4 then repeated the top's whole run at ``5461b23`` with ``--record`` and gave SIGNOFF PASS:
+30 checks passed, with 90% of the drawn mutants and 95% of the control mutants caught,
+setup +0.173 ns and hold +0.042 ns. The design is still not signed off, because the
+project's flat timing measures 0.645 ns of core skew at the slow corner against 0.6 ns.
