@@ -57,6 +57,7 @@ foreach entry $sram_clocks {
   lassign $entry inst iterm
   dict lappend sram_pins [$inst getName] $iterm
 }
+set loaded_nets {}
 set buffered 0
 set ahead_count 0
 set shared 0
@@ -111,6 +112,7 @@ dict for {name pins} $sram_pins {
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       [$buffer findITerm A] connect $net
+      lappend loaded_nets $net
       set target [odb::dbNet_create $block [$buffer getName]_out]
       $target setSigType CLOCK
       [$buffer findITerm X] connect $target
@@ -136,6 +138,32 @@ dict for {name pins} $sram_pins {
   }
 }
 puts "cts: SRAM clocks through a buffer of their own $buffered ($ahead_count a level ahead), on a capture leaf $shared"
+
+# The tree sized each driver for its own loads, without the SRAM buffers added above. A driver
+# whose edge is now slow delays the whole branch below it, the SRAM's capture flops included, so
+# it gets the next stronger buffer until its edge is back within the limit.
+set clock_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_slew_limit 0.2
+estimate_parasitics -placement
+set upsized 0
+foreach net [lsort -unique $loaded_nets] {
+  set driver [driver_inst $net]
+  if {$driver eq ""} {
+    continue
+  }
+  while {true} {
+    set size [lsearch -exact $clock_buffers [[$driver getMaster] getName]]
+    set slew [get_property [get_pins [$driver getName]/X] slew_max_rise]
+    if {$size < 0 || $size == [llength $clock_buffers] - 1 || $slew <= $clock_slew_limit} {
+      break
+    }
+    $driver swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$size + 1}]]]
+    incr upsized
+  }
+  puts [format "cts: %s driven by %s %s, %.3f ns edge" [$net getName] [$driver getName] \
+    [[$driver getMaster] getName] [get_property [get_pins [$driver getName]/X] slew_max_rise]]
+}
+puts "cts: $upsized size steps on the drivers of SRAM clock buffers"
 detailed_placement
 
 # Port budgets count from the mean clock arrival, which is known only now.

@@ -178,12 +178,18 @@ route-$(1): $(BUILD_DIR)/$(1)/5_2_route.odb
 final-$(1): $(BUILD_DIR)/$(1)/6_final.odb
 gds-$(1): $(BUILD_DIR)/$(1)/final/$(1).gds
 
+# a script of one's own on a saved stage, for looking into a database:
+# make run-LEVEL SCRIPT=FILE STAGE=4_cts
+run-$(1):
+	cd $(CURDIR) && env $(ENV_$(1)) $(LATE_ENV_$(1)) RESULTS_DIR=$(BUILD_DIR)/$(1) \
+	  INPUT_DB=$(BUILD_DIR)/$(1)/$$(STAGE).odb $(PNR) $$(SCRIPT)
+
 # floorplan and scan targets on the placed design
 check-$(1): $(BUILD_DIR)/$(1)/3_place.odb
 	@$$(call check_floorplan,$(1),$(BUILD_DIR)/$(1)/3_place.def)
 
 .PHONY: floorplan-$(1) scan-$(1) pdn-$(1) place-$(1) picture-$(1) report-$(1) check-$(1) \
-  stitch-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1)
+  stitch-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1) run-$(1)
 endef
 
 check_floorplan = cd $(CURDIR) && env $(ENV_$(1)) DEF_FILE=$(2) \
