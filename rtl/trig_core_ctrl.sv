@@ -44,8 +44,8 @@ module trig_core_ctrl
   input  logic                           table_write_ready,
   output logic [TABLE_ADDRESS_WIDTH-1:0] table_write_address,
   output logic [TABLE_MACROS-1:0]        table_write_select,
-  output logic [TABLE_WORD_WIDTH-1:0]    table_write_mask,
-  output logic [TABLE_WORD_WIDTH-1:0]    table_write_data,
+  output logic                           table_write_half,
+  output logic [TABLE_HALF_WIDTH-1:0]    table_write_data,
 
   // event counts
   input  logic                           hit_issued,
@@ -244,8 +244,8 @@ module trig_core_ctrl
 
   // table write request
   assign table_write_select = 4'b0001 << table_word[2:1];
-  assign table_write_mask = table_word[0] ? {32'hFFFF_FFFF, 32'd0} : {32'd0, 32'hFFFF_FFFF};
-  assign table_write_data = {table_word_data, table_word_data};
+  assign table_write_half = table_word[0];
+  assign table_write_data = table_word_data;
 
   // event counters
   always_ff @(posedge core_clk or negedge core_reset_n) begin

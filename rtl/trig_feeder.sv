@@ -16,7 +16,7 @@ module trig_feeder
   input  logic [HIT_WIDTH-1:0] hit_data,
 
   output logic                 head_valid,
-  output logic [HIT_WIDTH-1:0] head_data,
+  output logic [KEY_WIDTH-1:0] head_data,
   input  logic                 pop
 );
 
@@ -110,14 +110,14 @@ module trig_feeder
   localparam int SPARE_COUNT_WIDTH = $clog2(SPARE_ENTRIES + 1);
 
   logic                         head_full;
-  logic [HIT_WIDTH-1:0]         head_word;
-  logic [HIT_WIDTH-1:0]         spare_data [SPARE_ENTRIES];
+  logic [KEY_WIDTH-1:0]         head_word;
+  logic [KEY_WIDTH-1:0]         spare_data [SPARE_ENTRIES];
   logic [SPARE_INDEX_WIDTH-1:0] spare_read;
   logic [SPARE_INDEX_WIDTH-1:0] spare_write;
   logic [SPARE_COUNT_WIDTH-1:0] spare_count;
   logic                         read_issued;
   logic                         capture_valid;
-  logic [HIT_WIDTH-1:0]         capture_data;
+  logic [KEY_WIDTH-1:0]         capture_data;
   logic [2:0]                   in_flight;
 
   assign in_flight = 3'(head_full) + 3'(spare_count) + 3'(capture_valid) + 3'(read_issued);
@@ -133,9 +133,11 @@ module trig_feeder
     end
   end
 
-  // SRAM read data goes straight into this register, which loads every cycle.
+  // SRAM read data goes straight into this register, which loads every cycle. The FIFO keeps
+  // the whole hit, but the local multiplicity is never used, so only the time, string and floor
+  // go on from here.
   always_ff @(posedge core_clk) begin
-    capture_data <= read_data;
+    capture_data <= read_data[HIT_WIDTH-1:MULT_WIDTH];
   end
 
   // head and spare entries

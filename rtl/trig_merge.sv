@@ -14,7 +14,7 @@ module trig_merge
   input  logic                                   hold,
 
   input  logic [NUM_STREAMS-1:0]                 head_valid,
-  input  logic [NUM_STREAMS-1:0][HIT_WIDTH-1:0]  head_data,
+  input  logic [NUM_STREAMS-1:0][KEY_WIDTH-1:0]  head_data,
   output logic [NUM_STREAMS-1:0]                 pop,
 
   output logic                                   issue_valid,
@@ -24,8 +24,7 @@ module trig_merge
   output logic                                   pass_over
 );
 
-  localparam int KEY_WIDTH = TIME_WIDTH + STRING_WIDTH + FLOOR_WIDTH;
-  localparam int TIME_LSB = HIT_WIDTH - TIME_WIDTH;
+  localparam int TIME_LSB = KEY_WIDTH - TIME_WIDTH;
 
   logic [NUM_STREAMS-1:0] eligible;
   logic [NUM_STREAMS-1:0] waited;
@@ -79,7 +78,7 @@ module trig_merge
     end
     for (int first = 0; first < NUM_STREAMS; first++) begin
       for (int second = first + 1; second < NUM_STREAMS; second++) begin
-        difference[first][second] = head_data[second][HIT_WIDTH-1:TIME_LSB] - head_data[first][HIT_WIDTH-1:TIME_LSB];
+        difference[first][second] = head_data[second][KEY_WIDTH-1:TIME_LSB] - head_data[first][KEY_WIDTH-1:TIME_LSB];
         earlier[first][second] = difference[first][second][TIME_WIDTH-1];
       end
     end
@@ -108,7 +107,7 @@ module trig_merge
   always_comb begin
     selected = '0;
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
-      selected = selected | (head_data[stream][HIT_WIDTH-1:MULT_WIDTH] & {KEY_WIDTH{winner[stream]}});
+      selected = selected | (head_data[stream] & {KEY_WIDTH{winner[stream]}});
     end
   end
 

@@ -13,6 +13,7 @@ package trig_pkg;
   localparam int STRING_WIDTH = 5;
   localparam int FLOOR_WIDTH = 5;
   localparam int MULT_WIDTH = 6;
+  localparam int KEY_WIDTH = TIME_WIDTH + STRING_WIDTH + FLOOR_WIDTH;
   localparam int NUM_STRINGS = 32;
 
   // configuration fields
@@ -40,6 +41,7 @@ package trig_pkg;
   // distance table
   localparam int TABLE_MACROS = 4;
   localparam int TABLE_WORD_WIDTH = ROW_WIDTH / TABLE_MACROS;
+  localparam int TABLE_HALF_WIDTH = TABLE_WORD_WIDTH / 2;
   localparam int TABLE_ADDRESS_WIDTH = 1 + STRING_WIDTH;
   localparam int PAGE_ADDRESS_WIDTH = TABLE_ADDRESS_WIDTH + 3;
 

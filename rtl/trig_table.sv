@@ -23,8 +23,8 @@ module trig_table
   output logic                              write_ready,
   input  logic [TABLE_ADDRESS_WIDTH-1:0]    write_address,
   input  logic [TABLE_MACROS-1:0]           write_select,
-  input  logic [TABLE_WORD_WIDTH-1:0]       write_mask,
-  input  logic [TABLE_WORD_WIDTH-1:0]       write_data,
+  input  logic                              write_half,
+  input  logic [TABLE_HALF_WIDTH-1:0]       write_data,
 
   // hit and row (stage 2)
   output logic                              row_valid,
@@ -40,8 +40,8 @@ module trig_table
   logic                           write_clk;
   logic [TABLE_ADDRESS_WIDTH-1:0] slot_address;
   logic [TABLE_MACROS-1:0]        slot_select;
-  logic [TABLE_WORD_WIDTH-1:0]    slot_mask;
-  logic [TABLE_WORD_WIDTH-1:0]    slot_data;
+  logic                           slot_half;
+  logic [TABLE_HALF_WIDTH-1:0]    slot_data;
 
   assign write_ready = 1'b1;
   assign write_accept = write_valid & write_ready;
@@ -64,9 +64,18 @@ module trig_table
   always_ff @(posedge write_clk) begin
     slot_address <= write_address;
     slot_select <= write_select;
-    slot_mask <= write_mask;
+    slot_half <= write_half;
     slot_data <= write_data;
   end
+
+  // A write covers one 32-bit half of an SRAM word. The slot holds the half and its data once,
+  // and both are spread to the word's 64 pins only at the SRAMs, so the strips' mouths carry 33
+  // write nets instead of 128.
+  logic [TABLE_WORD_WIDTH-1:0] word_mask;
+  logic [TABLE_WORD_WIDTH-1:0] word_data;
+
+  assign word_mask = slot_half ? {{TABLE_HALF_WIDTH{1'b1}}, {TABLE_HALF_WIDTH{1'b0}}} : {{TABLE_HALF_WIDTH{1'b0}}, {TABLE_HALF_WIDTH{1'b1}}};
+  assign word_data = {slot_data, slot_data};
 
   // SRAM port
   // Quiesce turns the enables off at the pins one cycle before the core reset, so a reset
@@ -85,8 +94,8 @@ module trig_table
       .enable(port_enable[macro]),
       .write_enable(write_active),
       .address(port_address),
-      .write_data(slot_data),
-      .write_mask(slot_mask),
+      .write_data(word_data),
+      .write_mask(word_mask),
       .read_data(read_data[TABLE_WORD_WIDTH*macro +: TABLE_WORD_WIDTH])
     );
   end

@@ -182,8 +182,8 @@ module trig_top
   logic                             table_write_ready;
   logic [TABLE_ADDRESS_WIDTH-1:0]   table_write_address;
   logic [TABLE_MACROS-1:0]          table_write_select;
-  logic [TABLE_WORD_WIDTH-1:0]      table_write_mask;
-  logic [TABLE_WORD_WIDTH-1:0]      table_write_data;
+  logic                             table_write_half;
+  logic [TABLE_HALF_WIDTH-1:0]      table_write_data;
   logic                             issue_valid;
   logic                             pass_over;
   logic                             record_valid;
@@ -216,7 +216,7 @@ module trig_top
     .table_write_ready(table_write_ready),
     .table_write_address(table_write_address),
     .table_write_select(table_write_select),
-    .table_write_mask(table_write_mask),
+    .table_write_half(table_write_half),
     .table_write_data(table_write_data),
     .hit_issued(issue_valid),
     .trigger_pulse(record_valid),
@@ -226,7 +226,7 @@ module trig_top
   // feeders
   logic                                  accept_enable;
   logic [NUM_STREAMS-1:0]                head_valid;
-  logic [NUM_STREAMS-1:0][HIT_WIDTH-1:0] head_data;
+  logic [NUM_STREAMS-1:0][KEY_WIDTH-1:0] head_data;
   logic [NUM_STREAMS-1:0]                pop;
 
   assign accept_enable = core_ready & ~core_quiesce;
@@ -326,7 +326,7 @@ module trig_top
     .write_ready(table_write_ready),
     .write_address(table_write_address),
     .write_select(table_write_select),
-    .write_mask(table_write_mask),
+    .write_half(table_write_half),
     .write_data(table_write_data),
     .row_valid(row_valid),
     .row_time(row_time),

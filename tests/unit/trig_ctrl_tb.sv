@@ -91,8 +91,8 @@ module trig_ctrl_tb;
   logic         table_write_ready;
   logic [5:0]   table_write_address;
   logic [3:0]   table_write_select;
-  logic [63:0]  table_write_mask;
-  logic [63:0]  table_write_data;
+  logic         table_write_half;
+  logic [31:0]  table_write_data;
   logic         hit_issued;
   logic         trigger_pulse;
   logic         pass_over_pulse;
@@ -203,7 +203,7 @@ module trig_ctrl_tb;
     .table_write_ready(table_write_ready),
     .table_write_address(table_write_address),
     .table_write_select(table_write_select),
-    .table_write_mask(table_write_mask),
+    .table_write_half(table_write_half),
     .table_write_data(table_write_data),
     .hit_issued(hit_issued),
     .trigger_pulse(trigger_pulse),
@@ -265,8 +265,8 @@ module trig_ctrl_tb;
   logic        write_slot;
   logic [5:0]  slot_address;
   logic [3:0]  slot_select;
-  logic [63:0] slot_mask;
-  logic [63:0] slot_data;
+  logic        slot_half;
+  logic [31:0] slot_data;
   int          table_writes = 0;
   int          writes_cut = 0;
   logic        table_always_ready = 1'b0;
@@ -289,7 +289,7 @@ module trig_ctrl_tb;
       if (table_write_valid && table_write_ready) begin
         slot_address <= table_write_address;
         slot_select <= table_write_select;
-        slot_mask <= table_write_mask;
+        slot_half <= table_write_half;
         slot_data <= table_write_data;
       end
     end
@@ -303,7 +303,11 @@ module trig_ctrl_tb;
       table_writes++;
       for (int sram = 0; sram < 4; sram++) begin
         if (slot_select[sram]) begin
-          table_memory[sram][slot_address] = (table_memory[sram][slot_address] & ~slot_mask) | (slot_data & slot_mask);
+          if (slot_half) begin
+            table_memory[sram][slot_address][63:32] = slot_data;
+          end else begin
+            table_memory[sram][slot_address][31:0] = slot_data;
+          end
         end
       end
     end

@@ -214,8 +214,8 @@ module trig_top_smoke_tb;
       if (dut.head_valid[stream] !== due) begin
         fail($sformatf("stream %0d head valid %b, expected %b", stream, dut.head_valid[stream], due));
       end
-      if (dut.head_valid[stream] && dut.head_data[stream] !== waiting[stream][0].data) begin
-        fail($sformatf("stream %0d head %h, expected %h", stream, dut.head_data[stream], waiting[stream][0].data));
+      if (dut.head_valid[stream] && dut.head_data[stream] !== waiting[stream][0].data[63:6]) begin
+        fail($sformatf("stream %0d head %h, expected %h", stream, dut.head_data[stream], waiting[stream][0].data[63:6]));
       end
     end
 
@@ -233,7 +233,7 @@ module trig_top_smoke_tb;
       if (eligible[stream]) begin
         if (chosen < 0) begin
           chosen = stream;
-        end else if (signed'(dut.head_data[stream][63:16] - dut.head_data[chosen][63:16]) < 0) begin
+        end else if (signed'(dut.head_data[stream][57:10] - dut.head_data[chosen][57:10]) < 0) begin
           chosen = stream;
         end
       end
