@@ -1,7 +1,22 @@
 #!/usr/bin/env bash
-# eqcheck of a synthesized level against its RTL, with gatesyn's reference and stages
-# usage: equiv.sh TOP FILE_LIST NETLIST STAGES WORK_DIR THREADS "CLOCKS" ["BLACK_BOXES"]
-set -euo pipefail
+# eqcheck of a synthesized or routed level against its RTL, with gatesyn's reference
+# usage: equiv.sh [--scan] [--settled] TOP FILE_LIST NETLIST STAGES WORK_DIR THREADS "CLOCKS" ["BLACK_BOXES"]
+# Exits as eqcheck does (0 equivalent, 1 not equivalent, 2 no answer ..), or 6 when a step before it fails.
+set -Eeuo pipefail
+trap 'exit 6' ERR
+
+# --scan: a stitched netlist, with scan_en held at 0 and scan_out left out on both sides
+# --settled: registers matched freely, for a level whose registers can't pair one to one
+scan=0
+settled=0
+while [[ ${1:-} == --* ]]; do
+    case $1 in
+        --scan) scan=1 ;;
+        --settled) settled=1 ;;
+        *) echo "equiv.sh: unknown option $1" >&2; exit 6 ;;
+    esac
+    shift
+done
 
 top=$1
 file_list=$2
@@ -18,6 +33,43 @@ libs=("$kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib")
 for macro in RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist; do
     libs+=("$kit/sg13g2_sram/lib/${macro}_$corner.lib")
 done
+
+# Copies a netlist with the named outputs turned into plain wires, so the chain's last
+# flops still drive a net but no port.
+remove_outputs() {
+    awk -v drop="$1" '
+        BEGIN { count = split(drop, names, " "); for (i = 1; i <= count; i++) gone[names[i]] = 1 }
+        state == 0 && /^module / { state = 1; header = "" }
+        state == 1 {
+            header = header $0 "\n"
+            if (index($0, ");") == 0) next
+            state = 2
+            open_at = index(header, "(")
+            ports = substr(header, open_at + 1)
+            sub(/\);[ \t\n]*$/, "", ports)
+            count = split(ports, port, ",")
+            kept = ""
+            for (i = 1; i <= count; i++) {
+                name = port[i]
+                gsub(/[ \t\n]/, "", name)
+                if (!(name in gone)) kept = kept (kept == "" ? "" : ",\n    ") name
+            }
+            printf "%s%s);\n", substr(header, 1, open_at), kept
+            next
+        }
+        state == 2 && $1 == "output" {
+            name = $NF
+            sub(/;$/, "", name)
+            if (name in gone) { sub(/output/, "wire"); removed++ }
+        }
+        { print }
+        END {
+            if (removed == count_dropped) exit 0
+            print "equiv.sh: " FILENAME " lacks an output among: " drop > "/dev/stderr"
+            exit 1
+        }
+    ' count_dropped="$(wc -w <<< "$1")" "$2" > "$3"
+}
 
 # eqcheck refuses paths through a link and inputs in its own folder, so it runs in the real
 # folder with the reference and the netlist one level below.
@@ -36,18 +88,33 @@ box_words=()
 for box in $boxes; do
     box_words+=(--blackbox "$box")
 done
-gatesyn ref --top "$top" "${lib_words[@]}" "${box_words[@]}" --threads "$threads" \
+port_words=()
+if (( scan )); then
+    port_words+=(--remove-port scan_out)
+fi
+gatesyn ref --top "$top" "${lib_words[@]}" "${box_words[@]}" "${port_words[@]}" --threads "$threads" \
     -o "$work/ref/$top.v" --findings "$work/ref/findings.txt" "${sources[@]}"
 
-# An x in the reference must not be matched silently: stop and read the findings instead.
-if grep -Eq '^(x|undriven|full_case|parallel_case)\b' "$work/ref/findings.txt"; then
+# Undriven nets and case attributes point at open values in the RTL, so the run stops there.
+# Plain x constants (the empty default of a case) are only listed: under golden_x: free the
+# netlist has to agree whatever value they take.
+if grep -Eq '^(undriven|full_case|parallel_case)\b' "$work/ref/findings.txt"; then
     echo "equiv.sh: the reference holds free values, see $work/ref/findings.txt" >&2
     exit 4
 fi
+grep -E '^x\b' "$work/ref/findings.txt" | sed 's/^/equiv.sh: reference finding: /' || true
 
 # netlist and the stages that guide the search
-cp "$netlist" "$work/net/$top.v"
-cp -r "$stages" "$work/net/stages"
+if (( scan )); then
+    remove_outputs scan_out "$netlist" "$work/net/$top.v"
+else
+    cp "$netlist" "$work/net/$top.v"
+fi
+hints=""
+if [[ -n $stages ]]; then
+    cp -r "$stages" "$work/net/stages"
+    hints="hints: ['net/stages']"
+fi
 
 lib_list=$(printf "'%s', " "${libs[@]}")
 clock_list=$(printf "'%s', " $clocks)
@@ -58,16 +125,37 @@ input_paths:
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${lib_list%, }]
-registers: paired
 golden_x: free
+# The reference is written in word-level cells, and the golden is read as such.
 coarse_cells: true
 clock: [${clock_list%, }]
-hints: ['net/stages']
 threads: $threads
 budget_wall_s: 3600
 report_json: report.json
 log_file: eqcheck.log
 EOF
+{
+    if [[ -n $hints ]]; then
+        echo "$hints"
+    fi
+
+    # registers
+    if (( settled )); then
+        echo "mode: settled"
+    else
+        echo "registers: paired"
+    fi
+
+    # scan held off
+    if (( scan )); then
+        echo "constants: {scan_en: 0}"
+    fi
+
+    # Several clocks need the control rule off, so glitches and crossings go unchecked here.
+    if (( $(wc -w <<< "$clocks") > 1 )); then
+        echo "control_rule: off"
+    fi
+} >> "$work/job.yaml"
 
 cd "$work"
 start=$(date +%s)

@@ -22,6 +22,20 @@ SIM = poppy sim --threads $(THREADS)
 # $(call equivalence,TOP,FILE_LIST,NETLIST,STAGES,WORK_DIR,CLOCKS)
 equivalence = bash tools/equiv.sh $(1) $(2) $(3) $(4) $(5) $(THREADS) "$(6)"
 
+# a routed netlist with its scan chains held off, where STAGES may be empty
+# $(call equivalence_routed,TOP,FILE_LIST,NETLIST,STAGES,WORK_DIR,CLOCKS,BLACK_BOXES)
+equivalence_routed = bash tools/equiv.sh --scan $(EQUIV_ROUTED_OPTIONS_$(1)) $(1) $(2) $(3) "$(4)" $(5) \
+	$(THREADS) "$(6)" "$(7)"
+
+# The top's registers that reset to 1 (the configuration defaults) are held inverted in the
+# kit's flop, which resets to 0. Paired registers need the same polarity, and polarity: either
+# needs plain clears, which the handshakes' clears from both domains are not. So the top's
+# registers are matched freely, and the first ticks after power-up go unseen.
+EQUIV_ROUTED_OPTIONS_trig_top = --settled
+
+# exit status of a check that found a difference
+EQUIV_DIFFERENT = 1
+
 # gate-level runs of a routed netlist: cell timing off, so the netlist starts from X and runs
 # with zero delays
 SIM_NETLIST = -nospecify --timescale 1ns/1ps
