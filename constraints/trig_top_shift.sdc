@@ -24,7 +24,11 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports test_mode]
 
 # port drive and load
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The hand-off timing views are written without port drivers, because a driver on core_clk
+# would be counted into every arc of the view.
+if {![info exists ::abstract_view] || !$::abstract_view} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 

@@ -66,7 +66,7 @@ INPUTS_trig_top = $(SYNTH_NETLIST_trig_top) $(SDC_trig_top) $(FUNC_SDC_trig_top)
 # 0.08 ns below the estimate. Global routing leaves Metal2 the most room for pin access, and
 # the tile, which has no Metal5, keeps Metal3 open. At the top, Metal3 at 0.15 cut the global
 # overflow by two thirds, but the detailed router then stalled on a few Metal5 spacing markers.
-LATE_ENV = CTS_BUF_DISTANCE=160 HOLD_SLACK_MARGIN=0.1 RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+LATE_ENV = CTS_BUF_DISTANCE=160 HOLD_SLACK_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 LATE_ENV_trig_tile = $(LATE_ENV) FAST_LIB_FILES='$(CELL_LIB_fast)' CTS_MAX_SKEW=0.15 \
   GRT_ADJUSTMENTS='Metal2 0.65 Metal3 0.15 Metal4 0.15'
 LATE_ENV_trig_top = $(LATE_ENV) FAST_LIB_FILES='$(CELL_LIB_fast) $(call sram_libs,fast) $(call tile_view,fast)' \
@@ -138,10 +138,16 @@ $(BUILD_DIR)/$(1)/5_2_route.digest: $(BUILD_DIR)/$(1)/4_cts.odb $(SDC_$(1)) $(FU
 $(BUILD_DIR)/$(1)/5_2_route.odb: $(BUILD_DIR)/$(1)/5_2_route.digest
 	$$(call run_stage,$(1),route,INPUT_DB=$(BUILD_DIR)/$(1)/4_cts.odb $$(LATE_ENV_$(1)),5_route)
 
-$(BUILD_DIR)/$(1)/6_final.digest: $(BUILD_DIR)/$(1)/5_2_route.odb $(SDC_$(1)) $(FUNC_SDC_$(1)) $(LATE_INPUTS_$(1)) $(FLOW_DIR)load.tcl $(FLOW_DIR)finish.tcl $(FLOW_DIR)clock_report.tcl FORCE
+$(BUILD_DIR)/$(1)/5_3_eco.digest: $(BUILD_DIR)/$(1)/5_2_route.odb $(SDC_$(1)) $(FUNC_SDC_$(1)) $(LATE_INPUTS_$(1)) $(FLOW_DIR)load.tcl $(FLOW_DIR)eco.tcl FORCE
+	$$(call digest,$$(ENV_$(1)) $$(LATE_ENV_$(1)))
+$(BUILD_DIR)/$(1)/5_3_eco.odb: $(BUILD_DIR)/$(1)/5_3_eco.digest
+	$$(call run_stage,$(1),eco,INPUT_DB=$(BUILD_DIR)/$(1)/5_2_route.odb $$(LATE_ENV_$(1)),5_3_eco)
+	@grep '^eco:' $(BUILD_DIR)/$(1)/5_3_eco.log
+
+$(BUILD_DIR)/$(1)/6_final.digest: $(BUILD_DIR)/$(1)/5_3_eco.odb $(SDC_$(1)) $(FUNC_SDC_$(1)) $(LATE_INPUTS_$(1)) $(FLOW_DIR)load.tcl $(FLOW_DIR)finish.tcl $(FLOW_DIR)clock_report.tcl FORCE
 	$$(call digest,$$(ENV_$(1)) $$(LATE_ENV_$(1)))
 $(BUILD_DIR)/$(1)/6_final.odb: $(BUILD_DIR)/$(1)/6_final.digest
-	$$(call run_stage,$(1),finish,INPUT_DB=$(BUILD_DIR)/$(1)/5_2_route.odb $$(LATE_ENV_$(1)),6_final)
+	$$(call run_stage,$(1),finish,INPUT_DB=$(BUILD_DIR)/$(1)/5_3_eco.odb $$(LATE_ENV_$(1)),6_final)
 	@head -n 4 $(BUILD_DIR)/$(1)/6_final.timing.rpt
 $(foreach file,$(1).def $(1).v $(1)_slow.spef $(1)_typ.spef $(1)_fast.spef,$(BUILD_DIR)/$(1)/final/$(file)): $(BUILD_DIR)/$(1)/6_final.odb
 
@@ -175,6 +181,7 @@ report-$(1): $(BUILD_DIR)/$(1)/3_place.timing.rpt
 stitch-$(1): $(BUILD_DIR)/$(1)/3_2_stitch.odb
 cts-$(1): $(BUILD_DIR)/$(1)/4_cts.odb
 route-$(1): $(BUILD_DIR)/$(1)/5_2_route.odb
+eco-$(1): $(BUILD_DIR)/$(1)/5_3_eco.odb
 final-$(1): $(BUILD_DIR)/$(1)/6_final.odb
 gds-$(1): $(BUILD_DIR)/$(1)/final/$(1).gds
 
@@ -184,12 +191,12 @@ run-$(1):
 	cd $(CURDIR) && env $(ENV_$(1)) $(LATE_ENV_$(1)) RESULTS_DIR=$(BUILD_DIR)/$(1) \
 	  INPUT_DB=$(BUILD_DIR)/$(1)/$$(STAGE).odb $(PNR) $$(SCRIPT)
 
-# floorplan and scan targets on the placed design
-check-$(1): $(BUILD_DIR)/$(1)/3_place.odb
-	@$$(call check_floorplan,$(1),$(BUILD_DIR)/$(1)/3_place.def)
+# floorplan and scan targets on the placed and stitched design
+check-$(1): $(BUILD_DIR)/$(1)/3_2_stitch.odb
+	@$$(call check_floorplan,$(1),$(BUILD_DIR)/$(1)/3_2_stitch.def)
 
 .PHONY: floorplan-$(1) scan-$(1) pdn-$(1) place-$(1) picture-$(1) report-$(1) check-$(1) \
-  stitch-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1) run-$(1)
+  stitch-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) run-$(1)
 endef
 
 check_floorplan = cd $(CURDIR) && env $(ENV_$(1)) DEF_FILE=$(2) \
@@ -198,30 +205,61 @@ check_floorplan = cd $(CURDIR) && env $(ENV_$(1)) DEF_FILE=$(2) \
 $(eval $(call level_rules,trig_tile))
 $(eval $(call level_rules,trig_top))
 
-# tile views from the routed tile, one session per corner
+# Timing views and abstract from a routed level, one session per corner: with several corners
+# loaded, the fast view would get the slow clock-to-output. The tile's feed the top; the top's
+# are for chip integration.
+VIEW_LIBS_trig_tile = $(CELL_LIB_$(1))
+VIEW_LIBS_trig_top = $(CELL_LIB_$(1)) $(call sram_libs,$(1)) $(call tile_view,$(1))
 define view_rules
-$(TILE_VIEWS)/view_$(1).digest: $(TILE_DIR)/6_final.odb $(SDC_trig_tile) $(FUNC_SDC_trig_tile) $(FLOW_DIR)load.tcl $(FLOW_DIR)views.tcl FORCE
-	$$(call digest,$$(ENV_trig_tile) $(1))
-$(call tile_view,$(1)): $(TILE_VIEWS)/view_$(1).digest
-	@mkdir -p $(TILE_VIEWS)
-	$$(call run_stage,trig_tile,views,INPUT_DB=$(TILE_DIR)/6_final.odb CORNER=$(1) \
-	  LIB_FILES=$(CELL_LIB_$(1)) SPEF_FILE=$(TILE_DIR)/final/trig_tile_$(1).spef,views/view_$(1))
+$(BUILD_DIR)/$(1)/views/view_$(2).digest: $(BUILD_DIR)/$(1)/6_final.odb $(SDC_$(1)) $(FUNC_SDC_$(1)) $(call VIEW_LIBS_$(1),$(2)) $(FLOW_DIR)load.tcl $(FLOW_DIR)views.tcl FORCE
+	$$(call digest,$$(ENV_$(1)) $(2))
+$(BUILD_DIR)/$(1)/views/$(1)_$(2).lib: $(BUILD_DIR)/$(1)/views/view_$(2).digest
+	@mkdir -p $(BUILD_DIR)/$(1)/views
+	$$(call run_stage,$(1),views,INPUT_DB=$(BUILD_DIR)/$(1)/6_final.odb CORNER=$(2) \
+	  LIB_FILES='$(call VIEW_LIBS_$(1),$(2))' SPEF_FILE=$(BUILD_DIR)/$(1)/final/$(1)_$(2).spef,views/view_$(2))
 endef
-$(foreach corner,$(CORNERS),$(eval $(call view_rules,$(corner))))
-$(TILE_VIEWS)/trig_tile.lef: $(call tile_view,slow)
+$(foreach level,trig_tile trig_top,$(foreach corner,$(CORNERS),$(eval $(call view_rules,$(level),$(corner)))))
+$(foreach level,trig_tile trig_top,$(eval $(BUILD_DIR)/$(level)/views/$(level).lef: $(BUILD_DIR)/$(level)/views/$(level)_slow.lib))
 
 views-trig_tile: $(foreach corner,$(CORNERS),$(call tile_view,$(corner)))
-.PHONY: views-trig_tile
+views-trig_top: $(foreach corner,$(CORNERS),$(TOP_DIR)/views/trig_top_$(corner).lib)
+.PHONY: views-trig_tile views-trig_top
 
-# The check must fail on a placed top whose register port has a pin moved to the south edge.
-check-bad-pin: $(TOP_DIR)/3_place.odb tests/cases/pin_on_wrong_edge.tcl
-	@cd $(CURDIR) && env $(ENV_trig_top) DEF_FILE=$(TOP_DIR)/3_place.def BAD_DEF=$(TOP_DIR)/bad_pin.def \
+# Hand-off views of each level in one folder: GDS, abstract, Liberty and parasitics at each
+# corner, netlist, and the constraints of both modes.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+define handoff_rules
+handoff-$(1): gds-$(1) views-$(1)
+	@rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
+	@cp $(BUILD_DIR)/$(1)/final/$(1).gds $(BUILD_DIR)/$(1)/final/$(1).v $(BUILD_DIR)/$(1)/views/$(1).lef \
+	  $(foreach corner,$(CORNERS),$(BUILD_DIR)/$(1)/views/$(1)_$(corner).lib $(BUILD_DIR)/$(1)/final/$(1)_$(corner).spef) \
+	  $(FUNC_SDC_$(1)) $(subst _func,_shift,$(FUNC_SDC_$(1))) $(HANDOFF_DIR)/$(1)/
+	@cd $(HANDOFF_DIR)/$(1) && sha256sum * > SHA256SUMS && ls -l
+.PHONY: handoff-$(1)
+endef
+$(foreach level,trig_tile trig_top,$(eval $(call handoff_rules,$(level))))
+handoff: handoff-trig_tile handoff-trig_top
+.PHONY: handoff
+
+# The check must fail on a stitched top whose register port has a pin moved to the south edge.
+check-bad-pin: $(TOP_DIR)/3_2_stitch.odb tests/cases/pin_on_wrong_edge.tcl
+	@cd $(CURDIR) && env $(ENV_trig_top) DEF_FILE=$(TOP_DIR)/3_2_stitch.def BAD_DEF=$(TOP_DIR)/bad_pin.def \
 	  $(OPENROAD) -no_splash -exit tests/cases/pin_on_wrong_edge.tcl > $(TOP_DIR)/bad_pin.log 2>&1
 	@if $(call check_floorplan,trig_top,$(TOP_DIR)/bad_pin.def) > $(TOP_DIR)/bad_pin.check.log 2>&1; then \
 	  echo "check-bad-pin: the check passed a pin on the wrong edge"; exit 1; fi
 	@grep -h "FAIL" $(TOP_DIR)/bad_pin.check.log
 	@grep -q "FAIL pin ahb_hsel" $(TOP_DIR)/bad_pin.check.log
 .PHONY: check-bad-pin
+
+# The check must fail on a stitched tile with one scan data pin left open.
+check-bad-chain: $(TILE_DIR)/3_2_stitch.odb tests/cases/chain_cut.tcl
+	@cd $(CURDIR) && env $(ENV_trig_tile) DEF_FILE=$(TILE_DIR)/3_2_stitch.def BAD_DEF=$(TILE_DIR)/bad_chain.def \
+	  $(OPENROAD) -no_splash -exit tests/cases/chain_cut.tcl > $(TILE_DIR)/bad_chain.log 2>&1
+	@if $(call check_floorplan,trig_tile,$(TILE_DIR)/bad_chain.def) > $(TILE_DIR)/bad_chain.check.log 2>&1; then \
+	  echo "check-bad-chain: the check passed an open chain"; exit 1; fi
+	@grep -h "FAIL" $(TILE_DIR)/bad_chain.check.log
+	@grep -q "FAIL scan_chains" $(TILE_DIR)/bad_chain.check.log
+.PHONY: check-bad-chain
 
 # The top's netlist links the tile's slow view, so its synthesis waits for the views.
 $(BUILD)/trig_top/synth/inputs.sha256: $(TILE_VIEWS)/trig_tile.lef $(foreach corner,$(CORNERS),$(call tile_view,$(corner)))

@@ -78,15 +78,6 @@ report_tns
 save_stage 5_1_grt
 
 detailed_route -output_drc $::env(RESULTS_DIR)/5_2_route_drc.rpt -verbose 1
-
-# The tree's wires now differ from their estimate by about 0.1 ns at the SRAMs and along the scan
-# chains, so timing is repaired once more on extracted wires. The margins cover the corners'
-# 12 % of capacitance, which this extraction leaves out.
-repair_routed_timing -setup_margin 0.1 -hold_margin 0.08 \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -design_args [list -cap_margin 15 -slew_margin 10] \
-  -route_args [list -output_drc $::env(RESULTS_DIR)/5_2_route_drc.rpt]
 check_antennas -report_file $::env(RESULTS_DIR)/5_2_antenna.rpt
-check_wiring
 
 save_stage 5_2_route
