@@ -127,9 +127,24 @@ unit:
 	  done; \
 	done
 
-# scan shift simulation on the final netlists, and the four-state check after reset
+# scan shift simulation on the final netlists, the four-state check after reset, and the
+# equivalence of the routed netlists with the RTL
 include tests/scan/scan.mk
 include tests/xcheck/xcheck.mk
+include tests/equiv/equiv.mk
+
+# static IR drop of the two levels together, from their whole sign-off runs
+IR_TILE_REPORT ?= $(BUILD)/signoff/trig_tile/report.json
+IR_TOP_REPORT ?= $(BUILD)/signoff/trig_top/report.json
+
+.PHONY: ir-total ir-total-bad
+ir-total:
+	python3 tests/ir/ir_total.py --tile $(IR_TILE_REPORT) --top $(IR_TOP_REPORT)
+
+# A tile at its whole share under a top just over its own must fail.
+ir-total-bad:
+	@if python3 tests/ir/ir_total.py --tile tests/cases/ir_tile_share.json --top tests/cases/ir_top_over.json; then \
+	  echo "ir-total-bad: the sum passed at 3.1 %"; exit 1; fi
 
 # sign-off checks that need only the sources
 .PHONY: test test-tile test-top
@@ -163,10 +178,26 @@ flat-routed-ci:
 	done; \
 	exit $$status
 
+# routed levels: router DRC markers, the flow's routed slack and wiring faults; a miss passes
+# only while signoff/pending lists its key
+ROUTED_CHECK = python3 tests/routed/routed_check.py
+
+.PHONY: routed-ci routed-bad
+routed-ci: layout
+	$(foreach level,$(LEVELS),$(ROUTED_CHECK) --level $(level) --drc $(BUILD)/$(level)/6_final_drc.rpt \
+	  --timing $(BUILD)/$(level)/6_final.timing.rpt --wiring $(BUILD)/$(level)/5_3_eco.log &&) true
+
+# a router report with one short must fail
+routed-bad:
+	@if $(ROUTED_CHECK) --level trig_top --drc tests/cases/routed_drc_short.rpt \
+	  --timing $(BUILD)/trig_top/6_final.timing.rpt --wiring $(BUILD)/trig_top/5_3_eco.log; then \
+	  echo "routed-bad: a DRC marker passed"; exit 1; fi
+
 # continuous integration: every step runs, each in its own log, and the summary line counts them
-CI_STEPS = unit test-top test-tile synth equiv-tile layout check-trig_tile check-trig_top \
-	check-bad-pin early-trig_tile early-trig_top flat-routed-ci flat-bad \
-	scan-tile scan-top scan-bad xcheck xcheck-bad
+CI_STEPS = unit test-top test-tile synth equiv-tile layout routed-ci routed-bad check-trig_tile check-trig_top \
+	check-bad-pin check-bad-chain early-trig_tile early-trig_top flat-routed-ci flat-bad \
+	scan-tile scan-top scan-bad xcheck xcheck-bad \
+	equiv-routed-tile equiv-routed-top equiv-routed-bad ir-total-bad
 
 .PHONY: ci
 ci:
@@ -180,6 +211,31 @@ ci:
 	    failed=$$((failed + 1)); echo "ci: $$step FAILED ($$(( $$(date +%s) - start )) s)"; \
 	    tail -n 30 $(BUILD)/ci/$$step.log; \
 	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Sign-off: every level rebuilt to GDS and its hand-off views, the whole sign-off run of each
+# level, tile first, and the project's own checks on the same build. Each step runs even if one
+# before it failed, and the summary line counts them.
+SIGNOFF_STEPS = signoff-trig_tile signoff-trig_top unit flat-routed scan-tile scan-top xcheck \
+	equiv-routed-tile equiv-routed-top ir-total
+
+.PHONY: signoff signoff-trig_tile signoff-trig_top
+signoff-trig_tile signoff-trig_top: signoff-%: layout handoff
+	signoff run signoff/$*.toml
+
+signoff: layout handoff
+	@mkdir -p $(BUILD)/signoff-log
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff-log/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "signoff: $$step passed ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "signoff: $$step FAILED ($$(( $$(date +%s) - start )) s)"; \
+	  fi; \
+	  tail -n 3 $(BUILD)/signoff-log/$$step.log; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

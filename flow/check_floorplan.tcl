@@ -215,7 +215,153 @@ foreach inst $cells {
 }
 result [expr {$flops > 0 && $plain eq {}}] scan_flops "$flops flops, [llength $plain] without scan [lrange $plain 0 4]"
 result [expr {$loose eq {}}] scan_pins "[llength $loose] scan flops with an open SCE or SCD [lrange $loose 0 4]"
-puts "NOTE scan_chains: not judged, the chains are stitched after the first global placement in a later round"
+
+# scan chains: traced from each scan_in port through scan data pins to its scan_out port, in one
+# clock domain, at most chain_limit flops, and not ending on a synchronizer's first stage.
+# Buffers on the way are passed; a block's chain counts as one link from its scan_in to the
+# scan_out of the same index.
+set chain_limit 1000
+
+proc is_buffer {master} {
+  return [string match sg13g2_buf_* [$master getName]]
+}
+
+# scan successors of a net: scan data pins, block scan inputs and scan_out ports, found through
+# buffers
+proc scan_successors {net} {
+  set found {}
+  set nets [list $net]
+  set seen [dict create]
+  while {$nets ne {}} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match {scan_out*} [$bterm getName]]} {
+        lappend found [list port $bterm]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        lappend found [list flop $inst]
+      } elseif {[$master isBlock] && [string match {scan_in*} $pin]} {
+        lappend found [list block $iterm]
+      } elseif {[is_buffer $master]} {
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL"} {
+          lappend nets $out
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# clock domain of a flop: the clock port behind its clock pin, through buffers and clock gates
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return "none"
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return "none"
+    }
+    set net [$input getNet]
+  }
+  return "none"
+}
+
+set chained [dict create]
+set chain_faults {}
+set chain_count 0
+set longest 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^scan_in\[(\d+)\]$} $name -> index]} {
+    continue
+  }
+  incr chain_count
+  set net [$bterm getNet]
+  set length 0
+  set domains {}
+  set last ""
+  set end ""
+  while {$net ne "NULL" && $end eq ""} {
+    set next [scan_successors $net]
+    if {[llength $next] != 1} {
+      lappend chain_faults "$name: [llength $next] scan successors after [expr {$last eq {} ? {the port} : [$last getName]}]"
+      break
+    }
+    lassign [lindex $next 0] kind object
+    switch $kind {
+      port {
+        set end [$object getName]
+      }
+      flop {
+        if {[dict exists $chained [$object getName]]} {
+          lappend chain_faults "$name: [$object getName] is on two chains"
+          break
+        }
+        dict set chained [$object getName] $index
+        incr length
+        lappend domains [clock_domain $object]
+        set last $object
+        set net [[$object findITerm Q] getNet]
+      }
+      block {
+        regexp {\[(\d+)\]} [[$object getMTerm] getName] -> block_index
+        lappend domains block
+        set last [$object getInst]
+        set net [[[$object getInst] findITerm "scan_out\[$block_index\]"] getNet]
+      }
+    }
+  }
+  if {$end eq ""} {
+    if {$net eq "NULL"} {
+      lappend chain_faults "$name: the chain stops at an open pin"
+    }
+    continue
+  }
+  set longest [expr {max($longest, $length)}]
+  if {$end ne "scan_out\[$index\]"} {
+    lappend chain_faults "$name: ends at $end"
+  }
+  if {[llength [lsort -unique $domains]] > 1} {
+    lappend chain_faults "$name: clock domains [lsort -unique $domains]"
+  }
+  if {$length > $chain_limit} {
+    lappend chain_faults "$name: $length flops"
+  }
+  if {$last ne "" && [regexp {(^|\.)(pin_|release_)?capture\$} [$last getName]]} {
+    lappend chain_faults "$name: ends on the synchronizer stage [$last getName]"
+  }
+}
+set unchained [expr {$flops - [dict size $chained]}]
+result [expr {$chain_count > 0 && $chain_faults eq {} && $unchained == 0}] scan_chains \
+  "$chain_count chains, [dict size $chained] flops on them, longest $longest of at most $chain_limit, $unchained flops off every chain [lrange $chain_faults 0 3]"
 
 # pin sides
 proc side_of {bterm} {
