@@ -6,7 +6,8 @@ markaryd-trig is delivered as one hard block, ``trig_top``, which contains four 
 the window tile ``trig_tile``. It sits between the four 10GBASE-R receivers on its west side and
 the event builder on its east side, with the AHB-Lite fabric to the north. The hand-off holds the
 GDS, the LEF, Liberty views at the slow (1.08 V, 125 C), typical and fast (1.32 V) corners, the
-netlist, SPEF and the SDC of both modes.
+netlist, SPEF and the SDC of both modes. ``make handoff`` builds them and writes them, with their
+checksums, into ``build/handoff/trig_top``, and the tile's into ``build/handoff/trig_tile``.
 
 Clocks
 ======

@@ -218,12 +218,13 @@ result [expr {$loose eq {}}] scan_pins "[llength $loose] scan flops with an open
 
 # scan chains: traced from each scan_in port through scan data pins to its scan_out port, in one
 # clock domain, at most chain_limit flops, and not ending on a synchronizer's first stage.
-# Buffers on the way are passed; a block's chain counts as one link from its scan_in to the
+# Buffers, delay cells and inverters on the way are passed; a block's chain counts as one link from its scan_in to the
 # scan_out of the same index.
 set chain_limit 1000
 
+# Repair may put buffers, delay cells and inverters into a chain after placement.
 proc is_buffer {master} {
-  return [string match sg13g2_buf_* [$master getName]]
+  return [regexp {^sg13g2_(buf|dlygate|inv)_?} [$master getName]]
 }
 
 # scan successors of a net: scan data pins, block scan inputs and scan_out ports, found through
@@ -256,9 +257,11 @@ proc scan_successors {net} {
       } elseif {[$master isBlock] && [string match {scan_in*} $pin]} {
         lappend found [list block $iterm]
       } elseif {[is_buffer $master]} {
-        set out [[$inst findITerm X] getNet]
-        if {$out ne "NULL"} {
-          lappend nets $out
+        foreach pin {X Y} {
+          set output [$inst findITerm $pin]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
         }
       }
     }

@@ -195,8 +195,12 @@ run-$(1):
 check-$(1): $(BUILD_DIR)/$(1)/3_2_stitch.odb
 	@$$(call check_floorplan,$(1),$(BUILD_DIR)/$(1)/3_2_stitch.def)
 
+# the same on the routed design, whose utilization fixes the outline
+check-final-$(1): $(BUILD_DIR)/$(1)/6_final.odb
+	@$$(call check_floorplan,$(1),$(BUILD_DIR)/$(1)/final/$(1).def)
+
 .PHONY: floorplan-$(1) scan-$(1) pdn-$(1) place-$(1) picture-$(1) report-$(1) check-$(1) \
-  stitch-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) run-$(1)
+  check-final-$(1) stitch-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) run-$(1)
 endef
 
 check_floorplan = cd $(CURDIR) && env $(ENV_$(1)) DEF_FILE=$(2) \
