@@ -91,9 +91,10 @@ proc port_names {pattern} {
 }
 
 # Cell area once every flop is a scan flop, and with the tie cells, buffers and resized cells that
-# placement adds. The factors were measured on the first placement of each level: the top gains
-# a tie cell for each SRAM test pin and buffers on its long SRAM, hub and tile wires.
-array set repair_growth {trig_tile 1.05 trig_top 1.25}
+# placement, the clock tree and the routed repairs add. The factors were measured on the routed
+# design: the tile came to 68.9% at 1.05, and the top to 60.3% at 1.25, since it gains a tie cell
+# for each SRAM test pin and buffers on its long SRAM, hub and tile wires.
+array set repair_growth {trig_tile 1.10 trig_top 1.25}
 set scan_area [expr {[um [$scan_master getWidth]] * [um [$scan_master getHeight]]}]
 set cell_area 0.0
 set macros {}
