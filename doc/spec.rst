@@ -757,6 +757,29 @@ larger than estimated (16.5 um2 on average in the tile), so the placed tile is 7
 and the placed top 2,694 x 1,720 um (4.63 mm2) at 58% of its placeable area (run P2 in the run
 table). The outline is fixed at RTL freeze from the routed design.
 
+The floorplan script sizes the tile from its cell area with every flop a scan flop, times the
+growth that the clock tree and repairs bring (1.10 for the tile and 1.25 for the top, both read
+from routed runs). Run R4 then gave the outline below, which is the one proposed for the RTL
+freeze. The height of both levels is set by the west column of SRAMs, so only the widths follow
+the utilization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - level
+     - die
+     - core
+     - routed utilization
+   * - ``trig_tile``
+     - 770.9 x 839.2 um, 0.647 mm2
+     - 755.5 x 824.0 um
+     - 65.4% (target 66%)
+   * - ``trig_top``
+     - 2,755.2 x 1,719.9 um, 4.739 mm2
+     - 2,739.8 x 1,704.8 um
+     - 59.7% of the placeable area (target 60%)
+
 Pins and edges
 --------------
 

@@ -126,11 +126,21 @@ set placeable [expr {([lindex $core 2] - [lindex $core 0]) * ([lindex $core 3] -
 set utilization [expr {100.0 * $cell_area / $placeable}]
 set target $::env(CORE_UTILIZATION)
 
-# The placed design carries repair buffers, so it may lie a few points off the floorplan's aim.
+# The target holds for the routed design within a few points. Before the clock tree and the
+# routed repairs a design lies lower: the tile gained 2.8 points from its stitched to its routed
+# database in R4, so a design without wires may lie up to 6 points under the target.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 set tolerance 3.0
-result [expr {abs($utilization - $target) <= $tolerance}] utilization [format \
-  "%.1f%% (target %s%% within %.0f points): %.0f um2 of cells on %.0f um2 placeable, core %.1f x %.1f um" \
-  $utilization $target $tolerance $cell_area $placeable \
+set below [expr {$routed ? $tolerance : 6.0}]
+result [expr {$utilization >= $target - $below && $utilization <= $target + $tolerance}] utilization [format \
+  "%.1f%% against %s%% %s, %.0f points under to %.0f over allowed: %.0f um2 of cells on %.0f um2 placeable, core %.1f x %.1f um" \
+  $utilization $target [expr {$routed ? "routed" : "before routing"}] $below $tolerance $cell_area $placeable \
   [expr {[lindex $core 2] - [lindex $core 0]}] [expr {[lindex $core 3] - [lindex $core 1]}]]
 
 # routing layers

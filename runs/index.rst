@@ -178,6 +178,66 @@ until the clock tree is built the clocks are ideal. Area is the die area.
      - n/a
      - 0 (router and KLayout)
      - 4.631 mm2, SIGNOFF PASS
+   * - C1
+     - a87dd97
+     - trig_top
+     - routed
+     - +0.027 (flow)
+     - 0
+     - +0.069 (flow)
+     - not read
+     - 0
+     - 4.631 mm2, core skew 0.884 ns
+   * - C2
+     - a45ba85
+     - trig_top
+     - routed
+     - +0.375 (flow)
+     - 0
+     - +0.103 (flow)
+     - 2,958 tracks
+     - 0
+     - 4.620 mm2, core skew 0.371 ns
+   * - R3
+     - 50aa7e3
+     - trig_tile
+     - routed, ECO
+     - +0.289 (flow)
+     - 0
+     - +0.101 (flow)
+     - 0
+     - 0
+     - 0.618 mm2, 68.9% routed
+   * - R3
+     - 50aa7e3
+     - trig_top
+     - routed, ECO
+     - +0.142 (flow)
+     - 0
+     - +0.087 (flow)
+     - 4,476 tracks (118%)
+     - 0
+     - 4.620 mm2, 60.3% routed, core skew 0.391 ns
+   * - R4
+     - 1c7b3a8
+     - trig_tile
+     - routed, ECO
+     - +0.271 (flow)
+     - 0
+     - +0.109 (flow)
+     - 0 (105%)
+     - 0
+     - 0.647 mm2, 65.4% routed
+   * - R4
+     - 1c7b3a8
+     - trig_top
+     - routed, ECO
+     - +0.157 (flow)
+     - 0
+     - +0.086 (flow)
+     - 3,262 tracks (111%)
+     - 0
+     - 4.739 mm2, 59.7% routed, core skew 0.485 ns
 
 .. [#] S1 is the trial synthesis of the working tree before the RTL was first committed
    (``synth_trial.rst``). Its slack is the synthesis tool's own estimate with estimated
