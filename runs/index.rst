@@ -238,6 +238,26 @@ until the clock tree is built the clocks are ideal. Area is the die area.
      - 3,262 tracks (111%)
      - 0
      - 4.739 mm2, 59.7% routed, core skew 0.485 ns
+   * - T5
+     - 1c7b3a8
+     - trig_tile
+     - whole sign-off
+     - +0.316
+     - 0
+     - +0.114
+     - n/a
+     - 0 (router and KLayout)
+     - 0.647 mm2, SIGNOFF PASS
+   * - T6
+     - 1c7b3a8
+     - trig_top
+     - whole sign-off
+     - +0.125
+     - 0
+     - +0.058
+     - n/a
+     - 0 (router and KLayout)
+     - 4.739 mm2, SIGNOFF PASS
 
 .. [#] S1 is the trial synthesis of the working tree before the RTL was first committed
    (``synth_trial.rst``). Its slack is the synthesis tool's own estimate with estimated
@@ -269,3 +289,15 @@ top's last whole run; sign-off's ``record`` check compares later runs with it.
 
 T4 repeated the top's whole run at ``5461b23`` with ``--record`` and gave SIGNOFF PASS, with
 the tile's T3 report behind its ``levels`` check (``signoff_trig_top_T4.txt``).
+
+C1, C2, R3 and R4 are in ``skew_table_strips.rst``, where the RTL and clock changes that brought
+the core skew within 0.6 ns are recorded; R4 also sizes the tile for 66% on the routed design,
+which gives the outline proposed for the RTL freeze. Their WNS and hold are the flow's own
+routed report. M1 is ``make signoff`` in a clean clone at ``1c7b3a8`` with an empty build
+folder: both levels rebuilt to GDS and hand-off views, both whole runs, and the project's own
+checks, all of which passed (a first attempt at ``50aa7e3`` was stopped when the tile's outline
+changed). Its two whole runs failed only ``record``, since ``runs/signoff.csv`` still held T3's
+and T4's figures, and the top's ``levels`` with it. T5 and T6 are the same two runs again on M1's build, with ``--record``; their
+report lines are in ``signoff_trig_tile_T5.txt`` and ``signoff_trig_top_T6.txt``. The layout did
+not change between ``1c7b3a8`` and ``06fe8b6``, the commit that T5 and T6 ran from.
+

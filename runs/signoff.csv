@@ -2,31 +2,31 @@ name,figure,value
 trig_tile,bench_hits_per_cycle,1
 trig_tile,bench_workload_end_ns,81956.7
 trig_tile,bench_workload_start_ns,53393.5
-trig_tile,cell_area_um2,408641
-trig_tile,core_area_um2,594100
-trig_tile,die_area_um2,617890
+trig_tile,cell_area_um2,407473
+trig_tile,core_area_um2,622579
+trig_tile,die_area_um2,646892
 trig_tile,excepted_endpoints,0
 trig_tile,exceptions,3
-trig_tile,hold_slack_ns,0.101825
+trig_tile,hold_slack_ns,0.113542
 trig_tile,period_ns,6.4
-trig_tile,power_mw,22.5312
-trig_tile,setup_slack_ns,0.351589
+trig_tile,power_mw,23.2306
+trig_tile,setup_slack_ns,0.315842
 trig_tile,synth_cells,19843
 trig_tile,timed_endpoints,16456
-trig_tile,wire_length_um,965797
+trig_tile,wire_length_um,1.03845e+06
 trig_top,bench_hits_per_cycle,1
 trig_top,bench_workload_end_ns,81956.7
 trig_top,bench_workload_start_ns,53393.5
-trig_top,cell_area_um2,511617
-trig_top,core_area_um2,4.56445e+06
-trig_top,die_area_um2,4.63135e+06
-trig_top,excepted_endpoints,12376
+trig_top,cell_area_um2,490824
+trig_top,core_area_um2,4.67082e+06
+trig_top,die_area_um2,4.73867e+06
+trig_top,excepted_endpoints,12186
 trig_top,exceptions,17
-trig_top,hold_slack_ns,0.041689
+trig_top,hold_slack_ns,0.057634
 trig_top,max_delays_ns,66.4
 trig_top,period_ns,6.4
-trig_top,power_mw,140.029
-trig_top,setup_slack_ns,0.172886
-trig_top,synth_cells,13688
-trig_top,timed_endpoints,31569
-trig_top,wire_length_um,2.8043e+06
+trig_top,power_mw,142.473
+trig_top,setup_slack_ns,0.124708
+trig_top,synth_cells,13622
+trig_top,timed_endpoints,31094
+trig_top,wire_length_um,2.65305e+06

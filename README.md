@@ -9,36 +9,48 @@ programmed majority. The design is one top level (`trig_top`, with 12 SRAMs) and
 
 ![trig_top after routing](runs/trig_top_routed.png)
 
-The design is **not signed off** yet. Both levels are routed at full size, reach GDS and gave
-SIGNOFF PASS in their whole sign-off runs (T3 for the tile, T4 for the top, both at commit
-5461b23). The project's own flat timing across the hierarchy still measures 0.645 ns of core
-skew against the 0.6 ns target, which `signoff/pending` lists; until that passes too, the design
-is not signed off.
+Both levels are routed at full size and reach GDS. At commit 1c7b3a8 each gave SIGNOFF PASS in a
+whole sign-off run (T5 for the tile, T6 for the top), and every check of the project's own ran by
+`make signoff` on the same build passed, among them the flat timing across the hierarchy with
+0.485 ns of core skew against 0.6 ns. `signoff/pending` is empty. The outline in the table below
+is the one proposed for the RTL freeze; the kit's extra DRC rules were not run on it (see the
+last row).
 
 ## Targets and measured results
 
 Timing figures are sign-off's, on extracted parasitics with propagated clocks, 5% OCV and the
-locked uncertainty, unless the row names another check. Run names refer to `runs/index.rst`.
+locked uncertainty, unless the row names another check. Run names refer to `runs/index.rst`;
+M1 is the `make signoff` run on that build, whose own checks are named in the row.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| core clock setup, slow corner (1.08 V, 125 C) | 6.4 ns, slack >= 0 | tile +0.352 ns, top +0.173 ns | 5461b23 T3, T4 |
-| hold, fast corner | slack >= 0 | tile +0.102 ns, top +0.042 ns | 5461b23 T3, T4 |
-| claim-loop crossings, flat across the hierarchy | slack >= 0, no exception | all pass; worst setup +0.265 ns (configuration into u_tile2), worst hold +0.316 ns | 9dc4877 R2, `make flat-routed` |
-| core skew across tiles and top | <= 0.6 ns | 0.645 ns slow, 0.314 ns fast (**open**) | 9dc4877 R2, `make flat-routed` |
-| throughput | 1.0 hit per cycle | 1.0 (`bench_hits_per_cycle`) | 5461b23 T3 |
-| latency, merge output to east pins | <= 16 cycles | 12 cycles | cea5058, `make unit` |
-| static IR drop, tile share | <= 1% | 0.089% | 5461b23 T3 |
-| static IR drop, top share | <= 2% | 0.181% | 5461b23 T4 |
-| tile utilization | 66% | 68.8% routed | 9dc4877 R2 |
-| top utilization (placeable area) | 60% | 61.4% routed | 9dc4877 R2 |
-| die | <= 7 mm2 | 4.631 mm2 (2692.8 x 1719.9 um) | 9dc4877 R2 |
+| core clock setup, slow corner (1.08 V, 125 C) | 6.4 ns, slack >= 0 | tile +0.316 ns, top +0.125 ns | 1c7b3a8 T5, T6 |
+| hold, fast corner | slack >= 0 | tile +0.114 ns, top +0.058 ns | 1c7b3a8 T5, T6 |
+| claim-loop crossings, flat across the hierarchy | slack >= 0, no exception | all pass; worst setup +0.412 ns (configuration into u_tile3), worst hold +0.262 ns (broadcast into u_tile2) | 1c7b3a8 M1, `make flat-routed` |
+| core skew across tiles and top | <= 0.6 ns | 0.485 ns slow, 0.237 ns fast | 1c7b3a8 M1, `make flat-routed` |
+| throughput | 1.0 hit per cycle | 1.0 (`bench_hits_per_cycle`) | 1c7b3a8 T6 |
+| latency, merge output to east pins | <= 16 cycles | 12 to 13 cycles | 1c7b3a8 M1, `make unit` |
+| static IR drop, tile share | <= 1% | 0.128% (VSS), 0.075% (VDD) | 1c7b3a8 T5 |
+| static IR drop, top share | <= 2% | 0.208% (VDD), 0.157% (VSS) | 1c7b3a8 T6 |
+| static IR drop, tile and top together | <= 3% | 0.285% (VSS), 0.283% (VDD) | 1c7b3a8 M1, `make ir-total` |
+| tile utilization, routed | 66% | 65.4% | 1c7b3a8 R4, `make check-final-trig_tile` |
+| top utilization, routed (placeable area) | 60% | 59.7% | 1c7b3a8 R4, `make check-final-trig_top` |
+| tile outline | from 66% | 770.9 x 839.2 um die, 755.5 x 824.0 um core | 1c7b3a8 R4 |
+| die | <= 7 mm2 | 4.739 mm2 (2755.2 x 1719.9 um), core 2739.8 x 1704.8 um | 1c7b3a8 R4 |
+| scan chains | one domain, about 1,000 flops at most | tile 4 chains of up to 806 flops; top 24 chains (16 through the tiles) of up to 662 | 1c7b3a8 R4, `make check-final-*` |
+| scan shift after each reset, both levels | every chain returns its pattern | pass | 1c7b3a8 M1, `make scan-tile scan-top` |
+| no unknown control output after reset | none | pass | 1c7b3a8 M1, `make xcheck` |
+| routed netlists equal to the RTL | proved | tile register by register, top with registers matched freely (`tools/README.rst`) | 1c7b3a8 M1, `make equiv-routed-*` |
 | tile cells (first synthesis) | about 26,000 | 19,843 at TILE_ENTRIES = 18 | cea5058 S2 |
-| top cells (first synthesis) | about 24,000 | 13,777 with the tiles as macros | cea5058 S2 |
-| DRC, LVS, antennas, routing | clean | clean at both levels; the top's DRC without the kit's extra rules | 5461b23 T3, T4 |
-| power, workload | | tile 22.5 mW, top 140.0 mW with its tiles | 5461b23 T3, T4 |
-| mutants caught, all / control | 85% / 70% | tile 90% / 100%, top 90% / 95% | 5461b23 T3, T4 |
-| lines / branches covered | 90% | tile 100% / 100%, top 98.3% / 97.3% | 5461b23 T3, T4 |
+| top cells (synthesis) | about 24,000 | 13,622 with the tiles as macros | 1c7b3a8 T6 |
+| DRC, LVS, antennas, routing | clean | clean at both levels; the top's DRC without the kit's extra rules | 1c7b3a8 T5, T6 |
+| power, workload | | tile 23.2 mW, top 142.5 mW with its tiles | 1c7b3a8 T5, T6 |
+| mutants caught, all / control | 85% / 70% | tile 90% / 100%, top 90% / 95% | 1c7b3a8 T5, T6 |
+| lines / branches covered | 90% | tile 100% / 100%, top 98.3% / 97.3% | 1c7b3a8 T5, T6 |
+
+The kit's extra DRC rules run on one core for over an hour at the top, so the top's sign-off
+configuration leaves them out, as a release run does for a design of this size; they pass in the
+tile's runs.
 
 ## Building and testing
 
@@ -52,13 +64,24 @@ The test command is
     make ci
 
 It runs the unit testbenches, sign-off's lock, design, bench, coverage and mutant checks at both
-levels, synthesis, equivalence of the tile's netlist, the layout of both levels to GDS, the
-floorplan checks (and their failing case), sign-off's early checks on each placed design, and the
-flat timing across the hierarchy (and its failing case). Each step logs to `build/ci/`. A miss of
-the project's own checks passes there only while `signoff/pending` lists it.
+levels, synthesis and the equivalence of the tile's netlist, the layout of both levels through
+detailed routing and the ECO stage to GDS, and then the project's own checks on that build, each
+with a failing case of its own: router DRC, routed slack and wiring; the floorplan, utilization
+and scan chains on the stitched and the routed design; sign-off's early checks on each placed
+design; flat timing and skew across the hierarchy; the scan shift through every chain after each
+reset; the four-state check after reset; equivalence of both routed netlists with the RTL; and the
+IR-drop sum. Each step logs to `build/ci/`. A miss of the project's own checks passes there only
+while `signoff/pending` lists it. The rehearsal in a clean clone with an empty home folder at
+06fe8b6 passed all 27 steps in 14 minutes.
+
+`make signoff` rebuilds both levels to GDS and their hand-off views, runs the whole sign-off of
+the tile and then of the top, and runs the project's own checks (`make unit flat-routed scan-tile
+scan-top xcheck equiv-routed-tile equiv-routed-top ir-total`) on that build. `make handoff` writes
+each level's GDS, LEF, Liberty and SPEF at three corners, netlist and SDC to `build/handoff/`.
 
 Other targets: `make synth`, `make layout`, `make report-trig_top`, `make picture-trig_top`,
-`make unit`, `make sim PLUSARGS=+test=workload`.
+`make unit`, `make sim PLUSARGS=+test=workload`, and `make run-trig_top SCRIPT=FILE STAGE=4_cts`
+to open a saved stage.
 
 ## Contents
 
@@ -66,7 +89,7 @@ Other targets: `make synth`, `make layout`, `make report-trig_top`, `make pictur
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | reference model and the self-checking top-level testbench |
-| `tests/` | unit testbenches (`unit/`) and inputs that the project's checks use (`cases/`) |
+| `tests/` | unit testbenches (`unit/`), the project's own checks (`scan/`, `xcheck/`, `equiv/`, `ir/`, `routed/`) and their inputs (`cases/`) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts, one per stage |
 | `tools/` | tool commands, the synthesis script and tool versions |
