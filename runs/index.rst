@@ -258,6 +258,16 @@ until the clock tree is built the clocks are ideal. Area is the die area.
      - n/a
      - 0 (router and KLayout)
      - 4.739 mm2, SIGNOFF PASS
+   * - M2
+     - 5fd8f76
+     - both
+     - make signoff
+     - tile +0.316, top +0.125
+     - 0
+     - tile +0.114, top +0.058
+     - n/a
+     - 0 (router and KLayout)
+     - SIGNOFF PASS at both levels, own checks 10 of 10
 
 .. [#] S1 is the trial synthesis of the working tree before the RTL was first committed
    (``synth_trial.rst``). Its slack is the synthesis tool's own estimate with estimated
@@ -300,4 +310,9 @@ changed). Its two whole runs failed only ``record``, since ``runs/signoff.csv`` 
 and T4's figures, and the top's ``levels`` with it. T5 and T6 are the same two runs again on M1's build, with ``--record``; their
 report lines are in ``signoff_trig_tile_T5.txt`` and ``signoff_trig_top_T6.txt``. The layout did
 not change between ``1c7b3a8`` and ``06fe8b6``, the commit that T5 and T6 ran from.
+
+M2 is ``make signoff`` in a clean clone at ``5fd8f76``, with an empty build folder and the figures
+that T5 and T6 recorded: both levels rebuilt to GDS with the same layout as R4, both whole runs
+gave SIGNOFF PASS with ``record`` compared, and the project's own checks all passed. Its lines
+are in ``signoff_M2.txt``.
 

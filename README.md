@@ -9,18 +9,19 @@ programmed majority. The design is one top level (`trig_top`, with 12 SRAMs) and
 
 ![trig_top after routing](runs/trig_top_routed.png)
 
-Both levels are routed at full size and reach GDS. At commit 1c7b3a8 each gave SIGNOFF PASS in a
-whole sign-off run (T5 for the tile, T6 for the top), and every check of the project's own ran by
-`make signoff` on the same build passed, among them the flat timing across the hierarchy with
-0.485 ns of core skew against 0.6 ns. `signoff/pending` is empty. The outline in the table below
-is the one proposed for the RTL freeze; the kit's extra DRC rules were not run on it (see the
-last row).
+The design is signed off at its targets. Run M2, `make signoff` in a clean clone at commit
+5fd8f76 with an empty build folder, rebuilt both levels to GDS and gave SIGNOFF PASS at the tile
+and at the top, and every check of the project's own that it runs passed, among them the flat
+timing across the hierarchy with 0.485 ns of core skew against 0.6 ns (`runs/signoff_M2.txt`).
+`signoff/pending` is empty. The outline in the table below is the one proposed for the RTL
+freeze. The top's DRC ran without the kit's extra rules (see below the table).
 
 ## Targets and measured results
 
 Timing figures are sign-off's, on extracted parasitics with propagated clocks, 5% OCV and the
-locked uncertainty, unless the row names another check. Run names refer to `runs/index.rst`;
-M1 is the `make signoff` run on that build, whose own checks are named in the row.
+locked uncertainty, unless the row names another check. Run names refer to `runs/index.rst`.
+T5 and T6 are the whole sign-off runs, and M1 the `make signoff` run, on the layout of 1c7b3a8;
+M2 repeated all of them from a clean clone at 5fd8f76, on the same layout, with the same figures.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
