@@ -32,7 +32,7 @@ clock_tree_synthesis -sink_clustering_size $cluster_size \
 # Each SRAM gets a clock buffer of its own, fed one level above its capture flops' leaf
 # buffers, so that it is clocked a buffer delay ahead of them and routing cannot make it late,
 # and its clock edge stays sharp (its clock-to-output grows fast with clock slew). Where that
-# net has no room, the buffer goes on the leaves' parent, or the SRAM on a leaf with room.
+# net has no room, the pins go onto the leaves' parent, or a buffer there, or onto a leaf with room.
 proc sink_count {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -61,6 +61,7 @@ set loaded_nets {}
 set buffered 0
 set ahead_count 0
 set shared 0
+set direct 0
 dict for {name pins} $sram_pins {
   set inst [$block findInst $name]
   set leaves {}
@@ -106,6 +107,16 @@ dict for {name pins} $sram_pins {
   set target ""
   foreach feed $feeds {
     lassign $feed net leaf_buffer ahead
+
+    # Where no net two levels up has room, a buffer on the leaves' parent would clock the SRAM
+    # with its flops, and routing can then make it late (21 ps at one FIFO SRAM). The pins go
+    # straight onto the parent instead, which keeps them a buffer delay ahead.
+    if {!$ahead && [sink_count $net] + [llength $pins] <= $cluster_size} {
+      set target $net
+      lappend loaded_nets $net
+      incr direct
+      break
+    }
     if {[sink_count $net] < $cluster_size} {
       set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] [$leaf_buffer getName]_sram_$buffered]
       lassign [$leaf_buffer getLocation] x y
@@ -137,7 +148,7 @@ dict for {name pins} $sram_pins {
     $iterm connect $target
   }
 }
-puts "cts: SRAM clocks through a buffer of their own $buffered ($ahead_count a level ahead), on a capture leaf $shared"
+puts "cts: SRAM clocks through a buffer of their own $buffered ($ahead_count a level ahead), on the capture leaves' parent $direct, on a capture leaf $shared"
 
 # The tree sized each driver for its own loads, without the SRAM buffers added above. A driver
 # whose edge is now slow delays the whole branch below it, the SRAM's capture flops included, so
