@@ -17,16 +17,16 @@ trig_tile,wire_length_um,1.03845e+06
 trig_top,bench_hits_per_cycle,1
 trig_top,bench_workload_end_ns,81956.7
 trig_top,bench_workload_start_ns,53393.5
-trig_top,cell_area_um2,490824
+trig_top,cell_area_um2,498828
 trig_top,core_area_um2,4.67082e+06
 trig_top,die_area_um2,4.73867e+06
 trig_top,excepted_endpoints,12186
 trig_top,exceptions,17
-trig_top,hold_slack_ns,0.057634
+trig_top,hold_slack_ns,0.089964
 trig_top,max_delays_ns,66.4
 trig_top,period_ns,6.4
-trig_top,power_mw,142.473
-trig_top,setup_slack_ns,0.124708
+trig_top,power_mw,142.556
+trig_top,setup_slack_ns,0.35012
 trig_top,synth_cells,13622
 trig_top,timed_endpoints,31094
-trig_top,wire_length_um,2.65305e+06
+trig_top,wire_length_um,2.65977e+06
