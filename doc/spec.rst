@@ -759,7 +759,7 @@ table). The outline is fixed at RTL freeze from the routed design.
 
 The floorplan script sizes the tile from its cell area with every flop a scan flop, times the
 growth that the clock tree and repairs bring (1.10 for the tile and 1.25 for the top, both read
-from routed runs). Run R4 then gave the outline below, which is the one proposed for the RTL
+from routed runs). Runs R4 and R5 then gave the outline below, which is the one proposed for the RTL
 freeze. The height of both levels is set by the west column of SRAMs, so only the widths follow
 the utilization.
 
@@ -778,7 +778,7 @@ the utilization.
    * - ``trig_top``
      - 2,755.2 x 1,719.9 um, 4.739 mm2
      - 2,739.8 x 1,704.8 um
-     - 59.7% of the placeable area (target 60%)
+     - 60.7% of the placeable area (target 60%)
 
 Pins and edges
 --------------

@@ -268,6 +268,46 @@ until the clock tree is built the clocks are ideal. Area is the die area.
      - n/a
      - 0 (router and KLayout)
      - SIGNOFF PASS at both levels, own checks 10 of 10
+   * - R5
+     - aa3cbd5
+     - trig_top
+     - routed, ECO
+     - +0.365 (flow)
+     - 0
+     - +0.091 (flow)
+     - 3,293 tracks (112%)
+     - 0
+     - 4.739 mm2, 60.7% routed, core skew 0.469 ns
+   * - T7
+     - aa3cbd5
+     - trig_tile
+     - whole sign-off
+     - +0.316
+     - 0
+     - +0.114
+     - n/a
+     - 0 (router and KLayout)
+     - 0.647 mm2, SIGNOFF PASS
+   * - T8
+     - aa3cbd5
+     - trig_top
+     - whole sign-off
+     - +0.350
+     - 0
+     - +0.090
+     - n/a
+     - 0 (router and KLayout)
+     - 4.739 mm2, SIGNOFF PASS
+   * - X1
+     - 1c7b3a8
+     - trig_top
+     - drc with the kit's extra rules
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (main and extra rules)
+     - 4.739 mm2
 
 .. [#] S1 is the trial synthesis of the working tree before the RTL was first committed
    (``synth_trial.rst``). Its slack is the synthesis tool's own estimate with estimated
@@ -315,4 +355,17 @@ M2 is ``make signoff`` in a clean clone at ``5fd8f76``, with an empty build fold
 that T5 and T6 recorded: both levels rebuilt to GDS with the same layout as R4, both whole runs
 gave SIGNOFF PASS with ``record`` compared, and the project's own checks all passed. Its lines
 are in ``signoff_M2.txt``.
+
+R5 puts the clock pins of the one SRAM whose buffer could not go a level ahead straight onto its
+capture leaves' parent (``aa3cbd5``). In R4 that SRAM, ``u_feeder1.u_sram_low``, was clocked 16 ps
+after the mean of its capture flops; in R5 every SRAM is at least 0.218 ns ahead, and the top's
+sign-off setup slack rose from +0.125 ns (T6) to +0.350 ns (T8). T7 and T8 are the whole runs on
+that layout, with ``--record`` (``signoff_trig_tile_T7.txt``, ``signoff_trig_top_T8.txt``). M3
+is ``make signoff`` in a clean clone at ``fa68a0a``, with an empty build folder and T7's and T8's
+figures (``signoff_M3.txt``).
+
+X1 is sign-off's drc check alone, run from a scratch copy of the top's configuration with
+``extra_rules = true``, on the top's GDS of ``1c7b3a8``. It took 2 h 17 min on one core and passed
+(``signoff_trig_top_X1.txt``). The layout of ``aa3cbd5``, which the later commits keep, has not
+been run with those rules.
 

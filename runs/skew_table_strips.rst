@@ -54,3 +54,9 @@ Every claim-loop crossing still passes in R3, at both corners. The worst setup i
 clock group is the table read path (+0.158 ns, ``u_table.g_macro[3]`` A_DOUT[63] into
 ``u_table.row[255]``), and the worst hold is an SRAM read address (+0.087 ns). The bench
 (all twelve runs) and the unit benches pass on the changed RTL.
+
+R4 (``1c7b3a8``) then widened the tile to 66% on the routed design, and R5 (``aa3cbd5``) moved
+the clock pins of the one SRAM that was clocked with its capture flops onto their leaves' parent.
+The core skew in R5 is 0.469 ns at the slow corner and 0.230 ns at the fast one, and the top's
+flow setup slack +0.365 ns.
+
