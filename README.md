@@ -70,12 +70,12 @@ The test command is
 
 It runs the unit testbenches, sign-off's lock, design, bench, coverage and mutant checks at both
 levels, synthesis and the equivalence of the tile's netlist, the layout of both levels through
-detailed routing and the ECO stage to GDS, and then the project's own checks on that build, each
-with a failing case of its own: router DRC, routed slack and wiring; the floorplan, utilization
-and scan chains on the stitched and the routed design; sign-off's early checks on each placed
-design; flat timing and skew across the hierarchy; the scan shift through every chain after each
-reset; the four-state check after reset; equivalence of both routed netlists with the RTL; and the
-IR-drop sum. Each step logs to `build/ci/`. A miss of the project's own checks passes there only
+detailed routing and the ECO stage to GDS, and sign-off's early checks on each placed design.
+It then runs the project's own checks on that build, each of which also runs once on a bad input
+that it must fail: router DRC, routed slack and wiring; the floorplan, utilization and scan chains
+on the stitched and the routed design; flat timing and skew across the hierarchy; the scan shift
+through every chain after each reset; the four-state check after reset; equivalence of both
+routed netlists with the RTL; and the IR-drop sum. Each step logs to `build/ci/`. A miss of the project's own checks passes there only
 while `signoff/pending` lists it. The rehearsal in a clean clone with an empty home folder at
 fa68a0a passed all 27 steps in 14 minutes.
 
