@@ -369,3 +369,19 @@ X1 is sign-off's drc check alone, run from a scratch copy of the top's configura
 (``signoff_trig_top_X1.txt``). The layout of ``aa3cbd5``, which the later commits keep, has not
 been run with those rules.
 
+Mutant survivors in M3. The tile's three are those of T3 (``signoff_first.rst``): lost resets of
+``e3_causal`` and ``in_write``, whose inputs are reset and whose clock runs through the reset,
+and a row-select bit that the simulator folds back into range. The top's four are these, and no
+legal stimulus can show any of them:
+
+* ``u_regs.launch_access`` and ``u_tile0.e3_write`` without their reset. Both load every cycle
+  from logic that is held in reset, and the clocks run through every reset, so both are 0 when it
+  ends.
+* ``A_CLK`` of ``u_feeder3.u_sram_low`` inverted. The write then happens half a cycle early, with
+  the same address and data, and the FIFO never reads an address in the cycle in which it is
+  written. A zero-delay simulation cannot tell the two apart; the timing checks cover that pin.
+* The control mutant that loads ``u_regs.data_address`` on a transfer in any state, not only when
+  idle. In every other state the slave holds ``ahb_hreadyout`` low, and AHB-Lite then keeps
+  ``ahb_hready`` low, so no transfer is seen there. Only a bus that breaks the protocol could show
+  it, and the interface specification leaves the outcome of that open.
+
