@@ -60,7 +60,8 @@ Feeders
 Each of the four streams has a feeder at the top level. The hit is registered at the west pins and
 written into a FIFO built from two two-port 256x32 SRAMs, one for bits 31:0 and one for bits 63:32.
 A read-ahead of three head registers lets the merge take one hit from the same stream in every
-cycle. The FIFO reserves an SRAM word for the hit in its input register and for one more that may
+cycle. The FIFO stores the whole hit, and the head registers keep its time, string and floor; the
+local multiplicity is not used by the trigger. The FIFO reserves an SRAM word for the hit in its input register and for one more that may
 be accepted at the coming edge, so ``hit*_ready`` falls before the FIFO can overflow. As a side
 effect, a write never lands on the word that is being read, which the SRAM requires because it has
 no conflict handling. A stream buffers at least 256 hits.
@@ -108,7 +109,8 @@ its own string on the active page, so H is taken from the arriving hit's row at 
 stored hit's string. The table need not be symmetric.
 
 A table write from the register port carries 32 bits (four bytes) and uses the single port for one
-cycle. The merge issues nothing in the cycle whose lookup that write replaces. Hits issued before
+cycle. The table keeps those 32 bits once, with the half of the 64-bit SRAM word that they fill,
+and the SRAM's bit mask enables that half. The merge issues nothing in the cycle whose lookup that write replaces. Hits issued before
 that slot read the old bytes, and hits issued after it read the new ones. A page swap sets the
 active page at one edge, between the lookups of two issued hits, so every hit is decided on one
 page. The interface specification gives the outcomes that software and the bench can observe.
