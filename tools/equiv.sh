@@ -1,18 +1,22 @@
 #!/usr/bin/env bash
 # eqcheck of a synthesized or routed level against its RTL, with gatesyn's reference
-# usage: equiv.sh [--scan] [--settled] TOP FILE_LIST NETLIST STAGES WORK_DIR THREADS "CLOCKS" ["BLACK_BOXES"]
-# Exits as eqcheck does (0 equivalent, 1 not equivalent, 2 no answer ..), or 6 when a step before it fails.
+# usage: equiv.sh [--scan] [--settled] [--changed CELL] TOP FILE_LIST NETLIST STAGES WORK_DIR THREADS "CLOCKS" ["BLACK_BOXES"]
+# Exits as eqcheck does (0 equivalent, 1 not equivalent, 2 no answer ..), 6 when a step before it fails,
+# or 7 with --changed when eqcheck gives no answer but names CELL as the cause of a difference.
 set -Eeuo pipefail
 trap 'exit 6' ERR
 
 # --scan: a stitched netlist, with scan_en held at 0 and scan_out left out on both sides
 # --settled: registers matched freely, for a level whose registers can't pair one to one
+# --changed: a netlist with CELL changed on purpose
 scan=0
 settled=0
+changed=""
 while [[ ${1:-} == --* ]]; do
     case $1 in
         --scan) scan=1 ;;
         --settled) settled=1 ;;
+        --changed) changed=$2; shift ;;
         *) echo "equiv.sh: unknown option $1" >&2; exit 6 ;;
     esac
     shift
@@ -162,4 +166,11 @@ start=$(date +%s)
 status=0
 eqcheck --config job.yaml || status=$?
 echo "eqcheck exit $status after $(( $(date +%s) - start )) s"
+
+# A difference deep in a pipeline can end without an answer when eqcheck finds no trace that
+# shows it at a port; its diagnosis still names the changed cell.
+if [[ -n $changed && $status -eq 2 ]] && grep -q "suspect: $changed (" eqcheck.log; then
+    echo "equiv.sh: no trace, but eqcheck names $changed as the cause of the difference"
+    exit 7
+fi
 exit "$status"

@@ -23,9 +23,9 @@ SIM = poppy sim --threads $(THREADS)
 equivalence = bash tools/equiv.sh $(1) $(2) $(3) $(4) $(5) $(THREADS) "$(6)"
 
 # a routed netlist with its scan chains held off, where STAGES may be empty
-# $(call equivalence_routed,TOP,FILE_LIST,NETLIST,STAGES,WORK_DIR,CLOCKS,BLACK_BOXES)
-equivalence_routed = bash tools/equiv.sh --scan $(EQUIV_ROUTED_OPTIONS_$(1)) $(1) $(2) $(3) "$(4)" $(5) \
-	$(THREADS) "$(6)" "$(7)"
+# $(call equivalence_routed,TOP,FILE_LIST,NETLIST,STAGES,WORK_DIR,CLOCKS,BLACK_BOXES[,CHANGED_CELL])
+equivalence_routed = bash tools/equiv.sh --scan $(EQUIV_ROUTED_OPTIONS_$(1)) $(if $(8),--changed $(8)) $(1) $(2) $(3) \
+	"$(4)" $(5) $(THREADS) "$(6)" "$(7)"
 
 # The top's registers that reset to 1 (the configuration defaults) are held inverted in the
 # kit's flop, which resets to 0. Paired registers need the same polarity, and polarity: either
@@ -33,8 +33,10 @@ equivalence_routed = bash tools/equiv.sh --scan $(EQUIV_ROUTED_OPTIONS_$(1)) $(1
 # registers are matched freely, and the first ticks after power-up go unseen.
 EQUIV_ROUTED_OPTIONS_trig_top = --settled
 
-# exit status of a check that found a difference
+# exit status of a check that found a difference, and of one that named the changed cell as its
+# cause without an answer
 EQUIV_DIFFERENT = 1
+EQUIV_CHANGED_NAMED = 7
 
 # gate-level runs of a routed netlist: cell timing off, so the netlist starts from X and runs
 # with zero delays
