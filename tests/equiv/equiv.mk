@@ -24,7 +24,8 @@ equiv-routed-top:
 	@echo "equiv-routed-top: the routed top equals its RTL, with the tiles as black boxes"
 
 # The first NAND2 that drives a flop's D pin becomes an AND2, so that flop loads the
-# complement. The target passes only if the check ends with a difference.
+# complement. The target passes only if the check ends with a difference, or without an answer
+# but with the changed cell named as the cause.
 BAD_LINE = awk 'FNR == NR { if (/^ sg13g2_sdfrbpq_/) flop = 1; \
 	if (flop && match($$0, /\.D\([^)]*\)/)) { data[substr($$0, RSTART + 3, RLENGTH - 4)] = 1; flop = 0 }; next } \
 	/^ sg13g2_nand2_1 / && match($$0, /\.Y\([^)]*\)/) && (substr($$0, RSTART + 3, RLENGTH - 4) in data) { print FNR; exit }'
@@ -37,10 +38,12 @@ equiv-routed-bad:
 	sed "$${line}{s/sg13g2_nand2_1/sg13g2_and2_1/;s/\.Y(/.X(/}" $(ROUTED_TILE_NETLIST) > $(ROUTED_BAD_EQUIV)/changed/trig_tile.v
 	diff $(ROUTED_TILE_NETLIST) $(ROUTED_BAD_EQUIV)/changed/trig_tile.v | grep '^[<>]' || true
 	test "$$(diff $(ROUTED_TILE_NETLIST) $(ROUTED_BAD_EQUIV)/changed/trig_tile.v | grep -c '^>')" -eq 1
+	cell=$$(sed -n "$$($(BAD_LINE) $(ROUTED_TILE_NETLIST) $(ROUTED_TILE_NETLIST))p" $(ROUTED_TILE_NETLIST) | awk '{ print $$2 }'); \
+	test -n "$$cell" || { echo "equiv-routed-bad: no name for the changed cell"; exit 1; }; \
 	status=0; \
-	$(call equivalence_routed,trig_tile,$(ROUTED_BAD_EQUIV)/files.f,$(ROUTED_BAD_EQUIV)/changed/trig_tile.v,$(ROUTED_TILE_STAGES),$(ROUTED_BAD_EQUIV),core_clk,) \
+	$(call equivalence_routed,trig_tile,$(ROUTED_BAD_EQUIV)/files.f,$(ROUTED_BAD_EQUIV)/changed/trig_tile.v,$(ROUTED_TILE_STAGES),$(ROUTED_BAD_EQUIV),core_clk,,$$cell) \
 	  || status=$$?; \
-	if [ $$status -ne $(EQUIV_DIFFERENT) ]; then \
-	  echo "equiv-routed-bad: the check ended with $$status, not with a difference"; exit 1; \
+	if [ $$status -ne $(EQUIV_DIFFERENT) ] && [ $$status -ne $(EQUIV_CHANGED_NAMED) ]; then \
+	  echo "equiv-routed-bad: the check ended with $$status, not with a difference at $$cell"; exit 1; \
 	fi
 	@echo "equiv-routed-bad: the changed cell was found, as it must be"
