@@ -103,7 +103,7 @@ FORCE:
 .PHONY: FORCE
 
 define level_rules
-$(BUILD_DIR)/$(1)/2_1_floorplan.digest: $(INPUTS_$(1)) $(FLOW_DIR)load.tcl $(FLOW_DIR)floorplan.tcl FORCE
+$(BUILD_DIR)/$(1)/2_1_floorplan.digest: $(INPUTS_$(1)) $(FLOW_DIR)load.tcl $(FLOW_DIR)geometry.tcl $(FLOW_DIR)floorplan.tcl FORCE
 	$$(call digest,$$(ENV_$(1)))
 $(BUILD_DIR)/$(1)/2_1_floorplan.odb: $(BUILD_DIR)/$(1)/2_1_floorplan.digest
 	$$(call run_stage,$(1),floorplan,,2_1_floorplan)
