@@ -308,6 +308,26 @@ until the clock tree is built the clocks are ideal. Area is the die area.
      - n/a
      - 0 (main and extra rules)
      - 4.739 mm2
+   * - M4
+     - d50f849
+     - both
+     - make signoff
+     - tile +0.316, top +0.350
+     - 0
+     - tile +0.114, top +0.090
+     - n/a
+     - 0 (router and KLayout)
+     - SIGNOFF PASS at both levels, own checks 10 of 10
+   * - A1
+     - d50f849
+     - trig_top
+     - antenna deck, diodes only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 4.739 mm2
 
 .. [#] S1 is the trial synthesis of the working tree before the RTL was first committed
    (``synth_trial.rst``). Its slack is the synthesis tool's own estimate with estimated
@@ -368,6 +388,19 @@ X1 is sign-off's drc check alone, run from a scratch copy of the top's configura
 ``extra_rules = true``, on the top's GDS of ``1c7b3a8``. It took 2 h 17 min on one core and passed
 (``signoff_trig_top_X1.txt``). The layout of ``aa3cbd5``, which the later commits keep, has not
 been run with those rules.
+
+M4 is ``make signoff`` in a clean clone at ``d50f849`` on a second build machine, with an empty
+build folder (``signoff_M4.txt``). It rebuilt the layout of R4 and R5 exactly: the flow's routed
+slack of both levels matched theirs to the picosecond, and both whole runs gave SIGNOFF PASS with
+the figures that T7 and T8 recorded. Every own check passed. Its top GDS was the input of A1.
+
+A1 ran the kit's KLayout antenna deck on M4's top GDS, in a scratch copy changed so that only a
+real diode protects a net, not a driver that a higher metal joins. The tiles' abstracts carry no
+antenna values, so the router's check cannot see the nets that cross a tile edge, and the kit's
+deck counts such a driver as protection. The flow puts a diode beside each tile input and each top
+gate that a tile drives (``flow/route.tcl``), and the deck found no marker in 24 minutes. On a
+scratch GDS of one inverter whose input joins a 400 um Metal2 strip it marked the net on every
+layer from Metal2 up (``antenna_trig_top_A1.txt``).
 
 Mutant survivors in M3. The tile's three are those of T3 (``signoff_first.rst``): lost resets of
 ``e3_causal`` and ``in_write``, whose inputs are reset and whose clock runs through the reset,

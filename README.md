@@ -9,43 +9,46 @@ programmed majority. The design is one top level (`trig_top`, with 12 SRAMs) and
 
 ![trig_top after routing](runs/trig_top_routed.png)
 
-The design is signed off at its targets. Run M3, `make signoff` in a clean clone at commit
-fa68a0a with an empty build folder, rebuilt both levels to GDS and gave SIGNOFF PASS at the tile
+The design is signed off at its targets. Run M4, `make signoff` in a clean clone at commit
+d50f849 with an empty build folder, rebuilt both levels to GDS and gave SIGNOFF PASS at the tile
 and at the top, and every check of the project's own that it runs passed, among them the flat
-timing across the hierarchy with 0.469 ns of core skew against 0.6 ns (`runs/signoff_M3.txt`).
-`signoff/pending` is empty. The outline in the table below is the one proposed for the RTL
-freeze. The top's sign-off runs leave out the kit's extra DRC rules (see below the table).
+timing across the hierarchy with 0.469 ns of core skew against 0.6 ns (`runs/signoff_M4.txt`).
+It ran on a second build machine and gave the same layout as runs R4 and R5 and the same sign-off
+figures as M3. `signoff/pending` is empty. The outline in the table below is the one proposed
+for the RTL freeze. The top's sign-off runs leave out the kit's extra DRC rules (see below the
+table).
 
 ## Targets and measured results
 
 Timing figures are sign-off's, on extracted parasitics with propagated clocks, 5% OCV and the
 locked uncertainty, unless the row names another check. Run names refer to `runs/index.rst`.
 T7 and T8 are the whole sign-off runs on the layout of aa3cbd5, R5 the flow's own checks on that
-layout, and M3 the `make signoff` run that rebuilt it from a clean clone at fa68a0a.
+layout, and M4 the `make signoff` run that rebuilt it from a clean clone at d50f849.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
 | core clock setup, slow corner (1.08 V, 125 C) | 6.4 ns, slack >= 0 | tile +0.316 ns, top +0.350 ns | aa3cbd5 T7, T8 |
 | hold, fast corner | slack >= 0 | tile +0.114 ns, top +0.090 ns | aa3cbd5 T7, T8 |
 | claim-loop crossings, flat across the hierarchy | slack >= 0, no exception | all pass; worst setup +0.458 ns (counts from u_tile2), worst hold +0.268 ns (broadcast into u_tile2) | aa3cbd5 R5, `make flat-routed` |
-| core skew across tiles and top | <= 0.6 ns | 0.469 ns slow, 0.230 ns fast | fa68a0a M3, `make flat-routed` |
+| core skew across tiles and top | <= 0.6 ns | 0.469 ns slow, 0.230 ns fast | d50f849 M4, `make flat-routed` |
 | SRAM clock pins against their read-capture flops | not late | every SRAM at least 0.218 ns early | aa3cbd5 R5, `6_final.clock.rpt` |
 | throughput | 1.0 hit per cycle | 1.0 (`bench_hits_per_cycle`) | aa3cbd5 T8 |
-| latency, merge output to east pins | <= 16 cycles | 12 to 13 cycles | fa68a0a M3, `make unit` |
+| latency, merge output to east pins | <= 16 cycles | 12 to 13 cycles | d50f849 M4, `make unit` |
 | static IR drop, tile share | <= 1% | 0.128% (VSS), 0.075% (VDD) | aa3cbd5 T7 |
 | static IR drop, top share | <= 2% | 0.237% (VDD), 0.158% (VSS) | aa3cbd5 T8 |
-| static IR drop, tile and top together | <= 3% | 0.312% (VDD), 0.286% (VSS) | fa68a0a M3, `make ir-total` |
+| static IR drop, tile and top together | <= 3% | 0.312% (VDD), 0.285% (VSS) | d50f849 M4, `make ir-total` |
 | tile utilization, routed | 66% | 65.4% | aa3cbd5 R5, `make check-final-trig_tile` |
 | top utilization, routed (placeable area) | 60% | 60.7% | aa3cbd5 R5, `make check-final-trig_top` |
 | tile outline | from 66% | 770.9 x 839.2 um die, 755.5 x 824.0 um core | aa3cbd5 R5 |
 | die | <= 7 mm2 | 4.739 mm2 (2755.2 x 1719.9 um), core 2739.8 x 1704.8 um | aa3cbd5 R5 |
 | scan chains | one domain, about 1,000 flops at most | tile 4 chains of up to 806 flops; top 24 chains (16 through the tiles) of up to 662 | aa3cbd5 R5, `make check-final-*` |
-| scan shift after each reset, both levels | every chain returns its pattern | pass | fa68a0a M3, `make scan-tile scan-top` |
-| no unknown control output after reset | none | pass | fa68a0a M3, `make xcheck` |
-| routed netlists equal to the RTL | proved | tile register by register, top with registers matched freely (`tools/README.rst`) | fa68a0a M3, `make equiv-routed-*` |
+| scan shift after each reset, both levels | every chain returns its pattern | pass | d50f849 M4, `make scan-tile scan-top` |
+| no unknown control output after reset | none | pass | d50f849 M4, `make xcheck` |
+| routed netlists equal to the RTL | proved | tile register by register, top with registers matched freely (`tools/README.rst`) | d50f849 M4, `make equiv-routed-*` |
 | tile cells (first synthesis) | about 26,000 | 19,843 at TILE_ENTRIES = 18 | cea5058 S2 |
 | top cells (synthesis) | about 24,000 | 13,622 with the tiles as macros | aa3cbd5 T8 |
 | DRC, LVS, antennas, routing | clean | clean at both levels; the top's sign-off DRC without the kit's extra rules | aa3cbd5 T7, T8 |
+| antennas across the tile edges (kit deck, diodes only count) | no marker | 0 markers on the top's GDS | d50f849 A1 |
 | power, workload | | tile 23.2 mW, top 142.6 mW with its tiles | aa3cbd5 T7, T8 |
 | mutants caught, all / control | 85% / 70% | tile 90% / 100%, top 90% / 95% | aa3cbd5 T7, T8 |
 | lines / branches covered | 90% | tile 100% / 100%, top 98.3% / 97.3% | aa3cbd5 T7, T8 |
@@ -75,9 +78,9 @@ It then runs the project's own checks on that build, each of which also runs onc
 that it must fail: router DRC, routed slack and wiring; the floorplan, utilization and scan chains
 on the stitched and the routed design; flat timing and skew across the hierarchy; the scan shift
 through every chain after each reset; the four-state check after reset; equivalence of both
-routed netlists with the RTL; and the IR-drop sum. Each step logs to `build/ci/`. A miss of the project's own checks passes there only
-while `signoff/pending` lists it. The rehearsal in a clean clone with an empty home folder at
-fa68a0a passed all 27 steps in 14 minutes.
+routed netlists with the RTL; and the IR-drop sum. Each step logs to `build/ci/`. A miss of the
+project's own checks passes there only while `signoff/pending` lists it. The rehearsal in a clean
+clone with an empty home folder at 10f1888 passed all 27 steps in 23 minutes.
 
 `make signoff` rebuilds both levels to GDS and their hand-off views, runs the whole sign-off of
 the tile and then of the top, and runs the project's own checks (`make unit flat-routed scan-tile
