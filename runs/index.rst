@@ -318,6 +318,16 @@ until the clock tree is built the clocks are ideal. Area is the die area.
      - n/a
      - 0 (router and KLayout)
      - SIGNOFF PASS at both levels, own checks 10 of 10
+   * - X2
+     - d50f849
+     - trig_top
+     - drc with the kit's extra rules
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (main and extra rules)
+     - 4.739 mm2
    * - A1
      - d50f849
      - trig_top
@@ -386,13 +396,15 @@ figures (``signoff_M3.txt``).
 
 X1 is sign-off's drc check alone, run from a scratch copy of the top's configuration with
 ``extra_rules = true``, on the top's GDS of ``1c7b3a8``. It took 2 h 17 min on one core and passed
-(``signoff_trig_top_X1.txt``). The layout of ``aa3cbd5``, which the later commits keep, has not
-been run with those rules.
+(``signoff_trig_top_X1.txt``). X2 repeated it on M4's top GDS, the layout of ``aa3cbd5`` that
+the later commits keep. Sign-off ran the extra rules in six parts side by side, and the check
+passed in 1 h 28 min with no marker in any part (``signoff_trig_top_X2.txt``).
 
 M4 is ``make signoff`` in a clean clone at ``d50f849`` on a second build machine, with an empty
 build folder (``signoff_M4.txt``). It rebuilt the layout of R4 and R5 exactly: the flow's routed
 slack of both levels matched theirs to the picosecond, and both whole runs gave SIGNOFF PASS with
-the figures that T7 and T8 recorded. Every own check passed. Its top GDS was the input of A1.
+the figures that T7 and T8 recorded. Every own check passed. Its top GDS was the input of X2
+and A1.
 
 A1 ran the kit's KLayout antenna deck on M4's top GDS, in a scratch copy changed so that only a
 real diode protects a net, not a driver that a higher metal joins. The tiles' abstracts carry no

@@ -69,8 +69,8 @@ stage = "layout"
 reason = "scan chains are stitched by the flow after placement; the RTL ties scan_out low and leaves the top's scan_in unread"
 
 # decks
-# The kit's extra rules run on one core and take over an hour on a die of this size, as at a
-# release; the main rules run on every sign-off.
+# The kit's extra rules take over an hour on a die of this size, so they are left out, as at a
+# release. The main rules run on every sign-off.
 [decks]
 extra_rules = false
 

@@ -15,8 +15,8 @@ and at the top, and every check of the project's own that it runs passed, among 
 timing across the hierarchy with 0.469 ns of core skew against 0.6 ns (`runs/signoff_M4.txt`).
 It ran on a second build machine and gave the same layout as runs R4 and R5 and the same sign-off
 figures as M3. `signoff/pending` is empty. The outline in the table below is the one proposed
-for the RTL freeze. The top's sign-off runs leave out the kit's extra DRC rules (see below the
-table).
+for the RTL freeze. The top's whole sign-off runs leave out the kit's extra DRC rules, which
+run X2 passed on its own (see below the table).
 
 ## Targets and measured results
 
@@ -48,17 +48,17 @@ layout, and M4 the `make signoff` run that rebuilt it from a clean clone at d50f
 | tile cells (first synthesis) | about 26,000 | 19,843 at TILE_ENTRIES = 18 | cea5058 S2 |
 | top cells (synthesis) | about 24,000 | 13,622 with the tiles as macros | aa3cbd5 T8 |
 | DRC, LVS, antennas, routing | clean | clean at both levels; the top's sign-off DRC without the kit's extra rules | aa3cbd5 T7, T8 |
+| DRC with the kit's extra rules, top | no marker | 0 markers | d50f849 X2 |
 | antennas across the tile edges (kit deck, diodes only count) | no marker | 0 markers on the top's GDS | d50f849 A1 |
 | power, workload | | tile 23.2 mW, top 142.6 mW with its tiles | aa3cbd5 T7, T8 |
 | mutants caught, all / control | 85% / 70% | tile 90% / 100%, top 90% / 95% | aa3cbd5 T7, T8 |
 | lines / branches covered | 90% | tile 100% / 100%, top 98.3% / 97.3% | aa3cbd5 T7, T8 |
 
-The kit's extra DRC rules run on one core for over two hours at the top, so the top's sign-off
-configuration leaves them out, as a release run does for a design of this size; they pass in the
-tile's runs. Run X1 turned them on in a scratch copy of the configuration and ran sign-off's drc
-check alone on the top's GDS of 1c7b3a8: it passed, with no marker of the maximal rule set
-(`runs/signoff_trig_top_X1.txt`). The layout of aa3cbd5 differs from it only at the clock pins of
-one SRAM and in the repairs that followed, and has not been run with the extra rules.
+The kit's extra DRC rules take over an hour at the top, so the top's sign-off configuration
+leaves them out, as a release run does for a design of this size; they pass in the tile's runs.
+Run X2 turned them on in a scratch copy of the configuration and ran sign-off's drc check alone
+on the top's GDS of M4, the final layout. It passed with no marker of the maximal rule set
+(`runs/signoff_trig_top_X2.txt`), as X1 had on the layout of 1c7b3a8.
 
 ## Building and testing
 
