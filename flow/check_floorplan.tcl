@@ -49,6 +49,19 @@ set die_area [expr {($die_x2 - $die_x1) * ($die_y2 - $die_y1)}]
 result [expr {$die_area <= 7.0e6}] die [format "%.1f x %.1f um, %.3f mm2 of the 7 mm2 plan" \
   [expr {$die_x2 - $die_x1}] [expr {$die_y2 - $die_y1}] [expr {$die_area / 1e6}]]
 
+# frozen outline, to the database unit
+set outline_ok 1
+foreach {built frozen} [list $die $::env(DIE_AREA) $core $::env(CORE_AREA)] {
+  foreach value $built setting $frozen {
+    if {abs($value - $setting) > 0.5 / $dbu} {
+      set outline_ok 0
+    }
+  }
+}
+result $outline_ok outline [format "die {%s} and core {%s} um, frozen at die {%s} and core {%s}" \
+  [join [lmap value $die {format %.3f $value}]] [join [lmap value $core {format %.3f $value}]] \
+  $::env(DIE_AREA) $::env(CORE_AREA)]
+
 # macros, blockages and cells
 set macros {}
 set cell_area 0.0

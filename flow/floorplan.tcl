@@ -1,10 +1,9 @@
-# Floorplan: outline from cell area, macros, keep-out, rows, tracks and pins.
+# Floorplan: the frozen outline, macros, keep-out, rows, tracks and pins.
 
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/geometry.tcl
 
 set design $::env(DESIGN_NAME)
-set util [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set halo [lindex $::env(MACRO_PLACE_HALO) 0]
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
@@ -52,11 +51,7 @@ proc port_names {pattern} {
   return $names
 }
 
-# Cell area once every flop is a scan flop, and with the tie cells, buffers and resized cells that
-# placement, the clock tree and the routed repairs add. The factors were measured on the routed
-# design: the tile came to 68.9% at 1.05, and the top to 60.3% at 1.25, since it gains a tie cell
-# for each SRAM test pin and buffers on its long SRAM, hub and tile wires.
-array set repair_growth {trig_tile 1.10 trig_top 1.25}
+# Cell area once every flop is a scan flop, for the utilization estimate before placement
 set scan_area [expr {[um [$scan_master getWidth]] * [um [$scan_master getHeight]]}]
 set cell_area 0.0
 set macros {}
@@ -70,13 +65,15 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
 }
-set cell_area [expr {$cell_area * $repair_growth($::env(DESIGN_NAME))}]
-puts [format "floorplan: %s standard-cell area with scan and repair %.0f um2, target utilization %.0f%%" \
-  $design $cell_area [expr {$util * 100}]]
 
-# die margins keep pins and rows apart
-set margin_x [expr {16 * $site_width}]
-set margin_y [expr {2 * $row_height}]
+# The outline was fixed at RTL freeze: die and core are settings, and the core's offset gives the
+# margins that keep pins and rows apart.
+lassign $::env(DIE_AREA) die_x1 die_y1 die_x2 die_y2
+lassign $::env(CORE_AREA) core_x1 core_y1 core_x2 core_y2
+set margin_x [expr {$core_x1 - $die_x1}]
+set margin_y [expr {$core_y1 - $die_y1}]
+set core_width [expr {$core_x2 - $core_x1}]
+set core_height [expr {$core_y2 - $core_y1}]
 
 # The west SRAM column sets the height of the top, and so of the tiles: two table pairs and four
 # stream pairs, each pair facing a strip, with a halo between pairs. The strip holds the registers
@@ -101,14 +98,9 @@ set channel [expr {2 * $halo}]
 
 if {$design eq "trig_tile"} {
 
-  # two tiles and the channel as tall as the column
-  set core_height [snap_down [expr {([snap_up $column_height $row_height] - $channel) / 2 - 2 * $margin_y}] $row_height]
-  set core_width [snap_up [expr {$cell_area / $util / $core_height}] $site_width]
-  set die_width [expr {$core_width + 2 * $margin_x}]
-  set die_height [expr {$core_height + 2 * $margin_y}]
-  initialize_floorplan -site $::env(PLACE_SITE) \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+  initialize_floorplan -site $::env(PLACE_SITE) -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
+  puts [format "floorplan: trig_tile core %.2f x %.2f um, %.0f um2 of cells with scan, %.1f%% before the tree and repairs" \
+    $core_width $core_height $cell_area [expr {100 * $cell_area / ($core_width * $core_height)}]]
 
 } else {
 
@@ -197,7 +189,10 @@ if {$design eq "trig_tile"} {
   }
 
   set cluster_height [expr {2 * $tile_height + $channel}]
-  set core_height [snap_up [expr {max($column_height, $cluster_height)}] $row_height]
+  if {$column_height > $core_height || $cluster_height > $core_height} {
+    error [format "floorplan: the column (%.2f um) or the tiles (%.2f um) do not fit the core height %.2f um" \
+      $column_height $cluster_height $core_height]
+  }
   set strip_extra [expr {floor(($core_height - $column_height) / [llength $column] / $track_y) * $track_y}]
   set strip [expr {$strip_min + $strip_extra}]
 
@@ -264,20 +259,20 @@ if {$design eq "trig_tile"} {
     return [expr {($x2 - $x1) * ($y2 - $y1) - [union_area $rects $core]}]
   }
 
-  set need [expr {$cell_area / $util}]
-  lassign [layout_boxes 0.0] core_width boxes keepout
-  set core [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-  set base [placeable_area $core $boxes $keepout]
-  set merge_width [expr {max($merge_min, ($need - $base) / $core_height)}]
-  lassign [layout_boxes $merge_width] core_width boxes keepout
-  set core [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+  # The merge column takes the width that the frozen core leaves.
+  lassign [layout_boxes 0.0] base_width
+  set merge_width [expr {$core_width - $base_width}]
+  lassign [layout_boxes $merge_width] built_width boxes keepout
+  if {$merge_width < $merge_min || abs($built_width - $core_width) > 1e-3} {
+    error [format "floorplan: merge column %.2f um (at least %.2f) gives a core %.2f um wide, not %.2f" \
+      $merge_width $merge_min $built_width $core_width]
+  }
+  set core [list $core_x1 $core_y1 $core_x2 $core_y2]
   set placeable [placeable_area $core $boxes $keepout]
-  puts [format "floorplan: core %.2f x %.2f um, merge column %.1f um, strips %.1f um, placeable %.0f um2, utilization %.1f%%" \
-    $core_width $core_height $merge_width $strip $placeable [expr {100 * $cell_area / $placeable}]]
+  puts [format "floorplan: trig_top core %.2f x %.2f um, merge column %.1f um, strips %.1f um, placeable %.0f um2, %.0f um2 of cells with scan, %.1f%% before the tree and repairs" \
+    $core_width $core_height $merge_width $strip $placeable $cell_area [expr {100 * $cell_area / $placeable}]]
 
-  initialize_floorplan -site $::env(PLACE_SITE) \
-    -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
-    -core_area $core
+  initialize_floorplan -site $::env(PLACE_SITE) -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 
   # macros
   foreach box $boxes {

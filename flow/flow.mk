@@ -45,8 +45,17 @@ COMMON_ENV = FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_C
 ADDITIONAL_LEFS_trig_tile = $(SRAM_LEFS)
 ADDITIONAL_LEFS_trig_top = $(SRAM_LEFS) $(TILE_VIEWS)/trig_tile.lef
 
+# Outlines, fixed at RTL freeze from the routed design of the first full pass: the tile at 66 % of
+# its core, as tall as the top's SRAM column allows for two tiles and the channel, and the top at
+# 60 % of its placeable area. Cores stand 16 sites and 2 rows inside the die.
+DIE_AREA_trig_tile = 0 0 770.88 839.16
+CORE_AREA_trig_tile = 7.68 7.56 763.2 831.6
+DIE_AREA_trig_top = 0 0 2755.2 1719.9
+CORE_AREA_trig_top = 7.68 7.56 2747.52 1712.34
+
 # tile: 66 % of its core, signals on Metal2 to Metal4
 ENV_trig_tile = $(COMMON_ENV) DESIGN_NAME=trig_tile \
+  DIE_AREA='$(DIE_AREA_trig_tile)' CORE_AREA='$(CORE_AREA_trig_tile)' \
   SYNTH_NETLIST_FILES=$(SYNTH_NETLIST_trig_tile) SDC_FILE=$(SDC_trig_tile) \
   CORE_UTILIZATION=66 MAX_ROUTING_LAYER=Metal4 PLACE_DENSITY=0.72 \
   ADDITIONAL_LEFS='$(ADDITIONAL_LEFS_trig_tile)' LIB_FILES='$(CELL_LIB_slow)'
@@ -54,6 +63,7 @@ INPUTS_trig_tile = $(SYNTH_NETLIST_trig_tile) $(SDC_trig_tile) $(FUNC_SDC_trig_t
 
 # top: 60 % of its placeable area, signals on Metal2 to Metal5, tiles as macros
 ENV_trig_top = $(COMMON_ENV) DESIGN_NAME=trig_top \
+  DIE_AREA='$(DIE_AREA_trig_top)' CORE_AREA='$(CORE_AREA_trig_top)' \
   SYNTH_NETLIST_FILES=$(SYNTH_NETLIST_trig_top) SDC_FILE=$(SDC_trig_top) \
   CORE_UTILIZATION=$(TOP_UTILIZATION) MAX_ROUTING_LAYER=Metal5 PLACE_DENSITY=0.68 \
   ADDITIONAL_LEFS='$(ADDITIONAL_LEFS_trig_top)' \
@@ -264,6 +274,15 @@ check-bad-chain: $(TILE_DIR)/3_2_stitch.odb tests/cases/chain_cut.tcl
 	@grep -h "FAIL" $(TILE_DIR)/bad_chain.check.log
 	@grep -q "FAIL scan_chains" $(TILE_DIR)/bad_chain.check.log
 .PHONY: check-bad-chain
+
+# The check must fail on a stitched tile whose die is one site wider than the frozen outline.
+check-bad-outline: $(TILE_DIR)/3_2_stitch.odb tests/cases/outline_wider.tcl
+	@cd $(CURDIR) && env $(ENV_trig_tile) DEF_FILE=$(TILE_DIR)/3_2_stitch.def BAD_DEF=$(TILE_DIR)/bad_outline.def \
+	  $(OPENROAD) -no_splash -exit tests/cases/outline_wider.tcl > $(TILE_DIR)/bad_outline.log 2>&1
+	@if $(call check_floorplan,trig_tile,$(TILE_DIR)/bad_outline.def) > $(TILE_DIR)/bad_outline.check.log 2>&1; then \
+	  echo "check-bad-outline: the check passed a die off the frozen outline"; exit 1; fi
+	@grep -h "FAIL outline" $(TILE_DIR)/bad_outline.check.log
+.PHONY: check-bad-outline
 
 # The top's netlist links the tile's slow view, so its synthesis waits for the views.
 $(BUILD)/trig_top/synth/inputs.sha256: $(TILE_VIEWS)/trig_tile.lef $(foreach corner,$(CORNERS),$(call tile_view,$(corner)))
