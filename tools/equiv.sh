@@ -1,21 +1,22 @@
 #!/usr/bin/env bash
 # eqcheck of a synthesized or routed level against its RTL, with gatesyn's reference
-# usage: equiv.sh [--scan] [--settled] [--changed CELL] TOP FILE_LIST NETLIST STAGES WORK_DIR THREADS "CLOCKS" ["BLACK_BOXES"]
+# usage: equiv.sh [--scan] [--complement] [--changed CELL] TOP FILE_LIST NETLIST STAGES WORK_DIR THREADS "CLOCKS" ["BLACK_BOXES"]
 # Exits as eqcheck does (0 equivalent, 1 not equivalent, 2 no answer ..), 6 when a step before it fails,
 # or 7 with --changed when eqcheck gives no answer but names CELL as the cause of a difference.
 set -Eeuo pipefail
 trap 'exit 6' ERR
 
 # --scan: a stitched netlist, with scan_en held at 0 and scan_out left out on both sides
-# --settled: registers matched freely, for a level whose registers can't pair one to one
+# --complement: register bits that reset to 1 paired with their complement, as the kit's flop
+#   stores them, and a second job in mode settled against the reference as written
 # --changed: a netlist with CELL changed on purpose
 scan=0
-settled=0
+complement=0
 changed=""
 while [[ ${1:-} == --* ]]; do
     case $1 in
         --scan) scan=1 ;;
-        --settled) settled=1 ;;
+        --complement) complement=1 ;;
         --changed) changed=$2; shift ;;
         *) echo "equiv.sh: unknown option $1" >&2; exit 6 ;;
     esac
@@ -31,6 +32,7 @@ threads=$6
 clocks=$7
 boxes=${8:-}
 
+tools=$(dirname "$(realpath "$0")")
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 corner=slow_1p08V_125C
 libs=("$kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib")
@@ -79,7 +81,7 @@ remove_outputs() {
 # folder with the reference and the netlist one level below.
 mkdir -p "$work"
 work=$(realpath "$work")
-rm -rf "$work/ref" "$work/net" "$work/job.yaml" "$work/report.json"
+rm -rf "$work/ref" "$work/net" "$work"/job*.yaml "$work"/report*.json "$work"/eqcheck*.log
 mkdir -p "$work/ref" "$work/net"
 
 # reference
@@ -120,11 +122,23 @@ if [[ -n $stages ]]; then
     hints="hints: ['net/stages']"
 fi
 
+# The kit's flop has a clear pin alone, so synthesis stores each bit that resets to 1 as its
+# complement. The paired job reads a copy of the reference that does the same.
+golden=$top.v
+if (( complement )); then
+    golden=$top.complement.v
+    python3 "$tools/ref_complement.py" "$work/ref/$top.v" "$work/ref/$golden" > "$work/ref/complemented.txt"
+    echo "equiv.sh: $(wc -l < "$work/ref/complemented.txt") register bits paired with their complement," \
+        "listed in $work/ref/complemented.txt"
+fi
+
 lib_list=$(printf "'%s', " "${libs[@]}")
 clock_list=$(printf "'%s', " $clocks)
-cat > "$work/job.yaml" <<EOF
+write_job() {
+    local job=$1 reference=$2 report=$3 log=$4 registers=$5
+    cat > "$work/$job" <<EOF
 input_paths:
-  - ['ref/$top.v', 'ref/$top.v.boxes']
+  - ['ref/$reference', 'ref/$top.v.boxes']
   - ['net/$top.v', 'ref/$top.v.boxes']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
@@ -135,42 +149,50 @@ coarse_cells: true
 clock: [${clock_list%, }]
 threads: $threads
 budget_wall_s: 3600
-report_json: report.json
-log_file: eqcheck.log
+report_json: $report
+log_file: $log
+$registers
 EOF
-{
-    if [[ -n $hints ]]; then
-        echo "$hints"
-    fi
+    {
+        if [[ -n $hints ]]; then
+            echo "$hints"
+        fi
 
-    # registers
-    if (( settled )); then
-        echo "mode: settled"
-    else
-        echo "registers: paired"
-    fi
+        # scan held off
+        if (( scan )); then
+            echo "constants: {scan_en: 0}"
+        fi
 
-    # scan held off
-    if (( scan )); then
-        echo "constants: {scan_en: 0}"
-    fi
+        # Several clocks need the control rule off, so glitches and crossings go unchecked here.
+        if (( $(wc -w <<< "$clocks") > 1 )); then
+            echo "control_rule: off"
+        fi
+    } >> "$work/$job"
+}
 
-    # Several clocks need the control rule off, so glitches and crossings go unchecked here.
-    if (( $(wc -w <<< "$clocks") > 1 )); then
-        echo "control_rule: off"
-    fi
-} >> "$work/job.yaml"
+run_job() {
+    local start
+    start=$(date +%s)
+    status=0
+    eqcheck --config "$1" || status=$?
+    echo "eqcheck $1 exit $status after $(( $(date +%s) - start )) s"
+}
 
 cd "$work"
-start=$(date +%s)
-status=0
-eqcheck --config job.yaml || status=$?
-echo "eqcheck exit $status after $(( $(date +%s) - start )) s"
+write_job job.yaml "$golden" report.json eqcheck.log "registers: paired"
+run_job job.yaml
 
 # A difference deep in a pipeline can end without an answer when eqcheck finds no trace that
 # shows it at a port; its diagnosis still names the changed cell.
 if [[ -n $changed && $status -eq 2 ]] && grep -q "suspect: $changed (" eqcheck.log; then
     echo "equiv.sh: no trace, but eqcheck names $changed as the cause of the difference"
     exit 7
+fi
+
+# The settled job proves the netlist against the reference as written, with registers free,
+# so that a fault of the copy can't hide one of the netlist.
+if (( complement && status == 0 )); then
+    write_job job_settled.yaml "$top.v" report_settled.json eqcheck_settled.log "mode: settled"
+    run_job job_settled.yaml
 fi
 exit "$status"

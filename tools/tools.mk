@@ -28,10 +28,11 @@ equivalence_routed = bash tools/equiv.sh --scan $(EQUIV_ROUTED_OPTIONS_$(1)) $(i
 	"$(4)" $(5) $(THREADS) "$(6)" "$(7)"
 
 # The top's registers that reset to 1 (the configuration defaults) are held inverted in the
-# kit's flop, which resets to 0. Paired registers need the same polarity, and polarity: either
-# needs plain clears, which the handshakes' clears from both domains are not. So the top's
-# registers are matched freely, and the first ticks after power-up go unseen.
-EQUIV_ROUTED_OPTIONS_trig_top = --settled
+# kit's flop, which resets to 0. polarity: either would pair them, but it needs plain controls,
+# and the core reset comes from unreset synchronizer flops through the test-mode multiplexer.
+# So the paired job reads a reference with these bits complemented, and a settled job checks
+# the netlist against the reference as written.
+EQUIV_ROUTED_OPTIONS_trig_top = --complement
 
 # exit status of a check that found a difference, and of one that named the changed cell as its
 # cause without an answer
