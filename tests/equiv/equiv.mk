@@ -6,8 +6,9 @@ ROUTED_TILE_STAGES ?= $(TILE_SYNTH)/stages
 ROUTED_TILE_EQUIV ?= $(BUILD)/trig_tile/equiv_routed
 ROUTED_TOP_EQUIV ?= $(BUILD)/trig_top/equiv_routed
 ROUTED_BAD_EQUIV ?= $(BUILD)/trig_tile/equiv_routed_bad
+ROUTED_TOP_BAD_EQUIV ?= $(BUILD)/trig_top/equiv_routed_bad
 
-.PHONY: equiv-routed-tile equiv-routed-top equiv-routed-bad
+.PHONY: equiv-routed-tile equiv-routed-top equiv-routed-bad equiv-routed-top-bad
 
 equiv-routed-tile:
 	mkdir -p $(ROUTED_TILE_EQUIV)
@@ -47,3 +48,32 @@ equiv-routed-bad:
 	  echo "equiv-routed-bad: the check ended with $$status, not with a difference at $$cell"; exit 1; \
 	fi
 	@echo "equiv-routed-bad: the changed cell was found, as it must be"
+
+# An inverter goes before the data pin of the flop of BAD_REGISTER, a configuration bit that
+# resets to 1 and so is held inverted. The target passes only if the check ends with a
+# difference, and the bit was one of those paired with their complement.
+BAD_REGISTER = u_regs.gap[2]
+BAD_DATA = awk -v flop='\\$(BAD_REGISTER)$$' ' \
+	/^ wire / && !declared { print " wire changed_data;"; declared = 1 } \
+	index($$0, " sg13g2_sdfrbpq_") == 1 { inside = (index($$2, flop) == 1) } \
+	inside && match($$0, /\.D\([^)]*\)/) { data = substr($$0, RSTART + 3, RLENGTH - 4); \
+		sub(/\.D\([^)]*\)/, ".D(changed_data)"); inside = 0; found++ } \
+	/^endmodule/ && found == 1 { print " sg13g2_inv_1 changed_inverter (.A(" data "), .Y(changed_data));" } \
+	{ print } \
+	END { exit found != 1 }'
+
+equiv-routed-top-bad:
+	mkdir -p $(ROUTED_TOP_BAD_EQUIV)/changed
+	printf '%s\n' $(TOP_RTL) > $(ROUTED_TOP_BAD_EQUIV)/files.f
+	$(BAD_DATA) $(ROUTED_TOP_NETLIST) > $(ROUTED_TOP_BAD_EQUIV)/changed/trig_top.v \
+	  || { echo "equiv-routed-top-bad: no single flop of $(BAD_REGISTER) with a data pin"; exit 1; }
+	diff $(ROUTED_TOP_NETLIST) $(ROUTED_TOP_BAD_EQUIV)/changed/trig_top.v | grep '^[<>]' || true
+	status=0; \
+	$(call equivalence_routed,trig_top,$(ROUTED_TOP_BAD_EQUIV)/files.f,$(ROUTED_TOP_BAD_EQUIV)/changed/trig_top.v,,$(ROUTED_TOP_BAD_EQUIV),core_clk fabric_clk,trig_tile) \
+	  || status=$$?; \
+	if [ $$status -ne $(EQUIV_DIFFERENT) ]; then \
+	  echo "equiv-routed-top-bad: the check ended with $$status, not with a difference"; exit 1; \
+	fi
+	grep -qxF '$(BAD_REGISTER)' $(ROUTED_TOP_BAD_EQUIV)/ref/complemented.txt \
+	  || { echo "equiv-routed-top-bad: $(BAD_REGISTER) is not among the complemented bits"; exit 1; }
+	@echo "equiv-routed-top-bad: the inverted data input of $(BAD_REGISTER) was found, as it must be"

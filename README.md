@@ -44,7 +44,7 @@ layout, and M4 the `make signoff` run that rebuilt it from a clean clone at d50f
 | scan chains | one domain, about 1,000 flops at most | tile 4 chains of up to 806 flops; top 24 chains (16 through the tiles) of up to 662 | aa3cbd5 R5, `make check-final-*` |
 | scan shift after each reset, both levels | every chain returns its pattern | pass | d50f849 M4, `make scan-tile scan-top` |
 | no unknown control output after reset | none | pass | d50f849 M4, `make xcheck` |
-| routed netlists equal to the RTL | proved | tile register by register, top with registers matched freely (`tools/README.rst`) | d50f849 M4, `make equiv-routed-*` |
+| routed netlists equal to the RTL | proved | both register by register, the top's 36 bits that reset to 1 paired with their complement (`tools/README.rst`) | d50f849 M4 (tile), b6c959e layout (top), `make equiv-routed-*` |
 | tile cells (first synthesis) | about 26,000 | 19,843 at TILE_ENTRIES = 18 | cea5058 S2 |
 | top cells (synthesis) | about 24,000 | 13,622 with the tiles as macros | aa3cbd5 T8 |
 | DRC, LVS, antennas, routing | clean | clean at both levels; the top's sign-off DRC without the kit's extra rules | aa3cbd5 T7, T8 |
