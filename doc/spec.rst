@@ -35,7 +35,7 @@ and placed four times. The data flow is::
                               trigger back to tiles   record queue --> east slice --> trig_*
 
 The port list, the hit and record formats and the register map are in the interface
-specification. This document explains how the block works and derives its main sizes.
+specification.
 
 Normal operation
 ================
@@ -589,11 +589,13 @@ Floorplan and clocking
   tile has its pins on its spine-facing edge at the corner nearest the cluster centre, and the
   orientations (R0, MX, MY, R180) bring each pin corner to the hub.
 * The keep-out for the chip's process and temperature monitor is 200 x 200 um at the south end of
-  the spine, between ``u_tile2`` and ``u_tile3``, with its south side on the block's south edge. It
-  gets a placement blockage and routing blockages on Metal1 to Metal5, so the chip's wires can reach
-  the monitor from the south. The spine is therefore at least 220 um wide, and the hub and the
-  record queue use the rest of it. The scan pins stay clear of the keep-out.
-* The channel between the north and south tiles is a plain channel of at most 30 um.
+  the spine, between ``u_tile2`` and ``u_tile3``, with its south side on the core's south edge,
+  7.56 um inside the die. It gets a placement blockage and routing blockages on Metal1 to Metal5,
+  so the chip's wires can reach the monitor from the south. The spine is therefore at least 220 um
+  wide, and the hub and the record queue use the rest of it. The scan pins stay clear of the
+  keep-out.
+* The channel between the north and south tiles is a plain channel of at most 30 um. The two tile
+  halos set it to 20.16 um on the track grid.
 * Each stream's two FIFO SRAMs face each other with their pin edges inward, and the stream's FIFO
   logic fills the strip between them. The hit pins of stream k are on the west edge in front of its
   strip. The table SRAMs are paired in the same way, with their row registers in the strips. The
@@ -699,15 +701,15 @@ The 6.4 ns period leaves 6.21 ns after the 190 ps setup uncertainty, before 5% O
 The tile's port budgets are the project's own, and each outside figure includes the 0.6 ns of skew
 allowed between tile and top. A flat timing run across the hierarchy checks both loop crossings
 with the real skew. The SRAM figures come from the kit's Liberty for the macros, which is a
-characterized abstract model, so they are estimates until the routed design confirms them. At the
-fast corner the SRAM clock-to-output is about 1.9 ns, which leaves no hold risk at the capture
-flip-flops.
+characterized abstract model, so they are estimates, and so are the routed slacks of the paths
+that start or end at an SRAM pin. At the fast corner the SRAM clock-to-output is about 1.9 ns,
+which leaves no hold risk at the capture flip-flops.
 
 Area and outline
 ----------------
 
-The average cell area (16.9 um2) and the macro halos (5 um) are estimates, to be replaced by the
-first synthesis and floorplan.
+The plan sized both levels from an average cell area of 16.9 um2 and macro halos of 5 um, which
+gave the areas below.
 
 .. list-table::
    :header-rows: 1
@@ -741,31 +743,129 @@ first synthesis and floorplan.
      - 2,670 x 1,750 um
      - 4.67 mm2
 
-The placeable area of the top is the core less the tiles (2.672 mm2), the SRAMs with their halos
-(1.074 mm2) and the keep-out (0.040 mm2), which leaves 0.668 mm2, so 0.41 mm2 of cells gives 61%.
-The die is well within the 7 mm2 of the die plan. The height is set by the west column, where four
-FIFO pairs of about 335 um and two table pairs of about 160 um take 1,660 um, and the AHB slave
-fills the north end beside the table strips. If it does not fit there, it moves to the north end of
-the spine. The tiles are sized at 66% and the top at 60% on the routed design of the first full
-pass, and the outline is then fixed. ``TILE_ENTRIES`` is then set within 8 to 18 to come nearest
-26,000 cells per tile. Utilization is measured as standard-cell area, without fill and decap, over
-the placeable area.
+In the plan the placeable area of the top is the core less the tiles (2.672 mm2), the SRAMs with
+their halos (1.074 mm2) and the keep-out (0.040 mm2), which leaves 0.668 mm2, so 0.41 mm2 of cells
+gives 61%. The height is set by the west column, where four FIFO pairs of about 335 um and two
+table pairs of about 160 um take 1,660 um, and the AHB slave fills the north end beside the table
+strips. The rule was to size the tiles at 66% and the top at 60% on a routed design, to fix the
+outline from that, and to set ``TILE_ENTRIES`` within 8 to 18 to come nearest 26,000 cells per
+tile. Utilization is measured as standard-cell area, without fill and decap, over the placeable
+area.
 
-The first synthesis replaced the estimates. A tile came to 17,472 cells at 16 entries and 19,843
-at 18 entries, about 1,200 cells an entry, so ``TILE_ENTRIES`` is 18, the value in the allowed
-range nearest 26,000, and the window holds 72 hits. The top came to 13,777 cells with the four
-tiles and twelve SRAMs counted as one cell each, well below the 24,000 estimated. The cells are
-larger than estimated (16.5 um2 on average in the tile), so the placed tile is 736 x 839 um at 65%
-and the placed top 2,694 x 1,720 um (4.63 mm2) at 58% of its placeable area (run P2 in the run
-table). The outline is fixed at RTL freeze from the routed design.
+The plan estimated 26,000 cells per tile at 16 entries and 24,000 at the top, but synthesis gave
+17,472 cells at 16 entries and 19,843 at 18 (runs S1 and S2), about 1,185 cells per entry, and
+13,622 cells at the top with the tiles as macros (run T8).
 
-The floorplan script sizes the tile from its cell area with every flop a scan flop, times the
-growth that the clock tree and repairs bring (1.10 for the tile and 1.25 for the top, both read
-from routed runs). Runs R4 and R5 then gave the outline below, which is the one proposed for the RTL
-freeze. The height of both levels is set by the west column of SRAMs, so only the widths follow
-the utilization.
+``TILE_ENTRIES`` is therefore 18, the largest value allowed and the one nearest 26,000, and the
+window holds 72 hits. No logic was added to bring either level nearer its planned size. The table
+below shows where the cells go. Each unit was synthesized alone with the project's synthesis
+script at b6c959e (the RTL of a45ba85). Its clock ran at the level's period (``fabric_clk`` for
+``trig_regs``, ``core_clk`` for the rest) with the level's uncertainty, derates, driver and load,
+and every other port was timed against that clock with no outside delay. An SRAM counts as one
+cell, as it does at the top. The rows marked "rest" are the level's count less its units, so
+they hold the logic of the level itself and the effects of synthesizing the units together.
 
-.. list-table::
+.. list-table:: Cell counts by unit, each synthesized alone at b6c959e
+   :header-rows: 1
+   :widths: 34 14 14 14 24
+
+   * - unit
+     - copies
+     - cells
+     - flops
+     - cells, all copies
+   * - ``trig_entry``
+     - 18 in a tile
+     - 1,013
+     - 159
+     - 18,234
+   * - rest of ``trig_tile``
+     -
+     -
+     - 360
+     - 1,609
+   * - ``trig_tile`` (runs S2 and M4)
+     -
+     - 19,843
+     - 3,222
+     -
+   * - ``trig_feeder`` (two SRAMs each)
+     - 4
+     - 1,144
+     - 323
+     - 4,576
+   * - ``trig_merge``
+     - 1
+     - 1,304
+     - 96
+     - 1,304
+   * - ``trig_table`` (four SRAMs)
+     - 1
+     - 449
+     - 418
+     - 449
+   * - ``trig_hub``
+     - 1
+     - 1,058
+     - 741
+     - 1,058
+   * - ``trig_queue``
+     - 1
+     - 2,993
+     - 1,566
+     - 2,993
+   * - ``trig_slice``
+     - 2
+     - 502
+     - 130
+     - 1,004
+   * - ``trig_regs``
+     - 1
+     - 728
+     - 133
+     - 728
+   * - ``trig_core_ctrl``
+     - 1
+     - 913
+     - 215
+     - 913
+   * - rest of ``trig_top``, with the four tiles as one cell each
+     -
+     -
+     - 225
+     - 597
+   * - ``trig_top`` (runs T8 and M4)
+     -
+     - 13,622
+     - 4,946
+     -
+
+An entry takes about 1,000 cells. Its 159 flip-flops hold the stored hit and the compare pipeline,
+and most of its logic is the 32:1 byte select of H, the time and floor differences and the
+threshold compares. The tile adds about 170 cells an entry in its write decode, its four 18-input
+popcounts and the buffers that fan the broadcast out to every entry, which makes up the 1,185 of
+runs S1 and S2. At the top the record queue, with 24 slots of 64 bits, is the largest unit, and the
+rest of the top is mostly the two handshakes' holding registers and the synchronizers.
+
+The outline is frozen from the RTL freeze on, at the rectangles below. The floorplan derives them
+from the cell area with every flop a scan flop, times the growth that the clock tree and the
+repairs bring (1.10 for the tile and 1.25 for the top, both read from routed runs). The height of
+both levels is set by the west column of SRAMs, so only the widths follow the utilization. The
+figures below are those of the floorplan in run M4.
+
+* The column of four FIFO pairs and two table pairs, with their strips and the gaps between
+  pairs, sets the top's core height of 1,704.78 um. A tile is half of that less the 20 um channel
+  and its own margins, 824.04 um.
+* The tile's cell area comes to 410,766 um2, and at 66% over 824.04 um that needs a core 755.27 um
+  wide, 755.52 um on the site grid.
+* The top's core width is the SRAM column (784.48 um) with two halos, the merge column, two tiles,
+  the 220 um spine, a halo and a 20 um east strip. The merge column is widened until the placeable
+  area holds the top's cell area (493,467 um2) at 60%, which it does at 142.6 um.
+* The die adds 16 sites (7.68 um) east and west and two rows (7.56 um) north and south.
+
+The routed floorplan check holds each level's utilization within 3 points of its target.
+
+.. list-table:: Outline, with the routed utilization of run M4
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -774,16 +874,22 @@ the utilization.
      - core
      - routed utilization
    * - ``trig_tile``
-     - 770.9 x 839.2 um, 0.647 mm2
-     - 755.5 x 824.0 um
-     - 65.4% (target 66%)
+     - 770.88 x 839.16 um, 0.647 mm2
+     - 755.52 x 824.04 um
+     - 65.4% of 622,579 um2 (target 66%)
    * - ``trig_top``
      - 2,755.2 x 1,719.9 um, 4.739 mm2
-     - 2,739.8 x 1,704.8 um
-     - 60.7% of the placeable area (target 60%)
+     - 2,739.84 x 1,704.78 um
+     - 60.7% of 822,311 um2 placeable (target 60%)
+
+The die is well within the 7 mm2 of the die plan.
 
 Pins and edges
 --------------
+
+In the layout of run M4 the top has 477 signal pins and the tile 394. Pins on the west and east
+edges sit on Metal3 and Metal5, at least 0.84 um apart, and pins on the north and south edges on
+Metal2 and Metal4, at least 0.96 um apart. The integration notes give the top's pin positions.
 
 .. list-table::
    :header-rows: 1
@@ -794,17 +900,119 @@ Pins and edges
      - note
    * - west
      - 266
-     - Four streams of 66 and the core clock and reset, 6.4 um apart on average over 1,700 um.
+     - Four streams of 66, each in front of its own FIFO strip, and the core clock and reset in
+       the strip nearest the hub.
    * - east
      - 66
-     - Records.
+     - Records, level with the hub.
    * - north
      - 95
-     - AHB-Lite and the fabric clock and reset, over the west column.
+     - AHB-Lite and the fabric clock and reset, over the merge column.
    * - south
      - 50
-     - Scan, outside the keep-out's span.
+     - Scan, over the merge column and west of the keep-out.
    * - tile, spine side
-     - 393
-     - Broadcast and trigger (369), counts (10), tile index, clock, reset and scan. At two Metal3
-       tracks (0.84 um) they take about 330 um of the 835 um edge, at the corner nearest the hub.
+     - 394
+     - Broadcast and trigger (370), counts (10), tile index, clock, reset and scan (14), all on
+       Metal3. They take 330 um of the 839 um edge, from 500.6 um to 830.8 um above the tile's
+       south edge, at the corner that faces the hub.
+
+Results
+=======
+
+The table gives the figures of the last whole sign-off, run M4 (``make signoff`` in a clean
+clone at d50f849), and of the two runs on its GDS. Timing figures are sign-off's, on extracted
+parasitics with propagated clocks, 5% OCV and the locked uncertainty, unless the check named is
+another. Power and IR drop are computed at the typical corner on the bench's workload. Figures
+marked (estimate) rest on the kit's SRAM models, which the integration notes describe.
+
+.. list-table:: Results of runs M4, X2 and A1
+   :header-rows: 1
+   :widths: 28 16 34 22
+
+   * - figure
+     - limit
+     - measured
+     - run and check
+   * - setup, slow corner
+     - slack >= 0
+     - tile +0.316 ns, top +0.350 ns on an SRAM read path (estimate)
+     - M4, sign-off
+   * - hold, fast corner
+     - slack >= 0
+     - tile +0.114 ns, top +0.090 ns into an SRAM data pin (estimate)
+     - M4, sign-off
+   * - claim-loop crossings, flat across the hierarchy
+     - slack >= 0, no exception
+     - setup +0.458 ns (counts from ``u_tile2``), hold +0.268 ns (broadcast into ``u_tile2``)
+     - M4, ``make flat-routed``
+   * - core skew over the flip-flops of tiles and top
+     - 0.6 ns
+     - 0.469 ns slow, 0.230 ns fast
+     - M4, ``make flat-routed``
+   * - SRAM clock pins against their read-capture flip-flops
+     - not late
+     - 0.218 to 0.384 ns early
+     - M4, the flow's clock report
+   * - throughput
+     - 1.0 hit per cycle
+     - 1.0
+     - M4, sign-off bench
+   * - latency, merge output to east pins
+     - 16 cycles
+     - 12 cycles, 13 with ``trig_ready`` random
+     - M4, ``make unit``
+   * - static IR drop, tile
+     - 1%
+     - VDD 0.075%, VSS 0.128%
+     - M4, sign-off
+   * - static IR drop, top
+     - 2%
+     - VDD 0.237%, VSS 0.158%
+     - M4, sign-off
+   * - static IR drop, tile and top together
+     - 3%
+     - VDD 0.312%, VSS 0.285%
+     - M4, ``make ir-total``
+   * - power on the workload
+     -
+     - tile 23.2 mW, top 142.6 mW with its tiles, of which the SRAMs take 12.4 mW (estimate)
+     - M4, sign-off
+   * - DRC, LVS, antennas and routing
+     - clean
+     - clean at both levels, the top's DRC without the kit's extra rules
+     - M4, sign-off
+   * - DRC with the kit's extra rules, top
+     - no marker
+     - 0 markers
+     - X2
+   * - antennas across the tile edges, only diodes counted
+     - no marker
+     - 0 markers
+     - A1
+   * - scan shift after each reset
+     - every chain returns its pattern
+     - tile 4 of 4 chains after two core resets, top 24 of 24 after the core, the fabric and
+       both resets
+     - M4, ``make scan-tile scan-top``
+   * - unknown control outputs after reset
+     - none
+     - none
+     - M4, ``make xcheck``
+   * - routed netlists against the RTL
+     - equivalent
+     - tile register by register, top with registers matched freely and the tiles as black boxes
+     - M4, ``make equiv-routed-tile equiv-routed-top``
+   * - lines and branches covered
+     - 90%
+     - tile 100% and 100%, top 98.3% and 97.3%
+     - M4, sign-off
+   * - mutants caught, all and control
+     - 85% and 70%
+     - tile 100% and 100%, top 90% and 95%
+     - M4, sign-off
+
+The top's extra DRC rules are left out of its whole sign-off run because they take over an hour on
+a die of this size. X2 ran them alone on M4's top GDS. A1 ran the kit's antenna deck on the same
+GDS with only real diodes counted as protection, because the tile's abstract carries no antenna
+values and the router's own check can't see the nets that cross a tile edge.
