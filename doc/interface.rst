@@ -2,16 +2,18 @@
 markaryd-trig: interface
 ==========================
 
-This is what the block shows at its ports and registers. The top level, ``trig_top``, has three
-transfer interfaces: four hit streams in, one record stream out, and an AHB-Lite slave for
-software. The specification explains how the block works behind them.
+The top level of markaryd-trig, ``trig_top``, has three transfer interfaces: four hit streams in,
+one record stream out, and an AHB-Lite slave for software. The specification explains how the
+block works behind them.
 
 Top-level ports
 ===============
 
 All budgets are for the ``func`` mode at the slow corner. The external delay is given, the minimum
 delay of every port is 0 ns, inputs are driven by ``sg13g2_buf_4`` and outputs load 10 fF. In the
-``shift`` mode every port takes 50% of the 40 ns period.
+``shift`` mode every port takes 50% of the 40 ns period. The edge is that of the block placed
+unrotated in its frozen outline (specification, section Area and outline), and the integration
+notes give each group's position and layers (section Outline and pins).
 
 .. list-table::
    :header-rows: 1
@@ -232,9 +234,10 @@ Record format
      - multiplicity
      - min(63, 1 + number of partners that this trigger newly claimed)
 
-Records leave in the order in which their hits were issued. A record reaches the east pins 11
+Records leave in the order in which their hits were issued. A record reaches the east pins 12
 ``core_clk`` cycles after its hit left the merge when the queue is empty and ``trig_ready`` is
-high. Wire stages added in the layout may raise this to at most 16 cycles.
+high, and later when records wait in the queue. The limit is 16 cycles, and the layout added no
+wire stage.
 
 Registers
 =========
@@ -525,7 +528,8 @@ Tile ports
 ==========
 
 ``trig_tile`` is a hardened level of its own, placed four times. Its ports are an internal
-interface, with budgets that include the 0.6 ns of skew allowed between tile and top. Stage k
+interface, with budgets that include the 0.6 ns of skew allowed between tile and top. All of them
+lie on the tile's east edge, which each placement turns towards the hub. Stage k
 means a port driven from, or captured into, the register that holds the hit in stage k of the
 pipeline.
 
@@ -560,7 +564,7 @@ pipeline.
      - 1.6 ns outside, 4.6 ns inside
    * - ``write_tile``, ``write_entry``, ``window_clear``
      - in
-     - 2, 4, 1
+     - 2, 5, 1
      - 3
      - 1.6 ns outside, 4.6 ns inside
    * - ``gap``, ``window_length``
