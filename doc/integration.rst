@@ -3,11 +3,106 @@ markaryd-trig: integration notes
 ====================================
 
 markaryd-trig is delivered as one hard block, ``trig_top``, which contains four placed instances of
-the window tile ``trig_tile``. It sits between the four 10GBASE-R receivers on its west side and
-the event builder on its east side, with the AHB-Lite fabric to the north. The hand-off holds the
-GDS, the LEF, Liberty views at the slow (1.08 V, 125 C), typical and fast (1.32 V) corners, the
-netlist, SPEF and the SDC of both modes. ``make handoff`` builds them and writes them, with their
-checksums, into ``build/handoff/trig_top``, and the tile's into ``build/handoff/trig_tile``.
+the window tile ``trig_tile`` and twelve SRAMs. It sits between the four 10GBASE-R receivers on its
+west side and the event builder on its east side, with the AHB-Lite fabric to the north and the
+test controller to the south. The block is placed unrotated (R0, north up), so that each group of
+pins faces its partner.
+
+Outline and pins
+================
+
+The outline is a rectangle of 2,755.2 x 1,719.9 um (4.739 mm2) within the 7 mm2 of the die plan,
+and it is frozen. The LEF gives it with every pin. The positions below are measured from the die's
+south-west corner in the layout of run M4. Pins on the west and east edges lie on Metal3 and
+Metal5, and pins on the north and south edges on Metal2 and Metal4.
+
+.. list-table:: Signal pins in the layout of run M4
+   :header-rows: 1
+   :widths: 10 40 8 16 26
+
+   * - edge
+     - ports
+     - pins
+     - layers
+     - position along the edge
+   * - west
+     - ``hit0_*``
+     - 66
+     - Metal3, Metal5
+     - y = 1,157.5 to 1,186.9 um
+   * - west
+     - ``hit1_*``, ``core_clk``, ``core_rst_n``
+     - 68
+     - Metal3, Metal5
+     - y = 823.2 to 852.6 um
+   * - west
+     - ``hit2_*``
+     - 66
+     - Metal3, Metal5
+     - y = 488.9 to 518.3 um
+   * - west
+     - ``hit3_*``
+     - 66
+     - Metal3, Metal5
+     - y = 154.6 to 184.0 um
+   * - east
+     - ``trig_valid``, ``trig_ready``, ``trig_data``
+     - 66
+     - Metal3, Metal5
+     - y = 832.4 to 887.0 um
+   * - north
+     - ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``
+     - 95
+     - Metal2, Metal4
+     - x = 802.6 to 944.6 um
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 50
+     - Metal2, Metal4
+     - x = 802.6 to 944.6 um
+
+Each stream's pins stand in front of the FIFO strip that serves it, and the records leave level
+with the hub. The north and south pins lie over the block's merge column.
+
+Keep-out for the monitor
+------------------------
+
+The block leaves a 200 x 200 um keep-out for the chip's process and temperature monitor at the
+south end of its central spine, between the two southern tiles. It spans x = 1,736.16 to
+1,936.16 um and y = 7.56 to 207.56 um. Its south side is the core's south edge, and the 7.56 um die
+margin below it is free. The keep-out holds no cells and no rows of the block, and the block keeps
+routing blockages over it on Metal1 to Metal5. Only TopMetal1 and TopMetal2 cross it, with five of
+the block's power straps on each, TopMetal1 running north-south and TopMetal2 east-west. The chip
+places the monitor there and routes to it from the south edge on Metal1 to Metal5. It must not use
+TopMetal1 or TopMetal2 where the block's straps run. The south scan pins end about 790 um west of
+the keep-out.
+
+The floorplan check on the routed design of M4 found no cell, row, signal wire or supply shape
+below TopMetal1 in the keep-out. The abstract of M4 does not show the keep-out, though. The view
+step obstructs Metal1 to Metal5 and TopMetal1 over the whole core, so the LEF covers the keep-out
+as well, and a chip tool that reads it will neither place the monitor there nor route into it. The
+abstract must be opened over the keep-out on Metal1 to Metal5 before the monitor is placed.
+
+Power
+=====
+
+The block has one supply, VDD at 1.2 V nominal, and VSS. Both pins are the block's TopMetal2
+straps, which are 2.2 um wide and run east-west over the core's width (x = 7.68 to 2,747.52 um).
+Each net repeats every 75.6 um, and VDD and VSS alternate 37.8 um apart. The 23 VSS straps lie at
+y = 26.46 to 1,689.66 um and the 22 VDD straps at y = 64.26 to 1,651.86 um. The chip must connect
+every strap to its grid.
+
+Below the pins the block has TopMetal1 straps running north-south at the same pitch and Metal1
+rails under the rows. Metal5 straps cross the SRAMs' Metal4 supply pins, and the SRAMs' VDD,
+VDDARRAY and VSS are tied to the block's supply inside it. The tiles bring their own TopMetal1 pins
+up to the TopMetal2 straps.
+
+The static IR-drop limit is 3% of the supply per rail for the block as a whole. It is shared as 1%
+(12 mV) inside each tile and 2% (24 mV) in the top's grid, because their drops add. The tile's share
+is measured with ideal supplies on its own TopMetal1 pins and the top's on the block's TopMetal2
+pins, so their sum runs from the block's pins to every cell. The drop in the chip's grid up to
+those pins is not part of the 3%, and the chip must allow for it in its own budget. The
+specification gives the measured drops (section Results).
 
 Clocks
 ======
@@ -35,9 +130,45 @@ Clocks
      - Scan shift, from the tester.
 
 The block was closed with 190 ps of setup and 50 ps of hold uncertainty on each clock, which must
-cover the chip's jitter and its skew to the block's clock pins. The block's insertion delay is in
-its timing views, and the chip balances its clock tree to the receivers and the event builder
-against it. The skew inside the block is the block's own concern.
+cover the chip's jitter and its skew to the block's clock pins. The external delays of the port
+budgets count from the mean clock arrival at the block's port registers, so the chip balances its
+clock tree to the receivers and the event builder against that arrival. The Liberty views give the
+insertion delay as the shortest and longest clock tree path over the input slew.
+
+.. list-table:: Clock arrival after the block's clock pin, run M4
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - measure
+     - slow
+     - typical
+     - fast
+   * - ``core_clk``, tree paths of the hand-off view at the smallest input slew
+     - 1.882 to 2.580 ns
+     - 1.174 to 1.622 ns
+     - 0.769 to 1.093 ns
+   * - ``core_clk``, mean arrival at the port registers (sign-off)
+     - 2.651 ns
+     - 1.644 ns
+     - 1.077 ns
+   * - ``core_clk``, every flip-flop of the tiles and the top (``make flat-routed``)
+     - 2.453 to 2.922 ns
+     - not timed
+     - 0.955 to 1.185 ns
+   * - ``fabric_clk``, tree paths of the hand-off view at the smallest input slew
+     - 0.320 to 0.334 ns
+     - 0.207 to 0.216 ns
+     - 0.145 to 0.156 ns
+   * - ``fabric_clk``, mean arrival at the port registers (sign-off)
+     - 0.557 ns
+     - 0.357 ns
+     - 0.247 ns
+
+The skew limit of 0.6 ns on ``core_clk`` is internal to the block. It covers the skew between any
+two flip-flops of the top and the four tiles, because the claim loop runs from the tiles to the hub
+and back in single cycles. The block's own tree meets it, and the chip only delivers the clock to
+the pin. The SRAM clock pins are clocked ahead of their read-capture flip-flops on purpose, and the
+skew figure leaves them out. The earliest clock pin in the flow's clock report is an SRAM's.
 
 Resets
 ======
@@ -91,9 +222,9 @@ data phase for up to 16 ``fabric_clk`` cycles and end with ERROR while the core 
 Port budgets
 ============
 
-The external delays below are the share of the period that the chip may use outside the block,
-with a minimum delay of 0 ns on every port. The block's inputs assume a driver like
-``sg13g2_buf_4`` and its outputs a load of 10 fF.
+The block was closed to the budgets below. An external delay is the share of the period that the
+chip may use outside the block, and every port has a minimum delay of 0 ns. The block's inputs
+assume a driver like ``sg13g2_buf_4`` and its outputs a load of 10 fF.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +237,7 @@ with a minimum delay of 0 ns on every port. The block's inputs assume a driver l
    * - ``hit0_*`` to ``hit3_*``
      - west
      - 2.6 ns in and out
-     - receivers adjacent to the west edge
+     - receivers beside the west edge
    * - ``trig_valid``, ``trig_data``, ``trig_ready``
      - east
      - 3.2 ns in and out
@@ -119,84 +250,47 @@ with a minimum delay of 0 ns on every port. The block's inputs assume a driver l
      - south
      - 50% of the period
      - 20 ns in shift
-   * - ``core_rst_n``, ``fabric_rst_n``
-     - west, north
+   * - ``core_rst_n``
+     - west
      - asynchronous
-     - bounded by a maximum delay to the synchronizer
+     - at most 6.4 ns from the pin to the synchronizer, 40 ns in shift
+   * - ``fabric_rst_n``
+     - north
+     - asynchronous
+     - at most 20 ns from the pin to the synchronizer, 40 ns in shift
 
-Placement
-=========
-
-The block is placed unrotated (R0, north up), so that each group of pins faces its partner.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 46 40
-
-   * - edge
-     - pins
-     - partner
-   * - west
-     - ``hit0_*`` to ``hit3_*`` in stream order, ``core_clk``, ``core_rst_n``
-     - the four receivers
-   * - east
-     - ``trig_*``
-     - the event builder
-   * - north
-     - ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``
-     - the AHB-Lite interconnect
-   * - south
-     - ``scan_*``, ``test_mode``
-     - the test controller, and the monitor in the keep-out
-
-The outline is a rectangle within the 7 mm2 of the die plan. Its size is fixed from the first
-routed design and is given by the LEF.
-
-Keep-out for the monitor
-------------------------
-
-The block leaves a 200 x 200 um keep-out for the chip's process and temperature monitor. It lies at
-the south end of the block's central spine, between the two southern tiles and east of the block's
-centre, with its south side on the block's south edge. It holds no cells of the block and no
-routing on Metal1 to Metal5. The block's TopMetal1 and TopMetal2 power straps pass over it. The
-LEF leaves the keep-out free of obstructions below TopMetal1, so the chip places the monitor there
-and routes to it from the south edge on Metal1 to Metal5. The monitor must not use TopMetal1 or
-TopMetal2 where the block's straps run. The south scan pins stay clear of the keep-out's span.
-
-Power
-=====
-
-The block has one supply, VDD at 1.2 V nominal, and VSS. Both are pins on the block's TopMetal2
-straps, which run east-west across the block. The SRAMs' VDD, VDDARRAY and VSS are tied to them
-inside the block. The chip must connect every strap pin to its grid.
-
-The static IR-drop limit is 3% of the supply per rail for the block as a whole. It is shared as 1%
-(12 mV) inside each tile and 2% (24 mV) in the top's grid, because their drops add. Both are
-measured with the block fed at its TopMetal2 pins, so the drop in the chip's own grid up to those
-pins is outside this budget and is the chip's to allow for.
+The SDC of each mode holds these budgets. Both files take the mean clock arrival from
+``at_mean_arrival``, a procedure in the ``sdc.tcl`` file of the installed sign-off tool, which the
+hand-off does not contain. A chip flow must source that file or name a reference register pin in
+its place.
 
 Scan
 ====
 
-The block has full scan in 24 chains, each in one clock domain and at most about 1,000 flip-flops
-long.
+The block has full scan in 24 chains, each in one clock domain. The scan ports are on the south
+edge. The tile chains run straight from the top's ports through the tiles, with no top flip-flop on
+them.
 
-.. list-table::
+.. list-table:: Scan chains in the layout of run M4
    :header-rows: 1
-   :widths: 30 14 56
+   :widths: 28 14 30 28
 
    * - chains
      - clock
      - ports
-   * - 16 tile chains, four per tile
+     - flip-flops per chain
+   * - 16, four in each tile
      - ``core_clk``
      - ``scan_in[4k+j]``, ``scan_out[4k+j]`` for chain j of tile k
-   * - 7 top chains
+     - 806, 806, 806 and 804 for j = 0 to 3
+   * - 7 in the top
      - ``core_clk``
      - ``scan_in[22:16]``, ``scan_out[22:16]``
-   * - 1 top chain
+     - 662, and 660 on chain 22
+   * - 1 in the top
      - ``fabric_clk``
      - ``scan_in[23]``, ``scan_out[23]``
+     - 314
 
 .. list-table::
    :header-rows: 1
@@ -220,6 +314,71 @@ long.
      - both at 25 MHz
 
 The clock gates open when ``scan_en`` is high, so every chain shifts. In test mode the reset pins
-drive the domains' reset nets, and the tester holds them high except to test the resets. The SRAMs
-are not in the chains, their BIST pins are tied off inside the block, and the flip-flops at their
-pins are in the chains. The chip ties ``test_mode`` and ``scan_en`` low in functional operation.
+drive the domains' reset nets, and the tester holds them high except to test the resets. The chip
+ties ``test_mode`` and ``scan_en`` low in functional operation.
+
+SRAM test pins
+==============
+
+The twelve SRAMs have no test access from the block's ports. Their BIST ports are tied off inside
+the block with tie cells. ``A_BIST_EN`` and ``B_BIST_EN`` are low, so the SRAMs always take their
+functional ports, and the other BIST inputs are low as well. ``A_DLY`` and ``B_DLY`` are tied high,
+as the kit's datasheet asks. The FIFO SRAMs' bit masks are tied high, and the read controls of
+their write port and the write controls and data of their read port are tied low.
+
+The SRAMs are not in the chains, and the flip-flops at their pins are, so a pattern generator must
+treat each SRAM as a black box. The SRAM enables are not held off while the chains shift, so a scan
+test can change the FIFO and table contents. Software must load the distance table again after a
+scan test.
+
+Hand-off views
+==============
+
+``make handoff`` writes each level's views into a folder of its own, ``build/handoff/trig_top`` and
+``build/handoff/trig_tile``. The top's folder holds the files below, and the tile's the same files
+for the tile. The top's netlist and parasitics name ``trig_tile`` as a cell, so a chip that runs a
+gate-level simulation, LVS or flat timing of the block also needs the tile's folder. Timing against
+the top's own Liberty views does not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``trig_top.gds``
+     - The layout, merged from the routed DEF with the kit's cell and SRAM layouts and the tile's
+       own GDS. It has no density fill, and sign-off's DRC did not check density.
+   * - ``trig_top.lef``
+     - The abstract with the outline, the pins and the obstructions. Over the core it obstructs
+       Metal1 to TopMetal1 whole, the keep-out included (see the keep-out above).
+   * - ``trig_top_slow.lib``, ``trig_top_typ.lib``, ``trig_top_fast.lib``
+     - Timing models of the routed block at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and
+       -40 C. Each is written in a session of its own that loads only its corner's cells, SRAM
+       models and tile view, so that no view takes another corner's delays. They are written
+       without port drivers and hold the clock tree paths.
+   * - ``trig_top.v``
+     - The routed netlist, without fill cells and without supply connections.
+   * - ``trig_top_slow.spef``, ``trig_top_typ.spef``, ``trig_top_fast.spef``
+     - Parasitics of one extraction with the kit's nominal rules. The slow and fast files scale
+       every capacitance by 1.12 and 0.88 in their ``C_UNIT`` line, and resistances are the same
+       in all three.
+   * - ``trig_top_func.sdc``, ``trig_top_shift.sdc``
+     - The constraints of the functional and the shift mode, as the block was closed.
+   * - ``SHA256SUMS``
+     - The checksum of every file in the folder.
+
+SRAM models behind the views
+----------------------------
+
+The kit characterizes both SRAMs at three corners (1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and
+-55 C), and the flow reads each at its own corner, so no view rests on a typical-only SRAM model.
+The kit has no SRAM Liberty at -40 C, so the fast view joins the cells at -40 C with the SRAMs at
+-55 C. Each SRAM model is an abstract. Its Liberty gives timing and energy at the pins with no
+internal path, its LEF is an abstract, and sign-off's DRC and LVS take its GDS as the kit's black
+box. The project's simulations use the kit's behavioural model.
+
+Figures that rest on these models are therefore estimates. They are the top's worst setup path,
+which is an SRAM read, its worst hold path, which ends at an SRAM data pin, every other path
+inside the block that starts or ends at an SRAM pin, and the SRAMs' share of the power and of the
+IR drop. Power and IR drop are computed at the typical corner only.
