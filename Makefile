@@ -198,7 +198,7 @@ CI_STEPS = unit test-top test-tile synth equiv-tile layout routed-ci routed-bad 
 	check-final-trig_tile check-final-trig_top \
 	check-bad-pin check-bad-chain check-bad-outline early-trig_tile early-trig_top flat-routed-ci flat-bad \
 	scan-tile scan-top scan-bad xcheck xcheck-bad \
-	equiv-routed-tile equiv-routed-top equiv-routed-bad ir-total-bad
+	equiv-routed-tile equiv-routed-top equiv-routed-bad equiv-routed-top-bad ir-total-bad
 
 .PHONY: ci
 ci:

@@ -196,10 +196,13 @@ if {$design eq "trig_tile"} {
   set strip_extra [expr {floor(($core_height - $column_height) / [llength $column] / $track_y) * $track_y}]
   set strip [expr {$strip_min + $strip_extra}]
 
-  # The spine holds the hub and the record queue north of the keep-out. Beside the keep-out only
-  # the tile halos remain, since rows there would be too narrow for a strap to feed.
+  # The spine holds the hub and the record queue north of the keep-out. The tiles block Metal1 to
+  # Metal4, so every wire between the north and south tile rows, the broadcast to the four pin
+  # corners above all, runs up the spine: in run R5 657 vertical wires crossed the channel there,
+  # where global routing counted 549 tracks. The spine is 60 um wider than the keep-out and its
+  # halos, taken from the merge column, and the rows beside the keep-out are 30 um wide.
   set keepout_size 200.0
-  set spine_width [expr {$keepout_size + 2 * $halo}]
+  set spine_width [expr {$keepout_size + 2 * $halo + 60.0}]
   set east_strip 20.0
 
   # north and south pins stand over the merge column, so it must hold them

@@ -73,14 +73,16 @@ INPUTS_trig_top = $(SYNTH_NETLIST_trig_top) $(SDC_trig_top) $(FUNC_SDC_trig_top)
 # From the clock tree on, stages time the slow and the fast corner together. The tree's trunk
 # gets a buffer at least every CTS_BUF_DISTANCE um. Hold into the SRAMs needs 0.1 ns of margin
 # over the placement estimate, and the tile takes the same, since its routed hold came out
-# 0.08 ns below the estimate. Global routing leaves Metal2 the most room for pin access, and
-# the tile, which has no Metal5, keeps Metal3 open. At the top, Metal3 at 0.15 cut the global
-# overflow by two thirds, but the detailed router then stalled on a few Metal5 spacing markers.
+# 0.08 ns below the estimate. Global routing keeps back a share of each layer for what it does not
+# see, the pin access and the wires inside a gcell. The tile keeps most of Metal2 back and Metal3
+# open. At the top the shares are three times what the routed top of run R5 used that way in its
+# densest area, the spine: wires shorter than a gcell took 9.4 % of the Metal2 tracks and 6.1 %
+# of the Metal3 tracks (runs/congestion_top.rst).
 LATE_ENV = CTS_BUF_DISTANCE=160 HOLD_SLACK_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 LATE_ENV_trig_tile = $(LATE_ENV) FAST_LIB_FILES='$(CELL_LIB_fast)' CTS_MAX_SKEW=0.15 \
   GRT_ADJUSTMENTS='Metal2 0.65 Metal3 0.15 Metal4 0.15'
 LATE_ENV_trig_top = $(LATE_ENV) FAST_LIB_FILES='$(CELL_LIB_fast) $(call sram_libs,fast) $(call tile_view,fast)' \
-  CTS_MAX_SKEW=0.25 GRT_ADJUSTMENTS='Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15'
+  CTS_MAX_SKEW=0.25 GRT_ADJUSTMENTS='Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.15'
 LATE_INPUTS_trig_tile =
 LATE_INPUTS_trig_top = $(call tile_view,fast)
 
@@ -176,6 +178,11 @@ $(BUILD_DIR)/$(1)/layout.png: $(BUILD_DIR)/$(1)/6_final.odb $(FLOW_DIR)picture.t
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(FLOW_DIR)picture.tcl > $(BUILD_DIR)/$(1)/picture.log 2>&1 \
 	  || { tail -n 20 $(BUILD_DIR)/$(1)/picture.log; exit 1; }
 
+# cells by unit and the gcell edges over capacity after the first global route
+$(BUILD_DIR)/$(1)/congestion.png: $(BUILD_DIR)/$(1)/5_2_route.odb $(FLOW_DIR)congestion_map.py
+	@python3 $(FLOW_DIR)congestion_map.py $(BUILD_DIR)/$(1)/5_1_grt.def "$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS_$(1))" \
+	  $(BUILD_DIR)/$(1)/5_1_congestion.rpt $$@
+
 # placed timing with the flow's constraints and with the functional ones
 $(BUILD_DIR)/$(1)/3_place.timing.rpt: $(BUILD_DIR)/$(1)/3_place.odb $(FLOW_DIR)report.tcl $(SDC_$(1)) $(FUNC_SDC_$(1))
 	$$(call run_stage,$(1),report,INPUT_DB=$(BUILD_DIR)/$(1)/3_place.odb REPORT=$(BUILD_DIR)/$(1)/3_place.flow.rpt,3_place.flow_report)
@@ -187,6 +194,7 @@ scan-$(1): $(BUILD_DIR)/$(1)/2_2_scan.odb
 pdn-$(1): $(BUILD_DIR)/$(1)/2_3_pdn.odb
 place-$(1): $(BUILD_DIR)/$(1)/3_place.odb
 picture-$(1): $(BUILD_DIR)/$(1)/layout.png
+congestion-$(1): $(BUILD_DIR)/$(1)/congestion.png
 report-$(1): $(BUILD_DIR)/$(1)/3_place.timing.rpt
 stitch-$(1): $(BUILD_DIR)/$(1)/3_2_stitch.odb
 cts-$(1): $(BUILD_DIR)/$(1)/4_cts.odb
@@ -209,7 +217,7 @@ check-$(1): $(BUILD_DIR)/$(1)/3_2_stitch.odb
 check-final-$(1): $(BUILD_DIR)/$(1)/6_final.odb
 	@$$(call check_floorplan,$(1),$(BUILD_DIR)/$(1)/final/$(1).def)
 
-.PHONY: floorplan-$(1) scan-$(1) pdn-$(1) place-$(1) picture-$(1) report-$(1) check-$(1) \
+.PHONY: floorplan-$(1) scan-$(1) pdn-$(1) place-$(1) picture-$(1) congestion-$(1) report-$(1) check-$(1) \
   check-final-$(1) stitch-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) run-$(1)
 endef
 
