@@ -338,6 +338,76 @@ until the clock tree is built the clocks are ideal. Area is the die area.
      - n/a
      - 0
      - 4.739 mm2
+   * - G0
+     - 8102166
+     - trig_top
+     - routed, ECO
+     - +0.222 (flow)
+     - 0
+     - +0.093 (flow)
+     - 4,207 tracks (113%)
+     - 0
+     - frozen outline, merge column 143.0 um
+   * - G1
+     - scratch
+     - trig_top
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 5,579 tracks (135%)
+     - not run
+     - table strips 67.6 um, stream strips 41.2 um
+   * - G2
+     - scratch
+     - trig_top
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 2,013 tracks (115%)
+     - not run
+     - spine 260 um
+   * - G3
+     - scratch
+     - trig_top
+     - routed, ECO
+     - +0.224 (flow)
+     - 0
+     - +0.094 (flow)
+     - 272 tracks (124%)
+     - 0
+     - reserves Metal2 0.3, Metal3 0.2
+   * - G4
+     - 8748775
+     - trig_top
+     - routed, ECO
+     - +0.277 (flow)
+     - 0
+     - +0.093 (flow)
+     - 272 tracks (126%)
+     - 0
+     - G3 with a 280 um spine, 61.2% routed
+   * - G5
+     - scratch
+     - trig_top
+     - routed, ECO
+     - +0.015 (flow)
+     - 0
+     - +0.084 (flow)
+     - 17 tracks (107%)
+     - 1 (router)
+     - G4 with taller table strips and a wider west margin
+   * - G8
+     - scratch
+     - trig_top
+     - routed, ECO
+     - +0.156 (flow)
+     - 0
+     - +0.106 (flow)
+     - 1,144 tracks (133%)
+     - 0
+     - G4 with the broadcast registers at their tile pins
 
 .. [#] S1 is the trial synthesis of the working tree before the RTL was first committed
    (``synth_trial.rst``). Its slack is the synthesis tool's own estimate with estimated
@@ -399,6 +469,10 @@ X1 is sign-off's drc check alone, run from a scratch copy of the top's configura
 (``signoff_trig_top_X1.txt``). X2 repeated it on M4's top GDS, the layout of ``aa3cbd5`` that
 the later commits keep. Sign-off ran the extra rules in six parts side by side, and the check
 passed in 1 h 28 min with no marker in any part (``signoff_trig_top_X2.txt``).
+
+The G runs (``congestion_top.rst``) take the top's global-route overflow, in tracks over the
+adjusted capacity at the first global route, from R5's 3,293 down; G1, G2, G3, G5 and G8 ran in
+scratch copies of the flow, and G4 is the committed layout.
 
 M4 is ``make signoff`` in a clean clone at ``d50f849`` on a second build machine, with an empty
 build folder (``signoff_M4.txt``). It rebuilt the layout of R4 and R5 exactly: the flow's routed
