@@ -108,7 +108,7 @@ State at the release
 ====================
 
 Each finding has a test in the repository. The bench runs are those of the top's bench, which
-sign-off runs at both levels in its bench check. The last whole sign-off is run M4.
+sign-off runs at both levels in its bench check. The last whole sign-off is run M5 (a95dc68).
 
 .. list-table::
    :header-rows: 1
@@ -120,50 +120,53 @@ sign-off runs at both levels in its bench check. The last whole sign-off is run 
    * - R1
      - Bench run ``stale_claim``. A partner in the oldest entry, and two partners of which one is
        overwritten, back to back and with a bubble at either of two places, against the model.
-     - passes in M4's bench check
+     - passes in M5's bench check
    * - R2
      - ``make scan-tile`` and ``make scan-top``, the shift through every chain at both levels right
        after each reset. Bench run ``resets_traffic`` checks the bypass itself.
-     - both pass in M4, and ``resets_traffic`` in its bench check
+     - both pass in M5, and ``resets_traffic`` in its bench check
    * - R3
      - Bench runs ``resets_apply``, ``resets_table`` and ``resets_counter``. Each reset is asserted
        in every cycle of an apply, a table write and a counter read.
-     - pass in M4's bench check
+     - pass in M5's bench check
    * - R4
      - Bench run ``resets_traffic``. A core reset alone in mid-traffic, with the first records
        checked against the model with the registered configuration.
-     - passes in M4's bench check
+     - passes in M5's bench check
    * - R5
      - Bench run ``apply``. Applies during sustained traffic, their completion time and the
        records on both sides of each.
-     - passes in M4's bench check
+     - passes in M5's bench check
    * - R6
      - Bench run ``workload`` at M = 2, which fails below 1.0 hits per cycle. The claim rule allows
        at most one record in three hits at M = 2, and the run reaches that rate (2,000 records
        for 6,000 hits).
-     - passes in M4's bench check at 1.0 hits per cycle
+     - passes in M5's bench check at 1.0 hits per cycle
    * - R7
      - ``make flat-routed``, the worst path of each loop crossing and the skew across tiles and
        top at both corners on the routed levels. ``make flat-bad`` must fail on a tile clocked
        0.9 ns late.
-     - ``flat-routed`` passes in M4. ``flat-bad`` is a step of ``make ci``, which passed in the
+     - ``flat-routed`` passes in M5. ``flat-bad`` is a step of ``make ci``, which passed in the
        clean-clone rehearsal at 10f1888. ``make flat-placed`` was not run on the final layout.
    * - note 1
      - Bench run ``backpressure``. Every FIFO filled and drained through its pointer wraps.
-     - passes in M4's bench check
+     - passes in M5's bench check
    * - note 2
      - Bench run ``limits_merge``. Hit times across the wrap of the time counter, against the
        model.
-     - passes in M4's bench check
+     - passes in M5's bench check
    * - case 1
      - Bench run ``resets_table``. A core reset in each cycle of a table write, with the table
        checked by later hits.
-     - passes in M4's bench check
+     - passes in M5's bench check
    * - case 2
      - Bench run ``resets_traffic``. A fabric reset alone with page 1 active, then PAGE reads and
        table writes.
-     - passes in M4's bench check
+     - passes in M5's bench check
    * - case 3
      - Bench run ``resets_traffic``. An access in the first cycle after a fabric reset, with
-       ``ahb_hready`` driven apart from ``ahb_hreadyout``.
-     - passes in M4's bench check
+       ``ahb_hready`` driven apart from ``ahb_hreadyout``. Its phase ``resets_first_access``
+       gives each of a PAGE read, a HIT_COUNT read and a PAGE write as the first access after a
+       fabric reset alone, and its phase ``resets_copy`` asserts a fabric reset 0 to 28 cycles
+       after a core reset's release, during the copy of the configuration.
+     - passes in M5's bench check

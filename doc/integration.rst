@@ -13,10 +13,10 @@ Outline and pins
 
 The outline is a rectangle of 2,755.2 x 1,719.9 um (4.739 mm2) within the 7 mm2 of the die plan,
 and it is frozen. The LEF gives it with every pin. The positions below are measured from the die's
-south-west corner in the layout of run M4. Pins on the west and east edges lie on Metal3 and
+south-west corner in the layout of run M5. Pins on the west and east edges lie on Metal3 and
 Metal5, and pins on the north and south edges on Metal2 and Metal4.
 
-.. list-table:: Signal pins in the layout of run M4
+.. list-table:: Signal pins in the layout of run M5
    :header-rows: 1
    :widths: 10 40 8 16 26
 
@@ -54,12 +54,12 @@ Metal5, and pins on the north and south edges on Metal2 and Metal4.
      - ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``
      - 95
      - Metal2, Metal4
-     - x = 802.6 to 944.6 um
+     - x = 802.6 to 885.1 um
    * - south
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 50
      - Metal2, Metal4
-     - x = 802.6 to 944.6 um
+     - x = 802.6 to 885.1 um
 
 Each stream's pins stand in front of the FIFO strip that serves it, and the records leave level
 with the hub. The north and south pins lie over the block's merge column.
@@ -68,20 +68,19 @@ Keep-out for the monitor
 ------------------------
 
 The block leaves a 200 x 200 um keep-out for the chip's process and temperature monitor at the
-south end of its central spine, between the two southern tiles. It spans x = 1,736.16 to
-1,936.16 um and y = 7.56 to 207.56 um. Its south side is the core's south edge, and the 7.56 um die
+south end of its central spine, between the two southern tiles. It spans x = 1,705.92 to
+1,905.92 um and y = 7.56 to 207.56 um. Its south side is the core's south edge, and the 7.56 um die
 margin below it is free. The keep-out holds no cells and no rows of the block, and the block keeps
 routing blockages over it on Metal1 to Metal5. Only TopMetal1 and TopMetal2 cross it, with five of
 the block's power straps on each, TopMetal1 running north-south and TopMetal2 east-west. The chip
 places the monitor there and routes to it from the south edge on Metal1 to Metal5. It must not use
-TopMetal1 or TopMetal2 where the block's straps run. The south scan pins end about 790 um west of
+TopMetal1 or TopMetal2 where the block's straps run. The south scan pins end about 820 um west of
 the keep-out.
 
-The floorplan check on the routed design of M4 found no cell, row, signal wire or supply shape
-below TopMetal1 in the keep-out. The abstract of M4 does not show the keep-out, though. The view
-step obstructs Metal1 to Metal5 and TopMetal1 over the whole core, so the LEF covers the keep-out
-as well, and a chip tool that reads it will neither place the monitor there nor route into it. The
-abstract must be opened over the keep-out on Metal1 to Metal5 before the monitor is placed.
+The floorplan check on the routed design found no cell, row, signal wire or supply shape below
+TopMetal1 in the keep-out. The abstract leaves the keep-out open on Metal1 to Metal5: it obstructs
+those layers over the rest of the core and TopMetal1 over the whole core, and the TopMetal2 straps
+across the keep-out are pins.
 
 Power
 =====
@@ -135,7 +134,7 @@ budgets count from the mean clock arrival at the block's port registers, so the 
 clock tree to the receivers and the event builder against that arrival. The Liberty views give the
 insertion delay as the shortest and longest clock tree path over the input slew.
 
-.. list-table:: Clock arrival after the block's clock pin, run M4
+.. list-table:: Clock arrival after the block's clock pin, run M5
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -144,25 +143,25 @@ insertion delay as the shortest and longest clock tree path over the input slew.
      - typical
      - fast
    * - ``core_clk``, tree paths of the hand-off view at the smallest input slew
-     - 1.882 to 2.580 ns
-     - 1.174 to 1.622 ns
-     - 0.769 to 1.093 ns
+     - 2.554 to 3.036 ns
+     - 1.576 to 1.857 ns
+     - 0.982 to 1.167 ns
    * - ``core_clk``, mean arrival at the port registers (sign-off)
-     - 2.651 ns
-     - 1.644 ns
-     - 1.077 ns
+     - 3.190 ns
+     - 1.924 ns
+     - 1.197 ns
    * - ``core_clk``, every flip-flop of the tiles and the top (``make flat-routed``)
-     - 2.453 to 2.922 ns
+     - 2.849 to 3.334 ns
      - not timed
-     - 0.955 to 1.185 ns
+     - 1.097 to 1.248 ns
    * - ``fabric_clk``, tree paths of the hand-off view at the smallest input slew
-     - 0.320 to 0.334 ns
-     - 0.207 to 0.216 ns
-     - 0.145 to 0.156 ns
+     - 0.512 to 0.557 ns
+     - 0.321 to 0.350 ns
+     - 0.210 to 0.236 ns
    * - ``fabric_clk``, mean arrival at the port registers (sign-off)
-     - 0.557 ns
-     - 0.357 ns
-     - 0.247 ns
+     - 0.756 ns
+     - 0.463 ns
+     - 0.297 ns
 
 The skew limit of 0.6 ns on ``core_clk`` is internal to the block. It covers the skew between any
 two flip-flops of the top and the four tiles, because the claim loop runs from the tiles to the hub
@@ -271,7 +270,7 @@ The block has full scan in 24 chains, each in one clock domain. The scan ports a
 edge. The tile chains run straight from the top's ports through the tiles, with no top flip-flop on
 them.
 
-.. list-table:: Scan chains in the layout of run M4
+.. list-table:: Scan chains in the layout of run M5
    :header-rows: 1
    :widths: 28 14 30 28
 
@@ -350,8 +349,8 @@ the top's own Liberty views does not.
      - The layout, merged from the routed DEF with the kit's cell and SRAM layouts and the tile's
        own GDS. It has no density fill, and sign-off's DRC did not check density.
    * - ``trig_top.lef``
-     - The abstract with the outline, the pins and the obstructions. Over the core it obstructs
-       Metal1 to TopMetal1 whole, the keep-out included (see the keep-out above).
+     - The abstract with the outline, the pins and the obstructions. It obstructs Metal1 to
+       Metal5 over the core except the keep-out, and TopMetal1 over the whole core.
    * - ``trig_top_slow.lib``, ``trig_top_typ.lib``, ``trig_top_fast.lib``
      - Timing models of the routed block at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and
        -40 C. Each is written in a session of its own that loads only its corner's cells, SRAM

@@ -591,9 +591,11 @@ Floorplan and clocking
 * The keep-out for the chip's process and temperature monitor is 200 x 200 um at the south end of
   the spine, between ``u_tile2`` and ``u_tile3``, with its south side on the core's south edge,
   7.56 um inside the die. It gets a placement blockage and routing blockages on Metal1 to Metal5,
-  so the chip's wires can reach the monitor from the south. The spine is therefore at least 220 um
-  wide, and the hub and the record queue use the rest of it. The scan pins stay clear of the
-  keep-out.
+  so the chip's wires can reach the monitor from the south. The keep-out and its halos need 220 um
+  of the spine. The spine is 280 um wide, because the tiles block Metal1 to Metal4 and so every
+  wire between the north and south tiles runs up the spine, where global routing overflowed at
+  220 um (runs G0 to G4). The hub and the record queue use the rest of it, and 30 um of rows
+  remain on each side of the keep-out. The scan pins stay clear of the keep-out.
 * The channel between the north and south tiles is a plain channel of at most 30 um. The two tile
   halos set it to 20.16 um on the track grid.
 * Each stream's two FIFO SRAMs face each other with their pin edges inward, and the stream's FIFO
@@ -784,7 +786,7 @@ they hold the logic of the level itself and the effects of synthesizing the unit
      -
      - 360
      - 1,609
-   * - ``trig_tile`` (runs S2 and M4)
+   * - ``trig_tile`` (runs S2 and M5)
      -
      - 19,843
      - 3,222
@@ -834,7 +836,7 @@ they hold the logic of the level itself and the effects of synthesizing the unit
      -
      - 225
      - 597
-   * - ``trig_top`` (runs T8 and M4)
+   * - ``trig_top`` (runs T8 and M5)
      -
      - 13,622
      - 4,946
@@ -847,25 +849,28 @@ popcounts and the buffers that fan the broadcast out to every entry, which makes
 runs S1 and S2. At the top the record queue, with 24 slots of 64 bits, is the largest unit, and the
 rest of the top is mostly the two handshakes' holding registers and the synchronizers.
 
-The outline is frozen from the RTL freeze on, at the rectangles below. The floorplan derives them
-from the cell area with every flop a scan flop, times the growth that the clock tree and the
-repairs bring (1.10 for the tile and 1.25 for the top, both read from routed runs). The height of
-both levels is set by the west column of SRAMs, so only the widths follow the utilization. The
-figures below are those of the floorplan in run M4.
+The outline is frozen from the RTL freeze on, at the rectangles below. It was derived from the
+cell area with every flop a scan flop, times the growth that the clock tree and the repairs bring
+(1.10 for the tile and 1.25 for the top, both read from routed runs), and fixed on the routed
+design of run R5. The height of both levels is set by the west column of SRAMs, so only the widths
+followed the utilization. Since the freeze the floorplan takes each die and core as settings of the
+flow, and the floorplan check fails when a built die or core differs from them.
 
 * The column of four FIFO pairs and two table pairs, with their strips and the gaps between
   pairs, sets the top's core height of 1,704.78 um. A tile is half of that less the 20 um channel
   and its own margins, 824.04 um.
-* The tile's cell area comes to 410,766 um2, and at 66% over 824.04 um that needs a core 755.27 um
+* The tile's cell area came to 410,766 um2, and at 66% over 824.04 um that needs a core 755.27 um
   wide, 755.52 um on the site grid.
 * The top's core width is the SRAM column (784.48 um) with two halos, the merge column, two tiles,
-  the 220 um spine, a halo and a 20 um east strip. The merge column is widened until the placeable
-  area holds the top's cell area (493,467 um2) at 60%, which it does at 142.6 um.
+  the spine, a halo and a 20 um east strip. At the freeze the spine was 220 um and the merge
+  column was widened until the placeable area held the top's cell area (493,467 um2) at 60%,
+  which it did at 142.6 um. The spine has since taken 60 um of the merge column (run G4), which
+  now gets what the frozen core leaves, 83.0 um.
 * The die adds 16 sites (7.68 um) east and west and two rows (7.56 um) north and south.
 
 The routed floorplan check holds each level's utilization within 3 points of its target.
 
-.. list-table:: Outline, with the routed utilization of run M4
+.. list-table:: Outline, with the routed utilization of run M5
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -880,14 +885,14 @@ The routed floorplan check holds each level's utilization within 3 points of its
    * - ``trig_top``
      - 2,755.2 x 1,719.9 um, 4.739 mm2
      - 2,739.84 x 1,704.78 um
-     - 60.7% of 822,311 um2 placeable (target 60%)
+     - 61.2% of 820,836 um2 placeable (target 60%)
 
 The die is well within the 7 mm2 of the die plan.
 
 Pins and edges
 --------------
 
-In the layout of run M4 the top has 477 signal pins and the tile 394. Pins on the west and east
+In the layout of run M5 the top has 477 signal pins and the tile 394. Pins on the west and east
 edges sit on Metal3 and Metal5, at least 0.84 um apart, and pins on the north and south edges on
 Metal2 and Metal4, at least 0.96 um apart. The integration notes give the top's pin positions.
 
@@ -920,13 +925,14 @@ Metal2 and Metal4, at least 0.96 um apart. The integration notes give the top's 
 Results
 =======
 
-The table gives the figures of the last whole sign-off, run M4 (``make signoff`` in a clean
-clone at d50f849), and of the two runs on its GDS. Timing figures are sign-off's, on extracted
-parasitics with propagated clocks, 5% OCV and the locked uncertainty, unless the check named is
-another. Power and IR drop are computed at the typical corner on the bench's workload. Figures
+The table gives the figures of the last whole sign-off, run M5 (``make signoff`` in a clean
+clone at a95dc68), and of the antenna run A2 on its GDS. X2 ran on the top's GDS of the layout
+before the spine was widened (run M4) and has not been repeated. Timing figures are sign-off's,
+on extracted parasitics with propagated clocks, 5% OCV and the locked uncertainty, unless the
+check named is another. Power and IR drop are computed at the typical corner on the bench's workload. Figures
 marked (estimate) rest on the kit's SRAM models, which the integration notes describe.
 
-.. list-table:: Results of runs M4, X2 and A1
+.. list-table:: Results of runs M5, A2 and X2
    :header-rows: 1
    :widths: 28 16 34 22
 
@@ -936,83 +942,90 @@ marked (estimate) rest on the kit's SRAM models, which the integration notes des
      - run and check
    * - setup, slow corner
      - slack >= 0
-     - tile +0.316 ns, top +0.350 ns on an SRAM read path (estimate)
-     - M4, sign-off
+     - tile +0.316 ns, top +0.273 ns on an SRAM read path (estimate)
+     - M5, sign-off
    * - hold, fast corner
      - slack >= 0
-     - tile +0.114 ns, top +0.090 ns into an SRAM data pin (estimate)
-     - M4, sign-off
+     - tile +0.114 ns, top +0.089 ns into an SRAM data pin (estimate)
+     - M5, sign-off
    * - claim-loop crossings, flat across the hierarchy
      - slack >= 0, no exception
-     - setup +0.458 ns (counts from ``u_tile2``), hold +0.268 ns (broadcast into ``u_tile2``)
-     - M4, ``make flat-routed``
+     - setup +0.318 ns (trigger into ``u_tile2``), hold +0.318 ns (broadcast into ``u_tile1``)
+     - M5, ``make flat-routed``
    * - core skew over the flip-flops of tiles and top
      - 0.6 ns
-     - 0.469 ns slow, 0.230 ns fast
-     - M4, ``make flat-routed``
+     - 0.484 ns slow, 0.150 ns fast
+     - M5, ``make flat-routed``
    * - SRAM clock pins against their read-capture flip-flops
      - not late
-     - 0.218 to 0.384 ns early
-     - M4, the flow's clock report
+     - every SRAM early, the closest by 0.025 ns
+     - M5, the flow's clock report
    * - throughput
      - 1.0 hit per cycle
      - 1.0
-     - M4, sign-off bench
+     - M5, sign-off bench
    * - latency, merge output to east pins
      - 16 cycles
      - 12 cycles, 13 with ``trig_ready`` random
-     - M4, ``make unit``
+     - M5, ``make unit``
    * - static IR drop, tile
      - 1%
      - VDD 0.075%, VSS 0.128%
-     - M4, sign-off
+     - M5, sign-off
    * - static IR drop, top
      - 2%
-     - VDD 0.237%, VSS 0.158%
-     - M4, sign-off
+     - VDD 0.203%, VSS 0.214%
+     - M5, sign-off
    * - static IR drop, tile and top together
      - 3%
-     - VDD 0.312%, VSS 0.285%
-     - M4, ``make ir-total``
+     - VDD 0.278%, VSS 0.342%
+     - M5, ``make ir-total``
    * - power on the workload
      -
-     - tile 23.2 mW, top 142.6 mW with its tiles, of which the SRAMs take 12.4 mW (estimate)
-     - M4, sign-off
+     - tile 23.2 mW, top 141.4 mW with its tiles, including the SRAMs (estimate)
+     - M5, sign-off
    * - DRC, LVS, antennas and routing
      - clean
      - clean at both levels, the top's DRC without the kit's extra rules
-     - M4, sign-off
+     - M5, sign-off
    * - DRC with the kit's extra rules, top
      - no marker
-     - 0 markers
+     - 0 markers on the layout of M4, not run on that of M5
      - X2
    * - antennas across the tile edges, only diodes counted
      - no marker
      - 0 markers
-     - A1
+     - A2
    * - scan shift after each reset
      - every chain returns its pattern
      - tile 4 of 4 chains after two core resets, top 24 of 24 after the core, the fabric and
        both resets
-     - M4, ``make scan-tile scan-top``
+     - M5, ``make scan-tile scan-top``
    * - unknown control outputs after reset
      - none
      - none
-     - M4, ``make xcheck``
+     - M5, ``make xcheck``
    * - routed netlists against the RTL
      - equivalent
-     - tile register by register, top with registers matched freely and the tiles as black boxes
-     - M4, ``make equiv-routed-tile equiv-routed-top``
+     - both register by register, the top's 36 bits that reset to 1 paired with their complement and the tiles as black boxes
+     - M5, ``make equiv-routed-tile equiv-routed-top``
    * - lines and branches covered
      - 90%
-     - tile 100% and 100%, top 98.3% and 97.3%
-     - M4, sign-off
+     - tile 100% and 100%, top 100% and 99.6% (one branch, see below)
+     - M5, sign-off
    * - mutants caught, all and control
      - 85% and 70%
      - tile 100% and 100%, top 90% and 95%
-     - M4, sign-off
+     - M5, sign-off
 
 The top's extra DRC rules are left out of its whole sign-off run because they take over an hour on
-a die of this size. X2 ran them alone on M4's top GDS. A1 ran the kit's antenna deck on the same
-GDS with only real diodes counted as protection, because the tile's abstract carries no antenna
-values and the router's own check can't see the nets that cross a tile edge.
+a die of this size. X2 ran them alone on M4's top GDS, and they have not run on the layout of M5.
+A2 ran the kit's antenna deck on M5's top GDS with only real diodes counted as protection,
+because the tile's abstract carries no antenna values and the router's own check can't see the
+nets that cross a tile edge.
+
+The one branch that the top's benches miss is the control start state waiting while the copy
+crossing is still busy (``rtl/trig_core_ctrl.sv``, line 173). Only a core reset enters that
+state, and a core reset of the minimum length outlasts the crossing's return to idle, so no legal
+stimulus reaches it. Sign-off excludes coverage by source line, which would also drop the
+neighbouring branch that every core reset takes, so the miss is left standing.

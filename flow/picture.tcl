@@ -7,4 +7,4 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(DEF_FILE)
 
-save_image -width 1600 $::env(IMAGE)
+save_image -width 800 $::env(IMAGE)

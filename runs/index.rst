@@ -408,6 +408,26 @@ until the clock tree is built the clocks are ideal. Area is the die area.
      - 1,144 tracks (133%)
      - 0
      - G4 with the broadcast registers at their tile pins
+   * - M5
+     - a95dc68
+     - both
+     - make signoff
+     - tile +0.316, top +0.273
+     - 0
+     - tile +0.114, top +0.089
+     - top 272 tracks (126%), tile none
+     - 0 (router and KLayout)
+     - SIGNOFF PASS at both levels with the outline goals, own checks 10 of 10
+   * - A2
+     - a95dc68
+     - trig_top
+     - antenna deck, diodes only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 markers
+     - M5's top GDS, 18 min
 
 .. [#] S1 is the trial synthesis of the working tree before the RTL was first committed
    (``synth_trial.rst``). Its slack is the synthesis tool's own estimate with estimated
@@ -473,6 +493,16 @@ passed in 1 h 28 min with no marker in any part (``signoff_trig_top_X2.txt``).
 The G runs (``congestion_top.rst``) take the top's global-route overflow, in tracks over the
 adjusted capacity at the first global route, from R5's 3,293 down; G1, G2, G3, G5 and G8 ran in
 scratch copies of the flow, and G4 is the committed layout.
+
+M5 is ``make signoff`` in a clean clone at ``a95dc68`` with an empty build folder
+(``signoff_M5.txt``): the frozen outline, the locked outline goals, the top's layout of G4, the
+top's routed equivalence with registers paired, and the bench with the two new reset phases. Both
+whole runs gave SIGNOFF PASS and every own check passed. The top's setup slack fell from +0.350 ns
+(M4) to +0.273 ns, still on an SRAM read, and its hold stayed at +0.089 ns (+0.090 ns in M4), above
+the +0.05 ns below which a change would be noted. The wider spine moved the tiles 60 um west, and
+the clock tree's insertion grew by about 0.5 ns at the slow corner (mean arrival at the port
+registers 3.19 ns against 2.65 ns); the skew across tiles and top is 0.484 ns, and the SRAM with
+the least lead on its read flops is clocked 0.025 ns ahead of them, against 0.218 ns in R5.
 
 M4 is ``make signoff`` in a clean clone at ``d50f849`` on a second build machine, with an empty
 build folder (``signoff_M4.txt``). It rebuilt the layout of R4 and R5 exactly: the flow's routed
