@@ -147,7 +147,7 @@ sign-off runs at both levels in its bench check. The last whole sign-off is run 
        top at both corners on the routed levels. ``make flat-bad`` must fail on a tile clocked
        0.9 ns late.
      - ``flat-routed`` passes in M5. ``flat-bad`` is a step of ``make ci``, which passed in the
-       clean-clone rehearsal at 10f1888. ``make flat-placed`` was not run on the final layout.
+       clean-clone rehearsal C6 at 305e153. ``make flat-placed`` was not run on the final layout.
    * - note 1
      - Bench run ``backpressure``. Every FIFO filled and drained through its pointer wraps.
      - passes in M5's bench check

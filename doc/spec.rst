@@ -926,13 +926,12 @@ Results
 =======
 
 The table gives the figures of the last whole sign-off, run M5 (``make signoff`` in a clean
-clone at a95dc68), and of the antenna run A2 on its GDS. X2 ran on the top's GDS of the layout
-before the spine was widened (run M4) and has not been repeated. Timing figures are sign-off's,
+clone at a95dc68), and of the runs A2 and X3 on its GDS. Timing figures are sign-off's,
 on extracted parasitics with propagated clocks, 5% OCV and the locked uncertainty, unless the
 check named is another. Power and IR drop are computed at the typical corner on the bench's workload. Figures
 marked (estimate) rest on the kit's SRAM models, which the integration notes describe.
 
-.. list-table:: Results of runs M5, A2 and X2
+.. list-table:: Results of runs M5, A2 and X3
    :header-rows: 1
    :widths: 28 16 34 22
 
@@ -990,8 +989,9 @@ marked (estimate) rest on the kit's SRAM models, which the integration notes des
      - M5, sign-off
    * - DRC with the kit's extra rules, top
      - no marker
-     - 0 markers on the layout of M4, not run on that of M5
-     - X2
+     - sign-off's drc passes; the deck's log counts 4 Metal3-area markers inside the west tiles,
+       which sign-off checks as black boxes and whose own runs are clean
+     - X3
    * - antennas across the tile edges, only diodes counted
      - no marker
      - 0 markers
@@ -1019,7 +1019,7 @@ marked (estimate) rest on the kit's SRAM models, which the integration notes des
      - M5, sign-off
 
 The top's extra DRC rules are left out of its whole sign-off run because they take over an hour on
-a die of this size. X2 ran them alone on M4's top GDS, and they have not run on the layout of M5.
+a die of this size. X3 ran them alone on M5's top GDS.
 A2 ran the kit's antenna deck on M5's top GDS with only real diodes counted as protection,
 because the tile's abstract carries no antenna values and the router's own check can't see the
 nets that cross a tile edge.

@@ -428,6 +428,56 @@ until the clock tree is built the clocks are ideal. Area is the die area.
      - n/a
      - 0 markers
      - M5's top GDS, 18 min
+   * - X3
+     - a95dc68
+     - trig_top
+     - drc with the kit's extra rules
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - sign-off's drc passes; deck log 4 M3.d inside the west tiles
+     - M5's top GDS, 25 min
+   * - C6
+     - 305e153
+     - both
+     - CI rehearsal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 29 of 29 steps passed, 1,683 s
+   * - M6
+     - 305e153
+     - both
+     - make signoff
+     - tile +0.316, top +0.273
+     - 0
+     - tile +0.114, top +0.089
+     - top 272 tracks (126%), tile none
+     - 0 (router and KLayout)
+     - release commit; SIGNOFF PASS at both levels, own checks 10 of 10, layout of M5
+   * - L1
+     - 305e153
+     - trig_tile
+     - whole sign-off, --release
+     - +0.316
+     - 0
+     - +0.114
+     - n/a
+     - 0 (router and KLayout)
+     - SIGNOFF PASS, release
+   * - L2
+     - 305e153
+     - trig_top
+     - whole sign-off, --release
+     - +0.273
+     - 0
+     - +0.089
+     - 272 tracks (126%), open
+     - 0 (router and KLayout)
+     - SIGNOFF PASS, release
 
 .. [#] S1 is the trial synthesis of the working tree before the RTL was first committed
    (``synth_trial.rst``). Its slack is the synthesis tool's own estimate with estimated
@@ -503,6 +553,12 @@ the +0.05 ns below which a change would be noted. The wider spine moved the tile
 the clock tree's insertion grew by about 0.5 ns at the slow corner (mean arrival at the port
 registers 3.19 ns against 2.65 ns); the skew across tiles and top is 0.484 ns, and the SRAM with
 the least lead on its read flops is clocked 0.025 ns ahead of them, against 0.218 ns in R5.
+
+A2 ran the strict antenna deck of A1 on M5's top GDS (``antenna_trig_top_A2.txt``), and X3 the
+kit's extra DRC rules alone (``signoff_trig_top_X3.txt``). C6 rehearsed CI in a clean clone with
+an empty home folder at ``305e153``. M6 is ``make signoff`` at ``305e153``, the release commit,
+which rebuilt the layout of M5 byte for byte (``signoff_M6.txt``); the release runs L1 and L2 ran
+on its build (``signoff_release.txt``).
 
 M4 is ``make signoff`` in a clean clone at ``d50f849`` on a second build machine, with an empty
 build folder (``signoff_M4.txt``). It rebuilt the layout of R4 and R5 exactly: the flow's routed

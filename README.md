@@ -16,8 +16,8 @@ own check that it runs passed, among them the flat timing across the hierarchy w
 core skew against 0.6 ns (`runs/signoff_M5.txt`). One item stays open in `signoff/pending`: the
 top's global route still leaves 272 tracks over its adjusted capacity at the mouths of the two
 table strips, down from 3,293, after the attempts in `runs/congestion_top.rst`. Detailed routing
-is clean there. The top's whole sign-off runs leave out the kit's extra DRC rules, which last
-passed on the layout before the spine was widened (see below the table).
+is clean there. The top's whole sign-off runs leave out the kit's extra DRC rules, which run X3 ran on their own
+(see below the table).
 
 ## Targets and measured results
 
@@ -49,7 +49,7 @@ M5 is the `make signoff` run at a95dc68, whose layout is that of G4 (top) and R4
 | tile cells (first synthesis) | about 26,000 planned | 19,843 at TILE_ENTRIES = 18, about 1,185 an entry; the plan is corrected to this | cea5058 S2 |
 | top cells (synthesis) | about 24,000 planned | 13,622 with the tiles as macros; the plan is corrected to this | a95dc68 M5 |
 | DRC, LVS, antennas, routing | clean | clean at both levels; the top's sign-off DRC without the kit's extra rules | a95dc68 M5 |
-| DRC with the kit's extra rules, top | no marker | 0 markers on the layout of aa3cbd5; not run on G4 | d50f849 X2 |
+| DRC with the kit's extra rules, top | no marker | sign-off's drc passes; the deck counted 4 Metal3-area markers inside the west tiles, which it checks as black boxes (see below) | a95dc68 X3 |
 | antennas across the tile edges (kit deck, diodes only count) | no marker | 0 markers on the top's GDS | a95dc68 A2 |
 | power, workload | | tile 23.2 mW, top 141.4 mW with its tiles | a95dc68 M5 |
 | mutants caught, all / control | 85% / 70% | tile 100% / 100%, top 90% / 95% | a95dc68 M5 |
@@ -64,10 +64,36 @@ line would also drop the branch beside it, which the bench does reach, so the mi
 
 The kit's extra DRC rules take over an hour at the top, so the top's sign-off configuration
 leaves them out, as a release run does for a design of this size; they pass in the tile's runs.
-X2 ran them alone on the top's GDS of the layout before G4 and found no marker
-(`runs/signoff_trig_top_X2.txt`). They have not been run on the layout of G4. The tile's
+X3 turned them on in a scratch copy of the configuration and ran sign-off's drc check alone on
+M5's top GDS; the check passed (`runs/signoff_trig_top_X3.txt`). One of the deck's six parts
+logged 4 markers of the Metal3 minimum area, on Via3 pads inside `u_tile0` and `u_tile2`, where
+sign-off checks the tiles as black boxes; the tile's own runs find no marker in any part, and the
+cause of those four is not known. The tile's
 abstract carries no antenna values, so run A2 ran the kit's antenna deck on M5's top GDS with only
 real diodes counted as protection, and found no marker (`runs/antenna_trig_top_A2.txt`).
+
+## Release 1.0
+
+Release 1.0 is commit 305e153. Run M6, `make signoff` in a clean clone at that commit, rebuilt
+both levels to the layout of M5, byte for byte, gave SIGNOFF PASS at both levels and passed every
+own check (`runs/signoff_M6.txt`). The release runs L1 (tile) and L2 (top), `signoff run
+signoff/NAME.toml --release` on M6's build, both gave SIGNOFF PASS with nothing open at either
+level (`runs/signoff_release.txt`). The release is signed off at every bar that sign-off sets.
+The project's own item `top_global_overflow` (272 tracks of global-route overflow at the table
+strips' mouths) stays open in `signoff/pending`, and a release run leaves out the kit's extra DRC
+rules, which ran separately (X3). The
+hand-off views are those that `make handoff` wrote in M6, with these checksums of the GDS (the
+full lists are in `runs/signoff_M6.txt`):
+
+| level | file | SHA-256 |
+|---|---|---|
+| trig_top | trig_top.gds | c9db3837f8a790fb884a715703162673e49c73298818b7825e22f6c585b38961 |
+| trig_tile | trig_tile.gds | c97126b0f05247ea65d876352efcef35e7b56e210370797446948c40a88d790c |
+
+Each level's folder `build/handoff/LEVEL` holds the GDS, the LEF, Liberty at the slow, typical and
+fast corners (each written in a session of its own and named for its corner), the routed netlist,
+SPEF at the three corners, the SDC of the functional and the shift mode, and `SHA256SUMS`. The
+integration notes (`doc/integration.rst`) describe each view and what rests on the SRAM models.
 
 ## Building and testing
 
@@ -88,7 +114,8 @@ that it must fail: router DRC, routed slack and wiring; the floorplan, utilizati
 on the stitched and the routed design; flat timing and skew across the hierarchy; the scan shift
 through every chain after each reset; the four-state check after reset; equivalence of both
 routed netlists with the RTL; and the IR-drop sum. Each step logs to `build/ci/`. A miss of the
-project's own checks passes there only while `signoff/pending` lists it.
+project's own checks passes there only while `signoff/pending` lists it. The rehearsal C6 in a
+clean clone with an empty home folder at 305e153 passed all 29 steps in 28 minutes.
 
 `make signoff` rebuilds both levels to GDS and their hand-off views, runs the whole sign-off of
 the tile and then of the top, and runs the project's own checks (`make unit flat-routed scan-tile
