@@ -248,6 +248,7 @@ SDC_trig_tile = $(TILE_SDC_FLOW)
 SDC_trig_top = $(TOP_SDC_FLOW)
 -include flow/flow.mk
 -include flow/flat.mk
+include eco/eco.mk
 
 .PHONY: clean
 clean:
