@@ -1,21 +1,25 @@
 #!/usr/bin/env bash
 # eqcheck of a synthesized or routed level against its RTL, with gatesyn's reference
-# usage: equiv.sh [--scan] [--complement] [--changed CELL] TOP FILE_LIST NETLIST STAGES WORK_DIR THREADS "CLOCKS" ["BLACK_BOXES"]
+# usage: equiv.sh [--scan | --chains-off] [--complement] [--changed CELL] TOP FILE_LIST NETLIST STAGES WORK_DIR THREADS "CLOCKS" ["BLACK_BOXES"]
 # Exits as eqcheck does (0 equivalent, 1 not equivalent, 2 no answer ..), 6 when a step before it fails,
 # or 7 with --changed when eqcheck gives no answer but names CELL as the cause of a difference.
 set -Eeuo pipefail
 trap 'exit 6' ERR
 
 # --scan: a stitched netlist, with scan_en held at 0 and scan_out left out on both sides
+# --chains-off: a stitched netlist whose scan flops have their scan enable tied to 0, with the
+#   scan_en port free, so that what else scan_en drives (clock gates, SRAM enables) is proved
 # --complement: register bits that reset to 1 paired with their complement, as the kit's flop
 #   stores them, and a second job in mode settled against the reference as written
 # --changed: a netlist with CELL changed on purpose
 scan=0
+chains_off=0
 complement=0
 changed=""
 while [[ ${1:-} == --* ]]; do
     case $1 in
         --scan) scan=1 ;;
+        --chains-off) chains_off=1 ;;
         --complement) complement=1 ;;
         --changed) changed=$2; shift ;;
         *) echo "equiv.sh: unknown option $1" >&2; exit 6 ;;
@@ -95,7 +99,7 @@ for box in $boxes; do
     box_words+=(--blackbox "$box")
 done
 port_words=()
-if (( scan )); then
+if (( scan || chains_off )); then
     port_words+=(--remove-port scan_out)
 fi
 gatesyn ref --top "$top" "${lib_words[@]}" "${box_words[@]}" "${port_words[@]}" --threads "$threads" \
@@ -111,7 +115,18 @@ fi
 grep -E '^x\b' "$work/ref/findings.txt" | sed 's/^/equiv.sh: reference finding: /' || true
 
 # netlist and the stages that guide the search
-if (( scan )); then
+if (( chains_off )); then
+    remove_outputs scan_out "$netlist" "$work/net/with_chains.v"
+    awk '
+        /^ sg13g2_sdf/ { flop = 1 }
+        flop && /\.SCE\(/ { sub(/\.SCE\([^)]*\)/, ".SCE(1'"'"'b0)"); tied++ }
+        /\);$/ { flop = 0 }
+        { print }
+        END { if (tied == 0) { print "equiv.sh: no scan flop found" > "/dev/stderr"; exit 1 } }
+    ' "$work/net/with_chains.v" > "$work/net/$top.v"
+    rm "$work/net/with_chains.v"
+    echo "equiv.sh: $(grep -c "SCE(1'b0)" "$work/net/$top.v") scan flops with their scan enable tied to 0"
+elif (( scan )); then
     remove_outputs scan_out "$netlist" "$work/net/$top.v"
 else
     cp "$netlist" "$work/net/$top.v"
