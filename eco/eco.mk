@@ -34,3 +34,55 @@ $(ECO_NETLIST): $(ECO_SYNTH)/inputs.sha256
 	$(call synthesize,trig_top,$(ECO_SYNTH)/files.f,$(TOP_SDC_FUNC),$(ECO_SYNTH),trig_tile,$(TOP_BOX_LIBS)) \
 		> $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
 	cat $(ECO_SYNTH)/counts.txt
+
+# SRAM pins whose cone gained scan_en, from the two synthesized netlists
+$(ECO_DIR)/eco_pins.txt: $(TOP_NETLIST) $(ECO_NETLIST) flow/eco_cones.py
+	python3 flow/eco_cones.py $(TOP_NETLIST) $(ECO_NETLIST) scan_en > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@echo "eco: $$(wc -l < $@) SRAM pins change"
+
+# The ECO stage starts from release 1.0's routed top and writes a level of its own, with the
+# top's settings, from which finish, GDS and views go on as at the other levels.
+ENV_trig_top_eco = $(ENV_trig_top)
+LATE_ENV_trig_top_eco = $(LATE_ENV_trig_top)
+ADDITIONAL_LEFS_trig_top_eco = $(ADDITIONAL_LEFS_trig_top)
+GDS_trig_top_eco = $(GDS_trig_top)
+BLOCKS_trig_top_eco = $(BLOCKS_trig_top)
+VIEW_LIBS_trig_top_eco = $(VIEW_LIBS_trig_top)
+SDC_trig_top_eco = $(SDC_trig_top)
+FUNC_SDC_trig_top_eco = $(FUNC_SDC_trig_top)
+
+$(ECO_DIR)/5_3_eco.digest: $(TOP_DIR)/6_final.odb $(ECO_DIR)/eco_pins.txt $(SDC_trig_top) $(FUNC_SDC_trig_top) $(LATE_INPUTS_trig_top) \
+  $(FLOW_DIR)load.tcl $(FLOW_DIR)functional_eco.tcl FORCE
+	$(call digest,$(ENV_trig_top) $(LATE_ENV_trig_top))
+$(ECO_DIR)/5_3_eco.odb: $(ECO_DIR)/5_3_eco.digest
+	$(call run_stage,trig_top_eco,functional_eco,INPUT_DB=$(TOP_DIR)/6_final.odb ECO_PINS=$(ECO_DIR)/eco_pins.txt $(LATE_ENV_trig_top),5_3_eco)
+	@grep '^eco:' $(ECO_DIR)/5_3_eco.log
+
+$(ECO_DIR)/6_final.digest: $(ECO_DIR)/5_3_eco.odb $(SDC_trig_top) $(FUNC_SDC_trig_top) $(LATE_INPUTS_trig_top) $(FLOW_DIR)load.tcl \
+  $(FLOW_DIR)finish.tcl $(FLOW_DIR)clock_report.tcl FORCE
+	$(call digest,$(ENV_trig_top) $(LATE_ENV_trig_top))
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.digest
+	$(call run_stage,trig_top_eco,finish,INPUT_DB=$(ECO_DIR)/5_3_eco.odb $(LATE_ENV_trig_top),6_final)
+	@head -n 4 $(ECO_DIR)/6_final.timing.rpt
+$(foreach file,trig_top.def trig_top.v trig_top_slow.spef trig_top_typ.spef trig_top_fast.spef,$(ECO_DIR)/final/$(file)): $(ECO_DIR)/6_final.odb
+
+$(ECO_DIR)/6_gds.digest: $(ECO_DIR)/final/trig_top.def $(GDS_trig_top) $(ADDITIONAL_LEFS_trig_top) $(FLOW_DIR)merge_gds.py FORCE
+	$(call digest,$(PLATFORM_DIR))
+$(ECO_DIR)/final/trig_top.gds: $(ECO_DIR)/6_gds.digest
+	@echo "== gds trig_top_eco"
+	@$(KLAYOUT) -zz -r $(FLOW_DIR)merge_gds.py -rd def=$(ECO_DIR)/final/trig_top.def \
+	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd gds="$(GDS_trig_top)" -rd out=$@ -rd blocks="$(BLOCKS_trig_top)" \
+	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS_trig_top)" \
+	  > $(ECO_DIR)/6_gds.log 2>&1 || { tail -n 20 $(ECO_DIR)/6_gds.log; exit 1; }
+
+$(ECO_DIR)/layout.png: $(ECO_DIR)/6_final.odb $(FLOW_DIR)picture.tcl
+	@env $(ENV_trig_top) DEF_FILE=$(ECO_DIR)/final/trig_top.def IMAGE=$@ \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(FLOW_DIR)picture.tcl > $(ECO_DIR)/picture.log 2>&1 \
+	  || { tail -n 20 $(ECO_DIR)/picture.log; exit 1; }
+
+.PHONY: eco-trig_top final-trig_top_eco gds-trig_top_eco picture-trig_top_eco
+eco-trig_top: $(ECO_DIR)/5_3_eco.odb
+final-trig_top_eco: $(ECO_DIR)/6_final.odb
+gds-trig_top_eco: $(ECO_DIR)/final/trig_top.gds
+picture-trig_top_eco: $(ECO_DIR)/layout.png

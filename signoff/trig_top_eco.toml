@@ -16,8 +16,31 @@ gds = "build/trig_top_eco/final/trig_top.gds"
 [frozen]
 start = "build/trig_top/final/trig_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*"]
-reason = "the fill is taken out and placed again around the new gates, so filler cells are renamed and moved"
+reason = "release 1.1 adds gates to a top that the chip already holds, so its outline, pins, placed cells and clock tree stay"
+
+# ECO targets, from the patch: 44 SRAM enable pins on 20 driving nets take one gate per net. The
+# nets with changed pins are the 20 new ones, the 20 driving nets and at most 20 nets of the
+# scan_en tree; the router may move one neighbouring wire for each of them.
+[[goal]]
+figure = "cells_added"
+min = 20
+max = 20
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 120
 
 # modes
 [[mode]]

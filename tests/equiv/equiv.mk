@@ -77,3 +77,61 @@ equiv-routed-top-bad:
 	grep -qxF '$(BAD_REGISTER)' $(ROUTED_TOP_BAD_EQUIV)/ref/complemented.txt \
 	  || { echo "equiv-routed-top-bad: $(BAD_REGISTER) is not among the complemented bits"; exit 1; }
 	@echo "equiv-routed-top-bad: the inverted data input of $(BAD_REGISTER) was found, as it must be"
+
+# The ECO of release 1.1 is proved twice: against the patched RTL with scan_en free, so that the
+# SRAM enables are seen held low in shift, and against release 1.0's RTL with scan_en held low,
+# so that the functional mode is seen unchanged.
+ECO_ROUTED_NETLIST ?= $(BUILD)/trig_top_eco/final/trig_top.v
+ECO_EQUIV ?= $(BUILD)/trig_top_eco/equiv
+ECO_FUNC_EQUIV ?= $(BUILD)/trig_top_eco/equiv_func
+ECO_BAD_EQUIV ?= $(BUILD)/trig_top_eco/equiv_bad
+ECO_FUNC_BAD_EQUIV ?= $(BUILD)/trig_top_eco/equiv_func_bad
+
+.PHONY: equiv-eco equiv-eco-func equiv-eco-bad equiv-eco-func-bad
+
+equiv-eco: eco-sources
+	mkdir -p $(ECO_EQUIV)
+	printf '%s\n' $(ECO_RTL) > $(ECO_EQUIV)/files.f
+	$(call equivalence_chains_off,trig_top,$(ECO_EQUIV)/files.f,$(ECO_ROUTED_NETLIST),$(ECO_EQUIV),core_clk fabric_clk,trig_tile)
+	@echo "equiv-eco: the ECO's routed top equals the patched RTL, with scan_en free"
+
+equiv-eco-func:
+	mkdir -p $(ECO_FUNC_EQUIV)
+	printf '%s\n' $(TOP_RTL) > $(ECO_FUNC_EQUIV)/files.f
+	$(call equivalence_routed,trig_top,$(ECO_FUNC_EQUIV)/files.f,$(ECO_ROUTED_NETLIST),,$(ECO_FUNC_EQUIV),core_clk fabric_clk,trig_tile)
+	@echo "equiv-eco-func: with scan_en held low, the ECO's routed top equals release 1.0's RTL"
+
+# The first new gate takes a constant 0 for scan_en, so its SRAM pins are no longer held low in
+# shift. The proof against the patched RTL must end with a difference.
+equiv-eco-bad: eco-sources
+	mkdir -p $(ECO_BAD_EQUIV)/changed
+	printf '%s\n' $(ECO_RTL) > $(ECO_BAD_EQUIV)/files.f
+	awk '/^ sg13g2_nor2b_1 eco_sram_idle_1 / { changed += sub(/\.A\([^)]*\)/, ".A(1'"'"'b0)") } { print } \
+	  END { exit changed != 1 }' $(ECO_ROUTED_NETLIST) > $(ECO_BAD_EQUIV)/changed/trig_top.v \
+	  || { echo "equiv-eco-bad: no gate eco_sram_idle_1 in $(ECO_ROUTED_NETLIST)"; exit 1; }
+	diff $(ECO_ROUTED_NETLIST) $(ECO_BAD_EQUIV)/changed/trig_top.v | grep '^[<>]' || true
+	status=0; \
+	$(call equivalence_chains_off,trig_top,$(ECO_BAD_EQUIV)/files.f,$(ECO_BAD_EQUIV)/changed/trig_top.v,$(ECO_BAD_EQUIV),core_clk fabric_clk,trig_tile) \
+	  || status=$$?; \
+	if [ $$status -ne $(EQUIV_DIFFERENT) ]; then \
+	  echo "equiv-eco-bad: the check ended with $$status, not with a difference"; exit 1; \
+	fi
+	@echo "equiv-eco-bad: the gate without scan_en was found, as it must be"
+
+# Every new gate takes test_mode in place of scan_en. With scan_en held low the gates still turn
+# the SRAMs off whenever test_mode is high, so the proof against release 1.0's RTL must end with a
+# difference.
+equiv-eco-func-bad:
+	mkdir -p $(ECO_FUNC_BAD_EQUIV)/changed
+	printf '%s\n' $(TOP_RTL) > $(ECO_FUNC_BAD_EQUIV)/files.f
+	awk '/^ sg13g2_nor2b_1 eco_sram_idle_[0-9]+ / { changed += sub(/\.A\([^)]*\)/, ".A(test_mode)") } { print } \
+	  END { exit changed == 0 }' $(ECO_ROUTED_NETLIST) > $(ECO_FUNC_BAD_EQUIV)/changed/trig_top.v \
+	  || { echo "equiv-eco-func-bad: no gate eco_sram_idle_* in $(ECO_ROUTED_NETLIST)"; exit 1; }
+	{ diff $(ECO_ROUTED_NETLIST) $(ECO_FUNC_BAD_EQUIV)/changed/trig_top.v || true; } | grep -c '^>'
+	status=0; \
+	$(call equivalence_routed,trig_top,$(ECO_FUNC_BAD_EQUIV)/files.f,$(ECO_FUNC_BAD_EQUIV)/changed/trig_top.v,,$(ECO_FUNC_BAD_EQUIV),core_clk fabric_clk,trig_tile) \
+	  || status=$$?; \
+	if [ $$status -ne $(EQUIV_DIFFERENT) ]; then \
+	  echo "equiv-eco-func-bad: the check ended with $$status, not with a difference"; exit 1; \
+	fi
+	@echo "equiv-eco-func-bad: the gates on test_mode were found, as they must be"
