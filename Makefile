@@ -147,8 +147,12 @@ ir-total-bad:
 	  echo "ir-total-bad: the sum passed at 3.1 %"; exit 1; fi
 
 # sign-off checks that need only the sources
-.PHONY: test test-tile test-top
-test: test-top test-tile
+.PHONY: test test-tile test-top test-levels
+test: test-top test-tile test-eco
+
+# the three configurations side by side, for CI
+test-levels:
+	$(MAKE) --no-print-directory -j 3 test-top test-tile test-eco
 
 test-top:
 	signoff run signoff/trig_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/test-trig_top
@@ -194,11 +198,13 @@ routed-bad:
 	  echo "routed-bad: a DRC marker passed"; exit 1; fi
 
 # continuous integration: every step runs, each in its own log, and the summary line counts them
-CI_STEPS = unit test-top test-tile synth equiv-tile layout routed-ci routed-bad check-trig_tile check-trig_top \
+CI_STEPS = unit test-levels synth equiv-tile layout routed-ci routed-bad check-trig_tile check-trig_top \
 	check-final-trig_tile check-final-trig_top \
 	check-bad-pin check-bad-chain check-bad-outline early-trig_tile early-trig_top flat-routed-ci flat-bad \
-	scan-tile scan-top scan-bad xcheck xcheck-bad \
-	equiv-routed-tile equiv-routed-top equiv-routed-bad equiv-routed-top-bad ir-total-bad
+	scan-tile scan-top-sram-fault scan-bad xcheck xcheck-bad \
+	equiv-routed-tile equiv-routed-top equiv-routed-bad equiv-routed-top-bad ir-total-bad \
+	eco-layout routed-eco check-final-trig_top_eco early-trig_top_eco scan-eco xcheck-eco \
+	equiv-eco equiv-eco-func equiv-eco-bad equiv-eco-func-bad
 
 .PHONY: ci
 ci:
@@ -216,17 +222,22 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off: every level rebuilt to GDS and its hand-off views, the whole sign-off run of each
-# level, tile first, and the project's own checks on the same build. Each step runs even if one
-# before it failed, and the summary line counts them.
-SIGNOFF_STEPS = signoff-trig_tile signoff-trig_top unit flat-routed scan-tile scan-top xcheck \
-	equiv-routed-tile equiv-routed-top ir-total
+# Sign-off: every level rebuilt to GDS and its hand-off views, release 1.0 and its ECO, the whole
+# sign-off run of each configuration, tile first, and the project's own checks on the same build.
+# Release 1.0's routed top keeps the scan fault that the ECO removes, so its scan run must fail
+# on the SRAMs. Each step runs even if one before it failed, and the summary line counts them.
+SIGNOFF_STEPS = signoff-trig_tile signoff-trig_top signoff-trig_top_eco unit flat-routed scan-tile \
+	scan-top-sram-fault xcheck equiv-routed-tile equiv-routed-top ir-total \
+	flat-routed-eco scan-eco xcheck-eco equiv-eco equiv-eco-func ir-total-eco
 
-.PHONY: signoff signoff-trig_tile signoff-trig_top
+.PHONY: signoff signoff-trig_tile signoff-trig_top signoff-trig_top_eco
 signoff-trig_tile signoff-trig_top: signoff-%: layout handoff
 	signoff run signoff/$*.toml
 
-signoff: layout handoff
+signoff-trig_top_eco: layout eco-layout handoff eco-sources
+	signoff run signoff/trig_top_eco.toml
+
+signoff: layout eco-layout handoff
 	@mkdir -p $(BUILD)/signoff-log
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \

@@ -466,6 +466,28 @@ high pin.
   page, its counters and its traffic. The configuration registers read their defaults until
   software writes them again, while the core still runs with the values of its last apply.
 
+Scan test
+=========
+
+A scan test shifts with ``test_mode`` and ``scan_en`` high, both clocks at 25 MHz, and captures
+with ``scan_en`` low. While ``test_mode`` is high each reset pin drives its domain's reset net
+directly.
+
+* No SRAM is read or written while ``scan_en`` is high (release 1.1 on). Shifting alone leaves
+  the distance table and the FIFOs as they were.
+* In each capture cycle an SRAM is read or written as the flip-flops that drive it were loaded. A
+  pattern that loads a table write (``write_active`` set) changes one 32-bit half of a table word
+  on each SRAM that its select bits enable.
+* After a scan test the table must be treated as unknown unless the patterns kept every table
+  write off in their capture cycles. Software then loads both pages again before it applies a
+  configuration. The FIFOs need nothing, because the core reset that must end the test empties
+  them.
+* Every flip-flop holds pattern data after the test. Both resets are asserted at their minimum
+  lengths with ``test_mode`` low before the block is used again.
+
+Release 1.0 (commit 305e153) runs the SRAMs in shift cycles too, so any scan load can change any
+table word there.
+
 Where requests meet
 ===================
 

@@ -568,6 +568,29 @@ The two timed modes are ``func`` and ``shift`` (both clocks at 25 MHz). Capture 
 shift clock with ``scan_en`` low, on the functional paths at a longer period, so the functional
 mode covers them.
 
+SRAMs in scan test
+------------------
+
+The SRAMs are not scanned, but their enables come from flip-flops that are. From release 1.1 every
+enable and write enable of the twelve SRAMs is ANDed with ``~scan_en`` in the SRAM wrappers, so no
+SRAM is read or written in a shift cycle, whatever the chains hold. In release 1.0 the enables
+followed the shifting flip-flops, so a scan load could write random words of the distance table
+and the FIFOs and ran all twelve macros in every shift cycle.
+
+A capture cycle has ``scan_en`` low and is a functional cycle, so each SRAM reads, or writes the
+loaded data at the loaded address, as its enable flip-flops say. We gate on ``scan_en`` rather
+than on ``test_mode`` for three reasons. Capture then stays the functional mode that the ``func``
+constraints time, the read registers at the SRAM pins capture real read data, and with
+``scan_en`` low the design is exactly release 1.0, which equivalence proves
+(``make equiv-eco-func``). Gating on ``test_mode`` would also have kept capture cycles off the
+SRAMs, but it would have changed capture into a mode of its own.
+
+The gate costs one cell on each enable path. In the routed ECO the worst setup slack at an SRAM
+enable pin went from 1.388 ns to 1.247 ns at the slow corner, and the worst hold slack there from
+0.141 ns to 0.186 ns at the fast corner. These paths were never the limit, since the SRAM read
+paths bind. The interface specification (section Scan test) says what a scan test leaves in the
+SRAMs.
+
 Floorplan and clocking
 ======================
 

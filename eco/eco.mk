@@ -86,3 +86,44 @@ eco-trig_top: $(ECO_DIR)/5_3_eco.odb
 final-trig_top_eco: $(ECO_DIR)/6_final.odb
 gds-trig_top_eco: $(ECO_DIR)/final/trig_top.gds
 picture-trig_top_eco: $(ECO_DIR)/layout.png
+
+# timing views of the ECO's top, one session a corner
+define eco_view_rules
+$(ECO_DIR)/views/view_$(1).digest: $(ECO_DIR)/6_final.odb $(SDC_trig_top) $(FUNC_SDC_trig_top) $(call VIEW_LIBS_trig_top,$(1)) \
+  $(FLOW_DIR)load.tcl $(FLOW_DIR)views.tcl FORCE
+	$$(call digest,$$(ENV_trig_top) $(1))
+$(ECO_DIR)/views/trig_top_$(1).lib: $(ECO_DIR)/views/view_$(1).digest
+	@mkdir -p $(ECO_DIR)/views
+	$$(call run_stage,trig_top_eco,views,INPUT_DB=$(ECO_DIR)/6_final.odb CORNER=$(1) \
+	  LIB_FILES='$(call VIEW_LIBS_trig_top,$(1))' SPEF_FILE=$(ECO_DIR)/final/trig_top_$(1).spef,views/view_$(1))
+endef
+$(foreach corner,$(CORNERS),$(eval $(call eco_view_rules,$(corner))))
+$(ECO_DIR)/views/trig_top.lef: $(ECO_DIR)/views/trig_top_slow.lib
+
+.PHONY: views-trig_top_eco eco-layout
+views-trig_top_eco: $(foreach corner,$(CORNERS),$(ECO_DIR)/views/trig_top_$(corner).lib)
+eco-layout: gds-trig_top_eco views-trig_top_eco
+
+# own checks on the ECO's top
+.PHONY: routed-eco check-final-trig_top_eco early-trig_top_eco flat-routed-eco xcheck-eco ir-total-eco test-eco
+routed-eco: gds-trig_top_eco
+	$(ROUTED_CHECK) --level trig_top_eco --drc $(ECO_DIR)/6_final_drc.rpt --timing $(ECO_DIR)/6_final.timing.rpt \
+	  --wiring $(ECO_DIR)/5_3_eco.log
+
+check-final-trig_top_eco: $(ECO_DIR)/6_final.odb
+	@$(call check_floorplan,trig_top,$(ECO_DIR)/final/trig_top.def)
+
+early-trig_top_eco: $(ECO_DIR)/6_final.odb eco-sources
+	signoff run signoff/trig_top_eco.toml --early $(ECO_DIR)/final/trig_top.def --out $(BUILD)/signoff/early-trig_top_eco
+
+flat-routed-eco: $(ECO_DIR)/6_final.odb
+	$(MAKE) --no-print-directory flat-routed FLAT_TOP_FINAL=$(ECO_DIR)/final FLAT_ROUTED=$(FLAT_DIR)/routed_eco
+
+xcheck-eco: eco-sources
+	$(MAKE) --no-print-directory xcheck TOP_RTL='$(ECO_RTL)' XCHECK_BUILD=$(ECO_DIR)/xcheck
+
+ir-total-eco:
+	python3 tests/ir/ir_total.py --tile $(IR_TILE_REPORT) --top $(BUILD)/signoff/trig_top_eco/report.json
+
+test-eco: eco-sources
+	signoff run signoff/trig_top_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/test-trig_top_eco

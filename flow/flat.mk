@@ -65,9 +65,11 @@ flat-placed: $(FLAT_PLACED_INPUTS) $(FLAT_SDC) $(FLOW_DIR)flat_timing.tcl
 .PHONY: flat-placed
 
 # routed: propagated clocks, each level's extracted parasitics at the session's corner
+# FLAT_TOP_FINAL names another routed top, such as the ECO's.
 FLAT_ROUTED = $(FLAT_DIR)/routed
-flat_routed_inputs = $(BUILD_DIR)/trig_tile/final/trig_tile.v $(BUILD_DIR)/trig_top/final/trig_top.v \
-  $(BUILD_DIR)/trig_tile/final/trig_tile_$(1).spef $(BUILD_DIR)/trig_top/final/trig_top_$(1).spef
+FLAT_TOP_FINAL ?= $(BUILD_DIR)/trig_top/final
+flat_routed_inputs = $(BUILD_DIR)/trig_tile/final/trig_tile.v $(FLAT_TOP_FINAL)/trig_top.v \
+  $(BUILD_DIR)/trig_tile/final/trig_tile_$(1).spef $(FLAT_TOP_FINAL)/trig_top_$(1).spef
 
 flat-routed: $(foreach corner,$(FLAT_CORNERS),$(call flat_routed_inputs,$(corner))) $(FLAT_SDC) $(FLOW_DIR)flat_timing.tcl
 	$(call flat_session,routed,slow,$(call flat_routed_inputs,slow),$(FLAT_ROUTED),)

@@ -30,3 +30,19 @@ trig_top,setup_slack_ns,0.35012
 trig_top,synth_cells,13622
 trig_top,timed_endpoints,31094
 trig_top,wire_length_um,2.65977e+06
+trig_top_eco,bench_hits_per_cycle,1
+trig_top_eco,bench_workload_end_ns,81956.7
+trig_top_eco,bench_workload_start_ns,53393.5
+trig_top_eco,cell_area_um2,502803
+trig_top_eco,core_area_um2,4.67082e+06
+trig_top_eco,die_area_um2,4.73867e+06
+trig_top_eco,excepted_endpoints,12274
+trig_top_eco,exceptions,17
+trig_top_eco,hold_slack_ns,0.08893
+trig_top_eco,max_delays_ns,66.4
+trig_top_eco,period_ns,6.4
+trig_top_eco,power_mw,48.4441
+trig_top_eco,setup_slack_ns,0.272994
+trig_top_eco,synth_cells,13643
+trig_top_eco,timed_endpoints,31094
+trig_top_eco,wire_length_um,2.6957e+06
