@@ -248,19 +248,42 @@ views-trig_top: $(foreach corner,$(CORNERS),$(TOP_DIR)/views/trig_top_$(corner).
 .PHONY: views-trig_tile views-trig_top
 
 # Hand-off views of each level in one folder: GDS, abstract, Liberty and parasitics at each
-# corner, netlist, and the constraints of both modes.
+# corner, netlist, and the constraints of both modes. The constraints are the level's SDC with
+# the port budgets' reference pins taken from the routed database, so that a chip flow reads them
+# without sign-off's helper. $(call handoff_rules,LEVEL,DESIGN) hands off the layout in
+# $(BUILD_DIR)/LEVEL of the block DESIGN, under the constraints of DESIGN.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_MODES := func shift
+HANDOFF_LEVELS :=
+mode_sdc = $(subst _func,_$(2),$(FUNC_SDC_$(1)))
+
+define handoff_sdc_rules
+$(BUILD_DIR)/$(1)/handoff/$(2)_$(3).digest: $(BUILD_DIR)/$(1)/6_final.odb $(call mode_sdc,$(2),$(3)) \
+  $(foreach corner,$(CORNERS),$(BUILD_DIR)/$(1)/final/$(2)_$(corner).spef $(call VIEW_LIBS_$(2),$(corner))) \
+  $(FLOW_DIR)handoff_sdc.tcl FORCE
+	$$(call digest,$(CORNERS))
+$(BUILD_DIR)/$(1)/handoff/$(2)_$(3).sdc: $(BUILD_DIR)/$(1)/handoff/$(2)_$(3).digest
+	$$(call run_stage,$(1),handoff_sdc,DESIGN_NAME=$(2) INPUT_DB=$(BUILD_DIR)/$(1)/6_final.odb CORNERS='$(CORNERS)' \
+	  $(foreach corner,$(CORNERS),LIB_FILES_$(corner)='$(call VIEW_LIBS_$(2),$(corner))' \
+	  SPEF_FILE_$(corner)=$(BUILD_DIR)/$(1)/final/$(2)_$(corner).spef) \
+	  SOURCE_SDC=$(call mode_sdc,$(2),$(3)) HANDOFF_SDC=$$@,handoff/$(2)_$(3))
+endef
+
 define handoff_rules
-handoff-$(1): gds-$(1) views-$(1)
+HANDOFF_LEVELS += $(1)
+HANDOFF_DESIGN_$(1) := $(2)
+$$(foreach mode,$(HANDOFF_MODES),$$(eval $$(call handoff_sdc_rules,$(1),$(2),$$(mode))))
+handoff-$(1): $(BUILD_DIR)/$(1)/final/$(2).gds $(BUILD_DIR)/$(1)/final/$(2).v $(BUILD_DIR)/$(1)/views/$(2).lef \
+  $(foreach corner,$(CORNERS),$(BUILD_DIR)/$(1)/views/$(2)_$(corner).lib $(BUILD_DIR)/$(1)/final/$(2)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(BUILD_DIR)/$(1)/handoff/$(2)_$(mode).sdc)
 	@rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
-	@cp $(BUILD_DIR)/$(1)/final/$(1).gds $(BUILD_DIR)/$(1)/final/$(1).v $(BUILD_DIR)/$(1)/views/$(1).lef \
-	  $(foreach corner,$(CORNERS),$(BUILD_DIR)/$(1)/views/$(1)_$(corner).lib $(BUILD_DIR)/$(1)/final/$(1)_$(corner).spef) \
-	  $(FUNC_SDC_$(1)) $(subst _func,_shift,$(FUNC_SDC_$(1))) $(HANDOFF_DIR)/$(1)/
+	@cp $$^ $(HANDOFF_DIR)/$(1)/
 	@cd $(HANDOFF_DIR)/$(1) && sha256sum * > SHA256SUMS && ls -l
+handoff: handoff-$(1)
 .PHONY: handoff-$(1)
 endef
-$(foreach level,trig_tile trig_top,$(eval $(call handoff_rules,$(level))))
-handoff: handoff-trig_tile handoff-trig_top
+$(eval $(call handoff_rules,trig_tile,trig_tile))
+$(eval $(call handoff_rules,trig_top,trig_top))
 .PHONY: handoff
 
 # The check must fail on a stitched top whose register port has a pin moved to the south edge.
