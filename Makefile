@@ -250,6 +250,9 @@ SDC_trig_top = $(TOP_SDC_FLOW)
 -include flow/flat.mk
 include eco/eco.mk
 
+# the hand-off folders timed alone against sign-off's figures
+include tests/handoff/handoff.mk
+
 .PHONY: clean
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth $(BUILD)/$(level)/equiv)
