@@ -258,10 +258,42 @@ assume a driver like ``sg13g2_buf_4`` and its outputs a load of 10 fF.
      - asynchronous
      - at most 20 ns from the pin to the synchronizer, 40 ns in shift
 
-The SDC of each mode holds these budgets. Both files take the mean clock arrival from
-``at_mean_arrival``, a procedure in the ``sdc.tcl`` file of the installed sign-off tool, which the
-hand-off does not contain. A chip flow must source that file or name a reference register pin in
-its place.
+The SDC of each mode holds these budgets, and the hand-off SDCs read on their own. Each external
+delay counts from the clock's arrival at one register clock pin of the block, which the SDC names
+with ``-reference_pin``, so the budgets follow the block's own clock tree at every corner. The
+project's constraints take that pin from a procedure of the sign-off tool. ``make handoff``
+resolves the pin on the routed database and writes hand-off SDCs that no longer call the
+procedure. It loads the block with its parasitics and Liberty at the slow, typical and fast
+corners, and for each clock takes the register clock pin whose arrival lies nearest the mean
+arrival over the block's registers at every corner at once, the rule by which sign-off picks the
+pin. The arrival of a pin is midway between its early and late arrival, and SRAMs and clock gates
+are left out. Apart from the reference pins and the clocks, which are propagated, the hand-off
+SDCs are the constraints with which the block was closed.
+
+.. list-table:: Reference pins of the port budgets, on the hand-off parasitics
+   :header-rows: 1
+   :widths: 12 14 44 30
+
+   * - block
+     - clock
+     - reference pin
+     - pin against the mean, slow, typical, fast
+   * - ``trig_top``
+     - ``core_clk``
+     - ``u_hub.broadcast_row[221]$_DFF_P_/CLK``
+     - -0.2, +2.4, 0.0 ps
+   * - ``trig_top``
+     - ``fabric_clk``
+     - ``u_regs.window_length[10]$_DFFE_PP0P_/CLK``
+     - -1.2, -2.2, -2.9 ps
+   * - ``trig_tile``
+     - ``core_clk``
+     - ``g_entry[3].u_entry.e1_low_diff[4]$_DFF_P_/CLK``
+     - -1.9, -3.8, -3.7 ps
+
+Sign-off times each corner in a session of its own, so it takes the nearest pin at each corner
+separately, while the hand-off needs one pin for all three views. This costs at most 2.5 ps of slack
+in the check below.
 
 Scan
 ====
@@ -363,9 +395,112 @@ the top's own Liberty views does not.
        every capacitance by 1.12 and 0.88 in their ``C_UNIT`` line, and resistances are the same
        in all three.
    * - ``trig_top_func.sdc``, ``trig_top_shift.sdc``
-     - The constraints of the functional and the shift mode, as the block was closed.
+     - The constraints of the functional and the shift mode, as the block was closed, with the
+       reference pin of each clock's port budgets written out (section Port budgets).
    * - ``SHA256SUMS``
      - The checksum of every file in the folder.
+
+Timing from the hand-off folder
+-------------------------------
+
+``make handoff-sta`` times each level from its hand-off folder alone, in a fresh OpenSTA session
+for each mode and corner, and compares the worst setup slack at the slow corner and the worst hold
+slack at the fast corner with sign-off's figures. It reads the netlist, the SPEF of the corner and
+the SDC of the mode, the kit's cell and SRAM Liberty, and at the top the tile's hand-off Liberty.
+The check fails when a figure differs from sign-off's by more than 10 ps. We ran it on the build of
+run M6 (release 1.0) with M6's sign-off reports, as run H1.
+
+.. list-table:: Run H1 against sign-off's figures of run M6, slack in ns
+   :header-rows: 1
+   :widths: 14 10 18 14 14 14 16
+
+   * - block
+     - mode
+     - check
+     - hand-off
+     - sign-off
+     - difference
+     - with sign-off's SPEF
+   * - ``trig_top``
+     - func
+     - setup, slow
+     - +0.2775
+     - +0.2730
+     - +0.0045
+     - +0.2730
+   * - ``trig_top``
+     - func
+     - hold, fast
+     - +0.0938
+     - +0.0889
+     - +0.0049
+     - +0.0889
+   * - ``trig_top``
+     - shift
+     - setup, slow
+     - +2.0017
+     - +2.1387
+     - -0.1370
+     - +2.1407
+   * - ``trig_top``
+     - shift
+     - hold, fast
+     - +0.0938
+     - +0.0889
+     - +0.0049
+     - +0.0889
+   * - ``trig_tile``
+     - func
+     - setup, slow
+     - +0.2677
+     - +0.3158
+     - -0.0482
+     - +0.3182
+   * - ``trig_tile``
+     - func
+     - hold, fast
+     - +0.1099
+     - +0.1135
+     - -0.0037
+     - +0.1110
+   * - ``trig_tile``
+     - shift
+     - setup, slow
+     - +15.4677
+     - +15.5158
+     - -0.0482
+     - +15.5182
+   * - ``trig_tile``
+     - shift
+     - hold, fast
+     - +0.1099
+     - +0.1135
+     - -0.0037
+     - +0.1110
+
+Three figures miss the 10 ps, so the check fails, and the cause is the parasitics. The hand-off
+SPEF files are the flow's own extraction of the routed database with the kit's nominal rules,
+scaled by 1.12 and 0.88 for the slow and fast corners. Sign-off extracts the routed layout again
+with OpenROAD's extractor, from the same rule file and with the same scaling, and the two
+extractions differ net by net. Summed over every net, the hand-off SPEF carries 2% more
+capacitance than sign-off's at the top and 3% more in the tile, and between a third (top) and a
+fifth (tile) of its resistance. On paths of many small cells the extra capacitance wins. The top's
+shift setup path runs from ``scan_en`` through 51 buffers and is 154 ps slower on the hand-off
+parasitics, and the tile's worst setup path, from ``gap[0]``, is 54 ps slower. The last column is the same check on a copy of the
+folder with sign-off's SPEF in place of the hand-off SPEF, and it comes within 2.5 ps of every
+figure. With sign-off's per-corner reference pins as well, every figure matched sign-off's to
+0.1 ps. The session, the netlist, the Liberty views and the rest of the hand-off SDCs therefore
+reproduce sign-off's timing, and only the extraction differs. Until the hand-off SPEF comes from
+the same extraction as sign-off's, a chip flow that times the block from these files sees up to
+137 ps less setup slack than sign-off on the top's ``scan_en`` paths in shift and 48 ps less on the
+tile's hub inputs, and 4.9 ps more hold slack at the top. Which of the two extractions lies nearer
+the silicon is not known.
+
+The check reads the cells from the copy of the kit's Liberty in the OpenROAD flow's platform
+(revision 0.1.3), with which the block was closed, characterized and signed off. The kit's ``libs.ref`` copy is
+revision 0.1.4 and has other delay tables. With it, the same check lost a further 0.09 to 0.44 ns
+of setup slack and up to 20 ps of hold slack, so a chip that times the block from its netlist must
+use revision 0.1.3 of the cells.
 
 SRAM models behind the views
 ----------------------------

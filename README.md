@@ -94,6 +94,8 @@ Each level's folder `build/handoff/LEVEL` holds the GDS, the LEF, Liberty at the
 fast corners (each written in a session of its own and named for its corner), the routed netlist,
 SPEF at the three corners, the SDC of the functional and the shift mode, and `SHA256SUMS`. The
 integration notes (`doc/integration.rst`) describe each view and what rests on the SRAM models.
+Since run H1 the hand-off SDCs name the reference pin of each port budget and read without
+sign-off's helper, so their checksums differ from M6's list. Every other view is M6's.
 
 ## Building and testing
 
@@ -120,7 +122,10 @@ clean clone with an empty home folder at 305e153 passed all 29 steps in 28 minut
 `make signoff` rebuilds both levels to GDS and their hand-off views, runs the whole sign-off of
 the tile and then of the top, and runs the project's own checks (`make unit flat-routed scan-tile
 scan-top xcheck equiv-routed-tile equiv-routed-top ir-total`) on that build. `make handoff` writes
-each level's GDS, LEF, Liberty and SPEF at three corners, netlist and SDC to `build/handoff/`.
+each level's GDS, LEF, Liberty and SPEF at three corners, netlist and SDC to `build/handoff/`, and
+`make handoff-sta` times those folders alone in OpenSTA against the figures of sign-off's reports
+(`SIGNOFF_REPORT_trig_top`, `SIGNOFF_REPORT_trig_tile`). It fails on the release build, because
+the hand-off parasitics are not sign-off's extraction (run H1, `runs/handoff_sta_H1.txt`).
 
 Other targets: `make synth`, `make layout`, `make report-trig_top`, `make picture-trig_top`,
 `make congestion-trig_top`,
