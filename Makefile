@@ -204,7 +204,7 @@ CI_STEPS = unit test-levels synth equiv-tile layout routed-ci routed-bad check-t
 	scan-tile scan-top-sram-fault scan-bad xcheck xcheck-bad \
 	equiv-routed-tile equiv-routed-top equiv-routed-bad equiv-routed-top-bad ir-total-bad \
 	eco-layout routed-eco check-final-trig_top_eco early-trig_top_eco scan-eco xcheck-eco \
-	equiv-eco equiv-eco-func equiv-eco-bad equiv-eco-func-bad
+	equiv-eco equiv-eco-func equiv-eco-bad equiv-eco-func-bad handoff-sta-bad
 
 .PHONY: ci
 ci:
@@ -228,7 +228,7 @@ ci:
 # on the SRAMs. Each step runs even if one before it failed, and the summary line counts them.
 SIGNOFF_STEPS = signoff-trig_tile signoff-trig_top signoff-trig_top_eco unit flat-routed scan-tile \
 	scan-top-sram-fault xcheck equiv-routed-tile equiv-routed-top ir-total \
-	flat-routed-eco scan-eco xcheck-eco equiv-eco equiv-eco-func ir-total-eco
+	flat-routed-eco scan-eco xcheck-eco equiv-eco equiv-eco-func ir-total-eco handoff-sta-listed
 
 .PHONY: signoff signoff-trig_tile signoff-trig_top signoff-trig_top_eco
 signoff-trig_tile signoff-trig_top: signoff-%: layout handoff

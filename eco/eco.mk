@@ -127,3 +127,6 @@ ir-total-eco:
 
 test-eco: eco-sources
 	signoff run signoff/trig_top_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/test-trig_top_eco
+
+# hand-off of release 1.1's top, from the ECO's layout under the top's constraints
+$(eval $(call handoff_rules,trig_top_eco,trig_top))

@@ -55,7 +55,7 @@ handoff-sta: $(foreach level,$(HANDOFF_LEVELS),handoff-sta-sessions-$(level))
 # The check must fail on a copy of the top's hand-off folder whose functional SDC sources a file
 # that is not there.
 HANDOFF_STA_BAD = $(HANDOFF_STA_DIR)/bad
-HANDOFF_STA_BAD_LEVEL ?= trig_top
+HANDOFF_STA_BAD_LEVEL ?= trig_top_eco
 
 .PHONY: handoff-sta-bad
 handoff-sta-bad: handoff-$(HANDOFF_STA_BAD_LEVEL) \
@@ -69,3 +69,23 @@ handoff-sta-bad: handoff-$(HANDOFF_STA_BAD_LEVEL) \
 	@grep -q '^FAIL  sdc .*sdc_helper_not_handed_off.tcl' $(HANDOFF_STA_BAD)/func_slow.summary \
 	  || { echo "handoff-sta-bad: the check failed, but not on the missing file"; exit 1; }
 	@echo "handoff-sta-bad: the check failed as expected"
+
+# For make signoff: a difference from sign-off's slack passes only while signoff/pending lists
+# its key, handoff_sta_LEVEL_MODE_CHECK. Any other failure fails.
+.PHONY: handoff-sta-listed
+handoff-sta-listed:
+	@$(MAKE) --no-print-directory handoff-sta || true
+	@status=0; \
+	for level in $(HANDOFF_LEVELS); do \
+	  test -f $(HANDOFF_STA_DIR)/$$level/summary.txt || { echo "FAIL: no summary for $$level"; status=1; continue; }; \
+	  while read -r verdict check design mode corner rest; do \
+	    key=handoff_sta_$${level}_$${mode}_$${check}; \
+	    case "$$check:$$rest" in \
+	      setup:against\ sign-off*|hold:against\ sign-off*) \
+	        if grep -q "^$$key " signoff/pending; then echo "open: $$key, listed in signoff/pending"; \
+	        else echo "FAIL: $$key is not listed in signoff/pending"; status=1; fi ;; \
+	      *) echo "FAIL: $$level $$check $$mode $$corner $$rest"; status=1 ;; \
+	    esac; \
+	  done < <(grep '^FAIL' $(HANDOFF_STA_DIR)/$$level/summary.txt); \
+	done; \
+	exit $$status
