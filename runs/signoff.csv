@@ -41,7 +41,7 @@ trig_top_eco,exceptions,17
 trig_top_eco,hold_slack_ns,0.08893
 trig_top_eco,max_delays_ns,66.4
 trig_top_eco,period_ns,6.4
-trig_top_eco,power_mw,48.4441
+trig_top_eco,power_mw,141.366
 trig_top_eco,setup_slack_ns,0.272994
 trig_top_eco,synth_cells,13643
 trig_top_eco,timed_endpoints,31094
