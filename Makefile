@@ -197,7 +197,7 @@ routed-bad:
 CI_STEPS = unit test-top test-tile synth equiv-tile layout routed-ci routed-bad check-trig_tile check-trig_top \
 	check-final-trig_tile check-final-trig_top \
 	check-bad-pin check-bad-chain check-bad-outline early-trig_tile early-trig_top flat-routed-ci flat-bad \
-	scan-tile scan-top scan-bad xcheck xcheck-bad \
+	scan-tile scan-top-sram-fault scan-bad xcheck xcheck-bad \
 	equiv-routed-tile equiv-routed-top equiv-routed-bad equiv-routed-top-bad ir-total-bad
 
 .PHONY: ci
@@ -219,7 +219,7 @@ ci:
 # Sign-off: every level rebuilt to GDS and its hand-off views, the whole sign-off run of each
 # level, tile first, and the project's own checks on the same build. Each step runs even if one
 # before it failed, and the summary line counts them.
-SIGNOFF_STEPS = signoff-trig_tile signoff-trig_top unit flat-routed scan-tile scan-top xcheck \
+SIGNOFF_STEPS = signoff-trig_tile signoff-trig_top unit flat-routed scan-tile scan-top-sram-fault xcheck \
 	equiv-routed-tile equiv-routed-top ir-total
 
 .PHONY: signoff signoff-trig_tile signoff-trig_top

@@ -112,14 +112,19 @@ detailed routing and the ECO stage to GDS, and sign-off's early checks on each p
 It then runs the project's own checks on that build, each of which also runs once on a bad input
 that it must fail: router DRC, routed slack and wiring; the floorplan, utilization and scan chains
 on the stitched and the routed design; flat timing and skew across the hierarchy; the scan shift
-through every chain after each reset; the four-state check after reset; equivalence of both
-routed netlists with the RTL; and the IR-drop sum. Each step logs to `build/ci/`. A miss of the
+through every chain after each reset, with every SRAM enable low and every SRAM word kept while
+`scan_en` is high; the four-state check after reset; equivalence of both routed netlists with the
+RTL; and the IR-drop sum. Release 1.0's routed top drives its SRAM enables from shifting flops, so
+its scan step (`make scan-top-sram-fault`) passes only when the shift fails on the SRAMs and on
+nothing else. `make scan-eco` runs the same shift on the routed top of release 1.1
+(`build/trig_top_eco/final/trig_top.v`, or the netlist in `SCAN_ECO_NETLIST`), which must pass.
+Each step logs to `build/ci/`. A miss of the
 project's own checks passes there only while `signoff/pending` lists it. The rehearsal C6 in a
 clean clone with an empty home folder at 305e153 passed all 29 steps in 28 minutes.
 
 `make signoff` rebuilds both levels to GDS and their hand-off views, runs the whole sign-off of
 the tile and then of the top, and runs the project's own checks (`make unit flat-routed scan-tile
-scan-top xcheck equiv-routed-tile equiv-routed-top ir-total`) on that build. `make handoff` writes
+scan-top-sram-fault xcheck equiv-routed-tile equiv-routed-top ir-total`) on that build. `make handoff` writes
 each level's GDS, LEF, Liberty and SPEF at three corners, netlist and SDC to `build/handoff/`.
 
 Other targets: `make synth`, `make layout`, `make report-trig_top`, `make picture-trig_top`,
