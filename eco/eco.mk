@@ -5,7 +5,7 @@
 ECO_DIR = $(BUILD)/trig_top_eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_RTL_PATCHES = eco/sram_idle_in_shift.patch
-ECO_BENCH_PATCHES =
+ECO_BENCH_PATCHES = eco/bench_shift_idle.patch
 ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
 
 # patched copies of rtl/ and tb/
@@ -34,3 +34,26 @@ $(ECO_NETLIST): $(ECO_SYNTH)/inputs.sha256
 	$(call synthesize,trig_top,$(ECO_SYNTH)/files.f,$(TOP_SDC_FUNC),$(ECO_SYNTH),trig_tile,$(TOP_BOX_LIBS)) \
 		> $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
 	cat $(ECO_SYNTH)/counts.txt
+
+# the patched bench in the simulator, on the patched RTL; SEED and PLUSARGS pick the run
+ECO_BENCH := $(patsubst tb/%,$(ECO_SRC)/tb/%,$(BENCH_FILES))
+ECO_SIM = $(ECO_DIR)/sim
+
+.PHONY: sim-eco sim-eco-bad
+sim-eco: eco-sources
+	mkdir -p $(ECO_SIM)
+	printf '%s\n' $(KIT_MODELS) $(ECO_RTL) $(ECO_BENCH) > $(ECO_SIM)/files.f
+	$(SIM) -f $(ECO_SIM)/files.f --top trig_tb --seed $(SEED) $(PLUSARGS)
+
+# Release 1.0's RTL lets a table write land while scan_en is high, so the run with the shift
+# phase must fail there on the probe of that word.
+ECO_SHIFT_RUN = +test=resets_traffic +seed=5
+
+sim-eco-bad: eco-sources
+	mkdir -p $(ECO_SIM)
+	printf '%s\n' $(KIT_MODELS) $(TOP_RTL) $(ECO_BENCH) > $(ECO_SIM)/release_1_0.f
+	$(SIM) -f $(ECO_SIM)/release_1_0.f --top trig_tb --seed 5 $(ECO_SHIFT_RUN) > $(ECO_SIM)/release_1_0.log 2>&1 || true
+	if grep -q 'BENCH PASS' $(ECO_SIM)/release_1_0.log; then echo "sim-eco-bad: release 1.0 passed the shift phase"; exit 1; fi
+	grep 'table word written in the shift: records differ from the model' $(ECO_SIM)/release_1_0.log \
+	  || { tail -20 $(ECO_SIM)/release_1_0.log; echo "sim-eco-bad: the run did not fail on the table word"; exit 1; }
+	echo "sim-eco-bad: release 1.0's RTL failed the shift phase, as it must"
