@@ -62,7 +62,7 @@
      endtask
  
      // timing tasks
-@@ -1869,11 +1874,92 @@
+@@ -1869,11 +1874,93 @@
        update_pins();
        fabric_wait(2);
  
@@ -124,6 +124,7 @@
 +          fork
 +            pulse_reset(RESET_BOTH, "after the shift");
 +            begin
++              wait (core_in_reset);
 +              repeat (4) @(core_tick);
 +              checks_armed = 1;
 +              logging = 1;
@@ -155,7 +156,7 @@
      // The first access after a fabric reset alone, with the core running on page 1. The slave
      // has to learn the page back from the core before it answers a PAGE read or starts a command.
      task run_resets_first_access();
-@@ -2653,6 +2739,7 @@
+@@ -2653,6 +2740,7 @@
      scan_en = 0;
      test_mode = 0;
      test_mode_level = 0;
