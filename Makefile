@@ -204,7 +204,7 @@ CI_STEPS = unit test-levels synth equiv-tile layout routed-ci routed-bad check-t
 	scan-tile scan-top-sram-fault scan-bad xcheck xcheck-bad \
 	equiv-routed-tile equiv-routed-top equiv-routed-bad equiv-routed-top-bad ir-total-bad \
 	eco-layout routed-eco check-final-trig_top_eco early-trig_top_eco scan-eco xcheck-eco \
-	equiv-eco equiv-eco-func equiv-eco-bad equiv-eco-func-bad handoff-sta-bad
+	equiv-eco equiv-eco-func equiv-eco-bad equiv-eco-func-bad handoff-sta-bad sim-eco-bad
 
 .PHONY: ci
 ci:
