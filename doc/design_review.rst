@@ -103,12 +103,21 @@ changed the plan, and the specification describes the design after the fix.
      - medium
      - ``ahb_hreadyout`` is low while the fabric is in reset and in the synchronizer's release
        cycles. The interface specification requires the interconnect to hold HREADY low then.
+   * - case 4
+     - Release 1.0 in scan shift. Every SRAM enable comes from a flip-flop that shifts, so a scan
+       load reads and writes the SRAMs at random addresses. On release 1.0's routed top, the
+       enables were never all low in any of the 1,677 shift cycles after a core reset, and 1,773
+       of the 2,304 SRAM words changed.
+     - medium
+     - Release 1.1 ANDs every SRAM enable with ``~scan_en`` in the SRAM wrappers, as a functional
+       ECO of 20 gates on the routed top. Capture cycles stay functional.
 
 State at the release
 ====================
 
 Each finding has a test in the repository. The bench runs are those of the top's bench, which
-sign-off runs at both levels in its bench check. The last whole sign-off is run M5 (a95dc68).
+sign-off runs at both levels in its bench check. The last whole sign-off of release 1.0 is run M5
+(a95dc68), and that of release 1.1 is run M7.
 
 .. list-table::
    :header-rows: 1
@@ -122,9 +131,11 @@ sign-off runs at both levels in its bench check. The last whole sign-off is run 
        overwritten, back to back and with a bubble at either of two places, against the model.
      - passes in M5's bench check
    * - R2
-     - ``make scan-tile`` and ``make scan-top``, the shift through every chain at both levels right
-       after each reset. Bench run ``resets_traffic`` checks the bypass itself.
-     - both pass in M5, and ``resets_traffic`` in its bench check
+     - ``make scan-tile`` and ``make scan-eco``, the shift through every chain at both levels right
+       after each reset. On release 1.0's top the same shift runs as ``make scan-top-sram-fault``,
+       where every chain passes and the SRAM check fails (case 4). Bench run ``resets_traffic``
+       checks the bypass itself.
+     - both pass in M5 and in M7, and ``resets_traffic`` in their bench checks
    * - R3
      - Bench runs ``resets_apply``, ``resets_table`` and ``resets_counter``. Each reset is asserted
        in every cycle of an apply, a table write and a counter read.
@@ -170,3 +181,11 @@ sign-off runs at both levels in its bench check. The last whole sign-off is run 
        fabric reset alone, and its phase ``resets_copy`` asserts a fabric reset 0 to 28 cycles
        after a core reset's release, during the copy of the configuration.
      - passes in M5's bench check
+   * - case 4
+     - ``make scan-eco`` loads every SRAM word, shifts every chain of the ECO's routed top and fails
+       on an enable pin high or unknown in a shift cycle or on a changed word.
+       ``make scan-top-sram-fault`` passes only while release 1.0's top fails it. The patched bench
+       run ``resets_traffic`` raises ``scan_en`` during traffic and a table write and then probes
+       the word, which fails on release 1.0's RTL (``make sim-eco-bad``). ``make equiv-eco``
+       proves the ECO's routed top equal to the patched RTL with ``scan_en`` free.
+     - pass in M7 (release 1.1)

@@ -358,9 +358,12 @@ as the kit's datasheet asks. The FIFO SRAMs' bit masks are tied high, and the re
 their write port and the write controls and data of their read port are tied low.
 
 The SRAMs are not in the chains, and the flip-flops at their pins are, so a pattern generator must
-treat each SRAM as a black box. The SRAM enables are not held off while the chains shift, so a scan
-test can change the FIFO and table contents. Software must load the distance table again after a
-scan test.
+treat each SRAM as a black box. From release 1.1 every SRAM enable and write enable is held low
+while ``scan_en`` is high, so shifting leaves the FIFO and table contents alone and runs no macro.
+Capture cycles use the SRAMs as in the functional mode. A pattern that loads a table write changes
+a table word, so software must load the distance table again after a scan test unless the patterns
+kept table writes off (interface specification, section Scan test). Release 1.0 runs the SRAMs in
+shift cycles too, and any scan load can change the table there.
 
 Hand-off views
 ==============
