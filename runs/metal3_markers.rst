@@ -153,3 +153,11 @@ release GDS or on the wrappers, and neither was the main deck. The retention of 
 in sign-off's view was read from its output file, not from its source, so the 3.0 um figure is
 an observation on this layout, and the comparison by distance was a one-off that is not kept in
 the repository. No ECO top was built.
+
+Release 1.1
+-----------
+
+Run X4 ran sign-off's drc check with the extra rules on the ECO's top GDS, the file that M7
+built (``runs/signoff_trig_top_eco_X4.txt``). The check passed, and part 5 of the deck logged the
+same four M3.d markers at the same places. The ECO added no metal near the west tiles' edge, so
+the same four pads of sign-off's reduced view are cut from their wires there.
