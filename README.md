@@ -9,21 +9,25 @@ programmed majority. The design is one top level (`trig_top`, with 12 SRAMs) and
 
 ![trig_top after routing](runs/trig_top_routed.png)
 
-Both levels are signed off at their targets on the frozen outline. Run M5, `make signoff` in a
-clean clone at commit a95dc68 with an empty build folder, rebuilt both levels to GDS and their
-hand-off views, gave SIGNOFF PASS at the tile and at the top with the outline goals in, and every
-own check that it runs passed, among them the flat timing across the hierarchy with 0.484 ns of
-core skew against 0.6 ns (`runs/signoff_M5.txt`). One item stays open in `signoff/pending`: the
-top's global route still leaves 272 tracks over its adjusted capacity at the mouths of the two
-table strips, down from 3,293, after the attempts in `runs/congestion_top.rst`. Detailed routing
-is clean there. The top's whole sign-off runs leave out the kit's extra DRC rules, which run X3 ran on their own
-(see below the table).
+Both levels are signed off at their targets on the frozen outline, in two releases. Release 1.0
+is the layout of run M5. Release 1.1 is a functional ECO on release 1.0's routed top that holds
+every SRAM idle while the scan chains shift, with the tile, the outline, the pins, the placed
+cells and the clock tree unchanged. Run M7, `make signoff` in a clean clone at commit 23db732
+with an empty build folder, rebuilt release 1.0 byte for byte and the ECO from it, and gave
+SIGNOFF PASS at `trig_tile`, `trig_top` and `trig_top_eco`. Every own check that it runs passed,
+among them the flat timing across the hierarchy with 0.484 ns of core skew against 0.6 ns
+(`runs/signoff_M7.txt`). The top's global route still leaves 272 tracks over its adjusted
+capacity at the mouths of the two table strips, down from 3,293, after the attempts in
+`runs/congestion_top.rst`, and detailed routing is clean there. That item and four differences
+between the hand-off timing and sign-off's stay open in `signoff/pending`.
 
 ## Targets and measured results
 
 Timing figures are sign-off's, on extracted parasitics with propagated clocks, 5% OCV and the
 locked uncertainty, unless the row names another check. Run names refer to `runs/index.rst`.
-M5 is the `make signoff` run at a95dc68, whose layout is that of G4 (top) and R4 (tile).
+M5 is the `make signoff` run at a95dc68, whose layout is that of G4 (top) and R4 (tile). M7 at
+23db732 rebuilt that layout byte for byte and gave the same figures for release 1.0; the figures
+of release 1.1's top (`trig_top_eco`) are M7's and are given where they differ.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
@@ -43,16 +47,21 @@ M5 is the `make signoff` run at a95dc68, whose layout is that of G4 (top) and R4
 | top utilization, routed (placeable area) | 60% | 61.2% | a95dc68 M5, `make check-final-trig_top` |
 | global-route overflow | none | tile none; top 272 tracks on 199 gcell edges, 312 after the repairs, at the table strips' mouths (open) | a95dc68 M5, `5_route.log` |
 | scan chains | one domain, about 1,000 flops at most | tile 4 chains of up to 806 flops; top 24 chains (16 through the tiles) of up to 662 | a95dc68 M5, `make check-final-*` |
-| scan shift after each reset, both levels | every chain returns its pattern | pass | a95dc68 M5, `make scan-tile scan-top` |
+| scan shift after each reset, both levels | every chain returns its pattern | pass | 23db732 M7, `make scan-tile scan-eco` |
+| SRAMs in scan shift | no enable high, no word changed | release 1.1: enables low in all 1,677 shift cycles, 0 of 2,304 words changed; release 1.0: never all low, 1,773 words changed | 23db732 M7, `make scan-eco scan-top-sram-fault` |
+| ECO of release 1.1 | 20 cells added, none moved, at most 120 nets rerouted (from the patch) | 20 added, 0 moved, removed or resized, 61 nets rerouted; ports, pins, outline, placement and clock tree unchanged | 23db732 M7, `frozen` and `goals` |
+| top setup and hold after the ECO | hold >= +0.05 ns, setup within 20 ps of release 1.0 | setup +0.273 ns, hold +0.089 ns (unchanged); shift-mode setup +1.775 ns (+2.139 before), on the new scan_en paths | 23db732 M7 |
 | no unknown control output after reset | none | pass | a95dc68 M5, `make xcheck` |
 | routed netlists equal to the RTL | proved | both register by register, the top's 36 bits that reset to 1 paired with their complement (`tools/README.rst`) | a95dc68 M5, `make equiv-routed-*` |
+| release 1.1's routed top equal to its RTL | proved | register by register against the patched RTL with scan_en free, and against release 1.0's RTL with scan_en low | 23db732 M7, `make equiv-eco equiv-eco-func` |
+| hand-off constraints | read without sign-off's helper | the hand-off SDCs name each clock's reference pin; timed from the hand-off folders alone, every hold figure and the top's functional setup agree with sign-off within 5 ps, while the tile's setup differs by 48 ps and the top's shift setup by 139 ps, from the extraction (open) | 23db732 M7, `make handoff-sta-listed` |
 | tile cells (first synthesis) | about 26,000 planned | 19,843 at TILE_ENTRIES = 18, about 1,185 an entry; the plan is corrected to this | cea5058 S2 |
 | top cells (synthesis) | about 24,000 planned | 13,622 with the tiles as macros; the plan is corrected to this | a95dc68 M5 |
 | DRC, LVS, antennas, routing | clean | clean at both levels; the top's sign-off DRC without the kit's extra rules | a95dc68 M5 |
-| DRC with the kit's extra rules, top | no marker | sign-off's drc passes; the deck counted 4 Metal3-area markers inside the west tiles, which it checks as black boxes (see below) | a95dc68 X3 |
+| DRC with the kit's extra rules, top | no marker | sign-off's drc passes at both releases; the deck's log counts 4 Metal3-area markers that exist only in sign-off's black-box view of the tiles, not in the GDS (see below) | a95dc68 X3, 23db732 X4 |
 | antennas across the tile edges (kit deck, diodes only count) | no marker | 0 markers on the top's GDS | a95dc68 A2 |
 | power, workload | | tile 23.2 mW, top 141.4 mW with its tiles | a95dc68 M5 |
-| mutants caught, all / control | 85% / 70% | tile 100% / 100%, top 90% / 95% | a95dc68 M5 |
+| mutants caught, all / control | 85% / 70% | tile 100% / 100%, top 93% / 95% at both releases | 23db732 M7 |
 | lines / branches covered | 90% | tile 100% / 100%, top 100% / 99.6% | a95dc68 M5 |
 
 The cell counts lie far below the planned 26,000 a tile and 24,000 at the top, because an entry
@@ -62,13 +71,14 @@ left uncovered at the top (`rtl/trig_core_ctrl.sv`, line 173) is the control sta
 for a busy copy crossing, which no reset of legal length can leave behind; an exclusion by that
 line would also drop the branch beside it, which the bench does reach, so the miss stands.
 
-The kit's extra DRC rules take over an hour at the top, so the top's sign-off configuration
-leaves them out, as a release run does for a design of this size; they pass in the tile's runs.
-X3 turned them on in a scratch copy of the configuration and ran sign-off's drc check alone on
-M5's top GDS; the check passed (`runs/signoff_trig_top_X3.txt`). One of the deck's six parts
-logged 4 markers of the Metal3 minimum area, on Via3 pads inside `u_tile0` and `u_tile2`, where
-sign-off checks the tiles as black boxes; the tile's own runs find no marker in any part, and the
-cause of those four is not known. The tile's
+The kit's extra DRC rules take over an hour at the top, so the top's sign-off configurations
+leave them out, as a release run does for a design of this size; they pass in the tile's runs.
+X3 (release 1.0) and X4 (release 1.1) turned them on in a scratch copy of the configuration and
+ran sign-off's drc check alone on the top's GDS; the check passed both times. One of the deck's
+six parts logged 4 markers of the Metal3 minimum area inside `u_tile0` and `u_tile2`. They are
+Via2 and Via3 pads that sign-off's reduced view of the black-box tiles keeps without the wires
+under them; the same rules on the flat GDS, on the tile in every orientation and on windows cut
+from the top's GDS find none (`runs/metal3_markers.rst`). The tile's
 abstract carries no antenna values, so run A2 ran the kit's antenna deck on M5's top GDS with only
 real diodes counted as protection, and found no marker (`runs/antenna_trig_top_A2.txt`).
 
@@ -97,6 +107,45 @@ integration notes (`doc/integration.rst`) describe each view and what rests on t
 Since run H1 the hand-off SDCs name the reference pin of each port budget and read without
 sign-off's helper, so their checksums differ from M6's list. Every other view is M6's.
 
+## Release 1.1
+
+Release 1.1 is tagged at the commit that adds this section; its design and scripts are those of
+23db732, which run M7 built and signed off. It changes three things against release 1.0.
+
+* Every SRAM enable and write enable is held low while `scan_en` is high, so a scan load no
+  longer reads or writes the distance table and the FIFOs. The RTL change is
+  `eco/sram_idle_in_shift.patch`, applied by make to a copy of the sources. The ECO stage
+  (`flow/functional_eco.tcl`) adds 20 gates to release 1.0's routed top in free sites, with every
+  other cell locked, and routes the 61 nets that changed. `signoff/trig_top_eco.toml` signs it off
+  with the top's locked limits, a `[frozen]` table that starts from release 1.0's routed top, and
+  the ECO's own goals. The record is `runs/eco_sram_idle.rst`.
+* The hand-off SDCs read without sign-off's helper. They name the register clock pin that each
+  port budget counts from, taken from the routed database (`flow/handoff_sdc.tcl`).
+* The four Metal3 area markers of the extra-rule DRC runs are explained (`runs/metal3_markers.rst`).
+
+Run M7 gave SIGNOFF PASS at `trig_tile`, `trig_top` (release 1.0) and `trig_top_eco` (release
+1.1), and all 18 of its steps passed. Run L3, `signoff run signoff/trig_top_eco.toml --release`
+on M7's build, gave SIGNOFF PASS (`runs/signoff_release.txt`). The hand-off of release 1.1 is
+`build/handoff/trig_top_eco` with the tile's folder `build/handoff/trig_tile`:
+
+| level | file | SHA-256 |
+|---|---|---|
+| trig_top_eco | trig_top.gds | 10f031ae8c355c954a24283a5a7b2bc97750dc3ee9d0cb5b86c12cae12e7a766 |
+| trig_tile | trig_tile.gds | c97126b0f05247ea65d876352efcef35e7b56e210370797446948c40a88d790c |
+
+The full lists are in `runs/signoff_M7.txt`. Still open in release 1.1:
+
+* `top_global_overflow`, as in release 1.0. The ECO's nets cross 14 of its 250 gcells over
+  capacity and added none.
+* The hand-off SPEF is the router's own extraction, which differs from sign-off's extraction from
+  the same rules, so the hand-off timing check differs from sign-off by up to 139 ps on setup in
+  the shift mode and 48 ps at the tile (four rows `handoff_sta_*` in `signoff/pending`).
+* The bench sees the shift rule only through the ports, so it catches a mutant that removes a
+  table SRAM's gating but not one that removes only the write gate or the FIFO gating; the
+  gate-level scan check covers every pin.
+* The router moved nine neighbouring wires, one of them an SRAM clock leaf, whose cells, places
+  and sinks are unchanged.
+
 ## Building and testing
 
 The tools that the build needs are the installed `signoff` command (the project's sign-off),
@@ -108,31 +157,35 @@ The test command is
 
     make ci
 
-It runs the unit testbenches, sign-off's lock, design, bench, coverage and mutant checks at both
-levels, synthesis and the equivalence of the tile's netlist, the layout of both levels through
-detailed routing and the ECO stage to GDS, and sign-off's early checks on each placed design.
-It then runs the project's own checks on that build, each of which also runs once on a bad input
-that it must fail: router DRC, routed slack and wiring; the floorplan, utilization and scan chains
-on the stitched and the routed design; flat timing and skew across the hierarchy; the scan shift
-through every chain after each reset, with every SRAM enable low and every SRAM word kept while
-`scan_en` is high; the four-state check after reset; equivalence of both routed netlists with the
-RTL; and the IR-drop sum. Release 1.0's routed top drives its SRAM enables from shifting flops, so
-its scan step (`make scan-top-sram-fault`) passes only when the shift fails on the SRAMs and on
-nothing else. `make scan-eco` runs the same shift on the routed top of release 1.1
-(`build/trig_top_eco/final/trig_top.v`, or the netlist in `SCAN_ECO_NETLIST`), which must pass.
-Each step logs to `build/ci/`. A miss of the
-project's own checks passes there only while `signoff/pending` lists it. The rehearsal C6 in a
-clean clone with an empty home folder at 305e153 passed all 29 steps in 28 minutes.
+It runs the unit testbenches, sign-off's lock, design, bench, coverage and mutant checks of the
+three configurations side by side, synthesis and the equivalence of the tile's netlist, the
+layout of both levels through detailed routing and the ECO stage to GDS, release 1.1's ECO on
+release 1.0's routed top, and sign-off's early checks on each placed or routed design. It then
+runs the project's own checks on that build, each of which also runs once on a bad input that it
+must fail: router DRC, routed slack and wiring; the floorplan, utilization and scan chains on the
+stitched and the routed design; flat timing and skew across the hierarchy; the scan shift through
+every chain after each reset, with every SRAM enable low and every SRAM word kept while `scan_en`
+is high; the four-state check after reset; equivalence of the routed netlists with the RTL; the
+bench's shift phase against release 1.0's RTL; the hand-off timing check on an SDC that sources
+a missing file; and the IR-drop sum. Release 1.0's routed top drives its SRAM enables from
+shifting flops, so its scan step (`make scan-top-sram-fault`) passes only when the shift fails on
+the SRAMs and on nothing else, while `make scan-eco` runs the same shift on release 1.1's routed
+top and must pass. Each step logs to `build/ci/`. A miss of the project's own checks passes there
+only while `signoff/pending` lists it. The rehearsal C7 in a clean clone with an empty home
+folder at cfb3148 is recorded in `runs/index.rst`.
 
-`make signoff` rebuilds both levels to GDS and their hand-off views, runs the whole sign-off of
-the tile and then of the top, and runs the project's own checks (`make unit flat-routed scan-tile
-scan-top-sram-fault xcheck equiv-routed-tile equiv-routed-top ir-total`) on that build. `make handoff` writes
-each level's GDS, LEF, Liberty and SPEF at three corners, netlist and SDC to `build/handoff/`, and
-`make handoff-sta` times those folders alone in OpenSTA against the figures of sign-off's reports
-(`SIGNOFF_REPORT_trig_top`, `SIGNOFF_REPORT_trig_tile`). It fails on the release build, because
-the hand-off parasitics are not sign-off's extraction (run H1, `runs/handoff_sta_H1.txt`).
+`make signoff` rebuilds both levels and the ECO to GDS and their hand-off views, runs the whole
+sign-off of the tile, the top and the ECO, and runs the project's own checks on that build:
+`make unit flat-routed scan-tile scan-top-sram-fault xcheck equiv-routed-tile equiv-routed-top
+ir-total` for release 1.0 and `make flat-routed-eco scan-eco xcheck-eco equiv-eco equiv-eco-func
+ir-total-eco handoff-sta-listed` for release 1.1. `make handoff` writes each level's GDS, LEF,
+Liberty and SPEF at three corners, netlist and SDC to `build/handoff/`, release 1.1's top to
+`build/handoff/trig_top_eco`. `make handoff-sta` times those folders alone in OpenSTA against the
+figures of sign-off's reports, and `handoff-sta-listed` passes while each difference over 10 ps
+is listed in `signoff/pending`. The differences come from the hand-off parasitics, which are the
+router's extraction and not sign-off's (run H1, `runs/handoff_sta_H1.txt`).
 
-Other targets: `make synth`, `make layout`, `make report-trig_top`, `make picture-trig_top`,
+Other targets: `make synth`, `make layout`, `make eco-layout`, `make sim-eco`, `make report-trig_top`, `make picture-trig_top`,
 `make congestion-trig_top`,
 `make unit`, `make sim PLUSARGS=+test=workload`, and `make run-trig_top SCRIPT=FILE STAGE=4_cts`
 to open a saved stage.
@@ -143,10 +196,11 @@ to open a saved stage.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | reference model and the self-checking top-level testbench |
-| `tests/` | unit testbenches (`unit/`), the project's own checks (`scan/`, `xcheck/`, `equiv/`, `ir/`, `routed/`) and their inputs (`cases/`) |
+| `tests/` | unit testbenches (`unit/`), the project's own checks (`scan/`, `xcheck/`, `equiv/`, `ir/`, `routed/`, `handoff/`), layout probes (`layout/`) and their inputs (`cases/`) |
+| `eco/` | release 1.1: the RTL and bench patches and the make rules of the ECO |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts, one per stage |
 | `tools/` | tool commands, the synthesis script and tool versions |
-| `signoff/` | sign-off configurations, locked limits and the list of open items |
+| `signoff/` | sign-off configurations (tile, top and the top's ECO), locked limits and the list of open items |
 | `doc/` | specification, interface, review table and integration notes |
 | `runs/` | run table, run records, pictures and report excerpts |
