@@ -73,7 +73,8 @@ set netlist $folder/$level.v
 set spef $folder/${level}_$corner.spef
 set sdc $folder/${level}_$mode.sdc
 set missing {}
-foreach file [concat $::env(LIB_FILES) $netlist $spef $sdc $::env(SIGNOFF_REPORT)] {
+# A missing sign-off report fails below, and the session still reads the hand-off views.
+foreach file [concat $::env(LIB_FILES) $netlist $spef $sdc] {
   if {![file readable $file]} {
     lappend missing $file
   }
