@@ -478,6 +478,66 @@ until the clock tree is built the clocks are ideal. Area is the die area.
      - 272 tracks (126%), open
      - 0 (router and KLayout)
      - SIGNOFF PASS, release
+   * - E1
+     - 612c60a
+     - trig_top_eco
+     - functional ECO, whole sign-off
+     - +0.273
+     - 0
+     - +0.089
+     - no new marker (250 gcells of release 1.0)
+     - 0 (router and KLayout)
+     - 20 cells added, 61 nets rerouted; FAIL on lvs and levels only, as the build had no tile sign-off
+   * - M7
+     - 23db732
+     - all three
+     - make signoff
+     - tile +0.316, top +0.273, ECO +0.273
+     - 0
+     - tile +0.114, top +0.089, ECO +0.089
+     - top and ECO 272 tracks, open
+     - 0 (router and KLayout)
+     - SIGNOFF PASS at trig_tile, trig_top and trig_top_eco; own checks 18 of 18; release 1.0 byte for byte
+   * - X4
+     - 23db732
+     - trig_top_eco
+     - drc with the kit's extra rules
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (4 deck markers in sign-off's black-box view)
+     - PASS
+   * - L3
+     - 23db732
+     - trig_top_eco
+     - whole sign-off, --release
+     - +0.273
+     - 0
+     - +0.089
+     - 272 tracks, open
+     - 0 (router and KLayout)
+     - SIGNOFF PASS, release
+   * - C7
+     - cfb3148
+     - all three
+     - CI rehearsal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 39 of 40 steps; handoff-sta-bad failed without a sign-off report, fixed in 8590aea
+   * - C8
+     - 8590aea
+     - all three
+     - CI rehearsal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - CI_C8_RESULT
 
 .. [#] S1 is the trial synthesis of the working tree before the RTL was first committed
    (``synth_trial.rst``). Its slack is the synthesis tool's own estimate with estimated
@@ -597,3 +657,14 @@ legal stimulus can show any of them:
   ``ahb_hready`` low, so no transfer is seen there. Only a bus that breaks the protocol could show
   it, and the interface specification leaves the outcome of that open.
 
+
+E1 is the first run of the functional ECO of release 1.1 on release 1.0's routed top
+(``eco_sram_idle.rst``). Its whole sign-off failed only on lvs and levels, because the working
+build held no sign-off of the tile; after the tile's own run, power, lvs and levels passed and the
+ECO's power with its tiles was recorded. M7 is ``make signoff`` in a clean clone at ``23db732``
+(``signoff_M7.txt``): it rebuilt release 1.0 byte for byte and the ECO from it and signed off all
+three configurations. X4 ran the extra DRC rules on the ECO's GDS (``signoff_trig_top_eco_X4.txt``),
+and the four Metal3 area markers that the deck logged are traced in ``metal3_markers.rst``. L3 is
+the release run of the ECO on M7's build (``signoff_release.txt``). C7 found that the hand-off
+timing check's bad case failed on the missing sign-off report before it reached the SDC, in a
+build with no sign-off run; C8 reran CI after that fix.
