@@ -369,7 +369,8 @@ Hand-off views
 ==============
 
 ``make handoff`` writes each level's views into a folder of its own, ``build/handoff/trig_top`` and
-``build/handoff/trig_tile``. The top's folder holds the files below, and the tile's the same files
+``build/handoff/trig_tile``, and release 1.1's top into ``build/handoff/trig_top_eco``. Its files
+keep the top's names (``trig_top.gds`` and so on), since the module is still ``trig_top``. The top's folder holds the files below, and the tile's the same files
 for the tile. The top's netlist and parasitics name ``trig_tile`` as a cell, so a chip that runs a
 gate-level simulation, LVS or flat timing of the block also needs the tile's folder. Timing against
 the top's own Liberty views does not.
@@ -498,6 +499,12 @@ the same extraction as sign-off's, a chip flow that times the block from these f
 137 ps less setup slack than sign-off on the top's ``scan_en`` paths in shift and 48 ps less on the
 tile's hub inputs, and 4.9 ps more hold slack at the top. Which of the two extractions lies nearer
 the silicon is not known.
+
+Release 1.1's top (``build/handoff/trig_top_eco``) gives the same figures as release 1.0's in
+three of its four sessions (run M7, ``make handoff-sta-listed``). Its worst shift setup path now
+runs from ``scan_en`` through its tree and a new SRAM gate to a table SRAM's write enable: +1.636 ns
+from the hand-off folder against sign-off's +1.775 ns, 139 ps apart for the same reason. The four
+differences over 10 ps stand as ``handoff_sta_*`` rows in the project's open list.
 
 The check reads the cells from the copy of the kit's Liberty in the OpenROAD flow's platform
 (revision 0.1.3), with which the block was closed, characterized and signed off. The kit's ``libs.ref`` copy is

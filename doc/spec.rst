@@ -1022,8 +1022,8 @@ marked (estimate) rest on the kit's SRAM models, which the integration notes des
    * - scan shift after each reset
      - every chain returns its pattern
      - tile 4 of 4 chains after two core resets, top 24 of 24 after the core, the fabric and
-       both resets
-     - M5, ``make scan-tile scan-top``
+       both resets; release 1.1's top also keeps every SRAM enable low and every word unchanged
+     - M5 and M7, ``make scan-tile scan-eco``
    * - unknown control outputs after reset
      - none
      - none
