@@ -250,7 +250,7 @@ views-trig_top: $(foreach corner,$(CORNERS),$(TOP_DIR)/views/trig_top_$(corner).
 # Hand-off views of each level in one folder: GDS, abstract, Liberty and parasitics at each
 # corner, netlist, and the constraints of both modes. The constraints are the level's SDC with
 # the port budgets' reference pins taken from the routed database, so that a chip flow reads them
-# without sign-off's helper. $(call handoff_rules,LEVEL,DESIGN) hands off the layout in
+# without sign-off's SDC procedures. $(call handoff_rules,LEVEL,DESIGN) hands off the layout in
 # $(BUILD_DIR)/LEVEL of the block DESIGN, under the constraints of DESIGN.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_MODES := func shift

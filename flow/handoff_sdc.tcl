@@ -47,9 +47,9 @@ if {![dict size $references]} {
   error "handoff_sdc: $source_sdc calls at_mean_arrival nowhere"
 }
 
-# helper file
+# sign-off's SDC procedures
 if {[regsub -line {^source[ \t]+/opt/signoff/sdc\.tcl[ \t]*\n} $text {} text] != 1} {
-  error "handoff_sdc: no line of $source_sdc sources the sign-off helper"
+  error "handoff_sdc: no line of $source_sdc sources sign-off's SDC procedures"
 }
 
 # The layout is routed, so the clocks are propagated.

@@ -622,7 +622,7 @@ on its build (``signoff_release.txt``).
 
 H1 ran ``make handoff handoff-sta`` at ``3091abd`` on M6's build, with M6's sign-off reports
 (``handoff_sta_H1.txt``). The hand-off SDCs now name the reference pins of the port budgets and
-read without sign-off's helper, and only they changed. Timed from the hand-off folders alone, five
+read without sign-off's SDC procedures, and only they changed. Timed from the hand-off folders alone, five
 of the eight figures came within 5 ps of sign-off's, and the top's shift setup (137 ps) and the
 tile's setup in both modes (48 ps) missed the 10 ps. With sign-off's SPEF in place of the hand-off
 SPEF every figure came within 2.5 ps, so the two extractions of the routed layout are the cause.

@@ -62,11 +62,11 @@ handoff-sta-bad: handoff-$(HANDOFF_STA_BAD_LEVEL) \
   $(foreach block,$(BLOCKS_$(HANDOFF_DESIGN_$(HANDOFF_STA_BAD_LEVEL))),handoff-$(block)) tests/handoff/handoff_sta.tcl
 	@rm -rf $(HANDOFF_STA_BAD) && mkdir -p $(HANDOFF_STA_BAD)
 	@cp -r $(HANDOFF_DIR)/$(HANDOFF_STA_BAD_LEVEL) $(HANDOFF_STA_BAD)/handoff
-	@sed -i '1a source sdc_helper_not_handed_off.tcl' $(HANDOFF_STA_BAD)/handoff/$(HANDOFF_DESIGN_$(HANDOFF_STA_BAD_LEVEL))_func.sdc
+	@sed -i '1a source sdc_procedures_not_handed_off.tcl' $(HANDOFF_STA_BAD)/handoff/$(HANDOFF_DESIGN_$(HANDOFF_STA_BAD_LEVEL))_func.sdc
 	@if $(call handoff_sta_session,$(HANDOFF_STA_BAD_LEVEL),$(HANDOFF_STA_BAD)/handoff,func,slow,$(HANDOFF_STA_BAD)); then \
 	  echo "handoff-sta-bad: the check passed an SDC that sources a missing file"; exit 1; fi
 	@grep '^FAIL' $(HANDOFF_STA_BAD)/func_slow.summary
-	@grep -q '^FAIL  sdc .*sdc_helper_not_handed_off.tcl' $(HANDOFF_STA_BAD)/func_slow.summary \
+	@grep -q '^FAIL  sdc .*sdc_procedures_not_handed_off.tcl' $(HANDOFF_STA_BAD)/func_slow.summary \
 	  || { echo "handoff-sta-bad: the check failed, but not on the missing file"; exit 1; }
 	@echo "handoff-sta-bad: the check failed as expected"
 

@@ -54,7 +54,7 @@ of release 1.1's top (`trig_top_eco`) are M7's and are given where they differ.
 | no unknown control output after reset | none | pass | a95dc68 M5, `make xcheck` |
 | routed netlists equal to the RTL | proved | both register by register, the top's 36 bits that reset to 1 paired with their complement (`tools/README.rst`) | a95dc68 M5, `make equiv-routed-*` |
 | release 1.1's routed top equal to its RTL | proved | register by register against the patched RTL with scan_en free, and against release 1.0's RTL with scan_en low | 23db732 M7, `make equiv-eco equiv-eco-func` |
-| hand-off constraints | read without sign-off's helper | the hand-off SDCs name each clock's reference pin; timed from the hand-off folders alone, every hold figure and the top's functional setup agree with sign-off within 5 ps, while the tile's setup differs by 48 ps and the top's shift setup by 139 ps, from the extraction (open) | 23db732 M7, `make handoff-sta-listed` |
+| hand-off constraints | read without sign-off's SDC procedures | the hand-off SDCs name each clock's reference pin; timed from the hand-off folders alone, every hold figure and the top's functional setup agree with sign-off within 5 ps, while the tile's setup differs by 48 ps and the top's shift setup by 139 ps, from the extraction (open) | 23db732 M7, `make handoff-sta-listed` |
 | tile cells (first synthesis) | about 26,000 planned | 19,843 at TILE_ENTRIES = 18, about 1,185 an entry; the plan is corrected to this | cea5058 S2 |
 | top cells (synthesis) | about 24,000 planned | 13,622 with the tiles as macros; the plan is corrected to this | a95dc68 M5 |
 | DRC, LVS, antennas, routing | clean | clean at both levels; the top's sign-off DRC without the kit's extra rules | a95dc68 M5 |
@@ -105,12 +105,14 @@ fast corners (each written in a session of its own and named for its corner), th
 SPEF at the three corners, the SDC of the functional and the shift mode, and `SHA256SUMS`. The
 integration notes (`doc/integration.rst`) describe each view and what rests on the SRAM models.
 Since run H1 the hand-off SDCs name the reference pin of each port budget and read without
-sign-off's helper, so their checksums differ from M6's list. Every other view is M6's.
+sign-off's SDC procedures, so their checksums differ from M6's list. Every other view is M6's.
 
 ## Release 1.1
 
-Release 1.1 is tagged at the commit that adds this section; its design and scripts are those of
-23db732, which run M7 built and signed off. It changes three things against release 1.0.
+Release 1.1 is tagged at the commit that adds this section. Its RTL, patches, constraints and
+layout scripts are those of 23db732, which run M7 built and signed off; the later commits change
+the hand-off timing check's handling of a missing report, comments and documents. It changes three
+things against release 1.0.
 
 * Every SRAM enable and write enable is held low while `scan_en` is high, so a scan load no
   longer reads or writes the distance table and the FIFOs. The RTL change is
@@ -119,7 +121,7 @@ Release 1.1 is tagged at the commit that adds this section; its design and scrip
   other cell locked, and routes the 61 nets that changed. `signoff/trig_top_eco.toml` signs it off
   with the top's locked limits, a `[frozen]` table that starts from release 1.0's routed top, and
   the ECO's own goals. The record is `runs/eco_sram_idle.rst`.
-* The hand-off SDCs read without sign-off's helper. They name the register clock pin that each
+* The hand-off SDCs read without sign-off's SDC procedures. They name the register clock pin that each
   port budget counts from, taken from the routed database (`flow/handoff_sdc.tcl`).
 * The four Metal3 area markers of the extra-rule DRC runs are explained (`runs/metal3_markers.rst`).
 
