@@ -109,10 +109,10 @@ sign-off's SDC procedures, so their checksums differ from M6's list. Every other
 
 ## Release 1.1
 
-Release 1.1 is tagged at the commit that adds this section. Its RTL, patches, constraints and
-layout scripts are those of 23db732, which run M7 built and signed off; the later commits change
-the hand-off timing check's handling of a missing report, comments and documents. It changes three
-things against release 1.0.
+Release 1.1 is commit 23db732, which run M7 built and signed off. The commits after it, up to
+the one that carries this section, change only the hand-off timing check's handling of a missing
+sign-off report, comments, run records and documents. Release 1.1 changes three things against
+release 1.0.
 
 * Every SRAM enable and write enable is held low while `scan_en` is high, so a scan load no
   longer reads or writes the distance table and the FIFOs. The RTL change is
