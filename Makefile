@@ -182,19 +182,19 @@ flat-routed-ci:
 	done; \
 	exit $$status
 
-# routed levels: router DRC markers, the flow's routed slack and wiring faults; a miss passes
-# only while signoff/pending lists its key
+# routed levels: router DRC markers, the routed slack on the parasitics that sign-off's extraction
+# also gives, and wiring faults; a miss passes only while signoff/pending lists its key
 ROUTED_CHECK = python3 tests/routed/routed_check.py
 
 .PHONY: routed-ci routed-bad
 routed-ci: layout
 	$(foreach level,$(LEVELS),$(ROUTED_CHECK) --level $(level) --drc $(BUILD)/$(level)/6_final_drc.rpt \
-	  --timing $(BUILD)/$(level)/6_final.timing.rpt --wiring $(BUILD)/$(level)/5_3_eco.log &&) true
+	  --timing $(BUILD)/$(level)/extracted/6_final.timing.rpt --wiring $(BUILD)/$(level)/5_3_eco.log &&) true
 
 # a router report with one short must fail
 routed-bad:
 	@if $(ROUTED_CHECK) --level trig_top --drc tests/cases/routed_drc_short.rpt \
-	  --timing $(BUILD)/trig_top/6_final.timing.rpt --wiring $(BUILD)/trig_top/5_3_eco.log; then \
+	  --timing $(BUILD)/trig_top/extracted/6_final.timing.rpt --wiring $(BUILD)/trig_top/5_3_eco.log; then \
 	  echo "routed-bad: a DRC marker passed"; exit 1; fi
 
 # continuous integration: every step runs, each in its own log, and the summary line counts them
@@ -228,7 +228,7 @@ ci:
 # on the SRAMs. Each step runs even if one before it failed, and the summary line counts them.
 SIGNOFF_STEPS = signoff-trig_tile signoff-trig_top signoff-trig_top_eco unit flat-routed scan-tile \
 	scan-top-sram-fault xcheck equiv-routed-tile equiv-routed-top ir-total \
-	flat-routed-eco scan-eco xcheck-eco equiv-eco equiv-eco-func ir-total-eco handoff-sta-listed
+	flat-routed-eco scan-eco xcheck-eco equiv-eco equiv-eco-func ir-total-eco handoff-sta
 
 .PHONY: signoff signoff-trig_tile signoff-trig_top signoff-trig_top_eco
 signoff-trig_tile signoff-trig_top: signoff-%: layout handoff

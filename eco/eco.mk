@@ -102,12 +102,15 @@ $(ECO_DIR)/views/trig_top.lef: $(ECO_DIR)/views/trig_top_slow.lib
 
 .PHONY: views-trig_top_eco eco-layout
 views-trig_top_eco: $(foreach corner,$(CORNERS),$(ECO_DIR)/views/trig_top_$(corner).lib)
-eco-layout: gds-trig_top_eco views-trig_top_eco
+eco-layout: gds-trig_top_eco views-trig_top_eco extracted-trig_top_eco
+
+# parasitics, views and routed timing as sign-off extracts, as at the other levels
+$(eval $(call extract_rules,trig_top_eco,trig_top))
 
 # own checks on the ECO's top
 .PHONY: routed-eco check-final-trig_top_eco early-trig_top_eco flat-routed-eco xcheck-eco ir-total-eco test-eco
-routed-eco: gds-trig_top_eco
-	$(ROUTED_CHECK) --level trig_top_eco --drc $(ECO_DIR)/6_final_drc.rpt --timing $(ECO_DIR)/6_final.timing.rpt \
+routed-eco: gds-trig_top_eco extracted-trig_top_eco
+	$(ROUTED_CHECK) --level trig_top_eco --drc $(ECO_DIR)/6_final_drc.rpt --timing $(ECO_DIR)/extracted/6_final.timing.rpt \
 	  --wiring $(ECO_DIR)/5_3_eco.log
 
 check-final-trig_top_eco: $(ECO_DIR)/6_final.odb
@@ -117,7 +120,7 @@ early-trig_top_eco: $(ECO_DIR)/6_final.odb eco-sources
 	signoff run signoff/trig_top_eco.toml --early $(ECO_DIR)/final/trig_top.def --out $(BUILD)/signoff/early-trig_top_eco
 
 flat-routed-eco: $(ECO_DIR)/6_final.odb
-	$(MAKE) --no-print-directory flat-routed FLAT_TOP_FINAL=$(ECO_DIR)/final FLAT_ROUTED=$(FLAT_DIR)/routed_eco
+	$(MAKE) --no-print-directory flat-routed FLAT_TOP_LEVEL=trig_top_eco FLAT_ROUTED=$(FLAT_DIR)/routed_eco
 
 xcheck-eco: eco-sources
 	$(MAKE) --no-print-directory xcheck TOP_RTL='$(ECO_RTL)' XCHECK_BUILD=$(ECO_DIR)/xcheck

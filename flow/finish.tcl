@@ -41,7 +41,9 @@ file delete $nominal
 
 # routed timing: setup at the slow corner, hold at the fast one
 set report [open $::env(RESULTS_DIR)/6_final.timing.rpt w]
-puts $report "# 6_final.odb timed with [file tail $::env(SDC_FILE)], extracted parasitics"
+# These parasitics are the router's own extraction, with the via resistances that the platform's
+# RC settings leave in the database. Sign-off's figures rest on extract.tcl's.
+puts $report "# 6_final.odb timed with [file tail $::env(SDC_FILE)], the router's own extraction (not sign-off's)"
 puts $report [format "setup slow: wns %.3f ns, tns %.3f ns" [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
 puts $report [format "hold fast:  wns %.3f ns, tns %.3f ns" [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
 puts $report [format "setup fast: wns %.3f ns; hold slow: wns %.3f ns" [worst_slack -max -corner fast] [worst_slack -min -corner slow]]

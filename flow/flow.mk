@@ -247,6 +247,63 @@ views-trig_tile: $(foreach corner,$(CORNERS),$(call tile_view,$(corner)))
 views-trig_top: $(foreach corner,$(CORNERS),$(TOP_DIR)/views/trig_top_$(corner).lib)
 .PHONY: views-trig_tile views-trig_top
 
+# Parasitics for sign-off's figures: OpenROAD's extractor on the final DEF, as sign-off extracts.
+# The router's own extraction carries about a third of their resistance, because the platform's
+# RC settings leave the vias almost without it, and with the vias mended it still gives 3 % more
+# capacitance (runs/extraction_views.rst). The tile's views from these parasitics stand for it in
+# the top's sign-off and in the hand-off. The top's layout stages keep reading the views of the
+# router's extraction, so that releases 1.0 and 1.1 still build byte for byte.
+# $(call extract_rules,LEVEL,DESIGN) for the layout in $(BUILD_DIR)/LEVEL of the block DESIGN
+extracted_spef = $(BUILD_DIR)/$(1)/extracted/$(2)_$(3).spef
+extracted_view = $(BUILD_DIR)/$(1)/extracted/views/$(2)_$(3).lib
+extracted_tile_view = $(call extracted_view,trig_tile,trig_tile,$(1))
+EXTRACTED_VIEW_LIBS_trig_tile = $(CELL_LIB_$(1))
+EXTRACTED_VIEW_LIBS_trig_top = $(CELL_LIB_$(1)) $(call sram_libs,$(1)) $(call extracted_tile_view,$(1))
+EXTRACTED_LIBS_trig_tile =
+EXTRACTED_LIBS_trig_top = LIB_FILES='$(call EXTRACTED_VIEW_LIBS_trig_top,slow)' \
+  FAST_LIB_FILES='$(call EXTRACTED_VIEW_LIBS_trig_top,fast)'
+EXTRACT = taskset -c $(PNR_CPUS) $(OPENROAD) -no_splash -exit
+
+define extract_rules
+$(BUILD_DIR)/$(1)/extracted/extract.digest: $(BUILD_DIR)/$(1)/final/$(2).def $(ADDITIONAL_LEFS_$(1)) $(FLOW_DIR)extract.tcl FORCE
+	$$(call digest,$$(ENV_$(1)) $$(LATE_ENV_$(1)) $(CORNERS))
+$(foreach corner,$(CORNERS),$(call extracted_spef,$(1),$(2),$(corner))) &: $(BUILD_DIR)/$(1)/extracted/extract.digest
+	@echo "== extract $(1)"
+	@start=$$$$(date +%s); cd $(CURDIR) && env $(ENV_$(1)) $(LATE_ENV_$(1)) DEF_FILE=$(BUILD_DIR)/$(1)/final/$(2).def \
+	  EXTRACTED_DIR=$(BUILD_DIR)/$(1)/extracted CORNERS='$(CORNERS)' \
+	  $(EXTRACT) $(FLOW_DIR)extract.tcl > $(BUILD_DIR)/$(1)/extracted/extract.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/$(1)/extracted/extract.log; exit 1; }; \
+	  echo "   extract $(1): $$$$(( $$$$(date +%s) - start )) s"
+
+$(foreach corner,$(CORNERS),$$(eval $$(call extracted_view_rules,$(1),$(2),$(corner))))
+
+# routed timing and clock arrivals on these parasitics
+$(BUILD_DIR)/$(1)/extracted/6_final.timing.rpt: $(BUILD_DIR)/$(1)/6_final.odb \
+  $(foreach corner,slow fast,$(call extracted_spef,$(1),$(2),$(corner)) $(call EXTRACTED_VIEW_LIBS_$(2),$(corner))) \
+  $(SDC_$(1)) $(FLOW_DIR)load.tcl $(FLOW_DIR)extracted_report.tcl $(FLOW_DIR)clock_report.tcl
+	$$(call run_stage,$(1),extracted_report,INPUT_DB=$(BUILD_DIR)/$(1)/6_final.odb $$(LATE_ENV_$(1)) \
+	  $$(EXTRACTED_LIBS_$(2)) EXTRACTED_DIR=$(BUILD_DIR)/$(1)/extracted,extracted/report)
+	@head -n 4 $$@
+
+extracted-$(1): $(BUILD_DIR)/$(1)/extracted/6_final.timing.rpt \
+  $(foreach corner,$(CORNERS),$(call extracted_view,$(1),$(2),$(corner)))
+.PHONY: extracted-$(1)
+endef
+
+# $(call extracted_view_rules,LEVEL,DESIGN,CORNER): one session a corner, as for the views above
+define extracted_view_rules
+$(BUILD_DIR)/$(1)/extracted/views/view_$(3).digest: $(BUILD_DIR)/$(1)/6_final.odb $(SDC_$(1)) $(FUNC_SDC_$(1)) \
+  $(call extracted_spef,$(1),$(2),$(3)) $(call EXTRACTED_VIEW_LIBS_$(2),$(3)) $(FLOW_DIR)load.tcl $(FLOW_DIR)views.tcl FORCE
+	$$(call digest,$$(ENV_$(1)) $(3))
+$(call extracted_view,$(1),$(2),$(3)): $(BUILD_DIR)/$(1)/extracted/views/view_$(3).digest
+	@mkdir -p $(BUILD_DIR)/$(1)/extracted/views
+	$$(call run_stage,$(1),views,INPUT_DB=$(BUILD_DIR)/$(1)/6_final.odb CORNER=$(3) \
+	  LIB_FILES='$(call EXTRACTED_VIEW_LIBS_$(2),$(3))' SPEF_FILE=$(call extracted_spef,$(1),$(2),$(3)) \
+	  VIEWS_DIR=$(BUILD_DIR)/$(1)/extracted/views,extracted/views/view_$(3))
+endef
+$(eval $(call extract_rules,trig_tile,trig_tile))
+$(eval $(call extract_rules,trig_top,trig_top))
+
 # Hand-off views of each level in one folder: GDS, abstract, Liberty and parasitics at each
 # corner, netlist, and the constraints of both modes. The constraints are the level's SDC with
 # the port budgets' reference pins taken from the routed database, so that a chip flow reads them
@@ -259,13 +316,13 @@ mode_sdc = $(subst _func,_$(2),$(FUNC_SDC_$(1)))
 
 define handoff_sdc_rules
 $(BUILD_DIR)/$(1)/handoff/$(2)_$(3).digest: $(BUILD_DIR)/$(1)/6_final.odb $(call mode_sdc,$(2),$(3)) \
-  $(foreach corner,$(CORNERS),$(BUILD_DIR)/$(1)/final/$(2)_$(corner).spef $(call VIEW_LIBS_$(2),$(corner))) \
+  $(foreach corner,$(CORNERS),$(call extracted_spef,$(1),$(2),$(corner)) $(call EXTRACTED_VIEW_LIBS_$(2),$(corner))) \
   $(FLOW_DIR)handoff_sdc.tcl FORCE
 	$$(call digest,$(CORNERS))
 $(BUILD_DIR)/$(1)/handoff/$(2)_$(3).sdc: $(BUILD_DIR)/$(1)/handoff/$(2)_$(3).digest
 	$$(call run_stage,$(1),handoff_sdc,DESIGN_NAME=$(2) INPUT_DB=$(BUILD_DIR)/$(1)/6_final.odb CORNERS='$(CORNERS)' \
-	  $(foreach corner,$(CORNERS),LIB_FILES_$(corner)='$(call VIEW_LIBS_$(2),$(corner))' \
-	  SPEF_FILE_$(corner)=$(BUILD_DIR)/$(1)/final/$(2)_$(corner).spef) \
+	  $(foreach corner,$(CORNERS),LIB_FILES_$(corner)='$(call EXTRACTED_VIEW_LIBS_$(2),$(corner))' \
+	  SPEF_FILE_$(corner)=$(call extracted_spef,$(1),$(2),$(corner))) \
 	  SOURCE_SDC=$(call mode_sdc,$(2),$(3)) HANDOFF_SDC=$$@,handoff/$(2)_$(3))
 endef
 
@@ -274,7 +331,7 @@ HANDOFF_LEVELS += $(1)
 HANDOFF_DESIGN_$(1) := $(2)
 $$(foreach mode,$(HANDOFF_MODES),$$(eval $$(call handoff_sdc_rules,$(1),$(2),$$(mode))))
 handoff-$(1): $(BUILD_DIR)/$(1)/final/$(2).gds $(BUILD_DIR)/$(1)/final/$(2).v $(BUILD_DIR)/$(1)/views/$(2).lef \
-  $(foreach corner,$(CORNERS),$(BUILD_DIR)/$(1)/views/$(2)_$(corner).lib $(BUILD_DIR)/$(1)/final/$(2)_$(corner).spef) \
+  $(foreach corner,$(CORNERS),$(call extracted_view,$(1),$(2),$(corner)) $(call extracted_spef,$(1),$(2),$(corner))) \
   $(foreach mode,$(HANDOFF_MODES),$(BUILD_DIR)/$(1)/handoff/$(2)_$(mode).sdc)
 	@rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
 	@cp $$^ $(HANDOFF_DIR)/$(1)/
@@ -318,5 +375,5 @@ check-bad-outline: $(TILE_DIR)/3_2_stitch.odb tests/cases/outline_wider.tcl
 # The top's netlist links the tile's slow view, so its synthesis waits for the views.
 $(BUILD)/trig_top/synth/inputs.sha256: $(TILE_VIEWS)/trig_tile.lef $(foreach corner,$(CORNERS),$(call tile_view,$(corner)))
 
-layout: gds-trig_tile views-trig_tile gds-trig_top
+layout: gds-trig_tile views-trig_tile gds-trig_top extracted-trig_tile extracted-trig_top
 .PHONY: layout

@@ -8,6 +8,9 @@ source $::env(FLOW_DIR)/load.tcl
 read_spef $::env(SPEF_FILE)
 
 set views $::env(RESULTS_DIR)/views
+if {[info exists ::env(VIEWS_DIR)]} {
+  set views $::env(VIEWS_DIR)
+}
 file mkdir $views
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(CORNER) $views/$::env(DESIGN_NAME)_$::env(CORNER).lib
 

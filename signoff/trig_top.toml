@@ -30,7 +30,8 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 name = "trig_tile"
 lef = "build/trig_tile/views/trig_tile.lef"
 gds = "build/trig_tile/final/trig_tile.gds"
-lib = { slow = "build/trig_tile/views/trig_tile_slow.lib", typical = "build/trig_tile/views/trig_tile_typ.lib", fast = "build/trig_tile/views/trig_tile_fast.lib" }
+# The tile's timing views rest on the parasitics that sign-off's extraction also gives.
+lib = { slow = "build/trig_tile/extracted/views/trig_tile_slow.lib", typical = "build/trig_tile/extracted/views/trig_tile_typ.lib", fast = "build/trig_tile/extracted/views/trig_tile_fast.lib" }
 
 # resets
 [[crossing]]

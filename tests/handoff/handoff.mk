@@ -12,11 +12,11 @@ HANDOFF_STA_CORNERS = slow fast
 # level places stands for it. The cells are the flow's copy of the kit's library (revision 0.1.3),
 # with which the block was closed and signed off, not the kit's libs.ref copy (0.1.4), whose
 # tables differ.
-# $(call handoff_sta_session,LEVEL,FOLDER,MODE,CORNER,OUT_DIR)
+# $(call handoff_sta_session,LEVEL,FOLDER,MODE,CORNER,OUT_DIR[,CELL_LIBRARY])
 handoff_sta_session = mkdir -p $(5) && rm -f $(5)/$(3)_$(4).summary && \
   echo "== hand-off timing $(1) $(3) $(4)" && cd $(CURDIR) && \
   env LEVEL=$(HANDOFF_DESIGN_$(1)) HANDOFF=$(2) MODE=$(3) CORNER=$(4) SIGNOFF_CORNER=$(CELL_CORNER_$(4)) \
-  LIB_FILES='$(CELL_LIB_$(4)) $(call sram_libs,$(4)) $(foreach block,$(BLOCKS_$(HANDOFF_DESIGN_$(1))),$(HANDOFF_DIR)/$(block)/$(block)_$(4).lib)' \
+  LIB_FILES='$(or $(6),$(CELL_LIB_$(4))) $(call sram_libs,$(4)) $(foreach block,$(BLOCKS_$(HANDOFF_DESIGN_$(1))),$(HANDOFF_DIR)/$(block)/$(block)_$(4).lib)' \
   SIGNOFF_REPORT=$(SIGNOFF_REPORT_$(1)) OUT_DIR=$(5) \
   $(HANDOFF_STA) tests/handoff/handoff_sta.tcl > $(5)/$(3)_$(4).log 2>&1
 
@@ -70,22 +70,20 @@ handoff-sta-bad: handoff-$(HANDOFF_STA_BAD_LEVEL) \
 	  || { echo "handoff-sta-bad: the check failed, but not on the missing file"; exit 1; }
 	@echo "handoff-sta-bad: the check failed as expected"
 
-# For make signoff: a difference from sign-off's slack passes only while signoff/pending lists
-# its key, handoff_sta_LEVEL_MODE_CHECK. Any other failure fails.
-.PHONY: handoff-sta-listed
-handoff-sta-listed:
-	@$(MAKE) --no-print-directory handoff-sta || true
-	@status=0; \
-	for level in $(HANDOFF_LEVELS); do \
-	  test -f $(HANDOFF_STA_DIR)/$$level/summary.txt || { echo "FAIL: no summary for $$level"; status=1; continue; }; \
-	  while read -r verdict check design mode corner rest; do \
-	    key=handoff_sta_$${level}_$${mode}_$${check}; \
-	    case "$$check:$$rest" in \
-	      setup:against\ sign-off*|hold:against\ sign-off*) \
-	        if grep -q "^$$key " signoff/pending; then echo "open: $$key, listed in signoff/pending"; \
-	        else echo "FAIL: $$key is not listed in signoff/pending"; status=1; fi ;; \
-	      *) echo "FAIL: $$level $$check $$mode $$corner $$rest"; status=1 ;; \
-	    esac; \
-	  done < <(grep '^FAIL' $(HANDOFF_STA_DIR)/$$level/summary.txt); \
-	done; \
-	exit $$status
+# The hand-off folders timed with the kit's libs.ref cells (revision 0.1.4) in place of the
+# flow's copy (0.1.3), for the integration notes. The tile's view inside the top stays as it was
+# written, from the flow's cells. This is a measurement, so differences from sign-off's figures
+# are printed and fail nothing, but a session that does not finish fails.
+KIT_CELL_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib
+HANDOFF_STA_KIT = $(HANDOFF_STA_DIR)/kit_cells
+
+.PHONY: handoff-sta-kit-cells
+handoff-sta-kit-cells: $(foreach level,$(HANDOFF_LEVELS),handoff-$(level)) tests/handoff/handoff_sta.tcl
+	@$(foreach level,$(HANDOFF_LEVELS),$(foreach session,$(handoff_sta_sessions),{ $(call handoff_sta_session,$(level),$(HANDOFF_DIR)/$(level),$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session))),$(HANDOFF_STA_KIT)/$(level),$(call KIT_CELL_LIB,$(word 2,$(subst _, ,$(session))))) > /dev/null || true; };)) true
+	@status=0; for level in $(HANDOFF_LEVELS); do \
+	  for session in $(handoff_sta_sessions); do \
+	    summary=$(HANDOFF_STA_KIT)/$$level/$$session.summary; \
+	    tail -n 1 $$summary 2>/dev/null | grep -q '^checked' || { echo "FAIL  $$level $$session did not finish"; status=1; continue; }; \
+	    grep -E '^(PASS|FAIL)  (setup|hold) ' $$summary | sed 's/^\(PASS\|FAIL\)  //'; \
+	  done; \
+	done; exit $$status
