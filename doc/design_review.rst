@@ -111,6 +111,16 @@ changed the plan, and the specification describes the design after the fix.
      - medium
      - Release 1.1 ANDs every SRAM enable with ``~scan_en`` in the SRAM wrappers, as a functional
        ECO of 20 gates on the routed top. Capture cycles stay functional.
+   * - case 5
+     - Views and checks timed on another extraction than sign-off's. Up to release 1.1 the tile's
+       Liberty views, flat timing of the claim loop and the skew, and the hand-off SPEF read the
+       router's own extraction, which carried a fifth to a third of sign-off's resistance and 2
+       to 3% more capacitance. The hand-off figures missed sign-off's by up to 139 ps, and the
+       loop's margin of 0.116 ns on the skew rested on parasitics that sign-off never saw.
+     - medium
+     - Release 1.2 extracts every routed level again with OpenROAD's extractor, the kit's rules and
+       the LEF's via resistances, which gives sign-off's SPEF. The tile's views for the top's
+       sign-off and the hand-off, flat timing and the hand-off read it. The layouts did not change.
 
 State at the release
 ====================
@@ -189,3 +199,10 @@ sign-off runs at both levels in its bench check. The last whole sign-off of rele
        the word, which fails on release 1.0's RTL (``make sim-eco-bad``). ``make equiv-eco``
        proves the ECO's routed top equal to the patched RTL with ``scan_en`` free.
      - pass in M7 (release 1.1)
+   * - case 5
+     - ``make handoff-sta`` compares every hand-off figure with sign-off's within 10 ps, at both
+       levels, in both modes and at both corners, and its bad case fails on a broken SDC.
+       ``make flat-routed`` and ``make flat-routed-eco`` time the crossings and the skew on the
+       new parasitics.
+     - pass in M8 (release 1.2), every hand-off figure within 2.5 ps, the skew 0.511 ns
+       (``runs/extraction_views.rst``)

@@ -134,7 +134,7 @@ budgets count from the mean clock arrival at the block's port registers, so the 
 clock tree to the receivers and the event builder against that arrival. The Liberty views give the
 insertion delay as the shortest and longest clock tree path over the input slew.
 
-.. list-table:: Clock arrival after the block's clock pin, run M5
+.. list-table:: Clock arrival after the block's clock pin, release 1.1's top
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -142,23 +142,23 @@ insertion delay as the shortest and longest clock tree path over the input slew.
      - slow
      - typical
      - fast
-   * - ``core_clk``, tree paths of the hand-off view at the smallest input slew
-     - 2.554 to 3.036 ns
-     - 1.576 to 1.857 ns
-     - 0.982 to 1.167 ns
-   * - ``core_clk``, mean arrival at the port registers (sign-off)
+   * - ``core_clk``, tree paths of the hand-off view at the smallest input slew (run M8)
+     - 2.579 to 3.088 ns
+     - 1.607 to 1.920 ns
+     - 1.014 to 1.241 ns
+   * - ``core_clk``, mean arrival at the port registers (sign-off, run M5)
      - 3.190 ns
      - 1.924 ns
      - 1.197 ns
-   * - ``core_clk``, every flip-flop of the tiles and the top (``make flat-routed``)
-     - 2.849 to 3.334 ns
+   * - ``core_clk``, every flip-flop of the tiles and the top (``make flat-routed-eco``, run M8)
+     - 2.866 to 3.376 ns
      - not timed
-     - 1.097 to 1.248 ns
-   * - ``fabric_clk``, tree paths of the hand-off view at the smallest input slew
-     - 0.512 to 0.557 ns
-     - 0.321 to 0.350 ns
-     - 0.210 to 0.236 ns
-   * - ``fabric_clk``, mean arrival at the port registers (sign-off)
+     - 1.112 to 1.318 ns
+   * - ``fabric_clk``, tree paths of the hand-off view at the smallest input slew (run M8)
+     - 0.535 to 0.585 ns
+     - 0.341 to 0.379 ns
+     - 0.230 to 0.263 ns
+   * - ``fabric_clk``, mean arrival at the port registers (sign-off, run M5)
      - 0.756 ns
      - 0.463 ns
      - 0.297 ns
@@ -390,19 +390,53 @@ the top's own Liberty views does not.
    * - ``trig_top_slow.lib``, ``trig_top_typ.lib``, ``trig_top_fast.lib``
      - Timing models of the routed block at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and
        -40 C. Each is written in a session of its own that loads only its corner's cells, SRAM
-       models and tile view, so that no view takes another corner's delays. They are written
-       without port drivers and hold the clock tree paths.
+       models, tile view and parasitics, so that no view takes another corner's delays. They are
+       written without port drivers and hold the clock tree paths.
    * - ``trig_top.v``
      - The routed netlist, without fill cells and without supply connections.
    * - ``trig_top_slow.spef``, ``trig_top_typ.spef``, ``trig_top_fast.spef``
-     - Parasitics of one extraction with the kit's nominal rules. The slow and fast files scale
-       every capacitance by 1.12 and 0.88 in their ``C_UNIT`` line, and resistances are the same
-       in all three.
+     - Parasitics of one extraction of the routed layout by OpenROAD's extractor, with the kit's
+       nominal rules and the technology LEF's via resistances, which is how sign-off extracts.
+       The slow and fast files scale every capacitance by 1.12 and 0.88 in their ``C_UNIT``
+       line, and resistances are the same in all three.
    * - ``trig_top_func.sdc``, ``trig_top_shift.sdc``
      - The constraints of the functional and the shift mode, as the block was closed, with the
        reference pin of each clock's port budgets written out (section Port budgets).
    * - ``SHA256SUMS``
      - The checksum of every file in the folder.
+
+Parasitics and the tile's views
+-------------------------------
+
+Each routed level is extracted twice. The router extracts it in its last stage, and the layout
+stages repair and report timing on that extraction. ``make extracted-LEVEL`` then extracts the
+final DEF again with OpenROAD's extractor, the rules and the via resistances that sign-off uses,
+and its SPEF equals sign-off's. The router's own extraction carries about a fifth (tile) to a
+third (top) of that resistance, because its database holds the platform's far smaller via
+resistance, and 2 to 3% more capacitance (``runs/extraction_views.rst``).
+
+The tile therefore has two sets of timing views. The table gives the one that each step reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - step
+     - tile view and parasitics
+   * - the top's synthesis and layout stages, through routing and ``finish.tcl``
+     - ``build/trig_tile/views``, from the router's extraction, so that the databases and GDS
+       of releases 1.0 and 1.1 build byte for byte
+   * - the top's sign-off (``trig_top``, ``trig_top_eco``), the top's hand-off views and SDCs,
+       ``extracted/6_final.timing.rpt``
+     - ``build/trig_tile/extracted/views``, from sign-off's extraction
+   * - the tile's hand-off folder
+     - the same views and SPEF, from sign-off's extraction
+   * - flat timing (``make flat-routed``, ``make flat-routed-eco``)
+     - no view: the tile's netlist under every instance, with both levels' SPEF from sign-off's
+       extraction
+
+The two sets of tile views move the top's paths across the tile pins by 20 ps at most, and the
+top's sign-off figures did not change (runs M7 and M8).
 
 Timing from the hand-off folder
 -------------------------------
@@ -411,12 +445,12 @@ Timing from the hand-off folder
 for each mode and corner, and compares the worst setup slack at the slow corner and the worst hold
 slack at the fast corner with sign-off's figures. It reads the netlist, the SPEF of the corner and
 the SDC of the mode, the kit's cell and SRAM Liberty, and at the top the tile's hand-off Liberty.
-The check fails when a figure differs from sign-off's by more than 10 ps. We ran it on the build of
-run M6 (release 1.0) with M6's sign-off reports, as run H1.
+The check fails when a figure differs from sign-off's by more than 10 ps, and it is a step of
+``make signoff``. In run M8 every figure came within 2.5 ps of sign-off's:
 
-.. list-table:: Run H1 against sign-off's figures of run M6, slack in ns
+.. list-table:: Run M8 against sign-off's figures, slack in ns
    :header-rows: 1
-   :widths: 14 10 18 14 14 14 16
+   :widths: 16 12 18 18 18 18
 
    * - block
      - mode
@@ -424,93 +458,106 @@ run M6 (release 1.0) with M6's sign-off reports, as run H1.
      - hand-off
      - sign-off
      - difference
-     - with sign-off's SPEF
-   * - ``trig_top``
-     - func
-     - setup, slow
-     - +0.2775
-     - +0.2730
-     - +0.0045
-     - +0.2730
-   * - ``trig_top``
-     - func
-     - hold, fast
-     - +0.0938
-     - +0.0889
-     - +0.0049
-     - +0.0889
-   * - ``trig_top``
-     - shift
-     - setup, slow
-     - +2.0017
-     - +2.1387
-     - -0.1370
-     - +2.1407
-   * - ``trig_top``
-     - shift
-     - hold, fast
-     - +0.0938
-     - +0.0889
-     - +0.0049
-     - +0.0889
    * - ``trig_tile``
      - func
      - setup, slow
-     - +0.2677
-     - +0.3158
-     - -0.0482
      - +0.3182
+     - +0.3158
+     - +0.0024
    * - ``trig_tile``
      - func
      - hold, fast
-     - +0.1099
-     - +0.1135
-     - -0.0037
      - +0.1110
+     - +0.1135
+     - -0.0025
    * - ``trig_tile``
      - shift
      - setup, slow
-     - +15.4677
-     - +15.5158
-     - -0.0482
      - +15.5182
+     - +15.5158
+     - +0.0024
+   * - ``trig_top``
+     - func
+     - setup, slow
+     - +0.2730
+     - +0.2730
+     - 0.0000
+   * - ``trig_top``
+     - func
+     - hold, fast
+     - +0.0889
+     - +0.0889
+     - 0.0000
+   * - ``trig_top``
+     - shift
+     - setup, slow
+     - +2.1407
+     - +2.1387
+     - +0.0020
+   * - ``trig_top_eco``
+     - shift
+     - setup, slow
+     - +1.7770
+     - +1.7750
+     - +0.0020
+
+The shift hold figures equal the functional ones, and release 1.1's functional figures equal
+release 1.0's. The remaining differences come from the one reference pin that the hand-off SDC
+takes for all three corners (section Port budgets). Up to release 1.1 the hand-off SPEF was the
+router's own extraction, and a chip flow saw up to 139 ps less setup slack than sign-off on the
+top's ``scan_en`` paths in shift and 48 ps less on the tile's hub inputs (run H1,
+``runs/handoff_sta_H1.txt``).
+
+The block was closed, characterized and signed off with the copy of the kit's cell Liberty in the
+OpenROAD flow's platform (revision 0.1.3), and a chip that times the block from its netlist must
+use that revision. The kit's ``libs.ref`` copy is revision 0.1.4 and has other delay tables.
+``make handoff-sta-kit-cells`` times the hand-off folders with it, and run K1 gave these figures,
+with the tile's view at the top left as written from revision 0.1.3:
+
+.. list-table:: Run K1, slack in ns
+   :header-rows: 1
+   :widths: 16 16 18 25 25
+
+   * - block
+     - mode
+     - check
+     - revision 0.1.3 (sign-off)
+     - revision 0.1.4
+   * - ``trig_tile``
+     - func
+     - setup, slow
+     - +0.316
+     - +0.079
+   * - ``trig_tile``
+     - func, shift
+     - hold, fast
+     - +0.114
+     - +0.089
    * - ``trig_tile``
      - shift
+     - setup, slow
+     - +15.516
+     - +15.279
+   * - ``trig_top``
+     - func
+     - setup, slow
+     - +0.273
+     - +0.188
+   * - ``trig_top``
+     - func, shift
      - hold, fast
-     - +0.1099
-     - +0.1135
-     - -0.0037
-     - +0.1110
-
-Three figures miss the 10 ps, so the check fails, and the cause is the parasitics. The hand-off
-SPEF files are the flow's own extraction of the routed database with the kit's nominal rules,
-scaled by 1.12 and 0.88 for the slow and fast corners. Sign-off extracts the routed layout again
-with OpenROAD's extractor, from the same rule file and with the same scaling, and the two
-extractions differ net by net. Summed over every net, the hand-off SPEF carries 2% more
-capacitance than sign-off's at the top and 3% more in the tile, and between a third (top) and a
-fifth (tile) of its resistance. On paths of many small cells the extra capacitance wins. The top's
-shift setup path runs from ``scan_en`` through 51 buffers and is 154 ps slower on the hand-off
-parasitics, and the tile's worst setup path, from ``gap[0]``, is 54 ps slower. The last column is the same check on a copy of the
-folder with sign-off's SPEF in place of the hand-off SPEF, and it comes within 2.5 ps of every
-figure. With sign-off's per-corner reference pins as well, every figure matched sign-off's to
-0.1 ps. The session, the netlist, the Liberty views and the rest of the hand-off SDCs therefore
-reproduce sign-off's timing, and only the extraction differs. Until the hand-off SPEF comes from
-the same extraction as sign-off's, a chip flow that times the block from these files sees up to
-137 ps less setup slack than sign-off on the top's ``scan_en`` paths in shift and 48 ps less on the
-tile's hub inputs, and 4.9 ps more hold slack at the top. Which of the two extractions lies nearer
-the silicon is not known.
-
-Release 1.1's top (``build/handoff/trig_top_eco``) gives the same figures as release 1.0's in
-three of its four sessions (run M7, ``make handoff-sta-listed``). Its worst shift setup path now
-runs from ``scan_en`` through its tree and a new SRAM gate to a table SRAM's write enable: +1.636 ns
-from the hand-off folder against sign-off's +1.775 ns, 139 ps apart for the same reason. The four
-differences over 10 ps stand as ``handoff_sta_*`` rows in the project's open list.
-
-The check reads the cells from the copy of the kit's Liberty in the OpenROAD flow's platform
-(revision 0.1.3), with which the block was closed, characterized and signed off. The kit's ``libs.ref`` copy is
-revision 0.1.4 and has other delay tables. With it, the same check lost a further 0.09 to 0.44 ns
-of setup slack and up to 20 ps of hold slack, so a chip that times the block from its netlist must
-use revision 0.1.3 of the cells.
+     - +0.089
+     - +0.067
+   * - ``trig_top``
+     - shift
+     - setup, slow
+     - +2.139
+     - +1.694
+   * - ``trig_top_eco``
+     - shift
+     - setup, slow
+     - +1.775
+     - +1.303
 
 SRAM models behind the views
 ----------------------------

@@ -952,9 +952,11 @@ The table gives the figures of the last whole sign-off, run M5 (``make signoff``
 clone at a95dc68), and of the runs A2 and X3 on its GDS. Timing figures are sign-off's,
 on extracted parasitics with propagated clocks, 5% OCV and the locked uncertainty, unless the
 check named is another. Power and IR drop are computed at the typical corner on the bench's workload. Figures
-marked (estimate) rest on the kit's SRAM models, which the integration notes describe.
+marked (estimate) rest on the kit's SRAM models, which the integration notes describe. The rows
+of the claim loop, the skew and the SRAM clocks come from run M8 (release 1.2), on parasitics that
+equal sign-off's extraction (``runs/extraction_views.rst``).
 
-.. list-table:: Results of runs M5, A2 and X3
+.. list-table:: Results of runs M5, A2, X3 and M8
    :header-rows: 1
    :widths: 28 16 34 22
 
@@ -972,16 +974,17 @@ marked (estimate) rest on the kit's SRAM models, which the integration notes des
      - M5, sign-off
    * - claim-loop crossings, flat across the hierarchy
      - slack >= 0, no exception
-     - setup +0.318 ns (trigger into ``u_tile2``), hold +0.318 ns (broadcast into ``u_tile1``)
-     - M5, ``make flat-routed``
+     - setup +0.291 ns (broadcast into ``u_tile2``) and +0.319 ns on the claim loop (trigger into
+       ``u_tile2``), hold +0.316 ns (broadcast into ``u_tile1``)
+     - M8, ``make flat-routed``
    * - core skew over the flip-flops of tiles and top
      - 0.6 ns
-     - 0.484 ns slow, 0.150 ns fast
-     - M5, ``make flat-routed``
+     - 0.511 ns slow, 0.206 ns fast
+     - M8, ``make flat-routed``
    * - SRAM clock pins against their read-capture flip-flops
      - not late
-     - every SRAM early, the closest by 0.025 ns
-     - M5, the flow's clock report
+     - every SRAM early, the closest by 0.024 ns
+     - M8, ``extracted/6_final.clock.rpt``
    * - throughput
      - 1.0 hit per cycle
      - 1.0

@@ -538,6 +538,46 @@ until the clock tree is built the clocks are ideal. Area is the die area.
      - n/a
      - 0
      - 40 of 40 steps in 23 min, with an empty home folder
+   * - Q1
+     - 1cdedf7
+     - trig_tile, trig_top_eco
+     - extraction compared
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - router's SPEF 0.20 and 0.30 of sign-off's resistance; OpenROAD's equals sign-off's
+   * - V1
+     - 892081b
+     - trig_top_eco
+     - hand-off folder, each tile view
+     - +0.276 / +0.281
+     - 0
+     - +0.328 / +0.315
+     - n/a
+     - n/a
+     - worst paths through the tile pins, router's / sign-off's extraction
+   * - K1
+     - 892081b
+     - all three
+     - hand-off folders, cells 0.1.4
+     - +0.079 (tile), +0.188 (top)
+     - 0
+     - +0.089 (tile), +0.067 (top)
+     - n/a
+     - n/a
+     - kit's libs.ref cells in place of the flow's copy
+   * - M8
+     - 892081b
+     - all three
+     - make signoff, clean clone
+     - +0.273
+     - 0
+     - +0.089
+     - 272 tracks, open
+     - 0 (router and KLayout)
+     - SIGNOFF PASS at all three, 18 of 18 own steps; skew 0.511 ns
 
 .. [#] S1 is the trial synthesis of the working tree before the RTL was first committed
    (``synth_trial.rst``). Its slack is the synthesis tool's own estimate with estimated
@@ -668,3 +708,11 @@ and the four Metal3 area markers that the deck logged are traced in ``metal3_mar
 the release run of the ECO on M7's build (``signoff_release.txt``). C7 found that the hand-off
 timing check's bad case failed on the missing sign-off report before it reached the SDC, in a
 build with no sign-off run; C8 reran CI after that fix and passed all 40 steps in 23 minutes.
+
+Q1 compared the router's extraction of the routed tile and of release 1.1's top with OpenROAD's
+and with sign-off's, V1 timed release 1.1's hand-off folder with each set of tile views, and K1
+timed every hand-off folder with the kit's ``libs.ref`` cells (``extraction_views.rst``). M8 is
+``make signoff`` in a clean clone at ``892081b`` (``signoff_M8.txt``), the first with the
+extraction stage: it rebuilt every GDS of releases 1.0 and 1.1 byte for byte, signed off all three
+configurations with the tile's views from sign-off's extraction, and passed flat timing and the
+hand-off timing check on the new parasitics.
