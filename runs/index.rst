@@ -578,6 +578,36 @@ until the clock tree is built the clocks are ideal. Area is the die area.
      - 272 tracks, open
      - 0 (router and KLayout)
      - SIGNOFF PASS at all three, 18 of 18 own steps; skew 0.511 ns
+   * - U1
+     - 3c1576d
+     - trig_top
+     - bench and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 27 of 30 and 19 of 20 caught; survivors 6, 16, 27, 108
+   * - U2
+     - 3c1576d
+     - trig_top_eco
+     - bench and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 28 of 30 and 19 of 20 caught; survivors 7, 27, 108
+   * - U3
+     - 3c1576d
+     - trig_top
+     - coverage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lines 100%, branches 99.6%
 
 .. [#] S1 is the trial synthesis of the working tree before the RTL was first committed
    (``synth_trial.rst``). Its slack is the synthesis tool's own estimate with estimated
@@ -716,3 +746,7 @@ timed every hand-off folder with the kit's ``libs.ref`` cells (``extraction_view
 extraction stage: it rebuilt every GDS of releases 1.0 and 1.1 byte for byte, signed off all three
 configurations with the tile's views from sign-off's extraction, and passed flat timing and the
 hand-off timing check on the new parasitics.
+
+U1 to U3 ran sign-off's bench, mutant and coverage checks on the bench of ``3c1576d``, whose new
+phases aim at the top's mutant survivors (``mutants_top.rst``). None of the four is caught, and
+the record gives the reason for each.
