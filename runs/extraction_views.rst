@@ -70,6 +70,38 @@ The top's layout stages still read the tile views of the router's extraction in
 ``build/trig_tile/views``, so that releases 1.0 and 1.1 build byte for byte. Each routed report's
 first line names its extraction.
 
+Flow reports beside sign-off
+----------------------------
+
+Worst setup at the slow corner and hold at the fast corner in M8, in ns. The flow's reports time
+the flow's constraints (``scan_en`` and ``test_mode`` free) with both corners in one session, and
+sign-off times the functional mode one corner a session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``6_final.timing.rpt``, router's extraction
+     - ``extracted/6_final.timing.rpt``
+     - sign-off, func
+   * - ``trig_tile``
+     - +0.271 / +0.109
+     - +0.324 / +0.107
+     - +0.316 / +0.114
+   * - ``trig_top``
+     - +0.277 / +0.093
+     - +0.273 / +0.069
+     - +0.273 / +0.089
+   * - ``trig_top_eco``
+     - +0.277 / +0.092
+     - +0.273 / +0.069
+     - +0.273 / +0.089
+
+The top's +0.069 ns is the input path from ``hit3_data[29]`` to ``u_feeder3.in_data[29]``. Its
+external delay counts from one reference pin for both corners of the session, 1.081 ns after the
+clock at the fast corner, while sign-off picks the pin at each corner alone and finds no hold path
+below +0.089 ns.
+
 Tile views at the top
 ---------------------
 
