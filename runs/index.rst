@@ -578,6 +578,16 @@ until the clock tree is built the clocks are ideal. Area is the die area.
      - 272 tracks, open
      - 0 (router and KLayout)
      - SIGNOFF PASS at all three, 18 of 18 own steps; skew 0.511 ns
+   * - C9
+     - 0fcb400
+     - all three
+     - CI rehearsal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 40 of 40 steps in 23.6 min, with an empty home folder
    * - U1
      - 3c1576d
      - trig_top
@@ -608,6 +618,26 @@ until the clock tree is built the clocks are ideal. Area is the die area.
      - n/a
      - n/a
      - lines 100%, branches 99.6%
+   * - M9
+     - fbeceaa
+     - all three
+     - make signoff, clean clone
+     - +0.273
+     - 0
+     - +0.089
+     - 272 tracks, open
+     - 0 (router and KLayout)
+     - SIGNOFF PASS at all three, 18 of 18 own steps; every GDS, flat and hand-off figure equal to M8
+   * - L4
+     - fbeceaa
+     - trig_top_eco
+     - whole sign-off, --release
+     - +0.273
+     - 0
+     - +0.089
+     - 272 tracks, open
+     - 0 (router and KLayout)
+     - SIGNOFF PASS, release; tile views from sign-off's extraction
 
 .. [#] S1 is the trial synthesis of the working tree before the RTL was first committed
    (``synth_trial.rst``). Its slack is the synthesis tool's own estimate with estimated
@@ -750,3 +780,11 @@ hand-off timing check on the new parasitics.
 U1 to U3 ran sign-off's bench, mutant and coverage checks on the bench of ``3c1576d``, whose new
 phases aim at the top's mutant survivors (``mutants_top.rst``). None of the four is caught, and
 the record gives the reason for each.
+
+C9 rehearsed CI at ``0fcb400`` in a clean clone with an empty home folder and passed all 40
+steps in 23.6 minutes. M9 is ``make signoff`` in a clean clone at ``fbeceaa``, the commit of
+release 1.2 (``signoff_M9.txt``). It rebuilt every GDS byte for byte, signed off all three
+configurations with the bench of ``3c1576d`` and the tile's views from sign-off's extraction, and
+passed all 18 own steps. Its flat timing, hand-off timing, routed reports and SRAM clock figures
+equal M8's line for line. L4 is the release run of the ECO on M9's build
+(``signoff_release.txt``).

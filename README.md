@@ -9,33 +9,37 @@ programmed majority. The design is one top level (`trig_top`, with 12 SRAMs) and
 
 ![trig_top after routing](runs/trig_top_routed.png)
 
-Both levels are signed off at their targets on the frozen outline, in two releases. Release 1.0
-is the layout of run M5. Release 1.1 is a functional ECO on release 1.0's routed top that holds
-every SRAM idle while the scan chains shift, with the tile, the outline, the pins, the placed
-cells and the clock tree unchanged. Run M7, `make signoff` in a clean clone at commit 23db732
-with an empty build folder, rebuilt release 1.0 byte for byte and the ECO from it, and gave
-SIGNOFF PASS at `trig_tile`, `trig_top` and `trig_top_eco`. Every own check that it runs passed,
-among them the flat timing across the hierarchy with 0.484 ns of core skew against 0.6 ns
-(`runs/signoff_M7.txt`). The top's global route still leaves 272 tracks over its adjusted
+Both levels are signed off at their targets on the frozen outline, in three releases. Release
+1.0 is the layout of run M5. Release 1.1 is a functional ECO on release 1.0's routed top that
+holds every SRAM idle while the scan chains shift, with the tile, the outline, the pins, the
+placed cells and the clock tree unchanged. Release 1.2 keeps both layouts and times the tile's
+views, the flat claim loop and the hand-off on parasitics that equal sign-off's extraction. Run
+M9, `make signoff` in a clean clone at commit fbeceaa with an empty build folder, rebuilt both
+layouts byte for byte and gave SIGNOFF PASS at `trig_tile`, `trig_top` and `trig_top_eco`. Every
+own check that it runs passed, among them the flat timing across the hierarchy with 0.511 ns of
+core skew against 0.6 ns and the hand-off timing within 2.5 ps of sign-off's
+(`runs/signoff_M9.txt`). The top's global route still leaves 272 tracks over its adjusted
 capacity at the mouths of the two table strips, down from 3,293, after the attempts in
-`runs/congestion_top.rst`, and detailed routing is clean there. That item and four differences
-between the hand-off timing and sign-off's stay open in `signoff/pending`.
+`runs/congestion_top.rst`, and detailed routing is clean there. That item stays open in
+`signoff/pending`.
 
 ## Targets and measured results
 
 Timing figures are sign-off's, on extracted parasitics with propagated clocks, 5% OCV and the
 locked uncertainty, unless the row names another check. Run names refer to `runs/index.rst`.
 M5 is the `make signoff` run at a95dc68, whose layout is that of G4 (top) and R4 (tile). M7 at
-23db732 rebuilt that layout byte for byte and gave the same figures for release 1.0; the figures
-of release 1.1's top (`trig_top_eco`) are M7's and are given where they differ.
+23db732, M8 at 892081b and M9 at fbeceaa rebuilt that layout byte for byte and gave the same
+sign-off figures for release 1.0; the figures of release 1.1's top (`trig_top_eco`) are M7's and
+are given where they differ. The flat timing, SRAM clock and hand-off rows are M8's, on sign-off's
+extraction, and M9 repeated them.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
 | core clock setup, slow corner (1.08 V, 125 C) | 6.4 ns, slack >= 0 | tile +0.316 ns, top +0.273 ns | a95dc68 M5 |
 | hold, fast corner | slack >= 0 | tile +0.114 ns, top +0.089 ns | a95dc68 M5 |
-| claim-loop crossings, flat across the hierarchy | slack >= 0, no exception | all pass; worst setup +0.318 ns (trigger into u_tile2), worst hold +0.318 ns (broadcast into u_tile1) | a95dc68 M5, `make flat-routed` |
-| core skew across tiles and top | <= 0.6 ns | 0.484 ns slow, 0.150 ns fast | a95dc68 M5, `make flat-routed` |
-| SRAM clock pins against their read-capture flops | not late | every SRAM ahead, the closest by 0.025 ns | a95dc68 M5, `6_final.clock.rpt` |
+| claim-loop crossings, flat across the hierarchy | slack >= 0, no exception | all pass at both releases; worst setup +0.291 ns (broadcast into u_tile2), +0.319 ns on the loop (trigger into u_tile2), worst hold +0.316 ns (broadcast into u_tile1) | 892081b M8, fbeceaa M9, `make flat-routed flat-routed-eco` |
+| core skew across tiles and top | <= 0.6 ns | 0.511 ns slow (0.510 in release 1.1), 0.206 ns fast; 0.484 ns on the router's extraction (M5) | 892081b M8, fbeceaa M9, `make flat-routed flat-routed-eco` |
+| SRAM clock pins against their read-capture flops | not late | every SRAM ahead at both releases, the closest by 0.024 ns | 892081b M8, fbeceaa M9, `extracted/6_final.clock.rpt` |
 | throughput | 1.0 hit per cycle | 1.0 (`bench_hits_per_cycle`) | a95dc68 M5 |
 | latency, merge output to east pins | <= 16 cycles | 12 to 13 cycles | a95dc68 M5, `make unit` |
 | static IR drop, tile share | <= 1% | 0.128% (VSS), 0.075% (VDD) | a95dc68 M5 |
@@ -54,14 +58,15 @@ of release 1.1's top (`trig_top_eco`) are M7's and are given where they differ.
 | no unknown control output after reset | none | pass | a95dc68 M5, `make xcheck` |
 | routed netlists equal to the RTL | proved | both register by register, the top's 36 bits that reset to 1 paired with their complement (`tools/README.rst`) | a95dc68 M5, `make equiv-routed-*` |
 | release 1.1's routed top equal to its RTL | proved | register by register against the patched RTL with scan_en free, and against release 1.0's RTL with scan_en low | 23db732 M7, `make equiv-eco equiv-eco-func` |
-| hand-off constraints | read without sign-off's SDC procedures | the hand-off SDCs name each clock's reference pin; timed from the hand-off folders alone, every hold figure and the top's functional setup agree with sign-off within 5 ps, while the tile's setup differs by 48 ps and the top's shift setup by 139 ps, from the extraction (open) | 23db732 M7, `make handoff-sta-listed` |
+| hand-off timing | within 10 ps of sign-off, read without sign-off's SDC procedures | the hand-off SDCs name each clock's reference pin; timed from the hand-off folders alone, every figure of both levels, both modes and both corners within 2.5 ps of sign-off's | 892081b M8, fbeceaa M9, `make handoff-sta` |
+| parasitics of the views, flat timing and hand-off | sign-off's extraction | OpenROAD's extractor on the final DEF; its SPEF equals sign-off's line for line at the tile and the top | 1cdedf7 Q1, 892081b M8, fbeceaa M9 |
 | tile cells (first synthesis) | about 26,000 planned | 19,843 at TILE_ENTRIES = 18, about 1,185 an entry; the plan is corrected to this | cea5058 S2 |
 | top cells (synthesis) | about 24,000 planned | 13,622 with the tiles as macros; the plan is corrected to this | a95dc68 M5 |
 | DRC, LVS, antennas, routing | clean | clean at both levels; the top's sign-off DRC without the kit's extra rules | a95dc68 M5 |
 | DRC with the kit's extra rules, top | no marker | sign-off's drc passes at both releases; the deck's log counts 4 Metal3-area markers that exist only in sign-off's black-box view of the tiles, not in the GDS (see below) | a95dc68 X3, 23db732 X4 |
 | antennas across the tile edges (kit deck, diodes only count) | no marker | 0 markers on the top's GDS | a95dc68 A2 |
 | power, workload | | tile 23.2 mW, top 141.4 mW with its tiles | a95dc68 M5 |
-| mutants caught, all / control | 85% / 70% | tile 100% / 100%, top 93% / 95% at both releases | 23db732 M7 |
+| mutants caught, all / control | 85% / 70% | tile 100% / 100%; top 90% / 95%, release 1.1's top 93% / 95%; four survivors that no legal stimulus at the ports can show (`runs/mutants_top.rst`) | 3c1576d U1, U2; fbeceaa M9 |
 | lines / branches covered | 90% | tile 100% / 100%, top 100% / 99.6% | a95dc68 M5 |
 
 The cell counts lie far below the planned 26,000 a tile and 24,000 at the top, because an entry
@@ -141,12 +146,57 @@ The full lists are in `runs/signoff_M7.txt`. Still open in release 1.1:
   capacity and added none.
 * The hand-off SPEF is the router's own extraction, which differs from sign-off's extraction from
   the same rules, so the hand-off timing check differs from sign-off by up to 139 ps on setup in
-  the shift mode and 48 ps at the tile (four rows `handoff_sta_*` in `signoff/pending`).
+  the shift mode and 48 ps at the tile. Release 1.2 closes this.
 * The bench sees the shift rule only through the ports, so it catches a mutant that removes a
   table SRAM's gating but not one that removes only the write gate or the FIFO gating; the
   gate-level scan check covers every pin.
 * The router moved nine neighbouring wires, one of them an SRAM clock leaf, whose cells, places
   and sinks are unchanged.
+
+## Release 1.2
+
+Release 1.2 is commit fbeceaa. Its layouts are those of releases 1.0 and 1.1, and runs M8 and M9
+rebuilt every GDS byte for byte:
+
+| level | file | SHA-256 |
+|---|---|---|
+| trig_tile | trig_tile.gds | c97126b0f05247ea65d876352efcef35e7b56e210370797446948c40a88d790c |
+| trig_top (release 1.0) | trig_top.gds | c9db3837f8a790fb884a715703162673e49c73298818b7825e22f6c585b38961 |
+| trig_top_eco (release 1.1) | trig_top.gds | 10f031ae8c355c954a24283a5a7b2bc97750dc3ee9d0cb5b86c12cae12e7a766 |
+
+Up to release 1.1 the tile's
+Liberty views, the flat timing of the claim loop and the hand-off SPEF rested on the router's own
+extraction, which carries a fifth to a third of sign-off's wire and via resistance and 2 to 3%
+more capacitance (run Q1). A new stage, `flow/extract.tcl`, extracts every routed level with
+OpenROAD's extractor from the final DEF, and its SPEF equals sign-off's. What changed:
+
+* The tile's views in `build/trig_tile/extracted/views` feed the top's sign-off (`trig_top` and
+  `trig_top_eco`), the top's hand-off views and the hand-off. The top's layout stages keep the
+  views of the router's extraction, which is why the layouts rebuild byte for byte. The
+  integration notes list which view each step reads. The top's sign-off figures did not move.
+* The hand-off Liberty and SPEF changed at every corner at both levels, and so did the top's
+  SDCs, whose `core_clk` reference pin is resolved on the new parasitics. GDS, LEF, netlists and
+  the tile's SDCs are unchanged.
+* Flat timing on the new parasitics: every crossing passes, and the core skew is 0.511 ns
+  against 0.6 ns (0.484 ns before). No ECO was needed. Every SRAM is still clocked ahead of its
+  read-capture flops, the closest by 24 ps, and release 1.1's ECO moved none of them by more
+  than 2 ps.
+* `make handoff-sta` agrees with sign-off within 2.5 ps everywhere and is a step of
+  `make signoff`. The four `handoff_sta_*` rows left `signoff/pending`.
+* With the kit's `libs.ref` cells (revision 0.1.4) the tile keeps +0.079 ns of setup and the top
+  +0.188 ns (run K1). The block is signed off with revision 0.1.3, which a chip flow must use.
+* The bench has three new phases aimed at the top's mutant survivors. None is caught, and
+  `runs/mutants_top.rst` gives for each why no legal stimulus at the ports can show it.
+
+Run M9 gave SIGNOFF PASS at all three configurations and passed all 18 of its own steps, and run
+L4, `signoff run signoff/trig_top_eco.toml --release` on M9's build, gave SIGNOFF PASS. The
+records are `runs/extraction_views.rst`, `runs/signoff_M8.txt` and `runs/signoff_M9.txt`. Still
+open: `top_global_overflow`, the four mutant survivors, the bench's weakness on the SRAM gating of
+release 1.1, and the router's extraction behind the layout stages' own repair and timing reports,
+which stand beside the new ones. Sign-off's `rtl` check notes that a few of its compare points
+rest on 20,000 random cycles and not on a proof (7 of 9,676 at the tile, 2 and 1 of 20,037 at the
+two tops). The project's own equivalence steps prove the routed netlists equal to the RTL in full
+(`runs/signoff_M9.txt`).
 
 ## Building and testing
 
@@ -180,12 +230,11 @@ folder at 8590aea passed all 40 steps in 23 minutes (`runs/index.rst`).
 sign-off of the tile, the top and the ECO, and runs the project's own checks on that build:
 `make unit flat-routed scan-tile scan-top-sram-fault xcheck equiv-routed-tile equiv-routed-top
 ir-total` for release 1.0 and `make flat-routed-eco scan-eco xcheck-eco equiv-eco equiv-eco-func
-ir-total-eco handoff-sta-listed` for release 1.1. `make handoff` writes each level's GDS, LEF,
-Liberty and SPEF at three corners, netlist and SDC to `build/handoff/`, release 1.1's top to
-`build/handoff/trig_top_eco`. `make handoff-sta` times those folders alone in OpenSTA against the
-figures of sign-off's reports, and `handoff-sta-listed` passes while each difference over 10 ps
-is listed in `signoff/pending`. The differences come from the hand-off parasitics, which are the
-router's extraction and not sign-off's (run H1, `runs/handoff_sta_H1.txt`).
+ir-total-eco` for release 1.1, and `make handoff-sta` for all three. `make handoff` writes each
+level's GDS, LEF, Liberty and SPEF at three corners, netlist and SDC to `build/handoff/`, release
+1.1's top to `build/handoff/trig_top_eco`. `make handoff-sta` times those folders alone in OpenSTA
+and fails on any figure more than 10 ps from sign-off's. `make extracted-LEVEL` writes a level's
+parasitics from sign-off's extraction, the views from them and a routed report on them.
 
 Other targets: `make synth`, `make layout`, `make eco-layout`, `make sim-eco`, `make report-trig_top`, `make picture-trig_top`,
 `make congestion-trig_top`,
