@@ -638,6 +638,16 @@ until the clock tree is built the clocks are ideal. Area is the die area.
      - 272 tracks, open
      - 0 (router and KLayout)
      - SIGNOFF PASS, release; tile views from sign-off's extraction
+   * - C10
+     - 1477b8b
+     - all three
+     - CI rehearsal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 40 of 40 steps in 27.5 min, with an empty home folder
 
 .. [#] S1 is the trial synthesis of the working tree before the RTL was first committed
    (``synth_trial.rst``). Its slack is the synthesis tool's own estimate with estimated
@@ -788,3 +798,6 @@ configurations with the bench of ``3c1576d`` and the tile's views from sign-off'
 passed all 18 own steps. Its flat timing, hand-off timing, routed reports and SRAM clock figures
 equal M8's line for line. L4 is the release run of the ECO on M9's build
 (``signoff_release.txt``).
+
+C10 rehearsed CI at ``1477b8b``, which records M9 and L4, in a clean clone with an empty home
+folder: all 40 steps passed in 27.5 minutes, ``flat-bad`` and ``handoff-sta-bad`` among them.

@@ -223,8 +223,8 @@ a missing file; and the IR-drop sum. Release 1.0's routed top drives its SRAM en
 shifting flops, so its scan step (`make scan-top-sram-fault`) passes only when the shift fails on
 the SRAMs and on nothing else, while `make scan-eco` runs the same shift on release 1.1's routed
 top and must pass. Each step logs to `build/ci/`. A miss of the project's own checks passes there
-only while `signoff/pending` lists it. The rehearsal C8 in a clean clone with an empty home
-folder at 8590aea passed all 40 steps in 23 minutes (`runs/index.rst`).
+only while `signoff/pending` lists it. The rehearsal C10 in a clean clone with an empty home
+folder at 1477b8b passed all 40 steps in 27.5 minutes (`runs/index.rst`).
 
 `make signoff` rebuilds both levels and the ECO to GDS and their hand-off views, runs the whole
 sign-off of the tile, the top and the ECO, and runs the project's own checks on that build:
