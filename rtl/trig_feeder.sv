@@ -9,6 +9,7 @@ module trig_feeder
 (
   input  logic                 core_clk,
   input  logic                 core_rst_n,
+  input  logic                 scan_en,
   input  logic                 accept_enable,
 
   input  logic                 hit_valid,
@@ -82,6 +83,7 @@ module trig_feeder
 
   trig_sram_2p u_sram_low (
     .clk(core_clk),
+    .scan_en(scan_en),
     .write_enable(in_valid),
     .write_address(write_pointer[FIFO_ADDRESS_WIDTH-1:0]),
     .write_data(in_data[HALF_WIDTH-1:0]),
@@ -92,6 +94,7 @@ module trig_feeder
 
   trig_sram_2p u_sram_high (
     .clk(core_clk),
+    .scan_en(scan_en),
     .write_enable(in_valid),
     .write_address(write_pointer[FIFO_ADDRESS_WIDTH-1:0]),
     .write_data(in_data[HIT_WIDTH-1:HALF_WIDTH]),

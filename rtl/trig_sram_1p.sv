@@ -1,6 +1,7 @@
 // Single-port 64x64 SRAM wrapper with a write bit mask
 module trig_sram_1p (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write_enable,
   input  logic [5:0]  address,
@@ -9,11 +10,22 @@ module trig_sram_1p (
   output logic [63:0] read_data
 );
 
+  // idle in scan shift
+  // The enables come from flops that shift while scan_en is high, so they are forced off there,
+  // and the table keeps its contents through a scan load.
+  logic macro_enable;
+  logic macro_write;
+  logic macro_read;
+
+  assign macro_enable = enable & ~scan_en;
+  assign macro_write = write_enable & ~scan_en;
+  assign macro_read = ~write_enable & ~scan_en;
+
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
     .A_CLK(clk),
-    .A_MEN(enable),
-    .A_WEN(write_enable),
-    .A_REN(~write_enable),
+    .A_MEN(macro_enable),
+    .A_WEN(macro_write),
+    .A_REN(macro_read),
     .A_ADDR(address),
     .A_DIN(write_data),
     .A_DLY(1'b1),

@@ -91,6 +91,7 @@ module trig_table
   for (genvar macro = 0; macro < TABLE_MACROS; macro++) begin : g_macro
     trig_sram_1p u_sram (
       .clk(core_clk),
+      .scan_en(scan_en),
       .enable(port_enable[macro]),
       .write_enable(write_active),
       .address(port_address),

@@ -234,6 +234,7 @@ module trig_top
   trig_feeder u_feeder0 (
     .core_clk(core_clk),
     .core_rst_n(core_reset_n),
+    .scan_en(scan_en),
     .accept_enable(accept_enable),
     .hit_valid(hit0_valid),
     .hit_ready(hit0_ready),
@@ -246,6 +247,7 @@ module trig_top
   trig_feeder u_feeder1 (
     .core_clk(core_clk),
     .core_rst_n(core_reset_n),
+    .scan_en(scan_en),
     .accept_enable(accept_enable),
     .hit_valid(hit1_valid),
     .hit_ready(hit1_ready),
@@ -258,6 +260,7 @@ module trig_top
   trig_feeder u_feeder2 (
     .core_clk(core_clk),
     .core_rst_n(core_reset_n),
+    .scan_en(scan_en),
     .accept_enable(accept_enable),
     .hit_valid(hit2_valid),
     .hit_ready(hit2_ready),
@@ -270,6 +273,7 @@ module trig_top
   trig_feeder u_feeder3 (
     .core_clk(core_clk),
     .core_rst_n(core_reset_n),
+    .scan_en(scan_en),
     .accept_enable(accept_enable),
     .hit_valid(hit3_valid),
     .hit_ready(hit3_ready),
