@@ -149,6 +149,13 @@ A new hit overwrites the oldest entry as it enters E1. At that same edge the arr
 captures the old occupant, so hit n is compared with exactly the hits n-72 to n-1, whatever their
 spacing in cycles.
 
+The whole pair test up to the last compare happens in the cycle before E1, so E1 registers only
+T (17 bits), the low 17 bits of \|d\| as a ones' complement magnitude with its sign, and one flag,
+and E2 and E3 hold one bit each. That is 38 flip-flops an entry in place of 87, which matters for
+power because these registers load in every cycle. G and L are read in that same cycle. They
+change only at an apply, which drains the pipeline before it loads them, so every hit is compared
+under one configuration.
+
 The decision rule
 -----------------
 
@@ -337,20 +344,21 @@ during the cycle that follows edge x + k.
    * - 4
      - tile input
      - tile
-     - Broadcast captured in each tile. Every entry computes the time difference, the detector
-       and the floor term against its occupant and selects its H.
+     - Broadcast captured in each tile. Every entry selects its H and computes, against its
+       occupant, the time difference, the detector, the compare with L and the threshold T.
    * - 5
      - E1
      - tile
-     - The new hit is in its entry. Compare results against the old occupants are registered.
+     - The new hit is in its entry. T, the low bits of \|d\| and one flag (occupied, detector
+       and window passed) are registered against the old occupants.
    * - 6
      - E2
      - tile
-     - Threshold T and the compares with T and L.
+     - \|d\| compared with T, one bit an entry.
    * - 7
      - E3
      - tile
-     - Pair results. The counts a and b are formed with the claim masks.
+     - Pair results, E2's bit a cycle later. The counts a and b are formed with the claim masks.
    * - 8
      - P
      - tile
@@ -561,7 +569,10 @@ domain's reset net. The synchronizer flip-flops can then sit in a chain without 
 while it shifts, and the tester controls both domains' resets. ``test_mode`` is 1 in the shift mode
 and 0 in the functional mode. Clock gates are ``sg13g2_slgcp_1`` behind the ``trig_clock_gate``
 wrapper, with their test enable on ``scan_en``. Each window entry has one gate for its hit fields,
-and each record-queue slot has one. The scan ports exist in the RTL at both levels, with the outputs
+each record-queue slot has one, and the table has one for its write slot. Each feeder has three:
+one for its input data register, which loads only with an accepted hit, and one for each of the two
+spare head entries, each of which loads once in every two pops of its stream. In shift ``scan_en`` opens every
+gate, so the gated flip-flops shift like the others. The scan ports exist in the RTL at both levels, with the outputs
 tied low until stitching, and are listed as inserted.
 
 The two timed modes are ``func`` and ``shift`` (both clocks at 25 MHz). Capture cycles run at the

@@ -1,8 +1,8 @@
 // One window entry: a stored hit, its compare pipeline and its claim state.
-// Each arriving hit is compared with the stored one over E1 to E3, with the distance H taken from
-// the arriving hit's row by the stored string. The claimed flag and the two claim-set bits of the
-// hits in P and D follow the claim loop, so that the stale part of a claim set never lands on the
-// entry's next occupant.
+// Each arriving hit is compared with the stored one in E1 and E2, with the distance H taken from
+// the arriving hit's row by the stored string, and the result waits in E3. The claimed flag and
+// the two claim-set bits of the hits in P and D follow the claim loop, so that the stale part of a
+// claim set never lands on the entry's next occupant.
 module trig_entry
   import trig_pkg::*;
 (
@@ -64,16 +64,19 @@ module trig_entry
     end
   end
 
-  // E1: distance select and differences
-  logic [DISTANCE_WIDTH-1:0]   distance;
-  logic [FLOOR_DIFF_WIDTH-1:0] floor_diff;
-  logic [DIFF_LOW_WIDTH:0]     low_diff;
-  logic [HIGH_WIDTH-1:0]       high_new;
-  logic [HIGH_WIDTH-1:0]       high_old;
-  logic [HIGH_WIDTH-1:0]       high_same;
-  logic                        high_equal;
-  logic                        high_plus_one;
-  logic                        high_minus_one;
+  // E1: distance select, differences, window compare and threshold
+  // The whole pair test up to the last compare is done in E1, so that E1 holds only the threshold,
+  // |dt| and one flag, and E2 and E3 hold one bit each. Few register bits clocked in every cycle
+  // keep the compare's power down.
+  logic [DISTANCE_WIDTH-1:0]    distance;
+  logic [FLOOR_DIFF_WIDTH-1:0]  floor_diff;
+  logic [DIFF_LOW_WIDTH:0]      low_diff;
+  logic [HIGH_WIDTH-1:0]        high_new;
+  logic [HIGH_WIDTH-1:0]        high_old;
+  logic [HIGH_WIDTH-1:0]        high_same;
+  logic                         high_equal;
+  logic                         high_plus_one;
+  logic                         high_minus_one;
 
   assign distance = hit_row[DISTANCE_WIDTH*entry_string +: DISTANCE_WIDTH];
   assign floor_diff = {1'b0, hit_floor_delay} - {1'b0, entry_floor_delay};
@@ -89,32 +92,6 @@ module trig_entry
   assign high_plus_one = &(high_same ~^ {high_new[HIGH_WIDTH-2:0] | ~high_old[HIGH_WIDTH-2:0], 1'b0});
   assign high_minus_one = &(high_same ~^ {high_old[HIGH_WIDTH-2:0] | ~high_new[HIGH_WIDTH-2:0], 1'b0});
 
-  logic [DISTANCE_WIDTH-1:0]   e1_distance;
-  logic [FLOOR_DIFF_WIDTH-1:0] e1_floor_diff;
-  logic [DIFF_LOW_WIDTH:0]     e1_low_diff;
-  logic                        e1_high_equal;
-  logic                        e1_high_plus_one;
-  logic                        e1_high_minus_one;
-  logic                        e1_candidate;
-
-  always_ff @(posedge core_clk) begin
-    e1_distance <= distance;
-    e1_floor_diff <= floor_diff;
-    e1_low_diff <= low_diff;
-    e1_high_equal <= high_equal;
-    e1_high_plus_one <= high_plus_one;
-    e1_high_minus_one <= high_minus_one;
-  end
-
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      e1_candidate <= 1'b0;
-    end else begin
-      e1_candidate <= hit_valid & occupied;
-    end
-  end
-
-  // E2: sign extension, window compare and threshold
   logic                         low_borrow;
   logic                         low_negative;
   logic                         extension_ok;
@@ -124,64 +101,76 @@ module trig_entry
   logic [FLOOR_DELAY_WIDTH-1:0] floor_ones;
   logic [THRESHOLD_WIDTH-1:0]   threshold;
 
-  assign low_borrow = e1_low_diff[DIFF_LOW_WIDTH];
-  assign low_negative = e1_low_diff[DIFF_LOW_WIDTH-1];
+  assign low_borrow = low_diff[DIFF_LOW_WIDTH];
+  assign low_negative = low_diff[DIFF_LOW_WIDTH-1];
 
   always_comb begin
     if (low_borrow == low_negative) begin
-      extension_ok = e1_high_equal;
+      extension_ok = high_equal;
     end else if (low_borrow) begin
-      extension_ok = e1_high_plus_one;
+      extension_ok = high_plus_one;
     end else begin
-      extension_ok = e1_high_minus_one;
+      extension_ok = high_minus_one;
     end
   end
 
   // The magnitude is the ones' complement of a negative difference, so |dt| = magnitude + negative.
   // A magnitude beyond the threshold's width fails the threshold, which leaves 17 bits to carry.
-  assign magnitude = e1_low_diff[MAGNITUDE_WIDTH-1:0] ^ {MAGNITUDE_WIDTH{low_negative}};
+  assign magnitude = low_diff[MAGNITUDE_WIDTH-1:0] ^ {MAGNITUDE_WIDTH{low_negative}};
   assign window_margin = MARGIN_WIDTH'(window_length) - MARGIN_WIDTH'(magnitude) - MARGIN_WIDTH'(low_negative);
 
-  assign floor_negative = e1_floor_diff[FLOOR_DIFF_WIDTH-1];
-  assign floor_ones = e1_floor_diff[FLOOR_DELAY_WIDTH-1:0] ^ {FLOOR_DELAY_WIDTH{floor_negative}};
+  assign floor_negative = floor_diff[FLOOR_DIFF_WIDTH-1];
+  assign floor_ones = floor_diff[FLOOR_DELAY_WIDTH-1:0] ^ {FLOOR_DELAY_WIDTH{floor_negative}};
   assign threshold = THRESHOLD_WIDTH'(gap)
-                   + THRESHOLD_WIDTH'({e1_distance, 3'b000})
+                   + THRESHOLD_WIDTH'({distance, 3'b000})
                    + THRESHOLD_WIDTH'(floor_ones)
                    + THRESHOLD_WIDTH'(floor_negative);
 
-  logic [THRESHOLD_WIDTH-1:0] e2_threshold;
-  logic [THRESHOLD_WIDTH-1:0] e2_magnitude;
-  logic                       e2_negative;
-  logic                       e2_candidate;
+  logic [THRESHOLD_WIDTH-1:0] e1_threshold;
+  logic [THRESHOLD_WIDTH-1:0] e1_magnitude;
+  logic                       e1_negative;
+  logic                       e1_candidate;
 
   always_ff @(posedge core_clk) begin
-    e2_threshold <= threshold;
-    e2_magnitude <= magnitude[THRESHOLD_WIDTH-1:0];
-    e2_negative <= low_negative;
+    e1_threshold <= threshold;
+    e1_magnitude <= magnitude[THRESHOLD_WIDTH-1:0];
+    e1_negative <= low_negative;
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      e2_candidate <= 1'b0;
+      e1_candidate <= 1'b0;
     end else begin
-      e2_candidate <= e1_candidate
+      e1_candidate <= hit_valid
+                    & occupied
                     & extension_ok
                     & ~window_margin[MARGIN_WIDTH-1]
                     & ~|magnitude[MAGNITUDE_WIDTH-1:THRESHOLD_WIDTH];
     end
   end
 
-  // E3: |dt| against the threshold
+  // E2: |dt| against the threshold
   logic [THRESHOLD_WIDTH:0] threshold_margin;
-  logic                     e3_causal;
+  logic                     e2_causal;
 
-  assign threshold_margin = {1'b0, e2_threshold} - {1'b0, e2_magnitude} - (THRESHOLD_WIDTH + 1)'(e2_negative);
+  assign threshold_margin = {1'b0, e1_threshold} - {1'b0, e1_magnitude} - (THRESHOLD_WIDTH + 1)'(e1_negative);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      e2_causal <= 1'b0;
+    end else begin
+      e2_causal <= e1_candidate & ~threshold_margin[THRESHOLD_WIDTH];
+    end
+  end
+
+  // E3: the result waits one cycle, so that it meets the claim state of its own hit
+  logic e3_causal;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       e3_causal <= 1'b0;
     end else begin
-      e3_causal <= e2_candidate & ~threshold_margin[THRESHOLD_WIDTH];
+      e3_causal <= e2_causal;
     end
   end
 

@@ -41,8 +41,17 @@ module trig_feeder
     end
   end
 
-  // The data register loads every cycle; in_valid says whether it holds a hit.
-  always_ff @(posedge core_clk) begin
+  // The data register loads only with an accepted hit, through a clock gate.
+  logic in_clk;
+
+  trig_clock_gate u_in_gate (
+    .clk(core_clk),
+    .enable(accept),
+    .scan_en(scan_en),
+    .gated_clk(in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
     in_data <= hit_data;
   end
 
@@ -188,11 +197,20 @@ module trig_feeder
     end
   end
 
+  // Each spare entry loads through a clock gate of its own. Every capture is written into the
+  // next spare entry, so each entry loads once in every two pops of its stream.
   for (genvar entry = 0; entry < SPARE_ENTRIES; entry++) begin : g_spare
-    always_ff @(posedge core_clk) begin
-      if (capture_valid && spare_write == SPARE_INDEX_WIDTH'(entry)) begin
-        spare_data[entry] <= capture_data;
-      end
+    logic spare_clk;
+
+    trig_clock_gate u_gate (
+      .clk(core_clk),
+      .enable(capture_valid && spare_write == SPARE_INDEX_WIDTH'(entry)),
+      .scan_en(scan_en),
+      .gated_clk(spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+      spare_data[entry] <= capture_data;
     end
   end
 
