@@ -47,17 +47,19 @@ ADDITIONAL_LEFS_trig_top = $(SRAM_LEFS) $(TILE_VIEWS)/trig_tile.lef
 
 # Outlines, fixed at RTL freeze from the routed design of the first full pass: the tile at 66 % of
 # its core, as tall as the top's SRAM column allows for two tiles and the channel, and the top at
-# 60 % of its placeable area. Cores stand 16 sites and 2 rows inside the die.
+# 60 % of its placeable area. Cores stand 16 sites and 2 rows inside the die. Release 2.0 keeps
+# both outlines. Its tile has 882 fewer flops in the same core, so the routed tile is held to its
+# new figure of 56 % there, while the top stays at 60 %.
 DIE_AREA_trig_tile = 0 0 770.88 839.16
 CORE_AREA_trig_tile = 7.68 7.56 763.2 831.6
 DIE_AREA_trig_top = 0 0 2755.2 1719.9
 CORE_AREA_trig_top = 7.68 7.56 2747.52 1712.34
 
-# tile: 66 % of its core, signals on Metal2 to Metal4
+# tile: 56 % of its core, signals on Metal2 to Metal4
 ENV_trig_tile = $(COMMON_ENV) DESIGN_NAME=trig_tile \
   DIE_AREA='$(DIE_AREA_trig_tile)' CORE_AREA='$(CORE_AREA_trig_tile)' \
   SYNTH_NETLIST_FILES=$(SYNTH_NETLIST_trig_tile) SDC_FILE=$(SDC_trig_tile) \
-  CORE_UTILIZATION=66 MAX_ROUTING_LAYER=Metal4 PLACE_DENSITY=0.72 \
+  CORE_UTILIZATION=56 MAX_ROUTING_LAYER=Metal4 PLACE_DENSITY=0.72 \
   ADDITIONAL_LEFS='$(ADDITIONAL_LEFS_trig_tile)' LIB_FILES='$(CELL_LIB_slow)'
 INPUTS_trig_tile = $(SYNTH_NETLIST_trig_tile) $(SDC_trig_tile) $(FUNC_SDC_trig_tile)
 

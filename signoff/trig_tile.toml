@@ -55,3 +55,13 @@ reason = "scan chains are stitched by the flow after placement; the RTL ties sca
 what = "unread_input"
 names = ["test_mode"]
 reason = "the scan interface is declared alike at both levels; the tile has no reset synchronizer, so test mode changes nothing inside it"
+
+# Power is judged on the sustained part of the workload, where all four streams are backlogged.
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# The tile's share of the power goal: 80% of release 1.2's 31.62 mW on the same window (run B1).
+[[goal]]
+figure = "power_mw"
+max = 25.29

@@ -80,3 +80,14 @@ extra_rules = false
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "the slave takes 32-bit accesses only, so the byte address bits carry nothing; an AHB-Lite slave may ignore the burst type and the protection control; a sequential transfer is served as a non-sequential one, so only htrans[1] is read"
+
+# Power is judged on the sustained part of the workload, where all four streams are backlogged.
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# Release 2.0's power goal: the block (the top with its four tiles) at 80% of release 1.2's
+# 199.34 mW on the same window (run B1).
+[[goal]]
+figure = "power_mw"
+max = 159.47
