@@ -110,6 +110,35 @@ sim:
 	printf '%s\n' $(KIT_MODELS) $(TOP_RTL) $(BENCH_FILES) > $(BUILD)/sim/files.f
 	$(SIM) -f $(BUILD)/sim/files.f --top trig_tb --seed $(SEED) $(PLUSARGS)
 
+# copy of rtl/ without the SRAM idle gating, the bad input of the bench and of the scan shift
+SRAM_BAD_DIR = $(BUILD)/sram_bad
+SRAM_BAD_SRC = $(SRAM_BAD_DIR)/src
+SRAM_BAD_PATCH = tests/cases/sram_gating_removed.patch
+SRAM_BAD_RTL := $(patsubst rtl/%,$(SRAM_BAD_SRC)/rtl/%,$(TOP_RTL))
+
+.PHONY: sram-bad-sources
+sram-bad-sources:
+	@rm -rf $(SRAM_BAD_SRC).new && mkdir -p $(SRAM_BAD_SRC).new
+	@cp -r rtl $(SRAM_BAD_SRC).new/
+	@patch -s -d $(SRAM_BAD_SRC).new -p1 --no-backup-if-mismatch < $(SRAM_BAD_PATCH) \
+	  || { echo "sram-bad-sources: $(SRAM_BAD_PATCH) does not apply to rtl/"; exit 1; }
+	@rm -rf $(SRAM_BAD_SRC) && mv $(SRAM_BAD_SRC).new $(SRAM_BAD_SRC)
+
+# Without the gating a table write lands while scan_en is high, so the run with the shift phase
+# must fail on the probe of that word.
+SHIFT_RUN = +test=resets_traffic +seed=5
+SRAM_BAD_SIM = $(SRAM_BAD_DIR)/sim
+
+.PHONY: sim-sram-bad
+sim-sram-bad: sram-bad-sources
+	mkdir -p $(SRAM_BAD_SIM)
+	printf '%s\n' $(KIT_MODELS) $(SRAM_BAD_RTL) $(BENCH_FILES) > $(SRAM_BAD_SIM)/files.f
+	$(SIM) -f $(SRAM_BAD_SIM)/files.f --top trig_tb --seed 5 $(SHIFT_RUN) > $(SRAM_BAD_SIM)/shift.log 2>&1 || true
+	if grep -q 'BENCH PASS' $(SRAM_BAD_SIM)/shift.log; then echo "sim-sram-bad: the shift phase passed without the SRAM gating"; exit 1; fi
+	grep 'table word written in the shift: records differ from the model' $(SRAM_BAD_SIM)/shift.log \
+	  || { tail -20 $(SRAM_BAD_SIM)/shift.log; echo "sim-sram-bad: the run did not fail on the table word"; exit 1; }
+	echo "sim-sram-bad: the RTL without the SRAM gating failed the shift phase, as it must"
+
 # unit testbenches of the tile and hub, the control unit and the top's datapath
 UNIT_BENCHES = trig_loop_tb trig_ctrl_tb trig_top_smoke_tb
 UNIT_SEEDS ?= 1 2
@@ -148,11 +177,11 @@ ir-total-bad:
 
 # sign-off checks that need only the sources
 .PHONY: test test-tile test-top test-levels
-test: test-top test-tile test-eco
+test: test-top test-tile
 
-# the three configurations side by side, for CI
+# both levels side by side, for CI
 test-levels:
-	$(MAKE) --no-print-directory -j 3 test-top test-tile test-eco
+	$(MAKE) --no-print-directory -j 2 test-top test-tile
 
 test-top:
 	signoff run signoff/trig_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/test-trig_top
@@ -201,10 +230,9 @@ routed-bad:
 CI_STEPS = unit test-levels synth equiv-tile layout routed-ci routed-bad check-trig_tile check-trig_top \
 	check-final-trig_tile check-final-trig_top \
 	check-bad-pin check-bad-chain check-bad-outline early-trig_tile early-trig_top flat-routed-ci flat-bad \
-	scan-tile scan-top-sram-fault scan-bad xcheck xcheck-bad \
+	scan-tile scan-top scan-top-sram-bad scan-bad xcheck xcheck-bad \
 	equiv-routed-tile equiv-routed-top equiv-routed-bad equiv-routed-top-bad ir-total-bad \
-	eco-layout routed-eco check-final-trig_top_eco early-trig_top_eco scan-eco xcheck-eco \
-	equiv-eco equiv-eco-func equiv-eco-bad equiv-eco-func-bad handoff-sta-bad sim-eco-bad
+	handoff-sta-bad sim-sram-bad
 
 .PHONY: ci
 ci:
@@ -222,22 +250,17 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off: every level rebuilt to GDS and its hand-off views, release 1.0 and its ECO, the whole
-# sign-off run of each configuration, tile first, and the project's own checks on the same build.
-# Release 1.0's routed top keeps the scan fault that the ECO removes, so its scan run must fail
-# on the SRAMs. Each step runs even if one before it failed, and the summary line counts them.
-SIGNOFF_STEPS = signoff-trig_tile signoff-trig_top signoff-trig_top_eco unit flat-routed scan-tile \
-	scan-top-sram-fault xcheck equiv-routed-tile equiv-routed-top ir-total \
-	flat-routed-eco scan-eco xcheck-eco equiv-eco equiv-eco-func ir-total-eco handoff-sta
+# Sign-off: both levels rebuilt to GDS and their hand-off views, the whole sign-off run of each
+# level, tile first, and the project's own checks on the same build. Each step runs even if one
+# before it failed, and the summary line counts them.
+SIGNOFF_STEPS = signoff-trig_tile signoff-trig_top unit flat-routed scan-tile scan-top xcheck \
+	equiv-routed-tile equiv-routed-top ir-total handoff-sta
 
-.PHONY: signoff signoff-trig_tile signoff-trig_top signoff-trig_top_eco
+.PHONY: signoff signoff-trig_tile signoff-trig_top
 signoff-trig_tile signoff-trig_top: signoff-%: layout handoff
 	signoff run signoff/$*.toml
 
-signoff-trig_top_eco: layout eco-layout handoff eco-sources
-	signoff run signoff/trig_top_eco.toml
-
-signoff: layout eco-layout handoff
+signoff: layout handoff
 	@mkdir -p $(BUILD)/signoff-log
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -259,7 +282,6 @@ SDC_trig_tile = $(TILE_SDC_FLOW)
 SDC_trig_top = $(TOP_SDC_FLOW)
 -include flow/flow.mk
 -include flow/flat.mk
-include eco/eco.mk
 
 # the hand-off folders timed alone against sign-off's figures
 include tests/handoff/handoff.mk

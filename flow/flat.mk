@@ -65,11 +65,10 @@ flat-placed: $(FLAT_PLACED_INPUTS) $(FLAT_SDC) $(FLOW_DIR)flat_timing.tcl
 .PHONY: flat-placed
 
 # routed: propagated clocks, each level's parasitics from OpenROAD's extractor at the session's
-# corner, as sign-off extracts them. FLAT_TOP_LEVEL names another routed top, such as the ECO's.
+# corner, as sign-off extracts them.
 FLAT_ROUTED = $(FLAT_DIR)/routed
-FLAT_TOP_LEVEL ?= trig_top
-flat_routed_inputs = $(BUILD_DIR)/trig_tile/final/trig_tile.v $(BUILD_DIR)/$(FLAT_TOP_LEVEL)/final/trig_top.v \
-  $(call extracted_spef,trig_tile,trig_tile,$(1)) $(call extracted_spef,$(FLAT_TOP_LEVEL),trig_top,$(1))
+flat_routed_inputs = $(BUILD_DIR)/trig_tile/final/trig_tile.v $(BUILD_DIR)/trig_top/final/trig_top.v \
+  $(call extracted_spef,trig_tile,trig_tile,$(1)) $(call extracted_spef,trig_top,trig_top,$(1))
 
 flat-routed: $(foreach corner,$(FLAT_CORNERS),$(call flat_routed_inputs,$(corner))) $(FLAT_SDC) $(FLOW_DIR)flat_timing.tcl
 	$(call flat_session,routed,slow,$(call flat_routed_inputs,slow),$(FLAT_ROUTED),)

@@ -55,7 +55,7 @@ handoff-sta: $(foreach level,$(HANDOFF_LEVELS),handoff-sta-sessions-$(level))
 # The check must fail on a copy of the top's hand-off folder whose functional SDC sources a file
 # that is not there.
 HANDOFF_STA_BAD = $(HANDOFF_STA_DIR)/bad
-HANDOFF_STA_BAD_LEVEL ?= trig_top_eco
+HANDOFF_STA_BAD_LEVEL ?= trig_top
 
 .PHONY: handoff-sta-bad
 handoff-sta-bad: handoff-$(HANDOFF_STA_BAD_LEVEL) \

@@ -19,17 +19,13 @@ scan_run = $(SIM) -f $(SCAN_BUILD)/$(1)/files.f -f $(SCAN_BUILD)/$(1)/lengths.f 
 # $(call scan_result,RUN)
 scan_result = { tail -20 $(SCAN_BUILD)/$(1)/scan.log; echo "scan: $(1) failed"; exit 1; }
 
-# The routed top runs with the tiles' netlist and the top's chains. Release 1.1 adds no flop,
-# so its chains are those of release 1.0.
-SCAN_ECO_NETLIST ?= $(BUILD)/trig_top_eco/final/trig_top.v
-
-# $(call scan_top_files,RUN,NETLIST)
+# $(call scan_top_files,RUN,NETLIST,CHAINS): the top with the tiles' routed netlist and chains
 scan_top_files = mkdir -p $(SCAN_BUILD)/$(1) && \
-	$(SCAN_LENGTHS) $(TOP_CHAINS) $(foreach tile,$(TILE_INSTANCES),--block $(tile)=$(TILE_CHAINS)) \
+	$(SCAN_LENGTHS) $(3) $(foreach tile,$(TILE_INSTANCES),--block $(tile)=$(TILE_CHAINS)) \
 	  > $(SCAN_BUILD)/$(1)/lengths.f && \
 	$(call scan_files,$(1),+define+SCAN_TOP,$(TILE_FINAL) $(2))
 
-.PHONY: scan-tile scan-eco scan-top-sram-fault scan-top scan-bad
+.PHONY: scan-tile scan-top scan-top-sram-bad scan-bad
 scan-tile:
 	mkdir -p $(SCAN_BUILD)/trig_tile
 	$(SCAN_LENGTHS) $(TILE_CHAINS) > $(SCAN_BUILD)/trig_tile/lengths.f
@@ -38,33 +34,42 @@ scan-tile:
 	grep -qx 'SCAN PASS' $(SCAN_BUILD)/trig_tile/scan.log || $(call scan_result,trig_tile)
 	grep '^scan: after' $(SCAN_BUILD)/trig_tile/scan.log
 
-scan-eco:
-	test -f $(SCAN_ECO_NETLIST) || { echo "scan-eco: no netlist $(SCAN_ECO_NETLIST)"; exit 1; }
-	$(call scan_top_files,trig_top_eco,$(SCAN_ECO_NETLIST))
-	$(call scan_run,trig_top_eco) || $(call scan_result,trig_top_eco)
-	grep -qx 'SCAN PASS' $(SCAN_BUILD)/trig_top_eco/scan.log || $(call scan_result,trig_top_eco)
-	grep '^scan: after' $(SCAN_BUILD)/trig_top_eco/scan.log
+scan-top:
+	test -f $(TOP_FINAL) || { echo "scan-top: no netlist $(TOP_FINAL)"; exit 1; }
+	$(call scan_top_files,trig_top,$(TOP_FINAL),$(TOP_CHAINS))
+	$(call scan_run,trig_top) || $(call scan_result,trig_top)
+	grep -qx 'SCAN PASS' $(SCAN_BUILD)/trig_top/scan.log || $(call scan_result,trig_top)
+	grep '^scan: after' $(SCAN_BUILD)/trig_top/scan.log
 
-# Release 1.0's routed top drives its SRAM enables from shifting flops, so the shift must fail
-# there on the SRAMs alone: every chain still returns its pattern.
-SRAM_FAULT_LOG = $(SCAN_BUILD)/trig_top/scan.log
+# The top built from the RTL without the SRAM gating drives its SRAM enables from shifting flops,
+# so the shift must fail there on the SRAMs alone: every chain still returns its pattern.
+# The copy goes through synthesis and the top's layout rules up to the stitched chains, in a build
+# folder of its own. It takes the tile's views and routed netlist from the main build, and fails
+# if they are missing rather than build them again.
+SRAM_BAD_TOP = $(SRAM_BAD_DIR)/trig_top
+SRAM_BAD_NETLIST = $(SRAM_BAD_TOP)/3_2_stitch.v
+SRAM_BAD_CHAINS = $(SRAM_BAD_TOP)/scan_chains.txt
+SRAM_BAD_LOG = $(SCAN_BUILD)/sram_bad/scan.log
 
-scan-top-sram-fault:
-	$(call scan_top_files,trig_top,$(TOP_FINAL))
-	if $(call scan_run,trig_top); then echo "scan-top-sram-fault: the shift passed with the SRAMs enabled"; exit 1; fi
-	grep -q 'SCAN FAIL' $(SRAM_FAULT_LOG) || $(call scan_result,trig_top)
-	test "$$(grep -c '^scan: after the .* reset, 24 of 24 chains returned' $(SRAM_FAULT_LOG))" -eq 3 \
-	  || { grep '^scan: .*chain' $(SRAM_FAULT_LOG) | head; echo "scan-top-sram-fault: a chain failed"; exit 1; }
-	test "$$(grep -c 'scan: after the .* reset, an SRAM enable was high or unknown in' $(SRAM_FAULT_LOG))" -eq 3 \
-	  || { tail -20 $(SRAM_FAULT_LOG); echo "scan-top-sram-fault: not every phase found an SRAM enable high"; exit 1; }
-	test "$$(grep -c 'scan: after the .* reset, [0-9]* of [0-9]* SRAM words changed in the shift' $(SRAM_FAULT_LOG))" -eq 3 \
-	  || { tail -20 $(SRAM_FAULT_LOG); echo "scan-top-sram-fault: not every phase found SRAM words changed"; exit 1; }
-	grep 'scan: SRAM .* pin ' $(SRAM_FAULT_LOG) | head -8
-	grep 'scan: after the .* reset, .*SRAM' $(SRAM_FAULT_LOG)
-	echo "scan-top-sram-fault: release 1.0's top failed on its SRAM enables, as it must"
-
-# release 1.0's name for the top's run
-scan-top: scan-top-sram-fault
+scan-top-sram-bad: sram-bad-sources
+	$(MAKE) --no-print-directory BUILD=$(SRAM_BAD_DIR) BUILD_DIR=$(SRAM_BAD_DIR) TOP_RTL='$(SRAM_BAD_RTL)' \
+	  TILE_VIEWS=$(TILE_VIEWS) TILE_VIEW_SLOW=$(TILE_VIEW_SLOW) $(SRAM_BAD_TOP)/3_2_stitch.odb
+	cd $(CURDIR) && env $(ENV_trig_top) INPUT_DB=$(SRAM_BAD_TOP)/3_2_stitch.odb NETLIST_FILE=$(SRAM_BAD_NETLIST) \
+	  $(PNR) tests/scan/stitched_netlist.tcl > $(SRAM_BAD_TOP)/3_2_stitch_netlist.log 2>&1 \
+	  || { tail -20 $(SRAM_BAD_TOP)/3_2_stitch_netlist.log; echo "scan-top-sram-bad: no stitched netlist"; exit 1; }
+	$(call scan_top_files,sram_bad,$(SRAM_BAD_NETLIST),$(SRAM_BAD_CHAINS))
+	if $(call scan_run,sram_bad); then echo "scan-top-sram-bad: the shift passed with the SRAMs running"; exit 1; fi
+	grep -q 'SCAN FAIL' $(SRAM_BAD_LOG) || $(call scan_result,sram_bad)
+	chains=$$(grep -c '^chain ' $(SRAM_BAD_CHAINS)); \
+	test "$$(grep -c "^scan: after the .* reset, $$chains of $$chains chains returned" $(SRAM_BAD_LOG))" -eq 3 \
+	  || { grep '^scan: .*chain' $(SRAM_BAD_LOG) | head; echo "scan-top-sram-bad: a chain failed"; exit 1; }
+	test "$$(grep -c 'scan: after the .* reset, an SRAM enable was high or unknown in' $(SRAM_BAD_LOG))" -eq 3 \
+	  || { tail -20 $(SRAM_BAD_LOG); echo "scan-top-sram-bad: not every phase found an SRAM enable high"; exit 1; }
+	test "$$(grep -c 'scan: after the .* reset, [0-9]* of [0-9]* SRAM words changed in the shift' $(SRAM_BAD_LOG))" -eq 3 \
+	  || { tail -20 $(SRAM_BAD_LOG); echo "scan-top-sram-bad: not every phase found SRAM words changed"; exit 1; }
+	grep 'scan: SRAM .* pin ' $(SRAM_BAD_LOG) | head -8
+	grep 'scan: after the .* reset, .*SRAM' $(SRAM_BAD_LOG)
+	echo "scan-top-sram-bad: the top without the SRAM gating failed on its SRAM enables, as it must"
 
 # The tile's chain 2 is stated one flop longer than it is, so the shift must fail on that chain.
 scan-bad:

@@ -209,37 +209,45 @@ The test command is
 
     make ci
 
-It runs the unit testbenches, sign-off's lock, design, bench, coverage and mutant checks of the
-three configurations side by side, synthesis and the equivalence of the tile's netlist, the
-layout of both levels through detailed routing and the ECO stage to GDS, release 1.1's ECO on
-release 1.0's routed top, and sign-off's early checks on each placed or routed design. It then
-runs the project's own checks on that build, each of which also runs once on a bad input that it
-must fail: router DRC, routed slack and wiring; the floorplan, utilization and scan chains on the
-stitched and the routed design; flat timing and skew across the hierarchy; the scan shift through
-every chain after each reset, with every SRAM enable low and every SRAM word kept while `scan_en`
-is high; the four-state check after reset; equivalence of the routed netlists with the RTL; the
-bench's shift phase against release 1.0's RTL; the hand-off timing check on an SDC that sources
-a missing file; and the IR-drop sum. Release 1.0's routed top drives its SRAM enables from
-shifting flops, so its scan step (`make scan-top-sram-fault`) passes only when the shift fails on
-the SRAMs and on nothing else, while `make scan-eco` runs the same shift on release 1.1's routed
-top and must pass. Each step logs to `build/ci/`. A miss of the project's own checks passes there
-only while `signoff/pending` lists it. The rehearsal C10 in a clean clone with an empty home
-folder at 1477b8b passed all 40 steps in 27.5 minutes (`runs/index.rst`).
+It runs the unit testbenches, sign-off's lock, design, bench, coverage and mutant checks of both
+levels side by side, synthesis and the equivalence of the tile's netlist, the layout of both
+levels to GDS, and sign-off's early checks on each placed design. It then runs the project's own
+checks on that build. Each of them also runs once on a bad input that it must fail, as listed
+below. Each step logs to `build/ci/`, and a miss of the project's own checks passes there only
+while `signoff/pending` lists it.
 
-`make signoff` rebuilds both levels and the ECO to GDS and their hand-off views, runs the whole
-sign-off of the tile, the top and the ECO, and runs the project's own checks on that build:
-`make unit flat-routed scan-tile scan-top-sram-fault xcheck equiv-routed-tile equiv-routed-top
-ir-total` for release 1.0 and `make flat-routed-eco scan-eco xcheck-eco equiv-eco equiv-eco-func
-ir-total-eco` for release 1.1, and `make handoff-sta` for all three. `make handoff` writes each
-level's GDS, LEF, Liberty and SPEF at three corners, netlist and SDC to `build/handoff/`, release
-1.1's top to `build/handoff/trig_top_eco`. `make handoff-sta` times those folders alone in OpenSTA
-and fails on any figure more than 10 ps from sign-off's. `make extracted-LEVEL` writes a level's
-parasitics from sign-off's extraction, the views from them and a routed report on them.
+| check | step | bad input, which must fail |
+|---|---|---|
+| router DRC, routed slack and wiring | `routed-ci` | `routed-bad`, a router report with one short |
+| floorplan, utilization and scan chains, stitched and routed | `check-LEVEL`, `check-final-LEVEL` | `check-bad-pin`, `check-bad-chain`, `check-bad-outline` |
+| flat timing and skew across the hierarchy | `flat-routed-ci` | `flat-bad`, with `u_tile1` clocked 0.9 ns late |
+| scan shift through every chain after each reset, with every SRAM enable low and every SRAM word kept while `scan_en` is high | `scan-tile`, `scan-top` | `scan-bad`, a tile chain stated one flop longer, and `scan-top-sram-bad`, a top without the SRAM gating |
+| no unknown control output after reset | `xcheck` | `xcheck-bad`, a one-cycle core reset |
+| routed netlists equal to the RTL | `equiv-routed-tile`, `equiv-routed-top` | `equiv-routed-bad`, a tile NAND2 turned into an AND2, and `equiv-routed-top-bad`, an inverter before one top flop |
+| the bench's shift phase | the bench of `test-levels` | `sim-sram-bad`, the RTL without the SRAM gating |
+| hand-off timing | `handoff-sta` (in `make signoff`) | `handoff-sta-bad`, the top's functional SDC sourcing a missing file |
+| IR-drop sum of both levels | `ir-total` (in `make signoff`) | `ir-total-bad`, the tile at its full share and the top just over its own |
 
-Other targets: `make synth`, `make layout`, `make eco-layout`, `make sim-eco`, `make report-trig_top`, `make picture-trig_top`,
-`make congestion-trig_top`,
-`make unit`, `make sim PLUSARGS=+test=workload`, and `make run-trig_top SCRIPT=FILE STAGE=4_cts`
-to open a saved stage.
+The SRAM bad input is `tests/cases/sram_gating_removed.patch`, which takes the gating on `scan_en`
+out of the SRAM wrappers. Make applies it to a copy of `rtl/` in `build/sram_bad/`. For
+`make scan-top-sram-bad` that copy is synthesized as the top and taken through floorplan, scan
+swap, power grid, placement and scan stitch with the top's own rules, beside the tile's views of
+the main build. The shift on its stitched netlist, with its own chain list, must fail on the SRAMs
+and on nothing else: every chain returns its pattern, while in every phase an SRAM enable is high
+and SRAM words change. `make sim-sram-bad` runs the bench's shift phase
+(`+test=resets_traffic +seed=5`) on the same copy and must fail on the probe of the table word.
+
+`make signoff` rebuilds both levels to GDS and their hand-off views, runs the whole sign-off of the
+tile and the top, and runs the project's own checks on that build: `make unit flat-routed
+scan-tile scan-top xcheck equiv-routed-tile equiv-routed-top ir-total handoff-sta`. `make handoff`
+writes each level's GDS, LEF, Liberty and SPEF at three corners, netlist and SDC to
+`build/handoff/`. `make handoff-sta` times those folders alone in OpenSTA and fails on any figure
+more than 10 ps from sign-off's. `make extracted-LEVEL` writes a level's parasitics from
+sign-off's extraction, the views from them and a routed report on them.
+
+Other targets: `make synth`, `make layout`, `make report-trig_top`, `make picture-trig_top`,
+`make congestion-trig_top`, `make unit`, `make sim PLUSARGS=+test=workload`, and
+`make run-trig_top SCRIPT=FILE STAGE=4_cts` to open a saved stage.
 
 ## Contents
 
