@@ -27,12 +27,6 @@ equivalence = bash tools/equiv.sh $(1) $(2) $(3) $(4) $(5) $(THREADS) "$(6)"
 equivalence_routed = bash tools/equiv.sh --scan $(EQUIV_ROUTED_OPTIONS_$(1)) $(if $(8),--changed $(8)) $(1) $(2) $(3) \
 	"$(4)" $(5) $(THREADS) "$(6)" "$(7)"
 
-# the same with the scan flops' enables tied to 0 and scan_en free, so that the clock gates and
-# the SRAM enables are proved in both states of scan_en
-# $(call equivalence_chains_off,TOP,FILE_LIST,NETLIST,WORK_DIR,CLOCKS,BLACK_BOXES)
-equivalence_chains_off = bash tools/equiv.sh --chains-off $(EQUIV_ROUTED_OPTIONS_$(1)) $(1) $(2) $(3) "" $(4) $(THREADS) \
-	"$(5)" "$(6)"
-
 # The top's registers that reset to 1 (the configuration defaults) are held inverted in the
 # kit's flop, which resets to 0. polarity: either would pair them, but it needs plain controls,
 # and the core reset comes from unreset synchronizer flops through the test-mode multiplexer.
