@@ -122,6 +122,58 @@ changed the plan, and the specification describes the design after the fix.
        the LEF's via resistances, which gives sign-off's SPEF. The tile's views for the top's
        sign-off and the hand-off, flat timing and the hand-off read it. The layouts did not change.
 
+Release 2.0's power plan
+========================
+
+The power plan of release 2.0 (``runs/power_2_0.rst``) changes the entry compare and adds clock
+gates, so it was reviewed the same way before its layouts: against the requirements, the
+specification and the RTL change, hunting faults in ordinary operation, at resets, in scan and at
+mode changes, and against the timing, skew and IR budgets. The old and new tile ran side by side
+for 9 seeds of 200,000 cycles with late hits, times across a 2^21 boundary, window clears and
+core resets in mid-traffic, with no difference in the counts, and the old and new feeder for 3
+seeds of 100,000 cycles with none in ready and the head. The same side-by-side run with ``gap``
+and ``window_length`` changed while hits were in flight differed 330 times, so the apply's drain is
+what makes the earlier read of G and L safe, and the apply's cycle count was worked through and
+holds. Four faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 10 36
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+   * - case 6
+     - The tile loses 882 flops in its frozen outline, so the routed tile lies at 56% of its core,
+       and the project's floorplan check, which holds it within 3 points of 66%, fails on every
+       build.
+     - high
+     - The outline and the locked die area stay. The check holds the routed tile to its release
+       2.0 figure of 56%, with the reason beside the setting.
+   * - case 7
+     - The plan's own estimates, 36 mW in the tiles and 3.5 mW in the feeders, leave the block at
+       80.2% of release 1.2, over the goal. The spare entries load once in every two pops, not
+       once in three.
+     - medium
+     - The plan's figures are now the measured ones of the trial runs, with the margin stated,
+       and the spare entries' rate is corrected in the RTL comment, the specification and the
+       plan.
+   * - case 8
+     - The new layer settings gave only a resistance. OpenROAD then sets the layer's
+       capacitance to 0, so placement, the tree and repair would see wires without capacitance
+       under OpenROAD itself, though not under the router that the flow runs.
+     - medium
+     - Each layer's setting gives the platform's capacitance again, and placement keeps the
+       platform's average wire figures.
+   * - case 9
+     - An apply that a fabric reset drops during the drain still loads the new configuration and
+       clears the window, where the specification said that nothing is loaded. This was so in
+       every release.
+     - low
+     - The specification and the interface now say that an apply the core has taken always
+       completes with the whole new set, and that one dropped before that loads nothing.
+
 State at the release
 ====================
 

@@ -342,7 +342,9 @@ APPLY
    A write sends M, V, G, L, the stream enables and the wait limit to the core. The core stops the
    merge, drains the window pipeline, loads its shadow registers, clears the window and lets the
    merge go on. The data phase is stalled until the core has done so, so OKAY means that the apply
-   is complete. Reads return 0.
+   is complete. A fabric reset during the apply ends the access. If the core had already taken
+   the command, it still loads the whole new set and clears the window; if not, it keeps the old
+   set. Reads return 0.
 
 MAJORITY
    M, the number of unclaimed partners that makes a trigger. A written value below 2 is stored as

@@ -452,8 +452,12 @@ registers, clears the window and lets the merge go on. The drain covers the 16-c
 merge output to the east pins, so spare wire stages need no change here. The merge issues nothing
 for at most 24 core cycles, and the throughput figure is measured without applies. Hits issued
 before the apply are decided with the old configuration against the old window, and their records
-leave as usual. The first hit issued after it is hit 0 of an empty window. If the command is
-dropped during the drain (a fabric reset), the merge is released and nothing is loaded.
+leave as usual. The first hit issued after it is hit 0 of an empty window. Once the core has taken
+the command and begun the drain, the apply always completes, even if a fabric reset drops the
+command during the drain: the core loads the whole new set from the holding register, which a
+reset does not change, and clears the window. The registers then read their defaults, as after
+any fabric reset alone. A command dropped before the core takes it loads nothing. Either way the
+core never runs with a mix of old and new fields.
 
 Resets
 ======
