@@ -156,6 +156,28 @@ unit:
 	  done; \
 	done
 
+# copy of rtl/ in which a fabric reset during the drain ends the apply without a load, which the
+# control unit's bench must fail
+APPLY_BAD_DIR = $(BUILD)/apply_bad
+APPLY_BAD_SRC = $(APPLY_BAD_DIR)/src
+APPLY_BAD_PATCH = tests/cases/apply_drop_aborts.patch
+APPLY_BAD_RTL := $(patsubst rtl/%,$(APPLY_BAD_SRC)/rtl/%,$(TOP_RTL))
+APPLY_BAD_LOG = $(APPLY_BAD_DIR)/trig_ctrl_tb.log
+
+.PHONY: unit-apply-bad
+unit-apply-bad:
+	rm -rf $(APPLY_BAD_SRC) && mkdir -p $(APPLY_BAD_SRC)
+	cp -r rtl $(APPLY_BAD_SRC)/
+	patch -s -d $(APPLY_BAD_SRC) -p1 --no-backup-if-mismatch < $(APPLY_BAD_PATCH) \
+	  || { echo "unit-apply-bad: $(APPLY_BAD_PATCH) does not apply to rtl/"; exit 1; }
+	printf '%s\n' +define+FUNCTIONAL $(addprefix -v ,$(KIT_MODELS)) $(APPLY_BAD_RTL) > $(APPLY_BAD_DIR)/files.f
+	$(SIM) -f $(APPLY_BAD_DIR)/files.f tests/unit/trig_ctrl_tb.sv --top trig_ctrl_tb --seed 1 \
+	  --timescale 1ns/1ps > $(APPLY_BAD_LOG) 2>&1 || true
+	if grep -q 'UNIT PASS' $(APPLY_BAD_LOG); then echo "unit-apply-bad: the bench passed an apply dropped in its drain"; exit 1; fi
+	grep -m 3 'dropped an apply the core had taken' $(APPLY_BAD_LOG) \
+	  || { tail -20 $(APPLY_BAD_LOG); echo "unit-apply-bad: the bench did not fail on the dropped apply"; exit 1; }
+	echo "unit-apply-bad: the RTL that drops a taken apply failed the control unit's bench, as it must"
+
 # scan shift simulation on the final netlists, the four-state check after reset, and the
 # equivalence of the routed netlists with the RTL
 include tests/scan/scan.mk
@@ -227,7 +249,7 @@ routed-bad:
 	  echo "routed-bad: a DRC marker passed"; exit 1; fi
 
 # continuous integration: every step runs, each in its own log, and the summary line counts them
-CI_STEPS = unit test-levels synth equiv-tile layout routed-ci routed-bad check-trig_tile check-trig_top \
+CI_STEPS = unit unit-apply-bad test-levels synth equiv-tile layout routed-ci routed-bad check-trig_tile check-trig_top \
 	check-final-trig_tile check-final-trig_top \
 	check-bad-pin check-bad-chain check-bad-outline early-trig_tile early-trig_top flat-routed-ci flat-bad \
 	scan-tile scan-top scan-top-sram-bad scan-bad xcheck xcheck-bad \

@@ -571,6 +571,17 @@ module trig_ctrl_tb;
     return {majority, velocity, gap, window_length, stream_enable, wait_limit};
   endfunction
 
+  // a value in [low, high] that is neither the kept one nor the default
+  function automatic int fresh_value(input int candidate, input int kept_value, input int default_value,
+                                     input int low, input int high);
+    int result;
+    result = candidate;
+    while (result == kept_value || result == default_value) begin
+      result = (result >= high) ? low : result + 1;
+    end
+    return result;
+  endfunction
+
   // both sides settled: core ready and page known
   task automatic settle();
     logic [31:0] status;
@@ -680,6 +691,11 @@ module trig_ctrl_tb;
   int          count_before;
   int          applies_before;
   longint      apply_cycles;
+  int          clears;
+  int          cut_in_drain;
+  int          never_taken;
+  bit          taken;
+  bit          held_at_reset;
 
   initial begin
     // both resets from power-up, with a falling edge so that the asynchronous reset acts
@@ -928,6 +944,81 @@ module trig_ctrl_tb;
       join
       settle();
     end
+
+    // fabric reset in every core cycle of an apply and a few after it
+    $display("run: fabric reset against a taken apply");
+    write32(APPLY, 32'd0);
+    apply_cycles = longint'($ceil((last_wait + 1) * FABRIC_PERIOD / CORE_PERIOD));
+    cut_in_drain = 0;
+    never_taken = 0;
+    okays = 0;
+    for (int offset = 0; offset <= apply_cycles + 4; offset++) begin
+      // Every new field differs from the kept one and from its default, so that a partial load
+      // or a load from the registers just reset is seen.
+      kept = core_configuration();
+      wanted = {5'(fresh_value(2 + offset % 15, kept[62:58], 3, 2, 16)),
+                10'(fresh_value((offset * 37 + 1) % 1024, kept[57:48], 160, 0, 1023)),
+                16'(fresh_value((offset * 1031 + 5) % 65536, kept[47:32], 20, 0, 65535)),
+                20'(fresh_value((offset * 40503 + 7) % 1048576, kept[31:12], 1000, 0, 1048575)),
+                4'(fresh_value(offset % 16, kept[11:8], 15, 0, 15)),
+                8'(fresh_value((offset * 29 + 3) % 256, kept[7:0], 64, 0, 255))};
+      write32(MAJORITY, 32'(wanted[62:58]));
+      write32(VELOCITY, 32'(wanted[57:48]));
+      write32(GAP, 32'(wanted[47:32]));
+      write32(WINDOW, 32'(wanted[31:12]));
+      write32(MERGE, {16'd0, wanted[7:0], 4'd0, wanted[11:8]});
+      check(fabric_configuration() == wanted, "new configuration not written before the apply");
+
+      // apply, reset counted from the end of its address phase
+      hold_cycles = 0;
+      count_before = clears_seen;
+      held_at_reset = 1'b0;
+      fork
+        begin
+          ahb_transfer(1'b1, APPLY, 32'd0, 3'b010, value, error, aborted);
+        end
+        begin
+          @(posedge fabric_clk iff (ahb_hsel && ahb_htrans[1] && ahb_hready));
+          #(offset * CORE_PERIOD + 2.9);
+          held_at_reset = merge_hold;
+          pulse_fabric_reset(8);
+        end
+      join
+      settle();
+
+      // outcome
+      taken = hold_cycles > 0;
+      clears = clears_seen - count_before;
+      if (held_at_reset) begin
+        cut_in_drain++;
+      end
+      if (!taken) begin
+        never_taken++;
+      end
+      if (!aborted) begin
+        okays++;
+      end
+      if (core_configuration() != wanted && core_configuration() != kept) begin
+        check(1'b0, $sformatf("fabric reset at apply cycle %0d left a mix of old and new fields (%016h, new %016h, old %016h)",
+                              offset, core_configuration(), wanted, kept));
+      end else if (taken) begin
+        check(core_configuration() == wanted,
+              $sformatf("fabric reset at apply cycle %0d dropped an apply the core had taken (merge held %0d cycles, old set kept)",
+                        offset, hold_cycles));
+        check(clears == 1, $sformatf("apply taken before a fabric reset at cycle %0d gave %0d window clears, expected 1", offset, clears));
+        check(hold_cycles == 17, $sformatf("apply taken before a fabric reset at cycle %0d held the merge %0d cycles, expected 17",
+                                           offset, hold_cycles));
+      end else begin
+        check(core_configuration() == kept,
+              $sformatf("fabric reset at apply cycle %0d: the core loaded an apply it never took", offset));
+        check(clears == 0, $sformatf("fabric reset at apply cycle %0d: %0d window clears without an apply", offset, clears));
+        check(aborted, $sformatf("OKAY at apply cycle %0d for an apply the core never took", offset));
+      end
+      check(fabric_configuration() == DEFAULT_CONFIGURATION, "fabric registers not at defaults after its reset");
+    end
+    $display("fabric reset against a taken apply: %0d of %0d cut in the drain, %0d before the core took the command, %0d after OKAY",
+             cut_in_drain, apply_cycles + 5, never_taken, okays);
+    check(cut_in_drain > 0 && never_taken > 0, "apply sweep missed the drain or the cycles before it");
 
     // fabric reset while the core waits for its copy
     $display("run: fabric reset during the copy");
