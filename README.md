@@ -218,6 +218,7 @@ while `signoff/pending` lists it.
 
 | check | step | bad input, which must fail |
 |---|---|---|
+| the control unit's apply under a fabric reset | `unit` | `unit-apply-bad`, an apply that a fabric reset ends in its drain without a load |
 | router DRC, routed slack and wiring | `routed-ci` | `routed-bad`, a router report with one short |
 | floorplan, utilization and scan chains, stitched and routed | `check-LEVEL`, `check-final-LEVEL` | `check-bad-pin`, `check-bad-chain`, `check-bad-outline` |
 | flat timing and skew across the hierarchy | `flat-routed-ci` | `flat-bad`, with `u_tile1` clocked 0.9 ns late |
