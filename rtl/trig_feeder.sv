@@ -123,7 +123,7 @@ module trig_feeder
 
   logic                         head_full;
   logic [KEY_WIDTH-1:0]         head_word;
-  logic [KEY_WIDTH-1:0]         spare_data [SPARE_ENTRIES];
+  logic [SPARE_ENTRIES-1:0][KEY_WIDTH-1:0] spare_data;
   logic [SPARE_INDEX_WIDTH-1:0] spare_read;
   logic [SPARE_INDEX_WIDTH-1:0] spare_write;
   logic [SPARE_COUNT_WIDTH-1:0] spare_count;
@@ -200,7 +200,8 @@ module trig_feeder
   // Each spare entry loads through a clock gate of its own. Every capture is written into the
   // next spare entry, so each entry loads once in every two pops of its stream.
   for (genvar entry = 0; entry < SPARE_ENTRIES; entry++) begin : g_spare
-    logic spare_clk;
+    logic                 spare_clk;
+    logic [KEY_WIDTH-1:0] spare_word;
 
     trig_clock_gate u_gate (
       .clk(core_clk),
@@ -210,8 +211,10 @@ module trig_feeder
     );
 
     always_ff @(posedge spare_clk) begin
-      spare_data[entry] <= capture_data;
+      spare_word <= capture_data;
     end
+
+    assign spare_data[entry] = spare_word;
   end
 
 endmodule
