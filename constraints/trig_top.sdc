@@ -12,4 +12,8 @@ set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get
 
 # scan_en is held low in the functional mode and timed at the shift period by the shift
 # constraints, so its setup at the core period is not checked here. Its hold stays checked.
-set_false_path -setup -from [get_ports scan_en]
+# Without a bound, repair chained its buffers up to 80 deep (26.7 ns, over the shift budget), so
+# the core side gets one of 12 ns from the edge, about half the shift budget. The fabric side is
+# a small corner of the die.
+set_false_path -setup -from [get_ports scan_en] -to [get_clocks fabric_clk]
+set_max_delay 12.0 -from [get_ports scan_en] -to [get_clocks core_clk]
