@@ -11,12 +11,13 @@ HANDOFF_STA_CORNERS = slow fast
 # and latencies of one corner leak into another. The hand-off Liberty of every block that the
 # level places stands for it. The cells are the flow's copy of the kit's library (revision 0.1.3),
 # with which the block was closed and signed off, not the kit's libs.ref copy (0.1.4), whose
-# tables differ.
-# $(call handoff_sta_session,LEVEL,FOLDER,MODE,CORNER,OUT_DIR[,CELL_LIBRARY])
+# tables differ. BLOCK_VIEWS, when given, holds the blocks' views in place of the hand-off folder,
+# in one subfolder for each block as there.
+# $(call handoff_sta_session,LEVEL,FOLDER,MODE,CORNER,OUT_DIR[,CELL_LIBRARY[,BLOCK_VIEWS]])
 handoff_sta_session = mkdir -p $(5) && rm -f $(5)/$(3)_$(4).summary && \
   echo "== hand-off timing $(1) $(3) $(4)" && cd $(CURDIR) && \
   env LEVEL=$(HANDOFF_DESIGN_$(1)) HANDOFF=$(2) MODE=$(3) CORNER=$(4) SIGNOFF_CORNER=$(CELL_CORNER_$(4)) \
-  LIB_FILES='$(or $(6),$(CELL_LIB_$(4))) $(call sram_libs,$(4)) $(foreach block,$(BLOCKS_$(HANDOFF_DESIGN_$(1))),$(HANDOFF_DIR)/$(block)/$(block)_$(4).lib)' \
+  LIB_FILES='$(or $(6),$(CELL_LIB_$(4))) $(call sram_libs,$(4)) $(foreach block,$(BLOCKS_$(HANDOFF_DESIGN_$(1))),$(or $(7),$(HANDOFF_DIR))/$(block)/$(block)_$(4).lib)' \
   SIGNOFF_REPORT=$(SIGNOFF_REPORT_$(1)) OUT_DIR=$(5) \
   $(HANDOFF_STA) tests/handoff/handoff_sta.tcl > $(5)/$(3)_$(4).log 2>&1
 
@@ -79,11 +80,34 @@ HANDOFF_STA_KIT = $(HANDOFF_STA_DIR)/kit_cells
 
 .PHONY: handoff-sta-kit-cells
 handoff-sta-kit-cells: $(foreach level,$(HANDOFF_LEVELS),handoff-$(level)) tests/handoff/handoff_sta.tcl
-	@$(foreach level,$(HANDOFF_LEVELS),$(foreach session,$(handoff_sta_sessions),{ $(call handoff_sta_session,$(level),$(HANDOFF_DIR)/$(level),$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session))),$(HANDOFF_STA_KIT)/$(level),$(call KIT_CELL_LIB,$(word 2,$(subst _, ,$(session))))) > /dev/null || true; };)) true
+	@$(foreach level,$(HANDOFF_LEVELS),$(foreach session,$(handoff_sta_sessions),{ $(call handoff_sta_session,$(level),$(HANDOFF_DIR)/$(level),$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session))),$(HANDOFF_STA_KIT)/$(level),$(call KIT_CELL_LIB,$(word 2,$(subst _, ,$(session))))); } > /dev/null || true;)) true
 	@status=0; for level in $(HANDOFF_LEVELS); do \
 	  for session in $(handoff_sta_sessions); do \
 	    summary=$(HANDOFF_STA_KIT)/$$level/$$session.summary; \
 	    tail -n 1 $$summary 2>/dev/null | grep -q '^checked' || { echo "FAIL  $$level $$session did not finish"; status=1; continue; }; \
 	    grep -E '^(PASS|FAIL)  (setup|hold) ' $$summary | sed 's/^\(PASS\|FAIL\)  //'; \
+	  done; \
+	done; exit $$status
+
+# The same with the kit's cells throughout. The tile's views are written again with them from its
+# routed database and hand-off parasitics, and the top reads these in place of the hand-off views.
+# Each view is removed before its session, so that a failed session leaves no stale view behind.
+KIT_VIEWS = $(HANDOFF_STA_DIR)/kit_views
+KIT_VIEWS_TIMING = $(HANDOFF_STA_DIR)/kit_views_timing
+kit_view_session = mkdir -p $(KIT_VIEWS)/trig_tile && rm -f $(KIT_VIEWS)/trig_tile/trig_tile_$(1).lib && \
+  cd $(CURDIR) && env $(ENV_trig_tile) RESULTS_DIR=$(TILE_DIR) INPUT_DB=$(TILE_DIR)/6_final.odb CORNER=$(1) \
+  LIB_FILES='$(call KIT_CELL_LIB,$(1))' SPEF_FILE=$(HANDOFF_DIR)/trig_tile/trig_tile_$(1).spef \
+  VIEWS_DIR=$(KIT_VIEWS)/trig_tile $(PNR) $(FLOW_DIR)views.tcl > $(KIT_VIEWS)/trig_tile/view_$(1).log 2>&1
+
+.PHONY: handoff-sta-kit-views
+handoff-sta-kit-views: $(foreach level,$(HANDOFF_LEVELS),handoff-$(level)) tests/handoff/handoff_sta.tcl $(FLOW_DIR)views.tcl
+	@status=0; \
+	$(foreach corner,$(CORNERS),( $(call kit_view_session,$(corner)) ) \
+	  || { echo "FAIL  views trig_tile $(corner) did not finish, see $(KIT_VIEWS)/trig_tile/view_$(corner).log"; status=1; };) \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach session,$(handoff_sta_sessions),{ $(call handoff_sta_session,$(level),$(HANDOFF_DIR)/$(level),$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session))),$(KIT_VIEWS_TIMING)/$(level),$(call KIT_CELL_LIB,$(word 2,$(subst _, ,$(session)))),$(KIT_VIEWS)); } > /dev/null || true;)) \
+	for level in $(HANDOFF_LEVELS); do \
+	  for session in $(handoff_sta_sessions); do \
+	    grep -E '^(PASS|FAIL)  (setup|hold) ' $(KIT_VIEWS_TIMING)/$$level/$$session.summary 2>/dev/null | sed 's/^\(PASS\|FAIL\)  //' \
+	      || { echo "FAIL  $$level $$session did not finish, see $(KIT_VIEWS_TIMING)/$$level/$$session.log"; status=1; }; \
 	  done; \
 	done; exit $$status
