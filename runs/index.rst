@@ -648,6 +648,16 @@ until the clock tree is built the clocks are ideal. Area is the die area.
      - n/a
      - 0
      - 40 of 40 steps in 27.5 min, with an empty home folder
+   * - K2
+     - 09f4d32
+     - trig_tile, trig_top
+     - hand-off folders, cells and tile views 0.1.4
+     - +0.080 (tile), +0.049 (top)
+     - 0
+     - +0.047 (tile), +0.066 (top)
+     - n/a
+     - n/a
+     - release 2.0's layouts; top's shift setup -8.737 (-7.855 with 0.1.3 cells), from scan_en
 
 .. [#] S1 is the trial synthesis of the working tree before the RTL was first committed
    (``synth_trial.rst``). Its slack is the synthesis tool's own estimate with estimated
