@@ -81,6 +81,16 @@ Why the four survive
   ``ahb_hreadyout`` low, and in the second ERROR cycle the slave is idle already. AHB-Lite keeps
   ``ahb_hready`` low while ``ahb_hreadyout`` is low, so no legal bus shows it.
 
+Release 2.0
+-----------
+
+Release 2.0's top draws its own mutants from its RTL, so the numbers moved. Run T10 caught 28 of
+30 and 19 of 20 control mutants, with three survivors, which are three of the four above under
+new numbers: 6 (``u_regs.launch_access`` never reset), 26 (``u_tile0.e3_write`` never reset) and
+107 (``u_regs.data_address`` loaded in any state). The falling-edge SRAM clock was not drawn.
+The reasons above still hold, since neither the register file nor the tile's write position
+changed.
+
 Not done
 --------
 

@@ -61,9 +61,11 @@ Each measure was weighed before it was built. Savings are for the whole block.
    * - Entry compare with fewer register bits: E1 holds the threshold (17 bits), the low bits of
        \|dt\| (17 bits and the sign) and one pass flag; E2 holds the result of the last compare
        and E3 delays it. Every result still appears in the same cycle as before.
-     - 49 of 87 flops an entry, 882 a tile; with the smaller clock tree about 9 mW a tile, 36 mW
-     - E1's logic takes the floor difference and the threshold adder in one cycle
-       (synthesis: worst slack -0.432 ns against -0.444 ns before, both before placement)
+     - 49 of 87 flops an entry, 882 a tile. Scaled from the baseline's compare registers and
+       tree, 7.8 mW a tile and 31 mW in all; trial P1 measured 10.3 mW a tile
+     - E1's logic takes the floor difference and the threshold adder in one cycle (synthesis:
+       worst slack -0.432 ns, where the old RTL gives -0.693 ns with the same script), and about
+       850 more logic cells a tile
      - E1's timing. ``gap`` and ``window_length`` are read one cycle earlier, which is safe only
        while no hit is in flight when they change; an apply drains the pipeline first.
    * - Clock tree: no new setting. The leaves already drive 8 sinks, the kit's fanout limit, and
@@ -92,3 +94,136 @@ a gate saves nothing there. The record slices' spare registers would need their 
 ``trig_ready``, whose 3.2 ns input budget leaves too little before the gate's clock. The
 configuration shadows (about 0.6 mW) load only at an apply but sit in the control unit's state
 machine, and were left for later.
+
+The plan's estimates alone leave the block at about 80%, so they were checked by trial runs
+before the layouts were fixed. Trial P1 laid out the tile with the new compare and gave 21.3 mW
+(32.5% less), which with the feeder gates puts the block near 77%.
+
+Trials and faults found on the way
+----------------------------------
+
+* P2, the top with the feeder gates, saved only 1.8 mW at the top, because repair had added 1,300
+  more ``rebuffer`` cells (3.0 mW). The layer settings had also replaced the platform's average
+  wire figures for placement with Metal3's, and with those the placement saw -8 ns where it had
+  seen -1.5 ns. Placement now keeps the platform's averages, and the count fell back to release
+  1.2's (4,559 against 4,643 at placement).
+* The design review (case 8 of ``doc/design_review.rst``) found that OpenROAD sets a layer's
+  capacitance to 0 when a setting gives only its resistance. The settings now give both.
+* T10a, the first whole sign-off of the new top, missed shift setup by 7.85 ns. The layout
+  constraints left ``scan_en``'s setup unchecked, and repair had chained its buffers 80 deep
+  (26.7 ns, against 45 deep in release 1.2). A 12 ns bound to the core flops took the shift mode
+  to +10.8 ns in trial X5, with the functional figures within 0.1 ns.
+* T10a's ``rtl`` check could not read the feeder, whose two spare entries in one array, each on
+  its own gated clock, read as a memory. Each entry is now a register of its own.
+
+Result
+------
+
+T9 (tile) and T10 (top) are the whole sign-off runs of the layouts of release 2.0, on the same
+window as B1. Both levels use sign-off's power figure at the typical corner.
+
+.. list-table:: Tile, each of four
+   :header-rows: 1
+
+   * - class
+     - B1 cells
+     - B1 (mW)
+     - T9 cells
+     - T9 (mW)
+   * - flops
+     - 3,222
+     - 18.75
+     - 2,340
+     - 11.05
+   * - clock tree
+     - 933
+     - 5.57
+     - 637
+     - 2.84
+   * - logic
+     - 45,359
+     - 7.25
+     - 49,084
+     - 7.06
+   * - clock gates
+     - 18
+     - 0.05
+     - 18
+     - 0.05
+   * - tile
+     -
+     - 31.62
+     -
+     - 20.99
+
+.. list-table:: Top without the tiles
+   :header-rows: 1
+
+   * - class or unit
+     - B1 (mW)
+     - T10 (mW)
+   * - table SRAMs
+     - 24.64
+     - 24.64
+   * - FIFO SRAMs
+     - 5.05
+     - 5.05
+   * - flops, feeders
+     - 8.33
+     - 4.81
+   * - flops, hub
+     - 7.21
+     - 6.99
+   * - flops, table
+     - 4.25
+     - 4.15
+   * - flops, all other units
+     - 6.79
+     - 6.79
+   * - clock tree
+     - 8.05
+     - 6.98
+   * - logic
+     - 8.47
+     - 8.82
+   * - clock gates
+     - 0.06
+     - 0.12
+   * - top without the tiles
+     - 72.86
+     - 68.35
+
+.. list-table:: Block
+   :header-rows: 1
+
+   * - figure
+     - B1
+     - release 2.0
+   * - tile (its own run)
+     - 31.62 mW
+     - 20.99 mW (T9)
+   * - top with its four tiles (``power_mw``)
+     - 199.34 mW (sum)
+     - 152.33 mW (T10)
+   * - against release 1.2
+     - 1.00
+     - 0.764, goal 0.80
+
+The tile's flops fell by 41% and its clock tree by half, since the tree now has 637 buffers for
+2,340 sinks where it had 933 for 3,222, with most leaves at the fanout limit of 8. The tile's
+logic stayed level: the wider E1 cone added cells, and the compare's results now switch fewer
+register inputs. At the top the feeder gates saved 3.5 mW of flops and about 1 mW of clock tree.
+The SRAMs did not change, and the table's four, read together for each hit, are now the largest
+single item (24.6 mW, 16% of the block).
+
+Timing held at both levels: the tile has +0.402 ns of setup and +0.108 ns of hold, the top +0.117
+ns and +0.092 ns, and the shift mode +10.8 ns at the top. The top's setup margin is less than
+release 1.2's +0.273 ns.
+
+Not checked
+-----------
+
+Power is sign-off's figure from a zero-delay simulation, so glitch power is left out at both
+releases. The SRAM figures rest on the macros' Liberty power tables. The configuration shadows
+and the record slices were not gated, and no power recovery by resizing was tried. The window
+measures the sustained workload only, and release 2.0 was not measured over the whole 93 us run.
