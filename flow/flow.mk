@@ -79,12 +79,15 @@ INPUTS_trig_top = $(SYNTH_NETLIST_trig_top) $(SDC_trig_top) $(FUNC_SDC_trig_top)
 # see, the pin access and the wires inside a gcell. The tile keeps most of Metal2 back and Metal3
 # open. At the top the shares are three times what the routed top of run R5 used that way in its
 # densest area, the spine: wires shorter than a gcell took 9.4 % of the Metal2 tracks and 6.1 %
-# of the Metal3 tracks (runs/congestion_top.rst).
+# of the Metal3 tracks (runs/congestion_top.rst). The top's tree is held to 0.15 ns of skew, as the
+# tile's: at 0.25 ns it spent the limit on skew on purpose and clocked the feeders' gated input
+# registers 0.66 ns after the tiles' earliest flops (run M10), over the 0.6 ns that the claim
+# loop allows across tiles and top.
 LATE_ENV = CTS_BUF_DISTANCE=160 HOLD_SLACK_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 LATE_ENV_trig_tile = $(LATE_ENV) FAST_LIB_FILES='$(CELL_LIB_fast)' CTS_MAX_SKEW=0.15 \
   GRT_ADJUSTMENTS='Metal2 0.65 Metal3 0.15 Metal4 0.15'
 LATE_ENV_trig_top = $(LATE_ENV) FAST_LIB_FILES='$(CELL_LIB_fast) $(call sram_libs,fast) $(call tile_view,fast)' \
-  CTS_MAX_SKEW=0.25 GRT_ADJUSTMENTS='Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.15'
+  CTS_MAX_SKEW=0.15 GRT_ADJUSTMENTS='Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.15'
 LATE_INPUTS_trig_tile =
 LATE_INPUTS_trig_top = $(call tile_view,fast)
 
