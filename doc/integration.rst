@@ -13,10 +13,11 @@ Outline and pins
 
 The outline is a rectangle of 2,755.2 x 1,719.9 um (4.739 mm2) within the 7 mm2 of the die plan,
 and it is frozen. The LEF gives it with every pin. The positions below are measured from the die's
-south-west corner in the layout of run M5. Pins on the west and east edges lie on Metal3 and
-Metal5, and pins on the north and south edges on Metal2 and Metal4.
+south-west corner in release 2.0's layout (run M10), and every figure in the table is unchanged
+since release 1.0. Pins on the west and east edges lie on Metal3 and Metal5, and pins on the north
+and south edges on Metal2 and Metal4.
 
-.. list-table:: Signal pins in the layout of run M5
+.. list-table:: Signal pins in the layout of run M10
    :header-rows: 1
    :widths: 10 40 8 16 26
 
@@ -77,10 +78,10 @@ places the monitor there and routes to it from the south edge on Metal1 to Metal
 TopMetal1 or TopMetal2 where the block's straps run. The south scan pins end about 820 um west of
 the keep-out.
 
-The floorplan check on the routed design found no cell, row, signal wire or supply shape below
-TopMetal1 in the keep-out. The abstract leaves the keep-out open on Metal1 to Metal5: it obstructs
-those layers over the rest of the core and TopMetal1 over the whole core, and the TopMetal2 straps
-across the keep-out are pins.
+The floorplan check on the routed design of run M10 found no cell, row, signal wire or supply
+shape below TopMetal1 in the keep-out. The abstract leaves the keep-out open on Metal1 to Metal5:
+it obstructs those layers over the rest of the core and TopMetal1 over the whole core, and the
+TopMetal2 straps across the keep-out are pins.
 
 Power
 =====
@@ -130,11 +131,12 @@ Clocks
 
 The block was closed with 190 ps of setup and 50 ps of hold uncertainty on each clock, which must
 cover the chip's jitter and its skew to the block's clock pins. The external delays of the port
-budgets count from the mean clock arrival at the block's port registers, so the chip balances its
+budgets count from the mean clock arrival over the block's registers, so the chip balances its
 clock tree to the receivers and the event builder against that arrival. The Liberty views give the
-insertion delay as the shortest and longest clock tree path over the input slew.
+insertion delay as the shortest and longest clock tree path over the input slew. The table takes
+the rising edge.
 
-.. list-table:: Clock arrival after the block's clock pin, release 1.1's top
+.. list-table:: Clock arrival after the block's clock pin, release 2.0 (run M10)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -142,32 +144,40 @@ insertion delay as the shortest and longest clock tree path over the input slew.
      - slow
      - typical
      - fast
-   * - ``core_clk``, tree paths of the hand-off view at the smallest input slew (run M8)
-     - 2.579 to 3.088 ns
-     - 1.607 to 1.920 ns
-     - 1.014 to 1.241 ns
-   * - ``core_clk``, mean arrival at the port registers (sign-off, run M5)
-     - 3.190 ns
-     - 1.924 ns
-     - 1.197 ns
-   * - ``core_clk``, every flip-flop of the tiles and the top (``make flat-routed-eco``, run M8)
-     - 2.866 to 3.376 ns
+   * - ``core_clk``, tree paths of the hand-off view at the smallest input slew
+     - 1.952 to 2.615 ns
+     - 1.208 to 1.684 ns
+     - 0.779 to 1.155 ns
+   * - ``core_clk``, mean arrival over the block's registers (sign-off)
+     - 2.573 ns
+     - 1.592 ns
+     - 1.031 ns
+   * - ``core_clk``, every flip-flop of the tiles and the top (``make flat-routed``)
+     - 2.174 to 2.837 ns
      - not timed
-     - 1.112 to 1.318 ns
-   * - ``fabric_clk``, tree paths of the hand-off view at the smallest input slew (run M8)
-     - 0.535 to 0.585 ns
-     - 0.341 to 0.379 ns
-     - 0.230 to 0.263 ns
-   * - ``fabric_clk``, mean arrival at the port registers (sign-off, run M5)
-     - 0.756 ns
-     - 0.463 ns
-     - 0.297 ns
+     - 0.887 to 1.214 ns
+   * - ``fabric_clk``, tree paths of the hand-off view at the smallest input slew
+     - 0.509 to 0.544 ns
+     - 0.332 to 0.370 ns
+     - 0.227 to 0.272 ns
+   * - ``fabric_clk``, mean arrival over the block's registers (sign-off)
+     - 0.690 ns
+     - 0.437 ns
+     - 0.293 ns
 
 The skew limit of 0.6 ns on ``core_clk`` is internal to the block. It covers the skew between any
 two flip-flops of the top and the four tiles, because the claim loop runs from the tiles to the hub
-and back in single cycles. The block's own tree meets it, and the chip only delivers the clock to
-the pin. The SRAM clock pins are clocked ahead of their read-capture flip-flops on purpose, and the
-skew figure leaves them out. The earliest clock pin in the flow's clock report is an SRAM's.
+and back in single cycles, and the chip only delivers the clock to the pin. Release 2.0's tree does
+not meet it at the slow corner. The flat timing of run M10 measures 0.664 ns there, from
+``u_tile2/g_entry[8].u_entry.e1_magnitude[13]`` at 2.174 ns to ``u_feeder3.in_data[9]`` at
+2.837 ns, and its skew item fails. At the fast corner the skew is 0.327 ns. Every crossing of the
+claim loop still meets setup and hold on these arrivals in the same run. The two ends of a crossing
+lie at most 0.425 ns apart (broadcast into ``u_tile2``), and the worst crossing slacks are +0.345 ns
+of setup (configuration into ``u_tile2``) and +0.320 ns of hold (broadcast into ``u_tile1``).
+
+The SRAM clock pins are clocked ahead of their read-capture flip-flops on purpose, in M10 the
+closest by 19 ps, and the skew figure leaves them out. The earliest clock pin in the flow's clock
+report is an SRAM's.
 
 Resets
 ======
@@ -270,7 +280,7 @@ pin. The arrival of a pin is midway between its early and late arrival, and SRAM
 are left out. Apart from the reference pins and the clocks, which are propagated, the hand-off
 SDCs are the constraints with which the block was closed.
 
-.. list-table:: Reference pins of the port budgets, on the hand-off parasitics
+.. list-table:: Reference pins of the port budgets, on the hand-off parasitics of run M10
    :header-rows: 1
    :widths: 12 14 44 30
 
@@ -280,20 +290,20 @@ SDCs are the constraints with which the block was closed.
      - pin against the mean, slow, typical, fast
    * - ``trig_top``
      - ``core_clk``
-     - ``u_hub.broadcast_row[221]$_DFF_P_/CLK``
-     - -0.2, +2.4, 0.0 ps
+     - ``u_queue.g_slot[0].slot_word[35]$_DFF_P_/CLK``
+     - +1.0, -1.2, +0.6 ps
    * - ``trig_top``
      - ``fabric_clk``
-     - ``u_regs.window_length[10]$_DFFE_PP0P_/CLK``
-     - -1.2, -2.2, -2.9 ps
+     - ``u_regs.velocity[0]$_DFFE_PP0P_/CLK``
+     - +2.1, -1.1, -2.2 ps
    * - ``trig_tile``
      - ``core_clk``
-     - ``g_entry[3].u_entry.e1_low_diff[4]$_DFF_P_/CLK``
-     - -1.9, -3.8, -3.7 ps
+     - ``g_entry[8].u_entry.entry_string[1]$_DFF_P_/CLK``
+     - +1.0, -1.0, -1.2 ps
 
-Sign-off times each corner in a session of its own, so it takes the nearest pin at each corner
-separately, while the hand-off needs one pin for all three views. This costs at most 2.5 ps of slack
-in the check below.
+Both modes of a level name the same pins. Sign-off times each corner in a session of its own, so it
+takes the nearest pin at each corner separately, while the hand-off needs one pin for all three
+views. This costs at most 1.2 ps of slack in the check below.
 
 Scan
 ====
@@ -302,7 +312,7 @@ The block has full scan in 24 chains, each in one clock domain. The scan ports a
 edge. The tile chains run straight from the top's ports through the tiles, with no top flip-flop on
 them.
 
-.. list-table:: Scan chains in the layout of run M5
+.. list-table:: Scan chains in the layout of run M10
    :header-rows: 1
    :widths: 28 14 30 28
 
@@ -313,7 +323,7 @@ them.
    * - 16, four in each tile
      - ``core_clk``
      - ``scan_in[4k+j]``, ``scan_out[4k+j]`` for chain j of tile k
-     - 806, 806, 806 and 804 for j = 0 to 3
+     - 585
    * - 7 in the top
      - ``core_clk``
      - ``scan_in[22:16]``, ``scan_out[22:16]``
@@ -369,9 +379,9 @@ Hand-off views
 ==============
 
 ``make handoff`` writes each level's views into a folder of its own, ``build/handoff/trig_top`` and
-``build/handoff/trig_tile``, and release 1.1's top into ``build/handoff/trig_top_eco``. Its files
-keep the top's names (``trig_top.gds`` and so on), since the module is still ``trig_top``. The top's folder holds the files below, and the tile's the same files
-for the tile. The top's netlist and parasitics name ``trig_tile`` as a cell, so a chip that runs a
+``build/handoff/trig_tile``. Release 1.1's hand-off, with its ECO top, is built at that release's
+own commit, 23db732. The top's folder holds the files below, and the tile's the same files for the
+tile. The top's netlist and parasitics name ``trig_tile`` as a cell, so a chip that runs a
 gate-level simulation, LVS or flat timing of the block also needs the tile's folder. Timing against
 the top's own Liberty views does not.
 
@@ -410,10 +420,42 @@ Parasitics and the tile's views
 
 Each routed level is extracted twice. The router extracts it in its last stage, and the layout
 stages repair and report timing on that extraction. ``make extracted-LEVEL`` then extracts the
-final DEF again with OpenROAD's extractor, the rules and the via resistances that sign-off uses,
-and its SPEF equals sign-off's. The router's own extraction carries about a fifth (tile) to a
-third (top) of that resistance, because its database holds the platform's far smaller via
-resistance, and 2 to 3% more capacitance (``runs/extraction_views.rst``).
+final DEF again with OpenROAD's extractor, the rules and the via resistances that sign-off uses.
+In run M10 its SPEF equals sign-off's at both levels and all three corners, apart from the date
+line. Since release 2.0 the layout stages take their wire and via resistance from the technology
+LEF, as sign-off does, so the two extractions now differ mainly in capacitance. The table sums
+them over every net of M10's typical SPEF and gives the flow's routed setup slack at the slow
+corner on each. The top is timed there with the tile's views from the same extraction.
+
+.. list-table:: The two extractions of run M10
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - extraction
+     - tile R (Mohm)
+     - tile C (pF)
+     - top R (Mohm)
+     - top C (pF)
+     - tile setup (ns)
+     - top setup (ns)
+   * - router, in ``finish.tcl``
+     - 3.763
+     - 153.09
+     - 5.271
+     - 419.24
+     - +0.311
+     - +0.038
+   * - OpenROAD's extractor, as sign-off
+     - 3.780
+     - 147.67
+     - 5.294
+     - 416.19
+     - +0.403
+     - +0.117
+
+The router's extraction has about 0.5% less resistance at both levels and 3.7% (tile) and 0.7%
+(top) more capacitance, and on it the flow sees 92 ps (tile) and 79 ps (top) less setup slack.
+Sign-off's figures are those of the second row.
 
 The tile therefore has two sets of timing views. The table gives the one that each step reads.
 
@@ -423,20 +465,23 @@ The tile therefore has two sets of timing views. The table gives the one that ea
 
    * - step
      - tile view and parasitics
-   * - the top's synthesis and layout stages, through routing and ``finish.tcl``
-     - ``build/trig_tile/views``, from the router's extraction, so that the databases and GDS
-       of releases 1.0 and 1.1 build byte for byte
-   * - the top's sign-off (``trig_top``, ``trig_top_eco``), the top's hand-off views and SDCs,
+   * - the top's synthesis, its layout stages through routing and ``finish.tcl``, and the
+       session that writes the top's abstract
+     - ``build/trig_tile/views``, from the router's extraction
+   * - the top's sign-off (``signoff/trig_top.toml``), the top's hand-off views and SDCs,
        ``extracted/6_final.timing.rpt``
      - ``build/trig_tile/extracted/views``, from sign-off's extraction
    * - the tile's hand-off folder
      - the same views and SPEF, from sign-off's extraction
-   * - flat timing (``make flat-routed``, ``make flat-routed-eco``)
+   * - ``make handoff-sta``, ``make handoff-sta-kit-cells``
+     - the tile's Liberty in ``build/handoff/trig_tile``, a copy of the views from sign-off's
+       extraction
+   * - ``make handoff-sta-kit-views``
+     - views written again with the kit's 0.1.4 cells from the tile's routed database and its
+       hand-off SPEF, in ``build/handoff-sta/kit_views/trig_tile``
+   * - flat timing (``make flat-routed``)
      - no view: the tile's netlist under every instance, with both levels' SPEF from sign-off's
        extraction
-
-The two sets of tile views move the top's paths across the tile pins by 20 ps at most, and the
-top's sign-off figures did not change (runs M7 and M8).
 
 Timing from the hand-off folder
 -------------------------------
@@ -444,11 +489,12 @@ Timing from the hand-off folder
 ``make handoff-sta`` times each level from its hand-off folder alone, in a fresh OpenSTA session
 for each mode and corner, and compares the worst setup slack at the slow corner and the worst hold
 slack at the fast corner with sign-off's figures. It reads the netlist, the SPEF of the corner and
-the SDC of the mode, the kit's cell and SRAM Liberty, and at the top the tile's hand-off Liberty.
-The check fails when a figure differs from sign-off's by more than 10 ps, and it is a step of
-``make signoff``. In run M8 every figure came within 2.5 ps of sign-off's:
+the SDC of the mode, the kit's SRAM Liberty and the flow's copy of the kit's cell Liberty, and at
+the top the tile's hand-off Liberty. The check fails when a figure differs from sign-off's by more
+than 10 ps, and it is a step of ``make signoff``. In run M10 every figure came within 1.2 ps of
+sign-off's:
 
-.. list-table:: Run M8 against sign-off's figures, slack in ns
+.. list-table:: Run M10 against sign-off's figures, slack in ns
    :header-rows: 1
    :widths: 16 12 18 18 18 18
 
@@ -461,103 +507,94 @@ The check fails when a figure differs from sign-off's by more than 10 ps, and it
    * - ``trig_tile``
      - func
      - setup, slow
-     - +0.3182
-     - +0.3158
-     - +0.0024
+     - +0.4023
+     - +0.4023
+     - 0.0000
    * - ``trig_tile``
      - func
      - hold, fast
-     - +0.1110
-     - +0.1135
-     - -0.0025
+     - +0.1069
+     - +0.1081
+     - -0.0012
    * - ``trig_tile``
      - shift
      - setup, slow
-     - +15.5182
-     - +15.5158
-     - +0.0024
+     - +15.7049
+     - +15.7058
+     - -0.0008
    * - ``trig_top``
      - func
      - setup, slow
-     - +0.2730
-     - +0.2730
+     - +0.1170
+     - +0.1170
      - 0.0000
    * - ``trig_top``
      - func
      - hold, fast
-     - +0.0889
-     - +0.0889
+     - +0.0917
+     - +0.0917
      - 0.0000
    * - ``trig_top``
      - shift
      - setup, slow
-     - +2.1407
-     - +2.1387
-     - +0.0020
-   * - ``trig_top_eco``
-     - shift
-     - setup, slow
-     - +1.7770
-     - +1.7750
-     - +0.0020
+     - +9.6785
+     - +9.6790
+     - -0.0005
 
-The shift hold figures equal the functional ones, and release 1.1's functional figures equal
-release 1.0's. The remaining differences come from the one reference pin that the hand-off SDC
-takes for all three corners (section Port budgets). Up to release 1.1 the hand-off SPEF was the
-router's own extraction, and a chip flow saw up to 139 ps less setup slack than sign-off on the
-top's ``scan_en`` paths in shift and 48 ps less on the tile's hub inputs (run H1,
-``runs/handoff_sta_H1.txt``).
+The shift hold figures equal the functional ones at both levels. The remaining differences come
+from the one reference pin that the hand-off SDC takes for all three corners (section Port
+budgets).
 
 The block was closed, characterized and signed off with the copy of the kit's cell Liberty in the
-OpenROAD flow's platform (revision 0.1.3), and a chip that times the block from its netlist must
-use that revision. The kit's ``libs.ref`` copy is revision 0.1.4 and has other delay tables.
-``make handoff-sta-kit-cells`` times the hand-off folders with it, and run K1 gave these figures,
-with the tile's view at the top left as written from revision 0.1.3:
+OpenROAD flow's platform (revision 0.1.3). The kit's ``libs.ref`` copy is revision 0.1.4 and has
+other delay tables. Run K3 timed release 2.0's hand-off folders with the 0.1.4 cells, with the
+tile's views written again from those cells as ``make handoff-sta-kit-views`` does. Its figures
+stand beside M10's sign-off figures below.
 
-.. list-table:: Run K1, slack in ns
+.. list-table:: Run K3 against sign-off, slack in ns
    :header-rows: 1
    :widths: 16 16 18 25 25
 
    * - block
      - mode
      - check
-     - revision 0.1.3 (sign-off)
-     - revision 0.1.4
+     - revision 0.1.3 (sign-off, M10)
+     - revision 0.1.4 (K3)
    * - ``trig_tile``
      - func
      - setup, slow
-     - +0.316
-     - +0.079
+     - +0.402
+     - +0.080
    * - ``trig_tile``
      - func, shift
      - hold, fast
-     - +0.114
-     - +0.089
+     - +0.108
+     - +0.047
    * - ``trig_tile``
      - shift
      - setup, slow
-     - +15.516
-     - +15.279
+     - +15.706
+     - +15.431
    * - ``trig_top``
      - func
      - setup, slow
-     - +0.273
-     - +0.188
+     - +0.117
+     - -0.132
    * - ``trig_top``
      - func, shift
      - hold, fast
-     - +0.089
-     - +0.067
+     - +0.092
+     - +0.037
    * - ``trig_top``
      - shift
      - setup, slow
-     - +2.139
-     - +1.694
-   * - ``trig_top_eco``
-     - shift
-     - setup, slow
-     - +1.775
-     - +1.303
+     - +9.679
+     - +9.355
+
+With the 0.1.4 cells the top misses setup by 0.132 ns, on the path from
+``u_feeder0.capture_data[54]`` to ``u_merge.issue_time[10]``, which is also its worst path in
+sign-off. The block is signed off with revision 0.1.3 only, and a chip flow must time it with that
+revision. The top's hand-off Liberty views were written from revision 0.1.3.
 
 SRAM models behind the views
 ----------------------------
@@ -569,7 +606,8 @@ The kit has no SRAM Liberty at -40 C, so the fast view joins the cells at -40 C 
 internal path, its LEF is an abstract, and sign-off's DRC and LVS take its GDS as the kit's black
 box. The project's simulations use the kit's behavioural model.
 
-Figures that rest on these models are therefore estimates. They are the top's worst setup path,
-which is an SRAM read, its worst hold path, which ends at an SRAM data pin, every other path
+Figures that rest on these models are therefore estimates. They are the top's worst hold path,
+which ends at an SRAM data pin (``u_feeder0.u_sram_low``, ``A_DIN[1]``, in M10), every other path
 inside the block that starts or ends at an SRAM pin, and the SRAMs' share of the power and of the
-IR drop. Power and IR drop are computed at the typical corner only.
+IR drop. The top's worst setup path in M10 runs between two flip-flops. Power and IR drop are
+computed at the typical corner only.
