@@ -253,11 +253,12 @@ views-trig_top: $(foreach corner,$(CORNERS),$(TOP_DIR)/views/trig_top_$(corner).
 .PHONY: views-trig_tile views-trig_top
 
 # Parasitics for sign-off's figures: OpenROAD's extractor on the final DEF, as sign-off extracts.
-# The router's own extraction carries about a third of their resistance, because the platform's
-# RC settings leave the vias almost without it, and with the vias mended it still gives 3 % more
-# capacitance (runs/extraction_views.rst). The tile's views from these parasitics stand for it in
-# the top's sign-off and in the hand-off. The top's layout stages keep reading the views of the
-# router's extraction, so that releases 1.0 and 1.1 still build byte for byte.
+# Up to release 1.2 the router's own extraction carried about a third of their resistance, because
+# the platform's RC settings left the vias almost without it (runs/extraction_views.rst). Since
+# the layout stages take the LEF's resistance it comes within 0.5 % of it, with up to 4 % more
+# capacitance (run M10). The tile's views from these parasitics stand for it in the top's sign-off
+# and in the hand-off. The top's layout stages read the views written from the router's
+# extraction at the tile's final stage.
 # $(call extract_rules,LEVEL,DESIGN) for the layout in $(BUILD_DIR)/LEVEL of the block DESIGN
 extracted_spef = $(BUILD_DIR)/$(1)/extracted/$(2)_$(3).spef
 extracted_view = $(BUILD_DIR)/$(1)/extracted/views/$(2)_$(3).lib
