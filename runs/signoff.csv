@@ -17,16 +17,16 @@ trig_tile,wire_length_um,971332
 trig_top,bench_hits_per_cycle,1
 trig_top,bench_workload_end_ns,81956.7
 trig_top,bench_workload_start_ns,53393.5
-trig_top,cell_area_um2,497010
+trig_top,cell_area_um2,510295
 trig_top,core_area_um2,4.67082e+06
 trig_top,die_area_um2,4.73867e+06
 trig_top,excepted_endpoints,12306
 trig_top,exceptions,17
-trig_top,hold_slack_ns,0.09172
+trig_top,hold_slack_ns,0.088264
 trig_top,max_delays_ns,66.4
 trig_top,period_ns,6.4
-trig_top,power_mw,152.327
-trig_top,setup_slack_ns,0.116954
+trig_top,power_mw,153.187
+trig_top,setup_slack_ns,0.296726
 trig_top,synth_cells,12570
 trig_top,timed_endpoints,31130
-trig_top,wire_length_um,2.68773e+06
+trig_top,wire_length_um,2.69585e+06
