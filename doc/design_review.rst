@@ -179,7 +179,8 @@ State at the release
 
 Each finding has a test in the repository. The bench runs are those of the top's bench, which
 sign-off runs at both levels in its bench check. The last whole sign-off of release 1.0 is run M5
-(a95dc68), and that of release 1.1 is run M7.
+(a95dc68), that of release 1.1 is run M7, and that of release 2.0 is run M11, ``make signoff`` in a
+clean clone, whose bench check runs every bench run named below on release 2.0's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -193,11 +194,9 @@ sign-off runs at both levels in its bench check. The last whole sign-off of rele
        overwritten, back to back and with a bubble at either of two places, against the model.
      - passes in M5's bench check
    * - R2
-     - ``make scan-tile`` and ``make scan-eco``, the shift through every chain at both levels right
-       after each reset. On release 1.0's top the same shift runs as ``make scan-top-sram-fault``,
-       where every chain passes and the SRAM check fails (case 4). Bench run ``resets_traffic``
-       checks the bypass itself.
-     - both pass in M5 and in M7, and ``resets_traffic`` in their bench checks
+     - ``make scan-tile`` and ``make scan-top``, the shift through every chain at both levels right
+       after each reset. Bench run ``resets_traffic`` checks the bypass itself.
+     - both pass in M5, M7 and M11, and ``resets_traffic`` in their bench checks
    * - R3
      - Bench runs ``resets_apply``, ``resets_table`` and ``resets_counter``. Each reset is asserted
        in every cycle of an apply, a table write and a counter read.
@@ -244,17 +243,38 @@ sign-off runs at both levels in its bench check. The last whole sign-off of rele
        after a core reset's release, during the copy of the configuration.
      - passes in M5's bench check
    * - case 4
-     - ``make scan-eco`` loads every SRAM word, shifts every chain of the ECO's routed top and fails
-       on an enable pin high or unknown in a shift cycle or on a changed word.
-       ``make scan-top-sram-fault`` passes only while release 1.0's top fails it. The patched bench
-       run ``resets_traffic`` raises ``scan_en`` during traffic and a table write and then probes
-       the word, which fails on release 1.0's RTL (``make sim-eco-bad``). ``make equiv-eco``
-       proves the ECO's routed top equal to the patched RTL with ``scan_en`` free.
-     - pass in M7 (release 1.1)
+     - ``make scan-top`` loads every SRAM word, shifts every chain of the routed top and fails on
+       an enable pin high or unknown in a shift cycle or on a changed word.
+       ``make scan-top-sram-bad`` takes a copy of the RTL without the gating
+       (``tests/cases/sram_gating_removed.patch``) to a stitched top and passes only while the
+       shift fails there on the SRAMs alone. Bench run ``resets_traffic`` raises ``scan_en``
+       during traffic and a table write and then probes the word, which fails on that copy
+       (``make sim-sram-bad``).
+     - pass in M7 (release 1.1, then as an ECO) and in M11 (release 2.0, in the RTL). Since
+       release 2.0 no equivalence proof runs with ``scan_en`` free, so the gating is checked by
+       the two simulations alone.
    * - case 5
      - ``make handoff-sta`` compares every hand-off figure with sign-off's within 10 ps, at both
        levels, in both modes and at both corners, and its bad case fails on a broken SDC.
        ``make flat-routed`` and ``make flat-routed-eco`` time the crossings and the skew on the
        new parasitics.
      - pass in M8 (release 1.2), every hand-off figure within 2.5 ps, the skew 0.511 ns
-       (``runs/extraction_views.rst``)
+       (``runs/extraction_views.rst``), and in M11 (release 2.0)
+   * - case 6
+     - ``make check-final-trig_tile`` holds the routed tile to 56% within 3 points, and
+       ``make check-bad-outline`` still fails on a die one site wider.
+     - pass in M11 at 56.3%
+   * - case 7
+     - Sign-off's power check with the project's goals on ``power_mw``: the tile at most 25.29 mW
+       and the block at most 159.47 mW on the workload window (``runs/power_2_0.rst``).
+     - pass in T9 and T11 (20.99 and 153.19 mW) and in M11
+   * - case 8
+     - The layer settings give resistance and capacitance together (``flow/load.tcl``). No check
+       runs the flow under OpenROAD itself, so this rests on reading the settings.
+     - not tested by a run
+   * - case 9
+     - The control unit's bench asserts a fabric reset in each cycle of an apply and checks the
+       whole new set and one window clear once the drain has begun, the old set before it, and
+       never a mix. ``make unit-apply-bad`` runs it on a copy whose drain gives up on a dropped
+       command (``tests/cases/apply_drop_aborts.patch``) and passes only when the bench fails.
+     - pass in M11 and in CI

@@ -880,6 +880,11 @@ they hold the logic of the level itself and the effects of synthesizing the unit
      - 4,946
      -
 
+These counts are release 1.x's. Release 2.0 changed the entry compare and the feeders
+(``runs/power_2_0.rst``): synthesis now gives 20,411 cells and 2,340 flip-flops a tile (38
+flip-flops an entry), of which 19,338 are logic cells where release 1.x had 18,297, and 12,570
+cells and 4,946 flip-flops at the top.
+
 An entry takes about 1,000 cells. Its 159 flip-flops hold the stored hit and the compare pipeline,
 and most of its logic is the 32:1 byte select of H, the time and floor differences and the
 threshold compares. The tile adds about 170 cells an entry in its write decode, its four 18-input
@@ -907,8 +912,10 @@ flow, and the floorplan check fails when a built die or core differs from them.
 * The die adds 16 sites (7.68 um) east and west and two rows (7.56 um) north and south.
 
 The routed floorplan check holds each level's utilization within 3 points of its target.
+Release 2.0 kept both outlines. Its tile holds 882 fewer flip-flops in the same core, so its
+target is its own routed figure, 56%, while the top's stays 60%.
 
-.. list-table:: Outline, with the routed utilization of run M5
+.. list-table:: Outline, with the routed utilization of run M10 (release 2.0)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -919,18 +926,18 @@ The routed floorplan check holds each level's utilization within 3 points of its
    * - ``trig_tile``
      - 770.88 x 839.16 um, 0.647 mm2
      - 755.52 x 824.04 um
-     - 65.4% of 622,579 um2 (target 66%)
+     - 56.3% of 622,579 um2 (target 56%; 65.4% in release 1.x)
    * - ``trig_top``
      - 2,755.2 x 1,719.9 um, 4.739 mm2
      - 2,739.84 x 1,704.78 um
-     - 61.2% of 820,836 um2 placeable (target 60%)
+     - 60.5% of 820,836 um2 placeable (target 60%)
 
 The die is well within the 7 mm2 of the die plan.
 
 Pins and edges
 --------------
 
-In the layout of run M5 the top has 477 signal pins and the tile 394. Pins on the west and east
+In the layouts of runs M5 and M10 the top has 477 signal pins and the tile 394. Pins on the west and east
 edges sit on Metal3 and Metal5, at least 0.84 um apart, and pins on the north and south edges on
 Metal2 and Metal4, at least 0.96 um apart. The integration notes give the top's pin positions.
 

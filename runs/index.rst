@@ -648,8 +648,88 @@ until the clock tree is built the clocks are ideal. Area is the die area.
      - n/a
      - 0
      - 40 of 40 steps in 27.5 min, with an empty home folder
+   * - C11
+     - 9a89fc8
+     - trig_tile, trig_top
+     - CI, ECO level off main
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 31 of 31 steps in 25.6 min; release 1.1 function laid out from ``rtl/``
+   * - B1
+     - 443407d
+     - trig_tile, trig_top_eco
+     - power on the workload window
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release 1.2 baseline: tile 31.62 mW, top without tiles 72.86 mW, block 199.34 mW
+   * - P1
+     - 32db308
+     - trig_tile
+     - layout and power, trial
+     - +0.275 (router)
+     - 0
+     - +0.121 (router)
+     - n/a
+     - n/a
+     - new entry compare: tile 21.34 mW on the window
+   * - P2
+     - bfec487
+     - trig_tile, trig_top
+     - layout and power, trial
+     - +0.323 / +0.377
+     - 0
+     - +0.131 / +0.098
+     - 276 tracks
+     - 0
+     - feeder gates and Metal3 wire figures at placement: top 71.07 mW, 1,300 more repair buffers
+   * - T10a
+     - 30b94b6
+     - trig_top
+     - whole sign-off
+     - -7.852 (shift)
+     - 2,714 (shift)
+     - +0.097
+     - 181 tracks
+     - 0
+     - func +0.234; shift setup missed on a scan_en chain 80 buffers deep; rtl failed on an inferred memory; block 152.84 mW
+   * - X5
+     - 7172767
+     - trig_top
+     - layout and slack, trial
+     - +0.117
+     - 0
+     - +0.092
+     - n/a
+     - n/a
+     - scan_en bounded to 12 ns: shift setup +10.824
+   * - T9
+     - 79d58ba
+     - trig_tile
+     - whole sign-off, --record
+     - +0.402
+     - 0
+     - +0.108
+     - none
+     - 0
+     - SIGNOFF PASS; 20.99 mW; mutants 30 of 30 and 20 of 20
+   * - T10
+     - 7172767
+     - trig_top
+     - whole sign-off, --record
+     - +0.117
+     - 0
+     - +0.092
+     - 181 tracks, open
+     - 0
+     - all but levels pass (the tile run predates the feeder change); block 152.33 mW
    * - K2
-     - 09f4d32
+     - 79d58ba
      - trig_tile, trig_top
      - hand-off folders, cells and tile views 0.1.4
      - +0.080 (tile), +0.049 (top)
@@ -657,7 +737,57 @@ until the clock tree is built the clocks are ideal. Area is the die area.
      - +0.047 (tile), +0.066 (top)
      - n/a
      - n/a
-     - release 2.0's layouts; top's shift setup -8.737 (-7.855 with 0.1.3 cells), from scan_en
+     - trial layout before the scan_en bound; top's shift setup -8.737 (-7.855 with 0.1.3 cells), from scan_en
+   * - M10
+     - b2a5af8
+     - trig_tile, trig_top
+     - make signoff, clean clone
+     - +0.117
+     - 0
+     - +0.092
+     - 181 tracks, open
+     - 0 (router and KLayout)
+     - SIGNOFF PASS at both levels; 10 of 11 own steps, flat-routed failed on 0.664 ns of skew
+   * - X6
+     - bd85fa1
+     - trig_top
+     - layout and flat timing, trial
+     - +0.296 (flow)
+     - 0
+     - +0.089 (flow)
+     - n/a
+     - n/a
+     - tree held to 0.15 ns: skew 0.419 ns slow, 0.179 ns fast
+   * - T11
+     - bd85fa1
+     - trig_top
+     - whole sign-off, --record
+     - +0.297
+     - 0
+     - +0.088
+     - open
+     - 0
+     - SIGNOFF PASS on X6's layout with M10's tile run; block 153.19 mW
+   * - K3
+     - b2a5af8
+     - trig_tile, trig_top
+     - hand-off folders, cells and tile views 0.1.4
+     - +0.080 (tile), -0.132 (top)
+     - n/a
+     - +0.047 (tile), +0.037 (top)
+     - n/a
+     - n/a
+     - M10's layout; the top misses setup at 0.1.4 on a feeder capture path with two hold cells
+   * - K4
+     - ba059b7
+     - trig_tile, trig_top
+     - hand-off folders, cells and tile views 0.1.4
+     - +0.080 (tile), +0.224 (top)
+     - n/a
+     - +0.047 (tile), +0.045 (top)
+     - n/a
+     - n/a
+     - M11's layout, the release; every figure positive at 0.1.4
 
 .. [#] S1 is the trial synthesis of the working tree before the RTL was first committed
    (``synth_trial.rst``). Its slack is the synthesis tool's own estimate with estimated
@@ -811,3 +941,16 @@ equal M8's line for line. L4 is the release run of the ECO on M9's build
 
 C10 rehearsed CI at ``1477b8b``, which records M9 and L4, in a clean clone with an empty home
 folder: all 40 steps passed in 27.5 minutes, ``flat-bad`` and ``handoff-sta-bad`` among them.
+
+C11 ran ``make ci`` at ``9a89fc8``, the first commit without release 1.1's ECO level, with
+``rtl/`` holding release 1.1's function: 31 of 31 steps passed in 25.6 minutes.
+
+Release 2.0's runs are recorded in ``power_2_0.rst`` and ``kit_cells_K2.rst``. B1 timed release
+1.2's build with sign-off's power check on the workload's sustained window. P1 and P2 were trial
+layouts of the new compare and of the feeder gates, T9 the tile's whole sign-off with
+``--record``, and T10a the top's first whole sign-off, which failed on a ``scan_en`` buffer
+chain and on an inferred memory. X5 bounded ``scan_en``, and T10 recorded the top. M10 rebuilt
+both levels from a clean clone and signed them off, but its flat timing found 0.664 ns of core
+skew. X6 held the top's tree to 0.15 ns of skew, T11 recorded the top on that layout, and M11
+rebuilt release 2.0 from a clean clone. K2 to K4 timed the hand-off folders with the kit's 0.1.4
+cells, K2 on a trial layout, K3 on M10's and K4 on M11's.

@@ -5,8 +5,79 @@ The block is closed and signed off with the flow platform's copy of the kit's ce
 (revision 0.1.3). The kit's ``libs.ref`` copy is revision 0.1.4, with other delay tables, and a
 chip team may well time the block with it. Run K1 measured the difference on release 1.2's
 layouts, but the top still read the tile's hand-off views, which were written with 0.1.3 cells, so
-its top figures mixed the two revisions. Run K2 repeats the comparison on release 2.0's routed
-layouts at ``09f4d32``, with the tile's views written again at 0.1.4.
+its top figures mixed the two revisions. Run K2 repeats the comparison on the routed
+layouts of ``79d58ba``, with the tile's views written again at 0.1.4, and K3 and K4 on the layouts that were signed off.
+
+Runs K3 and K4 on release 2.0's sign-off layouts
+------------------------------------------------
+
+K2 ran before the layout constraints bounded ``scan_en`` (``7172767``), so its top missed shift
+setup with either revision. K3 repeated both columns on the build of run M10 (``b2a5af8``) and K4
+on that of run M11 (``ba059b7``), the released layout, whose top tree is held to 0.15 ns of skew.
+Neither ran a layout stage again. The 0.1.3 column is the sign-off figure of the same run, and
+``make handoff-sta`` on the same build gave it within 2 ps.
+
+.. list-table:: Runs K3 and K4, worst slack in ns
+   :header-rows: 1
+
+   * - level
+     - mode
+     - check
+     - K3, 0.1.3
+     - K3, 0.1.4
+     - K4, 0.1.3
+     - K4, 0.1.4
+   * - ``trig_tile``
+     - func
+     - setup, slow
+     - +0.402
+     - +0.080
+     - +0.402
+     - +0.080
+   * - ``trig_tile``
+     - func and shift
+     - hold, fast
+     - +0.108
+     - +0.047
+     - +0.108
+     - +0.047
+   * - ``trig_tile``
+     - shift
+     - setup, slow
+     - +15.706
+     - +15.431
+     - +15.706
+     - +15.431
+   * - ``trig_top``
+     - func
+     - setup, slow
+     - +0.117
+     - -0.132
+     - +0.297
+     - +0.224
+   * - ``trig_top``
+     - func and shift
+     - hold, fast
+     - +0.092
+     - +0.037
+     - +0.088
+     - +0.045
+   * - ``trig_top``
+     - shift
+     - setup, slow
+     - +9.679
+     - +9.355
+     - +10.548
+     - +10.332
+
+On M10's layout the top missed setup by 0.132 ns with the 0.1.4 cells, on the path from the
+feeder's capture register ``u_feeder0.capture_data[54]`` to the merge's ``issue_time[10]``. That
+path carried two hold cells (0.48 ns) on the capture register's output, which it shares with the
+spare head entries, clocked since release 2.0 through their own gates, and the tree had spent its
+skew limit on purpose there. On the released layout (K4) every figure keeps a positive margin at
+0.1.4 too: the top +0.224 ns of setup, against +0.188 ns for release 1.2 (K1), and the tile
++0.080 ns, as in K2 and K3. The block is signed off with revision 0.1.3, and a chip flow must time
+it with that revision.
 
 How it was run
 --------------

@@ -113,14 +113,20 @@ Trials and faults found on the way
   constraints left ``scan_en``'s setup unchecked, and repair had chained its buffers 80 deep
   (26.7 ns, against 45 deep in release 1.2). A 12 ns bound to the core flops took the shift mode
   to +10.8 ns in trial X5, with the functional figures within 0.1 ns.
+* M10, the first ``make signoff`` of these layouts, passed sign-off at both levels but failed
+  the project's flat timing: the core skew across tiles and top was 0.664 ns at the slow corner,
+  over 0.6 ns. With a limit of 0.25 ns the top's tree had spent its limit on skew on purpose and
+  clocked the feeders' gated input registers 0.66 ns after the tiles' earliest flops. Held to
+  0.15 ns, as the tile is, trial X6 gave 0.419 ns and the top's setup rose from +0.117 to
+  +0.297 ns. T11 is the top's whole sign-off on that layout.
 * T10a's ``rtl`` check could not read the feeder, whose two spare entries in one array, each on
   its own gated clock, read as a memory. Each entry is now a register of its own.
 
 Result
 ------
 
-T9 (tile) and T10 (top) are the whole sign-off runs of the layouts of release 2.0, on the same
-window as B1. Both levels use sign-off's power figure at the typical corner.
+T9 (tile) and T11 (top) are the whole sign-off runs of the layouts of release 2.0, on the same
+window as B1, and M11 repeated them from a clean clone. Both levels use sign-off's power figure at the typical corner.
 
 .. list-table:: Tile, each of four
    :header-rows: 1
@@ -161,7 +167,7 @@ window as B1. Both levels use sign-off's power figure at the typical corner.
 
    * - class or unit
      - B1 (mW)
-     - T10 (mW)
+     - T11 (mW)
    * - table SRAMs
      - 24.64
      - 24.64
@@ -170,28 +176,28 @@ window as B1. Both levels use sign-off's power figure at the typical corner.
      - 5.05
    * - flops, feeders
      - 8.33
-     - 4.81
+     - 4.82
    * - flops, hub
      - 7.21
-     - 6.99
+     - 6.70
    * - flops, table
      - 4.25
-     - 4.15
+     - 3.98
    * - flops, all other units
      - 6.79
-     - 6.79
+     - 6.80
    * - clock tree
      - 8.05
-     - 6.98
+     - 7.57
    * - logic
      - 8.47
-     - 8.82
+     - 9.55
    * - clock gates
      - 0.06
      - 0.12
    * - top without the tiles
      - 72.86
-     - 68.35
+     - 69.21
 
 .. list-table:: Block
    :header-rows: 1
@@ -204,21 +210,21 @@ window as B1. Both levels use sign-off's power figure at the typical corner.
      - 20.99 mW (T9)
    * - top with its four tiles (``power_mw``)
      - 199.34 mW (sum)
-     - 152.33 mW (T10)
+     - 153.19 mW (T11)
    * - against release 1.2
      - 1.00
-     - 0.764, goal 0.80
+     - 0.768, goal 0.80
 
 The tile's flops fell by 41% and its clock tree by half, since the tree now has 637 buffers for
 2,340 sinks where it had 933 for 3,222, with most leaves at the fanout limit of 8. The tile's
 logic stayed level: the wider E1 cone added cells, and the compare's results now switch fewer
-register inputs. At the top the feeder gates saved 3.5 mW of flops and about 1 mW of clock tree.
+register inputs. At the top the feeder gates saved 3.5 mW of flops and 0.5 mW of clock tree,
+while the top's logic rose by 1.1 mW.
 The SRAMs did not change, and the table's four, read together for each hit, are now the largest
 single item (24.6 mW, 16% of the block).
 
-Timing held at both levels: the tile has +0.402 ns of setup and +0.108 ns of hold, the top +0.117
-ns and +0.092 ns, and the shift mode +10.8 ns at the top. The top's setup margin is less than
-release 1.2's +0.273 ns.
+Timing held at both levels: the tile has +0.402 ns of setup and +0.108 ns of hold, and the top
++0.297 ns and +0.088 ns, against release 1.2's +0.273 ns and +0.089 ns.
 
 Not checked
 -----------

@@ -9,87 +9,77 @@ programmed majority. The design is one top level (`trig_top`, with 12 SRAMs) and
 
 ![trig_top after routing](runs/trig_top_routed.png)
 
-Both levels are signed off at their targets on the frozen outline, in three releases. Release
-1.0 is the layout of run M5. Release 1.1 is a functional ECO on release 1.0's routed top that
-holds every SRAM idle while the scan chains shift, with the tile, the outline, the pins, the
-placed cells and the clock tree unchanged. Release 1.2 keeps both layouts and times the tile's
-views, the flat claim loop and the hand-off on parasitics that equal sign-off's extraction. Run
-M9, `make signoff` in a clean clone at commit fbeceaa with an empty build folder, rebuilt both
-layouts byte for byte and gave SIGNOFF PASS at `trig_tile`, `trig_top` and `trig_top_eco`. Every
-own check that it runs passed, among them the flat timing across the hierarchy with 0.511 ns of
-core skew against 0.6 ns and the hand-off timing within 2.5 ps of sign-off's
-(`runs/signoff_M9.txt`). The top's global route still leaves 272 tracks over its adjusted
-capacity at the mouths of the two table strips, down from 3,293, after the attempts in
-`runs/congestion_top.rst`, and detailed routing is clean there. That item stays open in
-`signoff/pending`.
+Release 2.0 is the current design. It keeps release 1.1's function, clock, outline, pins and
+SRAMs, and draws 23.2% less power than release 1.2 on the sustained part of the bench's
+workload: 153.2 mW for the block against 199.3 mW. The window tile's compare registers were cut
+to 38 flip-flops an entry, the feeders' data registers got clock gates, and both levels were laid
+out anew on the resistance that sign-off extracts. Run M11, `make signoff` in a clean clone at
+commit ba059b7 with an empty build folder, gave SIGNOFF PASS at `trig_tile` and `trig_top`, and
+all 11 of its own steps passed, among them the flat timing across the hierarchy with 0.419 ns of
+core skew against 0.6 ns (`runs/signoff_M11.txt`). The release runs L5 and L6 gave «L56».
+Releases 1.0 to 1.2 stay buildable at their own commits, as their sections below say. The top's
+global route still leaves tracks over its adjusted capacity at the mouths of the two table
+strips, detailed routing is clean there, and that item stays open in `signoff/pending`.
 
 ## Targets and measured results
 
 Timing figures are sign-off's, on extracted parasitics with propagated clocks, 5% OCV and the
 locked uncertainty, unless the row names another check. Run names refer to `runs/index.rst`.
-M5 is the `make signoff` run at a95dc68, whose layout is that of G4 (top) and R4 (tile). M7 at
-23db732, M8 at 892081b and M9 at fbeceaa rebuilt that layout byte for byte and gave the same
-sign-off figures for release 1.0; the figures of release 1.1's top (`trig_top_eco`) are M7's and
-are given where they differ. The flat timing, SRAM clock and hand-off rows are M8's, on sign-off's
-extraction, and M9 repeated them.
+Every figure is release 2.0's, from run M11, `make signoff` in a clean clone at ba059b7 with an
+empty build folder, unless the row names another run. The figures of earlier releases are in
+their own sections below and in the run records.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| core clock setup, slow corner (1.08 V, 125 C) | 6.4 ns, slack >= 0 | tile +0.316 ns, top +0.273 ns | a95dc68 M5 |
-| hold, fast corner | slack >= 0 | tile +0.114 ns, top +0.089 ns | a95dc68 M5 |
-| claim-loop crossings, flat across the hierarchy | slack >= 0, no exception | all pass at both releases; worst setup +0.291 ns (broadcast into u_tile2), +0.319 ns on the loop (trigger into u_tile2), worst hold +0.316 ns (broadcast into u_tile1) | 892081b M8, fbeceaa M9, `make flat-routed flat-routed-eco` |
-| core skew across tiles and top | <= 0.6 ns | 0.511 ns slow (0.510 in release 1.1), 0.206 ns fast; 0.484 ns on the router's extraction (M5) | 892081b M8, fbeceaa M9, `make flat-routed flat-routed-eco` |
-| SRAM clock pins against their read-capture flops | not late | every SRAM ahead at both releases, the closest by 0.024 ns | 892081b M8, fbeceaa M9, `extracted/6_final.clock.rpt` |
-| throughput | 1.0 hit per cycle | 1.0 (`bench_hits_per_cycle`) | a95dc68 M5 |
-| latency, merge output to east pins | <= 16 cycles | 12 to 13 cycles | a95dc68 M5, `make unit` |
-| static IR drop, tile share | <= 1% | 0.128% (VSS), 0.075% (VDD) | a95dc68 M5 |
-| static IR drop, top share | <= 2% | 0.214% (VSS), 0.203% (VDD) | a95dc68 M5 |
-| static IR drop, tile and top together | <= 3% | 0.342% (VSS), 0.278% (VDD) | a95dc68 M5, `make ir-total` |
-| outline, tile | 646,800 to 647,000 um2 (from 66%) | 770.88 x 839.16 um die (646,887 um2), core 755.52 x 824.04 um | a95dc68 M5, `goals` and `make check-final-trig_tile` |
-| outline, top | 4,738,500 to 4,738,800 um2 (from 60%), within 7 mm2 | 2755.2 x 1719.9 um die (4,738,668 um2), core 2739.84 x 1704.78 um | a95dc68 M5, `goals` and `make check-final-trig_top` |
-| tile utilization, routed | 66% | 65.4% | a95dc68 M5, `make check-final-trig_tile` |
-| top utilization, routed (placeable area) | 60% | 61.2% | a95dc68 M5, `make check-final-trig_top` |
-| global-route overflow | none | tile none; top 272 tracks on 199 gcell edges, 312 after the repairs, at the table strips' mouths (open) | a95dc68 M5, `5_route.log` |
-| scan chains | one domain, about 1,000 flops at most | tile 4 chains of up to 806 flops; top 24 chains (16 through the tiles) of up to 662 | a95dc68 M5, `make check-final-*` |
-| scan shift after each reset, both levels | every chain returns its pattern | pass | 23db732 M7, `make scan-tile scan-eco` |
-| SRAMs in scan shift | no enable high, no word changed | release 1.1: enables low in all 1,677 shift cycles, 0 of 2,304 words changed; release 1.0: never all low, 1,773 words changed | 23db732 M7, `make scan-eco scan-top-sram-fault` |
-| ECO of release 1.1 | 20 cells added, none moved, at most 120 nets rerouted (from the patch) | 20 added, 0 moved, removed or resized, 61 nets rerouted; ports, pins, outline, placement and clock tree unchanged | 23db732 M7, `frozen` and `goals` |
-| top setup and hold after the ECO | hold >= +0.05 ns, setup within 20 ps of release 1.0 | setup +0.273 ns, hold +0.089 ns (unchanged); shift-mode setup +1.775 ns (+2.139 before), on the new scan_en paths | 23db732 M7 |
-| no unknown control output after reset | none | pass | a95dc68 M5, `make xcheck` |
-| routed netlists equal to the RTL | proved | both register by register, the top's 36 bits that reset to 1 paired with their complement (`tools/README.rst`) | a95dc68 M5, `make equiv-routed-*` |
-| release 1.1's routed top equal to its RTL | proved | register by register against the patched RTL with scan_en free, and against release 1.0's RTL with scan_en low | 23db732 M7, `make equiv-eco equiv-eco-func` |
-| hand-off timing | within 10 ps of sign-off, read without sign-off's SDC procedures | the hand-off SDCs name each clock's reference pin; timed from the hand-off folders alone, every figure of both levels, both modes and both corners within 2.5 ps of sign-off's | 892081b M8, fbeceaa M9, `make handoff-sta` |
-| parasitics of the views, flat timing and hand-off | sign-off's extraction | OpenROAD's extractor on the final DEF; its SPEF equals sign-off's line for line at the tile and the top | 1cdedf7 Q1, 892081b M8, fbeceaa M9 |
-| tile cells (first synthesis) | about 26,000 planned | 19,843 at TILE_ENTRIES = 18, about 1,185 an entry; the plan is corrected to this | cea5058 S2 |
-| top cells (synthesis) | about 24,000 planned | 13,622 with the tiles as macros; the plan is corrected to this | a95dc68 M5 |
-| DRC, LVS, antennas, routing | clean | clean at both levels; the top's sign-off DRC without the kit's extra rules | a95dc68 M5 |
-| DRC with the kit's extra rules, top | no marker | sign-off's drc passes at both releases; the deck's log counts 4 Metal3-area markers that exist only in sign-off's black-box view of the tiles, not in the GDS (see below) | a95dc68 X3, 23db732 X4 |
-| antennas across the tile edges (kit deck, diodes only count) | no marker | 0 markers on the top's GDS | a95dc68 A2 |
-| power, workload | | tile 23.2 mW, top 141.4 mW with its tiles | a95dc68 M5 |
-| mutants caught, all / control | 85% / 70% | tile 100% / 100%; top 90% / 95%, release 1.1's top 93% / 95%; four survivors that no legal stimulus at the ports can show (`runs/mutants_top.rst`) | 3c1576d U1, U2; fbeceaa M9 |
-| lines / branches covered | 90% | tile 100% / 100%, top 100% / 99.6% | a95dc68 M5 |
+| core clock setup, slow corner (1.08 V, 125 C) | 6.4 ns, slack >= 0 | tile +0.402 ns, top +0.297 ns | ba059b7 M11 |
+| hold, fast corner | slack >= 0 | tile +0.108 ns, top +0.088 ns | ba059b7 M11 |
+| shift mode setup, slow corner | 40 ns, slack >= 0 | tile +15.706 ns, top +10.548 ns (from `scan_en`) | ba059b7 M11 |
+| claim-loop crossings, flat across the hierarchy | slack >= 0, no exception | all pass; worst setup +0.515 ns (configuration into u_tile1), +0.785 ns on the loop (trigger into u_tile2), worst hold +0.369 ns (broadcast into u_tile3) | ba059b7 M11, `make flat-routed` |
+| core skew across tiles and top | <= 0.6 ns | 0.419 ns slow, 0.179 ns fast | ba059b7 M11, `make flat-routed` |
+| SRAM clock pins against their read-capture flops | not late | every SRAM ahead, the closest by 0.137 ns | ba059b7 M11, `extracted/6_final.clock.rpt` |
+| throughput | 1.0 hit per cycle | 1.0 (`bench_hits_per_cycle`) | ba059b7 M11 |
+| latency, merge output to east pins | <= 16 cycles | 12 to 13 cycles | ba059b7 M11, `make unit` |
+| workload power, block (top with its four tiles) | at most 0.80 of release 1.2's 199.34 mW (goal 159.47 mW) | 153.19 mW (0.768) | ba059b7 M11 |
+| workload power, tile | at most 25.29 mW (goal) | 20.99 mW, from 31.62 | ba059b7 M11 |
+| static IR drop, tile share | <= 1% | 0.139% (VSS), 0.087% (VDD) | ba059b7 M11 |
+| static IR drop, top share | <= 2% | 0.274% (VDD), 0.222% (VSS) | ba059b7 M11 |
+| static IR drop, tile and top together | <= 3% | 0.360% (VDD), 0.360% (VSS) | ba059b7 M11, `make ir-total` |
+| outline, tile | 646,800 to 647,000 um2 (from 66%) | 770.88 x 839.16 um die (646,892 um2), core 755.52 x 824.04 um, unchanged since release 1.0 | ba059b7 M11, `goals` |
+| outline, top | 4,738,500 to 4,738,800 um2 (from 60%), within 7 mm2 | 2755.2 x 1719.9 um die (4,738,668 um2), core 2739.84 x 1704.78 um, unchanged | ba059b7 M11, `goals` |
+| tile utilization, routed | 56% on the kept outline (66% at the freeze) | 56.3% | ba059b7 M11, `make check-final-trig_tile` |
+| top utilization, routed (placeable area) | 60% | 62.2% | ba059b7 M11, `make check-final-trig_top` |
+| global-route overflow | none | tile none; top 181 tracks on 170 gcell edges, 207 after the repairs, most at the table strips' mouths (open) | ba059b7 M11, `5_route.log` |
+| scan chains | one domain, about 1,000 flops at most | tile 4 chains of 585 flops; top 24 chains (16 through the tiles) of up to 662 | ba059b7 M11, `make check-final-*` |
+| scan shift after each reset, both levels, SRAMs idle | every chain returns its pattern; no SRAM enable high, no word changed | tile 4 of 4 chains after two core resets; top 24 of 24 after the core, the fabric and both resets, every SRAM enable low in every shift cycle and 0 of 2,304 words changed | ba059b7 M11, `make scan-tile scan-top` |
+| no unknown control output after reset | none | pass | ba059b7 M11, `make xcheck` |
+| routed netlists equal to the RTL | proved | both register by register, the top's bits that reset to 1 paired with their complement (`tools/README.rst`) | ba059b7 M11, `make equiv-routed-*` |
+| hand-off timing | within 10 ps of sign-off, read without sign-off's SDC procedures | the hand-off SDCs name each clock's reference pin; timed from the hand-off folders alone, every figure of both levels, both modes and both corners within 1.9 ps of sign-off's | ba059b7 M11, `make handoff-sta` |
+| DRC, LVS, antennas, routing | clean | clean at both levels; the top's sign-off DRC without the kit's extra rules | ba059b7 M11 |
+| mutants caught, all / control | 85% / 70% | tile 100% / 100%, top 93% / 95%; three survivors that no legal stimulus at the ports can show (`runs/mutants_top.rst`) | ba059b7 M11 |
+| lines / branches covered | 90% | tile 100% / 100%, top 100% / 99.6% | ba059b7 M11 |
+| tile cells (synthesis) | about 26,000 planned | 20,411 at TILE_ENTRIES = 18, 2,340 flops | ba059b7 M11 |
+| top cells (synthesis) | about 24,000 planned | 12,570 with the tiles as macros, 4,946 flops | ba059b7 M11 |
 
 The cell counts lie far below the planned 26,000 a tile and 24,000 at the top, because an entry
-synthesizes to about 1,000 cells and the queue, the largest top unit, to about 3,000; the
-specification gives the figures by unit, and no logic was added to reach a size. The one branch
-left uncovered at the top (`rtl/trig_core_ctrl.sv`, line 173) is the control start state waiting
-for a busy copy crossing, which no reset of legal length can leave behind; an exclusion by that
-line would also drop the branch beside it, which the bench does reach, so the miss stands.
+synthesizes to about 1,000 cells and the queue, the largest top unit, to about 3,000. The
+specification gives the figures by unit, and no logic was added to reach a size. The tile's
+utilization fell from 65.4% to 56.3% when release 2.0 took 882 flops out of it, and the outline
+was kept, as the job required. The one branch left uncovered at the top
+(`rtl/trig_core_ctrl.sv`, line 173) is the control start state waiting for a busy copy crossing,
+which no reset of legal length can leave behind. An exclusion by that line would also drop the
+branch beside it, which the bench does reach, so the miss stands.
 
-The kit's extra DRC rules take over an hour at the top, so the top's sign-off configurations
-leave them out, as a release run does for a design of this size; they pass in the tile's runs.
-X3 (release 1.0) and X4 (release 1.1) turned them on in a scratch copy of the configuration and
-ran sign-off's drc check alone on the top's GDS; the check passed both times. One of the deck's
-six parts logged 4 markers of the Metal3 minimum area inside `u_tile0` and `u_tile2`. They are
-Via2 and Via3 pads that sign-off's reduced view of the black-box tiles keeps without the wires
-under them; the same rules on the flat GDS, on the tile in every orientation and on windows cut
-from the top's GDS find none (`runs/metal3_markers.rst`). The tile's
-abstract carries no antenna values, so run A2 ran the kit's antenna deck on M5's top GDS with only
-real diodes counted as protection, and found no marker (`runs/antenna_trig_top_A2.txt`).
+The kit's extra DRC rules take over an hour at the top, so the top's sign-off configuration
+leaves them out, as a release run does for a design of this size. They pass in the tile's runs.
+On release 1.0's and 1.1's tops they were run alone (X3, X4) and passed, and the four Metal3 area
+markers that the deck logged are explained in `runs/metal3_markers.rst`. They were not run on
+release 2.0's top, and neither was the antenna deck with only real diodes counted (A2).
 
 ## Release 1.0
 
-Release 1.0 is commit 305e153. Run M6, `make signoff` in a clean clone at that commit, rebuilt
+Release 1.0 is commit 305e153. It rebuilds with `make signoff` in a clean clone of that commit
+with an empty build folder (run M6). Run M9, the same command at fbeceaa (release 1.2), is the
+last run that rebuilt its layout, byte for byte. Run M6, `make signoff` in a clean clone at that commit, rebuilt
 both levels to the layout of M5, byte for byte, gave SIGNOFF PASS at both levels and passed every
 own check (`runs/signoff_M6.txt`). The release runs L1 (tile) and L2 (top), `signoff run
 signoff/NAME.toml --release` on M6's build, both gave SIGNOFF PASS with nothing open at either
@@ -114,7 +104,10 @@ sign-off's SDC procedures, so their checksums differ from M6's list. Every other
 
 ## Release 1.1
 
-Release 1.1 is commit 23db732, which run M7 built and signed off. The commits after it, up to
+Release 1.1 is commit 23db732, which run M7 built and signed off with `make signoff` in a clean
+clone of that commit. Run M9 at fbeceaa (release 1.2) is the last run that rebuilt its layout,
+byte for byte. Its ECO level left main with release 2.0, which folds the RTL change into `rtl/`;
+the files named below are those of its own commit. The commits after it, up to
 the one that carries this section, change only the hand-off timing check's handling of a missing
 sign-off report, comments, run records and documents. Release 1.1 changes three things against
 release 1.0.
@@ -155,7 +148,8 @@ The full lists are in `runs/signoff_M7.txt`. Still open in release 1.1:
 
 ## Release 1.2
 
-Release 1.2 is commit fbeceaa. Its layouts are those of releases 1.0 and 1.1, and runs M8 and M9
+Release 1.2 is commit fbeceaa, rebuilt by `make signoff` in a clean clone of that commit (run
+M9, the last run that did). Its layouts are those of releases 1.0 and 1.1, and runs M8 and M9
 rebuilt every GDS byte for byte:
 
 | level | file | SHA-256 |
@@ -197,6 +191,57 @@ which stand beside the new ones. Sign-off's `rtl` check notes that a few of its 
 rest on 20,000 random cycles and not on a proof (7 of 9,676 at the tile, 2 and 1 of 20,037 at the
 two tops). The project's own equivalence steps prove the routed netlists equal to the RTL in full
 (`runs/signoff_M9.txt`).
+
+## Release 2.0
+
+Release 2.0 is commit ba059b7, which run M11 built from a clean clone with `make signoff` and
+signed off at both levels. It keeps release 1.1's function, clock, outline, pins, SRAMs and
+`TILE_ENTRIES` = 18, and draws 0.768 of release 1.2's power on the sustained part of the bench's
+workload (`[power]` from `workload_start_ns` to `workload_end_ns`, 53.4 to 82.0 us of the 93 us
+run). The record is `runs/power_2_0.rst`, with the analysis that came before the RTL, the trial
+runs and the before-and-after figures by unit and class.
+
+| part | release 1.2 (B1) | release 2.0 (M11) |
+|---|---|---|
+| tile, each of four | 31.62 mW | 20.99 mW |
+| top without the tiles | 72.86 mW | 69.21 mW |
+| block | 199.34 mW | 153.19 mW |
+
+What changed:
+
+* Every window entry tests the whole pair in the cycle before E1, so E1 holds the threshold,
+  the low bits of \|dt\| and one flag, and E2 and E3 one bit each: 38 flops an entry where there
+  were 87. Every result lands in the same cycle as before, and the model and the bench did not
+  change. The tile has 2,340 flops instead of 3,222, and its clock tree 637 buffers instead of 933.
+* Each feeder's input data register and its two spare head entries load through clock gates.
+* The SRAM idle rule of release 1.1 is part of `rtl/`, and the ECO level left main. The bench is
+  the locked one, release 1.1's with its shift phase.
+* The layout stages use the technology LEF's wire and via resistance, which sign-off's extraction
+  reads, in place of the platform's 2 ohm vias. The layout constraints bound `scan_en`'s delay to
+  the core flops, which repair had chained 80 buffers deep.
+* The tile's floorplan check holds it to 56%, its figure on the kept outline.
+* The design review of the power plan found four cases (`doc/design_review.rst`, cases 6 to 9),
+  among them an apply cut by a fabric reset, which always completed although the specification
+  said otherwise. The specification now says what the RTL does, and the control unit's bench
+  checks it, with a bad input that must fail.
+
+«M11 results paragraph»
+
+| level | file | SHA-256 |
+|---|---|---|
+| trig_tile | trig_tile.gds | 2ee55c4d82ea9fa5ffe4767c7689976e03e925cdeead907f852963653699a25e |
+| trig_top | trig_top.gds | b9906c8b54ea35ca60939ace7e30327de398476e43540bb8709ce8cd0b13852c |
+
+Still open in release 2.0:
+
+* `top_global_overflow`: 181 tracks over the adjusted capacity at the first global route, most at
+  the table strips' mouths. Detailed routing is clean.
+* Three mutants of the top survive, the same as in release 1.2 (`runs/mutants_top.rst`).
+* No equivalence proof runs with `scan_en` free, so the SRAM idle rule rests on the gate-level
+  scan check and the bench's shift phase.
+* With the kit's 0.1.4 cells (run K2) every figure keeps a positive margin, «k2», but the block is
+  signed off with revision 0.1.3, which a chip flow must use.
+* The kit's extra DRC rules and the strict antenna deck were not run on release 2.0's top.
 
 ## Building and testing
 
@@ -248,7 +293,10 @@ sign-off's extraction, the views from them and a routed report on them.
 
 Other targets: `make synth`, `make layout`, `make report-trig_top`, `make picture-trig_top`,
 `make congestion-trig_top`, `make unit`, `make sim PLUSARGS=+test=workload`, and
-`make run-trig_top SCRIPT=FILE STAGE=4_cts` to open a saved stage.
+`make run-trig_top SCRIPT=FILE STAGE=4_cts` to open a saved stage. `make handoff-sta-kit-cells`
+and `make handoff-sta-kit-views` time the hand-off folders with the kit's 0.1.4 cells, the second
+with the tile's views written again from those cells (runs K1 to K3). They measure and fail only
+on a session that does not finish.
 
 ## Contents
 
@@ -257,10 +305,9 @@ Other targets: `make synth`, `make layout`, `make report-trig_top`, `make pictur
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | reference model and the self-checking top-level testbench |
 | `tests/` | unit testbenches (`unit/`), the project's own checks (`scan/`, `xcheck/`, `equiv/`, `ir/`, `routed/`, `handoff/`), layout probes (`layout/`) and their inputs (`cases/`) |
-| `eco/` | release 1.1: the RTL and bench patches and the make rules of the ECO |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts, one per stage |
 | `tools/` | tool commands, the synthesis script and tool versions |
-| `signoff/` | sign-off configurations (tile, top and the top's ECO), locked limits and the list of open items |
+| `signoff/` | sign-off configurations of the tile and the top, locked limits and the list of open items |
 | `doc/` | specification, interface, review table and integration notes |
 | `runs/` | run table, run records, pictures and report excerpts |
