@@ -24,19 +24,19 @@ equiv-routed-top:
 	$(call equivalence_routed,trig_top,$(ROUTED_TOP_EQUIV)/files.f,$(ROUTED_TOP_NETLIST),,$(ROUTED_TOP_EQUIV),core_clk fabric_clk,trig_tile)
 	@echo "equiv-routed-top: the routed top equals its RTL, with the tiles as black boxes"
 
-# The first NAND2 that drives a flop's D pin becomes an AND2, so that flop loads the
-# complement. The target passes only if the check ends with a difference, or without an answer
+# The first NAND2 or XNOR2 that drives a flop's D pin becomes an AND2 or an XOR2, so that flop
+# loads the complement. The target passes only if the check ends with a difference, or without an answer
 # but with the changed cell named as the cause.
 BAD_LINE = awk 'FNR == NR { if (/^ sg13g2_sdfrbpq_/) flop = 1; \
 	if (flop && match($$0, /\.D\([^)]*\)/)) { data[substr($$0, RSTART + 3, RLENGTH - 4)] = 1; flop = 0 }; next } \
-	/^ sg13g2_nand2_1 / && match($$0, /\.Y\([^)]*\)/) && (substr($$0, RSTART + 3, RLENGTH - 4) in data) { print FNR; exit }'
+	/^ sg13g2_(nand2|xnor2)_1 / && match($$0, /\.Y\([^)]*\)/) && (substr($$0, RSTART + 3, RLENGTH - 4) in data) { print FNR; exit }'
 
 equiv-routed-bad:
 	mkdir -p $(ROUTED_BAD_EQUIV)/changed
 	printf '%s\n' $(TILE_RTL) > $(ROUTED_BAD_EQUIV)/files.f
 	line=$$($(BAD_LINE) $(ROUTED_TILE_NETLIST) $(ROUTED_TILE_NETLIST)); \
-	test -n "$$line" || { echo "equiv-routed-bad: no NAND2 drives a flop's D pin"; exit 1; }; \
-	sed "$${line}{s/sg13g2_nand2_1/sg13g2_and2_1/;s/\.Y(/.X(/}" $(ROUTED_TILE_NETLIST) > $(ROUTED_BAD_EQUIV)/changed/trig_tile.v
+	test -n "$$line" || { echo "equiv-routed-bad: no NAND2 or XNOR2 drives a flop's D pin"; exit 1; }; \
+	sed "$${line}{s/sg13g2_nand2_1/sg13g2_and2_1/;s/sg13g2_xnor2_1/sg13g2_xor2_1/;s/\.Y(/.X(/}" $(ROUTED_TILE_NETLIST) > $(ROUTED_BAD_EQUIV)/changed/trig_tile.v
 	diff $(ROUTED_TILE_NETLIST) $(ROUTED_BAD_EQUIV)/changed/trig_tile.v | grep '^[<>]' || true
 	test "$$(diff $(ROUTED_TILE_NETLIST) $(ROUTED_BAD_EQUIV)/changed/trig_tile.v | grep -c '^>')" -eq 1
 	cell=$$(sed -n "$$($(BAD_LINE) $(ROUTED_TILE_NETLIST) $(ROUTED_TILE_NETLIST))p" $(ROUTED_TILE_NETLIST) | awk '{ print $$2 }'); \

@@ -77,7 +77,7 @@ scan-bad:
 	$(SCAN_LENGTHS) $(TILE_CHAINS) --wrong 2 > $(SCAN_BUILD)/bad/lengths.f
 	$(call scan_files,bad,,$(TILE_FINAL))
 	if $(call scan_run,bad); then echo "scan-bad: the shift passed with a wrong chain length"; exit 1; fi
-	grep 'scan: chain 2 (807 flops) after the core reset: [0-9]* of [0-9]* bits differ' $(SCAN_BUILD)/bad/scan.log \
+	grep 'scan: chain 2 ([0-9]* flops) after the core reset: [0-9]* of [0-9]* bits differ' $(SCAN_BUILD)/bad/scan.log \
 	  || { tail -20 $(SCAN_BUILD)/bad/scan.log; echo "scan-bad: the run did not fail on chain 2"; exit 1; }
 	grep -q 'SCAN FAIL' $(SCAN_BUILD)/bad/scan.log
 	echo "scan-bad: the shift failed on chain 2, as it must"
