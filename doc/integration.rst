@@ -13,11 +13,11 @@ Outline and pins
 
 The outline is a rectangle of 2,755.2 x 1,719.9 um (4.739 mm2) within the 7 mm2 of the die plan,
 and it is frozen. The LEF gives it with every pin. The positions below are measured from the die's
-south-west corner in release 2.0's layout (run M10), and every figure in the table is unchanged
+south-west corner in release 2.0's layout (run M11), and every figure in the table is unchanged
 since release 1.0. Pins on the west and east edges lie on Metal3 and Metal5, and pins on the north
 and south edges on Metal2 and Metal4.
 
-.. list-table:: Signal pins in the layout of run M10
+.. list-table:: Signal pins in the layout of run M11
    :header-rows: 1
    :widths: 10 40 8 16 26
 
@@ -78,7 +78,7 @@ places the monitor there and routes to it from the south edge on Metal1 to Metal
 TopMetal1 or TopMetal2 where the block's straps run. The south scan pins end about 820 um west of
 the keep-out.
 
-The floorplan check on the routed design of run M10 found no cell, row, signal wire or supply
+The floorplan check on the routed design of run M11 found no cell, row, signal wire or supply
 shape below TopMetal1 in the keep-out. The abstract leaves the keep-out open on Metal1 to Metal5:
 it obstructs those layers over the rest of the core and TopMetal1 over the whole core, and the
 TopMetal2 straps across the keep-out are pins.
@@ -136,7 +136,7 @@ clock tree to the receivers and the event builder against that arrival. The Libe
 insertion delay as the shortest and longest clock tree path over the input slew. The table takes
 the rising edge.
 
-.. list-table:: Clock arrival after the block's clock pin, release 2.0 (run M10)
+.. list-table:: Clock arrival after the block's clock pin, release 2.0 (run M11)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -145,39 +145,41 @@ the rising edge.
      - typical
      - fast
    * - ``core_clk``, tree paths of the hand-off view at the smallest input slew
-     - 1.952 to 2.615 ns
-     - 1.208 to 1.684 ns
-     - 0.779 to 1.155 ns
+     - 2.087 to 2.506 ns
+     - 1.271 to 1.562 ns
+     - 0.804 to 1.028 ns
    * - ``core_clk``, mean arrival over the block's registers (sign-off)
-     - 2.573 ns
-     - 1.592 ns
-     - 1.031 ns
+     - 2.571 ns
+     - 1.569 ns
+     - 1.001 ns
    * - ``core_clk``, every flip-flop of the tiles and the top (``make flat-routed``)
-     - 2.174 to 2.837 ns
+     - 2.297 to 2.715 ns
      - not timed
-     - 0.887 to 1.214 ns
+     - 0.909 to 1.088 ns
    * - ``fabric_clk``, tree paths of the hand-off view at the smallest input slew
-     - 0.509 to 0.544 ns
-     - 0.332 to 0.370 ns
-     - 0.227 to 0.272 ns
+     - 0.704 to 0.735 ns
+     - 0.452 to 0.474 ns
+     - 0.313 to 0.331 ns
    * - ``fabric_clk``, mean arrival over the block's registers (sign-off)
-     - 0.690 ns
-     - 0.437 ns
-     - 0.293 ns
+     - 0.756 ns
+     - 0.484 ns
+     - 0.335 ns
 
 The skew limit of 0.6 ns on ``core_clk`` is internal to the block. It covers the skew between any
 two flip-flops of the top and the four tiles, because the claim loop runs from the tiles to the hub
-and back in single cycles, and the chip only delivers the clock to the pin. Release 2.0's tree does
-not meet it at the slow corner. The flat timing of run M10 measures 0.664 ns there, from
-``u_tile2/g_entry[8].u_entry.e1_magnitude[13]`` at 2.174 ns to ``u_feeder3.in_data[9]`` at
-2.837 ns, and its skew item fails. At the fast corner the skew is 0.327 ns. Every crossing of the
-claim loop still meets setup and hold on these arrivals in the same run. The two ends of a crossing
-lie at most 0.425 ns apart (broadcast into ``u_tile2``), and the worst crossing slacks are +0.345 ns
-of setup (configuration into ``u_tile2``) and +0.320 ns of hold (broadcast into ``u_tile1``).
+and back in single cycles, and the chip only delivers the clock to the pin. The block's own tree
+meets it, with the top's tree held to 0.15 ns of skew in clock tree synthesis, as the tile's is.
+The flat timing of run M11 measures 0.419 ns at the slow corner, from
+``u_tile3/g_entry[8].u_entry.e1_magnitude[13]`` at 2.297 ns to ``u_queue.g_slot[19].slot_word[9]``
+at 2.715 ns, and 0.179 ns at the fast corner. Every crossing of the claim loop meets setup and hold
+on these arrivals in the same run. The two ends of a crossing lie at most 0.314 ns apart
+(broadcast into ``u_tile2`` and ``u_tile3``), and the worst crossing slacks are +0.515 ns of setup
+(configuration into ``u_tile1``) and +0.369 ns of hold (broadcast into ``u_tile3``).
 
-The SRAM clock pins are clocked ahead of their read-capture flip-flops on purpose, in M10 the
-closest by 19 ps, and the skew figure leaves them out. The earliest clock pin in the flow's clock
-report is an SRAM's.
+The SRAM clock pins are clocked ahead of their read-capture flip-flops on purpose, and the skew
+figure leaves them out. In M11 every SRAM leads its read-capture flops, ``u_table.g_macro[2]`` by
+the least, 0.137 ns. With derates, the earliest clock pin in the flow's clock report is an SRAM's
+at both corners.
 
 Resets
 ======
@@ -280,7 +282,7 @@ pin. The arrival of a pin is midway between its early and late arrival, and SRAM
 are left out. Apart from the reference pins and the clocks, which are propagated, the hand-off
 SDCs are the constraints with which the block was closed.
 
-.. list-table:: Reference pins of the port budgets, on the hand-off parasitics of run M10
+.. list-table:: Reference pins of the port budgets, on the hand-off parasitics of run M11
    :header-rows: 1
    :widths: 12 14 44 30
 
@@ -290,12 +292,12 @@ SDCs are the constraints with which the block was closed.
      - pin against the mean, slow, typical, fast
    * - ``trig_top``
      - ``core_clk``
-     - ``u_queue.g_slot[0].slot_word[35]$_DFF_P_/CLK``
-     - +1.0, -1.2, +0.6 ps
+     - ``u_core_ctrl.velocity[7]$_DFFE_PP1P_/CLK``
+     - -0.9, +0.9, -0.8 ps
    * - ``trig_top``
      - ``fabric_clk``
-     - ``u_regs.velocity[0]$_DFFE_PP0P_/CLK``
-     - +2.1, -1.1, -2.2 ps
+     - ``u_regs.window_length[7]$_DFFE_PP1P_/CLK``
+     - 0.0, -0.3, -0.2 ps
    * - ``trig_tile``
      - ``core_clk``
      - ``g_entry[8].u_entry.entry_string[1]$_DFF_P_/CLK``
@@ -303,7 +305,7 @@ SDCs are the constraints with which the block was closed.
 
 Both modes of a level name the same pins. Sign-off times each corner in a session of its own, so it
 takes the nearest pin at each corner separately, while the hand-off needs one pin for all three
-views. This costs at most 1.2 ps of slack in the check below.
+views. This moves the figures of the check below by at most 1.9 ps.
 
 Scan
 ====
@@ -312,7 +314,7 @@ The block has full scan in 24 chains, each in one clock domain. The scan ports a
 edge. The tile chains run straight from the top's ports through the tiles, with no top flip-flop on
 them.
 
-.. list-table:: Scan chains in the layout of run M10
+.. list-table:: Scan chains in the layout of run M11
    :header-rows: 1
    :widths: 28 14 30 28
 
@@ -421,13 +423,13 @@ Parasitics and the tile's views
 Each routed level is extracted twice. The router extracts it in its last stage, and the layout
 stages repair and report timing on that extraction. ``make extracted-LEVEL`` then extracts the
 final DEF again with OpenROAD's extractor, the rules and the via resistances that sign-off uses.
-In run M10 its SPEF equals sign-off's at both levels and all three corners, apart from the date
+In run M11 its SPEF equals sign-off's at both levels and all three corners, apart from the date
 line. Since release 2.0 the layout stages take their wire and via resistance from the technology
 LEF, as sign-off does, so the two extractions now differ mainly in capacitance. The table sums
-them over every net of M10's typical SPEF and gives the flow's routed setup slack at the slow
+them over every net of M11's typical SPEF and gives the flow's routed setup slack at the slow
 corner on each. The top is timed there with the tile's views from the same extraction.
 
-.. list-table:: The two extractions of run M10
+.. list-table:: The two extractions of run M11
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
@@ -441,21 +443,21 @@ corner on each. The top is timed there with the tile's views from the same extra
    * - router, in ``finish.tcl``
      - 3.763
      - 153.09
-     - 5.271
-     - 419.24
+     - 5.437
+     - 424.84
      - +0.311
-     - +0.038
+     - +0.298
    * - OpenROAD's extractor, as sign-off
      - 3.780
      - 147.67
-     - 5.294
-     - 416.19
+     - 5.462
+     - 421.45
      - +0.403
-     - +0.117
+     - +0.296
 
-The router's extraction has about 0.5% less resistance at both levels and 3.7% (tile) and 0.7%
-(top) more capacitance, and on it the flow sees 92 ps (tile) and 79 ps (top) less setup slack.
-Sign-off's figures are those of the second row.
+The router's extraction has about 0.5% less resistance at both levels and 3.7% (tile) and 0.8%
+(top) more capacitance. On it the flow sees 92 ps less setup slack at the tile and 2 ps more at
+the top. Sign-off's figures are those of the second row.
 
 The tile therefore has two sets of timing views. The table gives the one that each step reads.
 
@@ -491,10 +493,10 @@ for each mode and corner, and compares the worst setup slack at the slow corner 
 slack at the fast corner with sign-off's figures. It reads the netlist, the SPEF of the corner and
 the SDC of the mode, the kit's SRAM Liberty and the flow's copy of the kit's cell Liberty, and at
 the top the tile's hand-off Liberty. The check fails when a figure differs from sign-off's by more
-than 10 ps, and it is a step of ``make signoff``. In run M10 every figure came within 1.2 ps of
+than 10 ps, and it is a step of ``make signoff``. In run M11 every figure came within 1.9 ps of
 sign-off's:
 
-.. list-table:: Run M10 against sign-off's figures, slack in ns
+.. list-table:: Run M11 against sign-off's figures, slack in ns
    :header-rows: 1
    :widths: 16 12 18 18 18 18
 
@@ -525,21 +527,21 @@ sign-off's:
    * - ``trig_top``
      - func
      - setup, slow
-     - +0.1170
-     - +0.1170
+     - +0.2967
+     - +0.2967
      - 0.0000
    * - ``trig_top``
      - func
      - hold, fast
-     - +0.0917
-     - +0.0917
+     - +0.0883
+     - +0.0883
      - 0.0000
    * - ``trig_top``
      - shift
      - setup, slow
-     - +9.6785
-     - +9.6790
-     - -0.0005
+     - +10.5499
+     - +10.5480
+     - +0.0019
 
 The shift hold figures equal the functional ones at both levels. The remaining differences come
 from the one reference pin that the hand-off SDC takes for all three corners (section Port
@@ -547,19 +549,19 @@ budgets).
 
 The block was closed, characterized and signed off with the copy of the kit's cell Liberty in the
 OpenROAD flow's platform (revision 0.1.3). The kit's ``libs.ref`` copy is revision 0.1.4 and has
-other delay tables. Run K3 timed release 2.0's hand-off folders with the 0.1.4 cells, with the
-tile's views written again from those cells as ``make handoff-sta-kit-views`` does. Its figures
-stand beside M10's sign-off figures below.
+other delay tables. Run K4 timed the hand-off folders of M11's build with the 0.1.4 cells, with
+the tile's views written again from those cells as ``make handoff-sta-kit-views`` does. Its
+figures stand beside M11's sign-off figures below.
 
-.. list-table:: Run K3 against sign-off, slack in ns
+.. list-table:: Run K4 against sign-off, slack in ns
    :header-rows: 1
    :widths: 16 16 18 25 25
 
    * - block
      - mode
      - check
-     - revision 0.1.3 (sign-off, M10)
-     - revision 0.1.4 (K3)
+     - revision 0.1.3 (sign-off, M11)
+     - revision 0.1.4 (K4)
    * - ``trig_tile``
      - func
      - setup, slow
@@ -578,23 +580,22 @@ stand beside M10's sign-off figures below.
    * - ``trig_top``
      - func
      - setup, slow
-     - +0.117
-     - -0.132
+     - +0.297
+     - +0.224
    * - ``trig_top``
      - func, shift
      - hold, fast
-     - +0.092
-     - +0.037
+     - +0.088
+     - +0.045
    * - ``trig_top``
      - shift
      - setup, slow
-     - +9.679
-     - +9.355
+     - +10.548
+     - +10.332
 
-With the 0.1.4 cells the top misses setup by 0.132 ns, on the path from
-``u_feeder0.capture_data[54]`` to ``u_merge.issue_time[10]``, which is also its worst path in
-sign-off. The block is signed off with revision 0.1.3 only, and a chip flow must time it with that
-revision. The top's hand-off Liberty views were written from revision 0.1.3.
+Every figure keeps a positive margin with the 0.1.4 cells, the smallest being the tile's hold at
++0.047 ns. The block is still signed off with revision 0.1.3 only, and a chip flow must time it
+with that revision. The top's hand-off Liberty views were written from revision 0.1.3.
 
 SRAM models behind the views
 ----------------------------
@@ -606,8 +607,8 @@ The kit has no SRAM Liberty at -40 C, so the fast view joins the cells at -40 C 
 internal path, its LEF is an abstract, and sign-off's DRC and LVS take its GDS as the kit's black
 box. The project's simulations use the kit's behavioural model.
 
-Figures that rest on these models are therefore estimates. They are the top's worst hold path,
-which ends at an SRAM data pin (``u_feeder0.u_sram_low``, ``A_DIN[1]``, in M10), every other path
-inside the block that starts or ends at an SRAM pin, and the SRAMs' share of the power and of the
-IR drop. The top's worst setup path in M10 runs between two flip-flops. Power and IR drop are
-computed at the typical corner only.
+Figures that rest on these models are therefore estimates. They are the top's worst setup path,
+which is an SRAM read (``u_feeder1.u_sram_low``, ``B_DOUT[25]``, in M11), its worst hold path,
+which ends at an SRAM data pin (``u_feeder3.u_sram_high``, ``A_DIN[0]``), every other path inside
+the block that starts or ends at an SRAM pin, and the SRAMs' share of the power and of the IR
+drop. Power and IR drop are computed at the typical corner only.
