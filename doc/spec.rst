@@ -970,15 +970,14 @@ Metal2 and Metal4, at least 0.96 um apart. The integration notes give the top's 
 Results
 =======
 
-The table gives the figures of the last whole sign-off, run M5 (``make signoff`` in a clean
-clone at a95dc68), and of the runs A2 and X3 on its GDS. Timing figures are sign-off's,
-on extracted parasitics with propagated clocks, 5% OCV and the locked uncertainty, unless the
-check named is another. Power and IR drop are computed at the typical corner on the bench's workload. Figures
-marked (estimate) rest on the kit's SRAM models, which the integration notes describe. The rows
-of the claim loop, the skew and the SRAM clocks come from run M8 (release 1.2), on parasitics that
-equal sign-off's extraction (``runs/extraction_views.rst``).
+The table gives the figures of release 2.0's last whole sign-off, run M11 (``make signoff`` in a
+clean clone at ba059b7). Timing figures are sign-off's, on extracted parasitics with propagated
+clocks, 5% OCV and the locked uncertainty, unless the check named is another. Power and IR drop
+are computed at the typical corner on the bench's workload, power on its sustained window. Figures
+marked (estimate) rest on the kit's SRAM models, which the integration notes describe. Release
+1.x's figures are in ``runs/signoff_M9.txt``.
 
-.. list-table:: Results of runs M5, A2, X3 and M8
+.. list-table:: Results of run M11
    :header-rows: 1
    :widths: 28 16 34 22
 
@@ -988,89 +987,87 @@ equal sign-off's extraction (``runs/extraction_views.rst``).
      - run and check
    * - setup, slow corner
      - slack >= 0
-     - tile +0.316 ns, top +0.273 ns on an SRAM read path (estimate)
-     - M5, sign-off
+     - tile +0.402 ns on the E1 compare, top +0.297 ns on an SRAM read path (estimate)
+     - M11, sign-off
    * - hold, fast corner
      - slack >= 0
-     - tile +0.114 ns, top +0.089 ns into an SRAM data pin (estimate)
-     - M5, sign-off
+     - tile +0.108 ns, top +0.088 ns into an SRAM data pin (estimate)
+     - M11, sign-off
+   * - setup in the shift mode, slow corner
+     - slack >= 0
+     - tile +15.706 ns, top +10.548 ns from ``scan_en``
+     - M11, sign-off
    * - claim-loop crossings, flat across the hierarchy
      - slack >= 0, no exception
-     - setup +0.291 ns (broadcast into ``u_tile2``) and +0.319 ns on the claim loop (trigger into
-       ``u_tile2``), hold +0.316 ns (broadcast into ``u_tile1``)
-     - M8, ``make flat-routed``
+     - setup +0.515 ns (configuration into ``u_tile1``) and +0.785 ns on the claim loop (trigger
+       into ``u_tile2``), hold +0.369 ns (broadcast into ``u_tile3``)
+     - M11, ``make flat-routed``
    * - core skew over the flip-flops of tiles and top
      - 0.6 ns
-     - 0.511 ns slow, 0.206 ns fast
-     - M8, ``make flat-routed``
+     - 0.419 ns slow, 0.179 ns fast
+     - M11, ``make flat-routed``
    * - SRAM clock pins against their read-capture flip-flops
      - not late
-     - every SRAM early, the closest by 0.024 ns
-     - M8, ``extracted/6_final.clock.rpt``
+     - every SRAM early, the closest by 0.137 ns
+     - M11, ``extracted/6_final.clock.rpt``
    * - throughput
      - 1.0 hit per cycle
      - 1.0
-     - M5, sign-off bench
+     - M11, sign-off bench
    * - latency, merge output to east pins
      - 16 cycles
      - 12 cycles, 13 with ``trig_ready`` random
-     - M5, ``make unit``
+     - M11, ``make unit``
    * - static IR drop, tile
      - 1%
-     - VDD 0.075%, VSS 0.128%
-     - M5, sign-off
+     - VDD 0.087%, VSS 0.139%
+     - M11, sign-off
    * - static IR drop, top
      - 2%
-     - VDD 0.203%, VSS 0.214%
-     - M5, sign-off
+     - VDD 0.274%, VSS 0.222%
+     - M11, sign-off
    * - static IR drop, tile and top together
      - 3%
-     - VDD 0.278%, VSS 0.342%
-     - M5, ``make ir-total``
-   * - power on the workload
-     -
-     - tile 23.2 mW, top 141.4 mW with its tiles, including the SRAMs (estimate)
-     - M5, sign-off
+     - VDD 0.360%, VSS 0.360%
+     - M11, ``make ir-total``
+   * - power on the workload's sustained window
+     - block at most 159.47 mW, tile at most 25.29 mW (goals)
+     - tile 20.99 mW, block 153.19 mW with its tiles, including the SRAMs (estimate); release 1.2
+       drew 31.62 and 199.34 mW
+     - M11, sign-off
    * - DRC, LVS, antennas and routing
      - clean
      - clean at both levels, the top's DRC without the kit's extra rules
-     - M5, sign-off
-   * - DRC with the kit's extra rules, top
-     - no marker
-     - sign-off's drc passes; the deck's log counts 4 Metal3-area markers inside the west tiles,
-       which sign-off checks as black boxes and whose own runs are clean
-     - X3
-   * - antennas across the tile edges, only diodes counted
-     - no marker
-     - 0 markers
-     - A2
+     - M11, sign-off
    * - scan shift after each reset
-     - every chain returns its pattern
+     - every chain returns its pattern, every SRAM idle
      - tile 4 of 4 chains after two core resets, top 24 of 24 after the core, the fabric and
-       both resets; release 1.1's top also keeps every SRAM enable low and every word unchanged
-     - M5 and M7, ``make scan-tile scan-eco``
+       both resets, with every SRAM enable low and every word unchanged
+     - M11, ``make scan-tile scan-top``
    * - unknown control outputs after reset
      - none
      - none
-     - M5, ``make xcheck``
+     - M11, ``make xcheck``
    * - routed netlists against the RTL
      - equivalent
-     - both register by register, the top's 36 bits that reset to 1 paired with their complement and the tiles as black boxes
-     - M5, ``make equiv-routed-tile equiv-routed-top``
+     - both register by register, the top's bits that reset to 1 paired with their complement and
+       the tiles as black boxes
+     - M11, ``make equiv-routed-tile equiv-routed-top``
    * - lines and branches covered
      - 90%
      - tile 100% and 100%, top 100% and 99.6% (one branch, see below)
-     - M5, sign-off
+     - M11, sign-off
    * - mutants caught, all and control
      - 85% and 70%
-     - tile 100% and 100%, top 90% and 95%
-     - M5, sign-off
+     - tile 97% and 100%, top 93% and 95%
+     - M11, sign-off
 
 The top's extra DRC rules are left out of its whole sign-off run because they take over an hour on
-a die of this size. X3 ran them alone on M5's top GDS.
-A2 ran the kit's antenna deck on M5's top GDS with only real diodes counted as protection,
-because the tile's abstract carries no antenna values and the router's own check can't see the
-nets that cross a tile edge.
+a die of this size. X3 and X4 ran them alone on the tops of releases 1.0 and 1.1, and A2 ran the
+kit's antenna deck with only real diodes counted on release 1.0's top. Neither was run on
+release 2.0's top. The tile's one surviving mutant in M11 flips a bit of the row select's shift
+amount beyond the string's range, which the simulator folds back into range; the draw of M10
+caught it. The top's three survivors are those of ``runs/mutants_top.rst``.
 
 The one branch that the top's benches miss is the control start state waiting while the copy
 crossing is still busy (``rtl/trig_core_ctrl.sv``, line 173). Only a core reset enters that

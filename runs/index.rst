@@ -768,6 +768,36 @@ until the clock tree is built the clocks are ideal. Area is the die area.
      - open
      - 0
      - SIGNOFF PASS on X6's layout with M10's tile run; block 153.19 mW
+   * - M11
+     - ba059b7
+     - trig_tile, trig_top
+     - make signoff, clean clone, the release
+     - +0.297
+     - 0
+     - +0.088
+     - 181 tracks, open
+     - 0 (router and KLayout)
+     - SIGNOFF PASS at both levels, 11 of 11 own steps, skew 0.419 ns; block 153.19 mW
+   * - L5, L6
+     - ba059b7
+     - trig_tile, trig_top
+     - release runs on M11's build
+     - +0.402 / +0.297
+     - 0
+     - +0.108 / +0.088
+     - n/a
+     - 0
+     - SIGNOFF PASS, release = true, nothing not run
+   * - C12
+     - ba059b7
+     - trig_tile, trig_top
+     - CI rehearsal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 29 of 32 steps in 26.5 min; three bad inputs failed for the wrong reason, mended in 7df01e8
    * - K3
      - b2a5af8
      - trig_tile, trig_top
@@ -954,3 +984,9 @@ both levels from a clean clone and signed them off, but its flat timing found 0.
 skew. X6 held the top's tree to 0.15 ns of skew, T11 recorded the top on that layout, and M11
 rebuilt release 2.0 from a clean clone. K2 to K4 timed the hand-off folders with the kit's 0.1.4
 cells, K2 on a trial layout, K3 on M10's and K4 on M11's.
+
+C12 rehearsed CI at ``ba059b7`` in a clean clone with an empty home folder and the locked files
+beside it. Three bad-input steps failed: ``scan-bad`` looked for release 1.x's chain length,
+``equiv-routed-bad`` found no NAND2 in front of a flop of the new tile, and
+``scan-top-sram-bad`` shifted X through the feeders, because its patch also took away the
+feeder's ``scan_en`` port, which the new clock gates need. ``7df01e8`` mends all three.

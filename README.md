@@ -16,7 +16,8 @@ to 38 flip-flops an entry, the feeders' data registers got clock gates, and both
 out anew on the resistance that sign-off extracts. Run M11, `make signoff` in a clean clone at
 commit ba059b7 with an empty build folder, gave SIGNOFF PASS at `trig_tile` and `trig_top`, and
 all 11 of its own steps passed, among them the flat timing across the hierarchy with 0.419 ns of
-core skew against 0.6 ns (`runs/signoff_M11.txt`). The release runs L5 and L6 gave «L56».
+core skew against 0.6 ns (`runs/signoff_M11.txt`). The release runs L5 and L6, `signoff run
+signoff/NAME.toml --release` on M11's build, gave SIGNOFF PASS at both levels with nothing open.
 Releases 1.0 to 1.2 stay buildable at their own commits, as their sections below say. The top's
 global route still leaves tracks over its adjusted capacity at the mouths of the two table
 strips, detailed routing is clean there, and that item stays open in `signoff/pending`.
@@ -55,7 +56,7 @@ their own sections below and in the run records.
 | routed netlists equal to the RTL | proved | both register by register, the top's bits that reset to 1 paired with their complement (`tools/README.rst`) | ba059b7 M11, `make equiv-routed-*` |
 | hand-off timing | within 10 ps of sign-off, read without sign-off's SDC procedures | the hand-off SDCs name each clock's reference pin; timed from the hand-off folders alone, every figure of both levels, both modes and both corners within 1.9 ps of sign-off's | ba059b7 M11, `make handoff-sta` |
 | DRC, LVS, antennas, routing | clean | clean at both levels; the top's sign-off DRC without the kit's extra rules | ba059b7 M11 |
-| mutants caught, all / control | 85% / 70% | tile 100% / 100%, top 93% / 95%; three survivors that no legal stimulus at the ports can show (`runs/mutants_top.rst`) | ba059b7 M11 |
+| mutants caught, all / control | 85% / 70% | tile 97% / 100%, top 93% / 95%; the tile's survivor is the row-select bit that the simulator folds back into range, caught in M10's draw, and the top's three are those of `runs/mutants_top.rst`, which no legal stimulus at the ports can show | ba059b7 M11 |
 | lines / branches covered | 90% | tile 100% / 100%, top 100% / 99.6% | ba059b7 M11 |
 | tile cells (synthesis) | about 26,000 planned | 20,411 at TILE_ENTRIES = 18, 2,340 flops | ba059b7 M11 |
 | top cells (synthesis) | about 24,000 planned | 12,570 with the tiles as macros, 4,946 flops | ba059b7 M11 |
@@ -225,7 +226,16 @@ What changed:
   said otherwise. The specification now says what the RTL does, and the control unit's bench
   checks it, with a bad input that must fail.
 
-«M11 results paragraph»
+Run M11 gave SIGNOFF PASS at `trig_tile` and `trig_top` with `record` compared, and all 11 of
+its own steps passed (`runs/signoff_M11.txt`): flat timing with 0.419 ns of core skew, the scan
+shift with every SRAM idle, the four-state check, the routed netlists proved equal to the RTL,
+the IR-drop sum and the hand-off timing within 1.9 ps of sign-off's. The release runs L5 and L6,
+`signoff run signoff/NAME.toml --release` on M11's build, gave SIGNOFF PASS at both levels with nothing left out or open
+(`runs/signoff_release.txt`).
+The commits after ba059b7 change only the bad inputs of three checks, which rehearsal C12 found
+failing for the wrong reason, the records and the documents; the design, the flow and the
+constraints are those of M11. The hand-off is `build/handoff/trig_tile` and
+`build/handoff/trig_top`:
 
 | level | file | SHA-256 |
 |---|---|---|
@@ -236,12 +246,19 @@ Still open in release 2.0:
 
 * `top_global_overflow`: 181 tracks over the adjusted capacity at the first global route, most at
   the table strips' mouths. Detailed routing is clean.
-* Three mutants of the top survive, the same as in release 1.2 (`runs/mutants_top.rst`).
+* Three mutants of the top survive, the same as in release 1.2 (`runs/mutants_top.rst`), and one
+  of the tile in M11's draw, a row-select bit that the simulator folds back into range.
 * No equivalence proof runs with `scan_en` free, so the SRAM idle rule rests on the gate-level
   scan check and the bench's shift phase.
-* With the kit's 0.1.4 cells (run K2) every figure keeps a positive margin, «k2», but the block is
-  signed off with revision 0.1.3, which a chip flow must use.
+* With the kit's 0.1.4 cells, and the tile's views written again from them (run K4), every
+  figure keeps a positive margin (top setup +0.224 ns, tile +0.080 ns), but the block is signed
+  off with revision 0.1.3, which a chip flow must use (`runs/kit_cells_K2.rst`).
 * The kit's extra DRC rules and the strict antenna deck were not run on release 2.0's top.
+* Power is sign-off's figure from a simulation without cell delays, so glitch power is left out,
+  and the SRAMs' part rests on their Liberty tables (estimate).
+* Sign-off's `rtl` check leaves 8 of 7,030 compare points at the tile and 1 of 20,037 at the top
+  to 20,000 random cycles. The project's own equivalence steps prove the routed netlists equal to
+  the RTL in full.
 
 ## Building and testing
 
