@@ -64,8 +64,8 @@ their own sections below and in the run records.
 The cell counts lie far below the planned 26,000 a tile and 24,000 at the top, because an entry
 synthesizes to about 1,000 cells and the queue, the largest top unit, to about 3,000. The
 specification gives the figures by unit, and no logic was added to reach a size. The tile's
-utilization fell from 65.4% to 56.3% when release 2.0 took 882 flops out of it, and the outline
-was kept, as the job required. The one branch left uncovered at the top
+utilization fell from 65.4% to 56.3% when release 2.0 took 882 flops out of it, since the
+outline is frozen. The one branch left uncovered at the top
 (`rtl/trig_core_ctrl.sv`, line 173) is the control start state waiting for a busy copy crossing,
 which no reset of legal length can leave behind. An exclusion by that line would also drop the
 branch beside it, which the bench does reach, so the miss stands.
