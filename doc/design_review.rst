@@ -256,8 +256,8 @@ clean clone, whose bench check runs every bench run named below on release 2.0's
    * - case 5
      - ``make handoff-sta`` compares every hand-off figure with sign-off's within 10 ps, at both
        levels, in both modes and at both corners, and its bad case fails on a broken SDC.
-       ``make flat-routed`` and ``make flat-routed-eco`` time the crossings and the skew on the
-       new parasitics.
+       ``make flat-routed`` (in release 1.2 also ``make flat-routed-eco`` for the ECO's top) times
+       the crossings and the skew on the new parasitics.
      - pass in M8 (release 1.2), every hand-off figure within 2.5 ps, the skew 0.511 ns
        (``runs/extraction_views.rst``), and in M11 (release 2.0)
    * - case 6

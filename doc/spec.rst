@@ -596,11 +596,11 @@ A capture cycle has ``scan_en`` low and is a functional cycle, so each SRAM read
 loaded data at the loaded address, as its enable flip-flops say. We gate on ``scan_en`` rather
 than on ``test_mode`` for three reasons. Capture then stays the functional mode that the ``func``
 constraints time, the read registers at the SRAM pins capture real read data, and with
-``scan_en`` low the design is exactly release 1.0, which equivalence proves
-(``make equiv-eco-func``). Gating on ``test_mode`` would also have kept capture cycles off the
+``scan_en`` low the SRAM enables are exactly those of release 1.0, which release 1.1's ECO proved
+by equivalence. Gating on ``test_mode`` would also have kept capture cycles off the
 SRAMs, but it would have changed capture into a mode of its own.
 
-The gate costs one cell on each enable path. In the routed ECO the worst setup slack at an SRAM
+The gate costs one cell on each enable path. In release 1.1's routed ECO the worst setup slack at an SRAM
 enable pin went from 1.388 ns to 1.247 ns at the slow corner, and the worst hold slack there from
 0.141 ns to 0.186 ns at the fast corner. These paths were never the limit, since the SRAM read
 paths bind. The interface specification (section Scan test) says what a scan test leaves in the
