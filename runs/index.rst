@@ -765,7 +765,7 @@ until the clock tree is built the clocks are ideal. Area is the die area.
      - +0.297
      - 0
      - +0.088
-     - open
+     - 402 tracks, open
      - 0
      - SIGNOFF PASS on X6's layout with M10's tile run; block 153.19 mW
    * - M11
@@ -775,7 +775,7 @@ until the clock tree is built the clocks are ideal. Area is the die area.
      - +0.297
      - 0
      - +0.088
-     - 181 tracks, open
+     - 402 tracks, open
      - 0 (router and KLayout)
      - SIGNOFF PASS at both levels, 11 of 11 own steps, skew 0.419 ns; block 153.19 mW
    * - L5, L6

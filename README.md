@@ -49,7 +49,7 @@ their own sections below and in the run records.
 | outline, top | 4,738,500 to 4,738,800 um2 (from 60%), within 7 mm2 | 2755.2 x 1719.9 um die (4,738,668 um2), core 2739.84 x 1704.78 um, unchanged | ba059b7 M11, `goals` |
 | tile utilization, routed | 56% on the kept outline (66% at the freeze) | 56.3% | ba059b7 M11, `make check-final-trig_tile` |
 | top utilization, routed (placeable area) | 60% | 62.2% | ba059b7 M11, `make check-final-trig_top` |
-| global-route overflow | none | tile none; top 181 tracks on 170 gcell edges, 207 after the repairs, most at the table strips' mouths (open) | ba059b7 M11, `5_route.log` |
+| global-route overflow | none | tile none; top 402 tracks on 336 gcell edges, 504 after the repairs, at the table strips' mouths and in the spine at the tile pin corners (open) | ba059b7 M11, `5_route.log` |
 | scan chains | one domain, about 1,000 flops at most | tile 4 chains of 585 flops; top 24 chains (16 through the tiles) of up to 662 | ba059b7 M11, `make check-final-*` |
 | scan shift after each reset, both levels, SRAMs idle | every chain returns its pattern; no SRAM enable high, no word changed | tile 4 of 4 chains after two core resets; top 24 of 24 after the core, the fabric and both resets, every SRAM enable low in every shift cycle and 0 of 2,304 words changed | ba059b7 M11, `make scan-tile scan-top` |
 | no unknown control output after reset | none | pass | ba059b7 M11, `make xcheck` |
@@ -244,8 +244,8 @@ constraints are those of M11. The hand-off is `build/handoff/trig_tile` and
 
 Still open in release 2.0:
 
-* `top_global_overflow`: 181 tracks over the adjusted capacity at the first global route, most at
-  the table strips' mouths. Detailed routing is clean.
+* `top_global_overflow`: 402 tracks over the adjusted capacity at the first global route, at the
+  table strips' mouths and in the spine, against 272 in release 1.2. Detailed routing is clean.
 * Three mutants of the top survive, the same as in release 1.2 (`runs/mutants_top.rst`), and one
   of the tile in M11's draw, a row-select bit that the simulator folds back into range.
 * No equivalence proof runs with `scan_en` free, so the SRAM idle rule rests on the gate-level
