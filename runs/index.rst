@@ -798,6 +798,16 @@ until the clock tree is built the clocks are ideal. Area is the die area.
      - n/a
      - 0
      - 29 of 32 steps in 26.5 min; three bad inputs failed for the wrong reason, mended in 7df01e8
+   * - C13
+     - 05b187a
+     - trig_tile, trig_top
+     - CI rehearsal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 32 of 32 steps in 24.5 min, with an empty home folder
    * - K3
      - b2a5af8
      - trig_tile, trig_top
@@ -989,4 +999,5 @@ C12 rehearsed CI at ``ba059b7`` in a clean clone with an empty home folder and t
 beside it. Three bad-input steps failed: ``scan-bad`` looked for release 1.x's chain length,
 ``equiv-routed-bad`` found no NAND2 in front of a flop of the new tile, and
 ``scan-top-sram-bad`` shifted X through the feeders, because its patch also took away the
-feeder's ``scan_en`` port, which the new clock gates need. ``7df01e8`` mends all three.
+feeder's ``scan_en`` port, which the new clock gates need. ``7df01e8`` mends all three. C13 repeated the rehearsal
+at ``05b187a`` and passed all 32 steps in 24.5 minutes.

@@ -276,7 +276,8 @@ levels side by side, synthesis and the equivalence of the tile's netlist, the la
 levels to GDS, and sign-off's early checks on each placed design. It then runs the project's own
 checks on that build. Each of them also runs once on a bad input that it must fail, as listed
 below. Each step logs to `build/ci/`, and a miss of the project's own checks passes there only
-while `signoff/pending` lists it.
+while `signoff/pending` lists it. The rehearsal C13 in a clean clone with an empty home folder
+at 05b187a passed all 32 steps in 24.5 minutes (`runs/index.rst`).
 
 | check | step | bad input, which must fail |
 |---|---|---|
