@@ -251,7 +251,7 @@ routed-bad:
 # continuous integration: every step runs, each in its own log, and the summary line counts them
 CI_STEPS = unit unit-apply-bad test-levels synth equiv-tile layout routed-ci routed-bad check-trig_tile check-trig_top \
 	check-final-trig_tile check-final-trig_top \
-	check-bad-pin check-bad-chain check-bad-outline early-trig_tile early-trig_top flat-routed-ci flat-bad \
+	check-bad-pin check-bad-chain check-bad-outline check-bad-tile-pin early-trig_tile early-trig_top flat-routed-ci flat-bad \
 	scan-tile scan-top scan-top-sram-bad scan-bad xcheck xcheck-bad \
 	equiv-routed-tile equiv-routed-top equiv-routed-bad equiv-routed-top-bad ir-total-bad \
 	handoff-sta-bad sim-sram-bad

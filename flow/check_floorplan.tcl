@@ -398,15 +398,26 @@ result [expr {$wrong == 0}] pin_sides "$pins signal pins, $wrong on the wrong ed
 
 if {$design eq "trig_tile"} {
 
-  # the pin corner: every pin in the north half of the east edge
+  # The claim loop's pins stand at the north corner, within 40 um of the edge's end, and no pin
+  # lies lower than a keep-out's height and two halos above the south edge, where the south
+  # tiles face the keep-out.
+  set far {}
   set low {}
   foreach bterm [$block getBTerms] {
-    if {[[$bterm getNet] getSigType] ni {POWER GROUND} &&
-        [lindex [box_um [[lindex [$bterm getBPins] 0] getBBox]] 1] < ($die_y1 + $die_y2) / 2} {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lassign [box_um [[lindex [$bterm getBPins] 0] getBBox]] px1 py1 px2 py2
+    set pin_y [expr {($py1 + $py2) / 2}]
+    if {[regexp {^(trigger|count_)} [$bterm getName]] && $pin_y < $die_y2 - 40.0} {
+      lappend far [$bterm getName]
+    }
+    if {$pin_y < $die_y1 + 220.0} {
       lappend low [$bterm getName]
     }
   }
-  result [expr {$low eq {}}] pin_corner "[llength $low] pins below the north half of the east edge [lrange $low 0 4]"
+  result [expr {$far eq {}}] pin_corner "[llength $far] claim-loop pins more than 40 um from the north corner [lrange $far 0 4]"
+  result [expr {$low eq {}}] pin_keepout "[llength $low] pins less than 220 um above the south edge [lrange $low 0 4]"
 
 } else {
 

@@ -90,7 +90,12 @@ foreach mterm [$fifo_master getMTerms] {
 set top_util [expr {$::env(TOP_UTILIZATION) / 100.0}]
 set strip_min [expr {2 * $halo + [snap_up [expr {3 * 2 * $word_width * $scan_area / $top_util / [um [$fifo_master getWidth]]}] $row_height]}]
 set pair_gap $halo
-set column_height [expr {4 * (2 * [um [$fifo_master getHeight]] + $strip_min) + 2 * (2 * [um [$table_master getHeight]] + $strip_min) + 5 * $pair_gap}]
+
+# A table strip also carries the row words out of its mouth (128 read bits of its pair, with the
+# write slot), which took 120 to 125 % of the mouth's horizontal tracks at the stream strips'
+# height in release 2.0's top. It gets extra rows for them.
+set table_extra [expr {$::env(TABLE_STRIP_ROWS) * $row_height}]
+set column_height [expr {4 * (2 * [um [$fifo_master getHeight]] + $strip_min) + 2 * (2 * [um [$table_master getHeight]] + $strip_min + $table_extra) + 5 * $pair_gap}]
 
 # The north and south tile rows stand beside the column, around a plain channel that the tile
 # halos fill.
@@ -194,13 +199,23 @@ if {$design eq "trig_tile"} {
       $column_height $cluster_height $core_height]
   }
   set strip_extra [expr {floor(($core_height - $column_height) / [llength $column] / $track_y) * $track_y}]
-  set strip [expr {$strip_min + $strip_extra}]
+  foreach name $column {
+    set strip($name) [expr {$strip_min + $strip_extra}]
+    if {[string match table* $name]} {
+      set strip($name) [expr {$strip($name) + $table_extra}]
+    }
+  }
 
   # The spine holds the hub and the record queue north of the keep-out. The tiles block Metal1 to
   # Metal4, so every wire between the north and south tile rows, the broadcast to the four pin
   # corners above all, runs up the spine: in run R5 657 vertical wires crossed the channel there,
   # where global routing counted 549 tracks. The spine is 60 um wider than the keep-out and its
   # halos, taken from the merge column, and the rows beside the keep-out are 30 um wide.
+  # The SRAM column blocks every vertical layer over 784 um, so nets and clock branches between
+  # the table strips and the stream strips below them run down the die's west margin or the
+  # merge column. The column stands 16 sites in from the core's west edge to give them a lane.
+  set west_lane [expr {16 * $site_width}]
+
   set keepout_size 200.0
   set spine_width [expr {$keepout_size + 2 * $halo + 60.0}]
   set east_strip 20.0
@@ -215,9 +230,10 @@ if {$design eq "trig_tile"} {
     upvar #0 column column pair pair strip strip pair_gap pair_gap halo halo margin_x margin_x \
       margin_y margin_y core_height core_height column_width column_width tile_width tile_width \
       tile_height tile_height channel channel spine_width spine_width east_strip east_strip \
-      keepout_size keepout_size site_width site_width track_y track_y cluster_height cluster_height
+      keepout_size keepout_size site_width site_width track_y track_y cluster_height cluster_height \
+      west_lane west_lane
     set boxes {}
-    set x0 $margin_x
+    set x0 [expr {$margin_x + $west_lane}]
     set y [expr {$margin_y + $core_height}]
     foreach name $column {
       lassign $pair($name) upper lower
@@ -225,7 +241,7 @@ if {$design eq "trig_tile"} {
       set lower_height [um [[$lower getMaster] getHeight]]
       set y [snap [expr {$y - $upper_height}] $track_y]
       lappend boxes [list $upper R0 $x0 $y]
-      set y [snap [expr {$y - $strip - $lower_height}] $track_y]
+      set y [snap [expr {$y - $strip($name) - $lower_height}] $track_y]
       lappend boxes [list $lower MX $x0 $y]
       set y [expr {$y - $pair_gap}]
     }
@@ -272,8 +288,8 @@ if {$design eq "trig_tile"} {
   }
   set core [list $core_x1 $core_y1 $core_x2 $core_y2]
   set placeable [placeable_area $core $boxes $keepout]
-  puts [format "floorplan: trig_top core %.2f x %.2f um, merge column %.1f um, strips %.1f um, placeable %.0f um2, %.0f um2 of cells with scan, %.1f%% before the tree and repairs" \
-    $core_width $core_height $merge_width $strip $placeable $cell_area [expr {100 * $cell_area / $placeable}]]
+  puts [format "floorplan: trig_top core %.2f x %.2f um, merge column %.1f um, strips %.1f um (tables %.1f um), placeable %.0f um2, %.0f um2 of cells with scan, %.1f%% before the tree and repairs" \
+    $core_width $core_height $merge_width $strip(fifo0) $strip(table0) $placeable $cell_area [expr {100 * $cell_area / $placeable}]]
 
   initialize_floorplan -site $::env(PLACE_SITE) -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 
@@ -373,13 +389,48 @@ set pin_pitch [expr {2 * $track_y}]
 
 if {$design eq "trig_tile"} {
 
-  # Every port sits on the east edge at the north corner. The top turns each tile so that this
-  # corner faces the hub.
-  set names [port_names *]
-  set top_y [expr {$die_height - $margin_y}]
-  set bottom_y [expr {$top_y - [llength $names] * $pin_pitch}]
-  set_io_pin_constraint -pin_names $names -region right:$bottom_y-$top_y
-  place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+  # Every port sits on the east edge, which the top turns toward the spine. The claim loop's pins
+  # (trigger in, counts out), the clock and the write controls stand at the north corner, which
+  # faces the hub, four tracks apart, since the spine's vertical tracks at the channel also carry
+  # the broadcast to the south row. The broadcast follows down the edge, spread evenly so that its wires
+  # reach the spine along the whole edge and not only at its corner. It stops a keep-out's height
+  # and two halos above the south edge, since in the south tile row that part of the edge faces
+  # the keep-out, which takes no wires below TopMetal1.
+  set corner_groups {trigger count_a* count_b* core_clk core_rst_n hit_valid window_clear write_tile* write_entry*}
+  set spread_groups {hit_string* hit_floor_delay* hit_time* gap* window_length* hit_row* tile_index* scan_en test_mode scan_in* scan_out*}
+  set corner_names {}
+  foreach group $corner_groups {
+    lappend corner_names {*}[lsort -dictionary [port_names $group]]
+  }
+  set spread_names {}
+  foreach group $spread_groups {
+    lappend spread_names {*}[lsort -dictionary [port_names $group]]
+  }
+  if {[llength $corner_names] + [llength $spread_names] != [llength [port_names *]]} {
+    error "floorplan: [llength [port_names *]] tile ports, [llength $corner_names] at the corner and [llength $spread_names] spread"
+  }
+
+  set keepout_size 200.0
+  set pin_x [expr {$die_width - 0.36}]
+  set y [snap_down [expr {$die_height - $margin_y}] $track_y]
+  foreach name $corner_names {
+    place_pin -pin_name $name -layer Metal3 -location [list $pin_x $y] -pin_size {0.72 0.2}
+    set y [expr {$y - 2 * $pin_pitch}]
+  }
+  set spread_top $y
+  set spread_bottom [snap_up [expr {$keepout_size + 2 * $halo}] $track_y]
+  set spread_pitch [expr {($spread_top - $spread_bottom) / ([llength $spread_names] - 1)}]
+  if {$spread_pitch < $pin_pitch} {
+    error [format "floorplan: %d broadcast pins do not fit %.2f um of edge" [llength $spread_names] [expr {$spread_top - $spread_bottom}]]
+  }
+  set index 0
+  foreach name $spread_names {
+    set y [snap [expr {$spread_top - $index * $spread_pitch}] $track_y]
+    place_pin -pin_name $name -layer Metal3 -location [list $pin_x $y] -pin_size {0.72 0.2}
+    incr index
+  }
+  puts [format "floorplan: %d pins at the corner from %.2f um, %d spread %.2f um apart from %.2f to %.2f um" \
+    [llength $corner_names] [expr {$die_height - $margin_y}] [llength $spread_names] $spread_pitch $spread_top $spread_bottom]
 
 } else {
 
@@ -410,7 +461,7 @@ if {$design eq "trig_tile"} {
     -region right:[expr {$hub_y - $span / 2}]-[expr {$hub_y + $span / 2}]
 
   # register port on the north edge and scan on the south edge, both over the merge column
-  set merge_low [expr {$margin_x + $column_width + $halo}]
+  set merge_low [expr {$margin_x + $west_lane + $column_width + $halo}]
   set merge_high [expr {$merge_low + $merge_width}]
   set_io_pin_constraint -pin_names $north_pins -region top:$merge_low-$merge_high
   set_io_pin_constraint -pin_names $south_pins -region bottom:$merge_low-$merge_high

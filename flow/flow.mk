@@ -40,26 +40,28 @@ sram_libs = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_$(SRAM_CORNER_$(1)).
 # settings common to both levels
 COMMON_ENV = FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
   TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-  PLACE_SITE=CoreSite MACRO_PLACE_HALO='10 10' MIN_ROUTING_LAYER=Metal2 TOP_UTILIZATION=$(TOP_UTILIZATION)
+  PLACE_SITE=CoreSite MACRO_PLACE_HALO='10 10' MIN_ROUTING_LAYER=Metal2 TOP_UTILIZATION=$(TOP_UTILIZATION) \
+  TABLE_STRIP_ROWS=$(TABLE_STRIP_ROWS)
 
 ADDITIONAL_LEFS_trig_tile = $(SRAM_LEFS)
 ADDITIONAL_LEFS_trig_top = $(SRAM_LEFS) $(TILE_VIEWS)/trig_tile.lef
 
-# Outlines, fixed at RTL freeze from the routed design of the first full pass: the tile at 66 % of
-# its core, as tall as the top's SRAM column allows for two tiles and the channel, and the top at
-# 60 % of its placeable area. Cores stand 16 sites and 2 rows inside the die. Release 2.0 keeps
-# both outlines. Its tile has 882 fewer flops in the same core, so the routed tile is held to its
-# new figure of 56 % there, while the top stays at 60 %.
-DIE_AREA_trig_tile = 0 0 770.88 839.16
-CORE_AREA_trig_tile = 7.68 7.56 763.2 831.6
-DIE_AREA_trig_top = 0 0 2755.2 1719.9
-CORE_AREA_trig_top = 7.68 7.56 2747.52 1712.34
+# Outlines, fixed from release 2.0's routed netlist (the specification derives them): the tile at
+# 66 % of its core and the top at 60 % of its placeable area. The west SRAM column sets the top's
+# height, with the table strips three rows taller than the stream strips for the row words that
+# leave them, and the two tile rows and their channel fill that height. Cores stand 16 sites and
+# 2 rows inside the die.
+DIE_AREA_trig_tile = 0 0 651.84 850.5
+CORE_AREA_trig_tile = 7.68 7.56 644.16 842.94
+DIE_AREA_trig_top = 0 0 2525.28 1742.58
+CORE_AREA_trig_top = 7.68 7.56 2517.6 1735.02
+TABLE_STRIP_ROWS := 3
 
-# tile: 56 % of its core, signals on Metal2 to Metal4
+# tile: 66 % of its core, signals on Metal2 to Metal4
 ENV_trig_tile = $(COMMON_ENV) DESIGN_NAME=trig_tile \
   DIE_AREA='$(DIE_AREA_trig_tile)' CORE_AREA='$(CORE_AREA_trig_tile)' \
   SYNTH_NETLIST_FILES=$(SYNTH_NETLIST_trig_tile) SDC_FILE=$(SDC_trig_tile) \
-  CORE_UTILIZATION=56 MAX_ROUTING_LAYER=Metal4 PLACE_DENSITY=0.72 \
+  CORE_UTILIZATION=66 MAX_ROUTING_LAYER=Metal4 PLACE_DENSITY=0.72 \
   ADDITIONAL_LEFS='$(ADDITIONAL_LEFS_trig_tile)' LIB_FILES='$(CELL_LIB_slow)'
 INPUTS_trig_tile = $(SYNTH_NETLIST_trig_tile) $(SDC_trig_tile) $(FUNC_SDC_trig_tile)
 
@@ -377,6 +379,18 @@ check-bad-outline: $(TILE_DIR)/3_2_stitch.odb tests/cases/outline_wider.tcl
 	  echo "check-bad-outline: the check passed a die off the frozen outline"; exit 1; fi
 	@grep -h "FAIL outline" $(TILE_DIR)/bad_outline.check.log
 .PHONY: check-bad-outline
+
+# The check must fail on a stitched tile whose trigger pin lies low on the edge, off the corner
+# and level with the keep-out.
+check-bad-tile-pin: $(TILE_DIR)/3_2_stitch.odb tests/cases/tile_pin_low.tcl
+	@cd $(CURDIR) && env $(ENV_trig_tile) DEF_FILE=$(TILE_DIR)/3_2_stitch.def BAD_DEF=$(TILE_DIR)/bad_tile_pin.def \
+	  $(OPENROAD) -no_splash -exit tests/cases/tile_pin_low.tcl > $(TILE_DIR)/bad_tile_pin.log 2>&1
+	@if $(call check_floorplan,trig_tile,$(TILE_DIR)/bad_tile_pin.def) > $(TILE_DIR)/bad_tile_pin.check.log 2>&1; then \
+	  echo "check-bad-tile-pin: the check passed a claim-loop pin beside the keep-out"; exit 1; fi
+	@grep -h "FAIL" $(TILE_DIR)/bad_tile_pin.check.log
+	@grep -q "FAIL pin_corner" $(TILE_DIR)/bad_tile_pin.check.log
+	@grep -q "FAIL pin_keepout" $(TILE_DIR)/bad_tile_pin.check.log
+.PHONY: check-bad-tile-pin
 
 # The top's netlist links the tile's slow view, so its synthesis waits for the views.
 $(BUILD)/trig_top/synth/inputs.sha256: $(TILE_VIEWS)/trig_tile.lef $(foreach corner,$(CORNERS),$(call tile_view,$(corner)))
