@@ -40,6 +40,25 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The top reaches a tile's spread pins on long Metal3 runs, and sign-off's antenna check of run
+# S1 credited no top-level diode to a tile pin: three pins broke the ratio with a diode beside
+# them. So each tile input has a diode of its own at its pin, which the abstract then carries.
+if {$::env(DESIGN_NAME) eq "trig_tile"} {
+  set core [$block getCoreArea]
+  set diode_width [$diode_master getWidth]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [$net getName] eq "core_clk"} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set diode [odb::dbInst_create $block $diode_master antenna_[incr diodes]]
+    [$diode findITerm A] connect $net
+    $diode setLocation [expr {[$core xMax] - $diode_width}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $diode setPlacementStatus PLACED
+  }
+}
+
 if {$diodes} {
   puts "route: $diodes diodes beside the tile pins and the gates that tiles drive"
   global_connect
