@@ -239,10 +239,11 @@ if {$design eq "trig_tile"} {
       lassign $pair($name) upper lower
       set upper_height [um [[$upper getMaster] getHeight]]
       set lower_height [um [[$lower getMaster] getHeight]]
-      set y [snap [expr {$y - $upper_height}] $track_y]
-      lappend boxes [list $upper R0 $x0 $y]
-      set y [snap [expr {$y - $strip($name) - $lower_height}] $track_y]
-      lappend boxes [list $lower MX $x0 $y]
+      # exact positions, each snapped down on its own so that rounding never adds up
+      set y [expr {$y - $upper_height}]
+      lappend boxes [list $upper R0 $x0 [snap_down $y $track_y]]
+      set y [expr {$y - $strip($name) - $lower_height}]
+      lappend boxes [list $lower MX $x0 [snap_down $y $track_y]]
       set y [expr {$y - $pair_gap}]
     }
     set cluster_x [snap_up [expr {$x0 + $column_width + 2 * $halo + $merge_width}] $site_width]
@@ -302,6 +303,19 @@ if {$design eq "trig_tile"} {
     $inst setOrient $orient
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus FIRM
+  }
+
+  # Track snapping moves each SRAM by up to half a track, so the column is checked against the core.
+  foreach box $boxes {
+    set inst [lindex $box 0]
+    if {[string match u_tile* $inst]} {
+      set inst $tile($inst)
+    }
+    set placed [$inst getBBox]
+    if {[um [$placed xMin]] < $core_x1 - 1e-3 || [um [$placed yMin]] < $core_y1 - 1e-3 ||
+        [um [$placed xMax]] > $core_x2 + 1e-3 || [um [$placed yMax]] > $core_y2 + 1e-3} {
+      error "floorplan: [$inst getName] lies outside the core"
+    }
   }
 
   # strips between the facing pairs
