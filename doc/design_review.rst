@@ -174,13 +174,69 @@ holds. Four faults were shown.
      - The specification and the interface now say that an apply the core has taken always
        completes with the whole new set, and that one dropped before that loads nothing.
 
+Release 3.0's floorplan
+=======================
+
+Release 3.0 derives both outlines again from release 2.0's routed netlist (specification, section
+Area and outline) and redraws the floorplan: taller table strips, a lane west of the SRAM column
+and the tile's broadcast pins spread down its spine edge. Before its layouts were fixed, the
+derivation and the floorplan were reviewed against the requirements by working the same kinds of
+cases through them: area and pin counts against the new edges and pitches, the channel widths,
+the claim loop's wire lengths against the 0.6 ns skew and the loop's cycle, the grid and its IR
+drop, the keep-out's place and the routing layers over the tiles. The area arithmetic, the pin
+counts and pitches, the 20.16 um channel, the keep-out's blockages, the grid's straps, the layer
+limits and the claim loop's distances held. Four faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 10 36
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+   * - case 10
+     - The hub's broadcast now runs to pins spread over 620 um of each tile's edge, and the
+       placer pulls the hub's row registers toward the table strips. In the flat timing of run F4
+       ``u_hub.broadcast_row[70]`` reaches ``u_tile3/in_row[70]`` through nine buffers about
+       5.1 ns after the clock, where the tile's constraints assume 1.6 ns. The tile's own sign-off
+       therefore rests on an input budget that the top does not keep.
+     - medium
+     - Not fixed in release 3.0. Holding the row registers at the spine's centre (F5) overflowed
+       the merge column by 668 tracks, and a fence for the hub, the queue and the spine slice
+       (F6) left the tree's buffers no room. The top's sign-off times the crossing against the
+       tile's views and ``make flat-routed`` times it flat, and both pass. The budget stays an
+       open item.
+   * - case 11
+     - In M11 the row words that leave a table strip took 120 to 125% of the tracks of its mouth.
+       Three more rows give 22.6% more tracks, which leaves the busiest mouth at about 102%.
+     - medium-low
+     - The three rows stay. A fourth (F7) gave no gain, since the overflow then sits where the
+       mouth meets the merge column. The top's global-route overflow stays an open item with its
+       new figure.
+   * - case 12
+     - The floorplan snapped each SRAM of the west column to the track grid from the snapped
+       position of the one above, so the rounding added up, and table0's upper SRAM ended
+       0.1 um above the core.
+     - low
+     - Each SRAM is snapped from its exact position, and the floorplan stops with an error if a
+       macro lies outside the core (F8).
+   * - case 13
+     - The specification said that 30 um of rows remain beside the keep-out and that the keep-out
+       with its halos needs 220 um of the spine. The lanes are 26.06 and 26.70 um and the
+       keep-out with its clearance needs 207.56 um. Its placeable area (851,761 um2) also differs
+       from the floorplan check's count, which takes off every drawn blockage.
+     - low
+     - The specification gives the measured widths and both counts of the placeable area.
+
 State at the release
 ====================
 
 Each finding has a test in the repository. The bench runs are those of the top's bench, which
 sign-off runs at both levels in its bench check. The last whole sign-off of release 1.0 is run M5
-(a95dc68), that of release 1.1 is run M7, and that of release 2.0 is run M11, ``make signoff`` in a
-clean clone, whose bench check runs every bench run named below on release 2.0's RTL.
+(a95dc68), that of release 1.1 is run M7, that of release 2.0 is run M11 and that of release 3.0
+is run M12, each ``make signoff`` in a clean clone, whose bench check runs every bench run named
+below on the release's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -261,9 +317,10 @@ clean clone, whose bench check runs every bench run named below on release 2.0's
      - pass in M8 (release 1.2), every hand-off figure within 2.5 ps, the skew 0.511 ns
        (``runs/extraction_views.rst``), and in M11 (release 2.0)
    * - case 6
-     - ``make check-final-trig_tile`` holds the routed tile to 56% within 3 points, and
+     - ``make check-final-trig_tile`` holds the routed tile to its target within 3 points, and
        ``make check-bad-outline`` still fails on a die one site wider.
-     - pass in M11 at 56.3%
+     - pass in M11 at 56.3% against 56%. Release 3.0 derives the outline again and holds the
+       tile to 66%, which passes in M12 at 66.7%.
    * - case 7
      - Sign-off's power check with the project's goals on ``power_mw``: the tile at most 25.29 mW
        and the block at most 159.47 mW on the workload window (``runs/power_2_0.rst``).
@@ -278,3 +335,23 @@ clean clone, whose bench check runs every bench run named below on release 2.0's
        never a mix. ``make unit-apply-bad`` runs it on a copy whose drain gives up on a dropped
        command (``tests/cases/apply_drop_aborts.patch``) and passes only when the bench fails.
      - pass in M11 and in CI
+   * - case 10
+     - ``make flat-routed`` times every broadcast crossing flat on sign-off's extraction, and the
+       top's sign-off times it against the tile's views. Neither holds the tile's 1.6 ns budget.
+     - open. In M12 ``u_hub.broadcast_row[83]`` reaches the pin of ``u_tile2`` 4.36 ns after its
+       launching clock, through six buffers, and the crossing passes flat with +0.991 ns. Listed
+       as ``tile_hub_input_budget`` in ``signoff/pending``.
+   * - case 11
+     - The top's global route in every layout run (``5_route.log``).
+     - open. In M12 36 tracks over capacity on 28 gcell edges at the first route, 46 after the
+       repairs, at the table strips' east mouth. Listed as ``top_global_overflow``.
+   * - case 12
+     - The floorplan's own error on a macro outside the core, which fired on the old snapping in
+       F8.
+     - fixed in 5252d23 and passes in M12
+   * - case 13
+     - The specification's figures against the floorplan check's report on the routed top
+       (``make check-final-trig_top``).
+     - mended in the specification. On the release layout (run C14) the check reports the
+       keep-out at (1,595.0, 7.6) to (1,795.0, 207.6) um in a 280.3 um spine and 848,824 um2
+       placeable.

@@ -624,22 +624,28 @@ Floorplan and clocking
 
 * The four tiles form two rows of two around a vertical spine of top logic. The hub sits in the
   spine at the centre of the cluster, so all four tiles are equally far from the decision. Each
-  tile has its pins on its spine-facing edge at the corner nearest the cluster centre, and the
-  orientations (R0, MX, MY, R180) bring each pin corner to the hub.
+  tile has its pins on its spine-facing edge, and the orientations (R0, MX, MY, R180) bring the
+  corner with the claim loop's pins to the hub. The broadcast pins are spread down the rest of the
+  edge, so that their wires enter the spine along its length and not all at the four corners, where
+  release 2.0's global route overflowed. They stop 220 um above the tile's south edge, since in the
+  south row the edge below faces the keep-out, whose clearance ends 200.4 um above that edge.
 * The keep-out for the chip's process and temperature monitor is 200 x 200 um at the south end of
   the spine, between ``u_tile2`` and ``u_tile3``, with its south side on the core's south edge,
   7.56 um inside the die. It gets a placement blockage and routing blockages on Metal1 to Metal5,
-  so the chip's wires can reach the monitor from the south. The keep-out and its halos need 220 um
-  of the spine. The spine is 280 um wide, because the tiles block Metal1 to Metal4 and so every
+  so the chip's wires can reach the monitor from the south. With its 3.78 um clearance the
+  keep-out needs 207.56 um of the spine. The spine is 280 um wide, because the tiles block Metal1 to Metal4 and so every
   wire between the north and south tiles runs up the spine, where global routing overflowed at
-  220 um (runs G0 to G4). The hub and the record queue use the rest of it, and 30 um of rows
-  remain on each side of the keep-out. The scan pins stay clear of the keep-out.
+  220 um (runs G0 to G4). The hub and the record queue use the rest of it. Beside the keep-out
+  26.06 um of rows remain on the west and 26.70 um on the east, between its clearance and the
+  tiles' halos. The scan pins stay clear of the keep-out.
 * The channel between the north and south tiles is a plain channel of at most 30 um. The two tile
   halos set it to 20.16 um on the track grid.
 * Each stream's two FIFO SRAMs face each other with their pin edges inward, and the stream's FIFO
   logic fills the strip between them. The hit pins of stream k are on the west edge in front of its
-  strip. The table SRAMs are paired in the same way, with their row registers in the strips. The
-  merge runs as a narrow column in the space between the FIFO SRAMs and the cluster, which the
+  strip. The table SRAMs are paired in the same way, with their row registers in the strips,
+  which are three rows taller than the stream strips for the row words that leave them. The SRAM
+  column stands 7.68 um in from the core's west edge, so that nets between the strips have a lane
+  beside it. The merge runs as a narrow column in the space between the FIFO SRAMs and the cluster, which the
   wider table SRAMs leave free.
 * Metal5 runs east-west. The hit path from the merge to the hub and the records from the hub to the
   east edge cross the tiles on Metal5. Tiles route Metal1 to Metal4 and keep Metal5 free apart from
@@ -892,30 +898,35 @@ popcounts and the buffers that fan the broadcast out to every entry, which makes
 runs S1 and S2. At the top the record queue, with 24 slots of 64 bits, is the largest unit, and the
 rest of the top is mostly the two handshakes' holding registers and the synchronizers.
 
-The outline is frozen from the RTL freeze on, at the rectangles below. It was derived from the
-cell area with every flop a scan flop, times the growth that the clock tree and the repairs bring
-(1.10 for the tile and 1.25 for the top, both read from routed runs), and fixed on the routed
-design of run R5. The height of both levels is set by the west column of SRAMs, so only the widths
-followed the utilization. Since the freeze the floorplan takes each die and core as settings of the
-flow, and the floorplan check fails when a built die or core differs from them.
+The outline was first fixed at release 1.0's RTL freeze and kept through release 2.0, whose
+entry compare took 882 flip-flops out of each tile, so that its routed tile filled only 56% of a
+core sized for 66%. Release 2.0's RTL is the freeze for release 3.0, and both outlines are derived
+again from its routed netlist in the same way as at the first freeze: the cell area with every
+flop a scan flop and with the clock tree and repairs, both read from a routed run (M11), at 66% of
+the tile's core and 60% of the top's placeable area. The floorplan takes each die and core as
+settings of the flow, and the floorplan check fails when a built die or core differs from them.
 
-* The column of four FIFO pairs and two table pairs, with their strips and the gaps between
-  pairs, sets the top's core height of 1,704.78 um. A tile is half of that less the 20 um channel
-  and its own margins, 824.04 um.
-* The tile's cell area came to 410,766 um2, and at 66% over 824.04 um that needs a core 755.27 um
-  wide, 755.52 um on the site grid.
-* The top's core width is the SRAM column (784.48 um) with two halos, the merge column, two tiles,
-  the spine, a halo and a 20 um east strip. At the freeze the spine was 220 um and the merge
-  column was widened until the placeable area held the top's cell area (493,467 um2) at 60%,
-  which it did at 142.6 um. The spine has since taken 60 um of the merge column (run G4), which
-  now gets what the frozen core leaves, 83.0 um.
+* The west column sets the height. Four FIFO pairs (2 x 136.97 um) and two table pairs
+  (2 x 64.36 um) face strips of 50.24 um, which hold an input word and two head entries of a
+  stream at 60%, with their halos, and five 10 um gaps lie between the pairs. In M11 the row words
+  that leave each table strip for the hub took 120 to 125% of the horizontal tracks of the strip's
+  mouth, so the two table strips get three more rows (11.34 um) each. The column then needs
+  1,727.32 um, and the top's core is 457 rows, 1,727.46 um, tall.
+* The two tile rows and the 20 um channel fill that height, so a tile's core is 221 rows,
+  835.38 um, and its die 850.5 um tall.
+* M11's routed tile holds 350,810 um2 of cells. At 66% over 835.38 um that needs a core 636.27 um
+  wide, 636.48 um (1,326 sites) on the site grid, and the die is 651.84 um wide.
+* The top's core width is a 7.68 um lane west of the SRAM column, the column (784.48 um) with two
+  halos, the merge column, two tiles, the 280.3 um spine, a halo and a 20 um east strip. The SRAM
+  column blocks every vertical layer, so the lane carries the nets and clock branches that run
+  between the table strips and the stream strips (run F2). M11's top holds 510,295 um2 of its own
+  cells, which at 60% need 850,492 um2 of placeable area. An 83.5 um merge column gives
+  851,761 um2 of core outside the SRAMs, the tiles and their halos and the keep-out. The floorplan
+  check takes off the placement blockages as the floorplan draws them, the keep-out's 3.78 um
+  clearance among them, and counts 848,824 um2 (run F8).
 * The die adds 16 sites (7.68 um) east and west and two rows (7.56 um) north and south.
 
-The routed floorplan check holds each level's utilization within 3 points of its target.
-Release 2.0 kept both outlines. Its tile holds 882 fewer flip-flops in the same core, so its
-target is its own routed figure, 56%, while the top's stays 60%.
-
-.. list-table:: Outline, with the routed utilization of run M10 (release 2.0)
+.. list-table:: Outline of release 3.0, with the routed utilization of run M12
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -924,20 +935,23 @@ target is its own routed figure, 56%, while the top's stays 60%.
      - core
      - routed utilization
    * - ``trig_tile``
-     - 770.88 x 839.16 um, 0.647 mm2
-     - 755.52 x 824.04 um
-     - 56.3% of 622,579 um2 (target 56%; 65.4% in release 1.x)
+     - 651.84 x 850.5 um, 0.554 mm2 (0.647 mm2 before)
+     - 636.48 x 835.38 um
+     - 66.7% of 531,703 um2 (target 66%; 56.3% in release 2.0)
    * - ``trig_top``
-     - 2,755.2 x 1,719.9 um, 4.739 mm2
-     - 2,739.84 x 1,704.78 um
-     - 60.5% of 820,836 um2 placeable (target 60%)
+     - 2,525.28 x 1,742.58 um, 4.401 mm2 (4.739 mm2 before)
+     - 2,509.92 x 1,727.46 um
+     - 59.6% of 848,824 um2 placeable (target 60%; 62.2% in release 2.0)
 
-The die is well within the 7 mm2 of the die plan.
+The routed floorplan check holds each level within 3 points of its target. The die is well within
+the 7 mm2 of the die plan. The routed tile of run M12 holds 354,800 um2 of cells, 1.1% more than
+M11's. The diodes at its 379 inputs (section Pins and edges) make 2,063 um2 of that, and the
+clock tree and repairs of the new floorplan the rest.
 
 Pins and edges
 --------------
 
-In the layouts of runs M5 and M10 the top has 477 signal pins and the tile 394. Pins on the west and east
+In the layout of release 3.0 (run M12) the top has 477 signal pins and the tile 394. Pins on the west and east
 edges sit on Metal3 and Metal5, at least 0.84 um apart, and pins on the north and south edges on
 Metal2 and Metal4, at least 0.96 um apart. The integration notes give the top's pin positions.
 
@@ -963,21 +977,28 @@ Metal2 and Metal4, at least 0.96 um apart. The integration notes give the top's 
      - Scan, over the merge column and west of the keep-out.
    * - tile, spine side
      - 394
-     - Broadcast and trigger (370), counts (10), tile index, clock, reset and scan (14), all on
-       Metal3. They take 330 um of the 839 um edge, from 500.6 um to 830.8 um above the tile's
-       south edge, at the corner that faces the hub.
+     - All on Metal3. The trigger, the counts, the clock, the reset and the write controls (22)
+       stand 1.68 um apart at the corner that faces the hub, from 842.94 um above the tile's south
+       edge down. The broadcast, configuration, tile index and scan pins (372) follow down the edge
+       1.58 um apart, to 220 um above the south edge, since in the south tile row the part of the
+       edge below that faces the keep-out.
+
+Each tile input has an antenna diode (``sg13g2_antennanp``) beside its pin. The top's wires to the
+spread pins are long, and sign-off's antenna check of the top credits no diode of the top's own to
+a net that ends at a tile pin, so in run T12 three such nets broke the ratio (up to 320 against
+200). The tile's abstract gives the diode's area on every input.
 
 Results
 =======
 
-The table gives the figures of release 2.0's last whole sign-off, run M11 (``make signoff`` in a
-clean clone at ba059b7). Timing figures are sign-off's, on extracted parasitics with propagated
-clocks, 5% OCV and the locked uncertainty, unless the check named is another. Power and IR drop
-are computed at the typical corner on the bench's workload, power on its sustained window. Figures
+The table gives the figures of release 3.0's whole sign-off, run M12 (``make signoff`` in a clean
+clone at 50ca5b5). Timing figures are sign-off's, on extracted parasitics with propagated clocks,
+5% OCV and the locked uncertainty, unless the check named is another. Power and IR drop are
+computed at the typical corner on the bench's workload, power on its sustained window. Figures
 marked (estimate) rest on the kit's SRAM models, which the integration notes describe. Release
-1.x's figures are in ``runs/signoff_M9.txt``.
+1.x's figures are in ``runs/signoff_M9.txt`` and release 2.0's in ``runs/signoff_M11.txt``.
 
-.. list-table:: Results of run M11
+.. list-table:: Results of run M12
    :header-rows: 1
    :widths: 28 16 34 22
 
@@ -987,87 +1008,89 @@ marked (estimate) rest on the kit's SRAM models, which the integration notes des
      - run and check
    * - setup, slow corner
      - slack >= 0
-     - tile +0.402 ns on the E1 compare, top +0.297 ns on an SRAM read path (estimate)
-     - M11, sign-off
+     - tile +0.447 ns on the E1 compare, top +0.305 ns on an SRAM read path (estimate)
+     - M12, sign-off
    * - hold, fast corner
      - slack >= 0
-     - tile +0.108 ns, top +0.088 ns into an SRAM data pin (estimate)
-     - M11, sign-off
+     - tile +0.107 ns, top +0.077 ns from a hit input
+     - M12, sign-off
    * - setup in the shift mode, slow corner
      - slack >= 0
-     - tile +15.706 ns, top +10.548 ns from ``scan_en``
-     - M11, sign-off
+     - tile +15.748 ns, top +10.581 ns from ``scan_en``
+     - M12, sign-off
    * - claim-loop crossings, flat across the hierarchy
      - slack >= 0, no exception
-     - setup +0.515 ns (configuration into ``u_tile1``) and +0.785 ns on the claim loop (trigger
-       into ``u_tile2``), hold +0.369 ns (broadcast into ``u_tile3``)
-     - M11, ``make flat-routed``
+     - setup +0.526 ns (configuration into ``u_tile3``) and +1.216 ns on the claim loop (counts
+       from ``u_tile1``), hold +0.233 ns (broadcast into ``u_tile0``)
+     - M12, ``make flat-routed``
    * - core skew over the flip-flops of tiles and top
      - 0.6 ns
-     - 0.419 ns slow, 0.179 ns fast
-     - M11, ``make flat-routed``
+     - 0.416 ns slow, 0.190 ns fast
+     - M12, ``make flat-routed``
    * - SRAM clock pins against their read-capture flip-flops
      - not late
-     - every SRAM early, the closest by 0.137 ns
-     - M11, ``extracted/6_final.clock.rpt``
+     - every SRAM early, the closest by 0.167 ns
+     - M12, ``extracted/6_final.clock.rpt``
    * - throughput
      - 1.0 hit per cycle
      - 1.0
-     - M11, sign-off bench
+     - M12, sign-off bench
    * - latency, merge output to east pins
      - 16 cycles
      - 12 cycles, 13 with ``trig_ready`` random
-     - M11, ``make unit``
+     - M12, ``make unit``
    * - static IR drop, tile
      - 1%
-     - VDD 0.087%, VSS 0.139%
-     - M11, sign-off
+     - VDD 0.162%, VSS 0.118%
+     - M12, sign-off
    * - static IR drop, top
      - 2%
-     - VDD 0.274%, VSS 0.222%
-     - M11, sign-off
+     - VDD 0.243%, VSS 0.260%
+     - M12, sign-off
    * - static IR drop, tile and top together
      - 3%
-     - VDD 0.360%, VSS 0.360%
-     - M11, ``make ir-total``
+     - VDD 0.405%, VSS 0.378%
+     - M12, ``make ir-total``
    * - power on the workload's sustained window
      - block at most 159.47 mW, tile at most 25.29 mW (goals)
-     - tile 20.99 mW, block 153.19 mW with its tiles, including the SRAMs (estimate); release 1.2
-       drew 31.62 and 199.34 mW
-     - M11, sign-off
+     - tile 21.56 mW, block 156.11 mW with its tiles, including the SRAMs (estimate); release 2.0
+       drew 20.99 and 153.19 mW
+     - M12, sign-off
    * - DRC, LVS, antennas and routing
      - clean
-     - clean at both levels, the top's DRC without the kit's extra rules
-     - M11, sign-off
+     - clean at both levels, the top's DRC without the kit's extra rules, which pass alone (X7)
+     - M12, sign-off
    * - scan shift after each reset
      - every chain returns its pattern, every SRAM idle
      - tile 4 of 4 chains after two core resets, top 24 of 24 after the core, the fabric and
        both resets, with every SRAM enable low and every word unchanged
-     - M11, ``make scan-tile scan-top``
+     - M12, ``make scan-tile scan-top``
    * - unknown control outputs after reset
      - none
      - none
-     - M11, ``make xcheck``
+     - M12, ``make xcheck``
    * - routed netlists against the RTL
      - equivalent
      - both register by register, the top's bits that reset to 1 paired with their complement and
        the tiles as black boxes
-     - M11, ``make equiv-routed-tile equiv-routed-top``
+     - M12, ``make equiv-routed-tile equiv-routed-top``
    * - lines and branches covered
      - 90%
      - tile 100% and 100%, top 100% and 99.6% (one branch, see below)
-     - M11, sign-off
+     - M12, sign-off
    * - mutants caught, all and control
      - 85% and 70%
-     - tile 97% and 100%, top 93% and 95%
-     - M11, sign-off
+     - tile 90% and 100%, top 93% and 95%
+     - M12, sign-off
 
-The top's extra DRC rules are left out of its whole sign-off run because they take over an hour on
-a die of this size. X3 and X4 ran them alone on the tops of releases 1.0 and 1.1, and A2 ran the
-kit's antenna deck with only real diodes counted on release 1.0's top. Neither was run on
-release 2.0's top. The tile's one surviving mutant in M11 flips a bit of the row select's shift
-amount beyond the string's range, which the simulator folds back into range; the draw of M10
-caught it. The top's three survivors are those of ``runs/mutants_top.rst``.
+The top's extra DRC rules are left out of its whole sign-off run, as a release run does for a
+design of this size. X3, X4 and X7 ran them alone on the tops of releases 1.0, 1.1 and 3.0, and
+A2 and A3 ran the kit's antenna deck, changed so that no driver joined on a higher metal protects
+a net, on the tops of releases 1.0 and 3.0. The tile's three surviving mutants in M12 take the
+reset from ``e3_causal`` and from ``in_write``, whose inputs are reset and whose clock runs
+through the reset, and flip a bit of the row select's shift amount beyond the string's range,
+which the simulator folds back into range. The top's three survivors are those of
+``runs/mutants_top.rst``.
 
 The one branch that the top's benches miss is the control start state waiting while the copy
 crossing is still busy (``rtl/trig_core_ctrl.sv``, line 173). Only a core reset enters that
