@@ -828,6 +828,186 @@ until the clock tree is built the clocks are ideal. Area is the die area.
      - n/a
      - n/a
      - M11's layout, the release; every figure positive at 0.1.4
+   * - F1
+     - scratch
+     - trig_tile, trig_top
+     - layout, new outline, pins at the hub corner
+     - +0.271 (top, flow)
+     - 0
+     - +0.095
+     - 16 / 45 tracks
+     - 0
+     - tile 0.554 mm2 at 66.3%, top 4.401 mm2
+   * - F2
+     - scratch
+     - trig_tile, trig_top
+     - layout, broadcast pins spread down the edge
+     - +0.431 (top, flow)
+     - 0
+     - +0.102
+     - 139 / 136 tracks
+     - 0
+     - new overflow at the west die edge
+   * - F3
+     - e2ad6d5
+     - trig_tile, trig_top
+     - layout, lane west of the SRAM column
+     - +0.410 (top, flow)
+     - 0
+     - +0.112
+     - 30 / 40 tracks
+     - 0
+     - tile 66.4%, top 59.3%
+   * - T12
+     - e2ad6d5
+     - trig_tile, trig_top
+     - make signoff on F3
+     - +0.436 / +0.411
+     - 0
+     - +0.111 / +0.112
+     - n/a
+     - 0
+     - tile fails record only; top fails antenna (3 nets at tile pins), record and levels
+   * - F4
+     - c4f1eb5
+     - trig_tile, trig_top
+     - layout, a diode at each tile input
+     - +0.274 (top, flow)
+     - 0
+     - +0.105
+     - 31 / 35 tracks
+     - 0
+     - flat: broadcast +0.478 ns, skew 0.374 ns
+   * - T13
+     - c4f1eb5
+     - trig_tile, trig_top
+     - make signoff on F4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - cut off with its machine after the tile's run (record failed only)
+   * - F5
+     - scratch
+     - trig_top
+     - layout, broadcast registers held at the spine's centre
+     - +0.014 (flow)
+     - n/a
+     - n/a
+     - 668 / 573 tracks
+     - 1
+     - rejected
+   * - F6
+     - scratch
+     - trig_top
+     - layout, exclusive region for hub, queue and spine slice
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clock tree placement failed, 14,541 sites short; rejected
+   * - F7
+     - scratch
+     - trig_top
+     - layout, four more rows in each table strip
+     - +0.193 (flow)
+     - n/a
+     - n/a
+     - 36 / 35 tracks
+     - n/a
+     - no gain at the table1 mouth; rejected
+   * - F8
+     - 5252d23
+     - trig_tile, trig_top
+     - layout, each SRAM snapped on its own
+     - +0.315 (top, flow)
+     - 0
+     - +0.096
+     - 36 / 46 tracks
+     - 0
+     - tile 66.7%, top 59.6%; the release layout
+   * - T14, T15
+     - 5252d23
+     - trig_tile, trig_top
+     - sign-off with --record on F8
+     - +0.447 / +0.305
+     - 0
+     - +0.107 / +0.077
+     - n/a
+     - 0
+     - SIGNOFF PASS at both levels; runs/signoff.csv renewed
+   * - F9
+     - scratch
+     - trig_tile, trig_top
+     - layout, F8 with the top's routed hold margin 0.15 ns
+     - +0.308 (top, flow)
+     - 0
+     - +0.140
+     - 36 / 46 tracks
+     - 0
+     - 3,639 hold buffers, top 61.9%; hold at 0.1.4 +0.033 ns; not taken
+   * - M12
+     - 50ca5b5
+     - trig_tile, trig_top
+     - make signoff, clean clone, the release
+     - +0.305
+     - 0
+     - +0.077
+     - 36 tracks, open
+     - 0 (router and KLayout)
+     - SIGNOFF PASS at both levels, 11 of 11 own steps, skew 0.416 ns; block 156.11 mW, 4.401 mm2
+   * - L7, L8
+     - 50ca5b5
+     - trig_tile, trig_top
+     - release runs on M12's build
+     - +0.447 / +0.305
+     - 0
+     - +0.107 / +0.077
+     - n/a
+     - 0
+     - SIGNOFF PASS, release = true, nothing not run
+   * - X7
+     - 50ca5b5
+     - trig_top
+     - the kit's extra DRC rules alone on M12's top GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 862 rules, 13.4 min; one marker inside the tile's black box, dropped
+   * - A3
+     - 50ca5b5
+     - trig_top
+     - antenna deck, no driver joined on a higher metal counted
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 items in 31 rule categories, 21.2 min; fails on its two bad inputs
+   * - K5
+     - 50ca5b5
+     - trig_tile, trig_top
+     - hand-off folders, cells and tile views 0.1.4
+     - +0.143 (tile), +0.225 (top)
+     - n/a
+     - +0.057 (tile), -0.003 (top)
+     - n/a
+     - n/a
+     - M12's layout, the release; the top misses hold at 0.1.4 by 3 ps at hit3_data[54]
+   * - C14
+     - cd378bb
+     - trig_tile, trig_top
+     - CI rehearsal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 33 of 33 steps in 16.0 min, with an empty home folder
 
 .. [#] S1 is the trial synthesis of the working tree before the RTL was first committed
    (``synth_trial.rst``). Its slack is the synthesis tool's own estimate with estimated
@@ -1001,3 +1181,16 @@ beside it. Three bad-input steps failed: ``scan-bad`` looked for release 1.x's c
 ``scan-top-sram-bad`` shifted X through the feeders, because its patch also took away the
 feeder's ``scan_en`` port, which the new clock gates need. ``7df01e8`` mends all three. C13 repeated the rehearsal
 at ``05b187a`` and passed all 32 steps in 24.5 minutes.
+
+Release 3.0's runs are recorded in ``outline_3_0.rst``. F1 to F8 were layouts of both levels on
+the new outline, each judged at global route and on the flow's routed timing; their commits are
+those of the settings they ran, or scratch copies of the floorplan for the rejected ones. T12 was
+the first whole sign-off on F3, whose antenna fault at the tile pins led to the tile's input
+diodes. T13, ``make signoff`` on F4, was cut off when its machine was replaced. T14 and T15
+recorded F8 at both levels, and M12 rebuilt it from a clean clone at ``50ca5b5`` with a copy of
+the locked files beside it (``signoff_M12.txt``); its GDS equal those of T14 and T15 byte for byte. L7 and L8 are
+the release runs on M12's build (``signoff_release.txt``). X7 ran the kit's extra DRC rules and
+A3 the changed antenna deck alone on the same top GDS (``signoff_trig_top_X7.txt``,
+``antenna_trig_top_A3.txt``). K5 timed M12's hand-off folders with the kit's 0.1.4 cells, and F9 tried a larger routed hold
+margin at the top against K5's hold miss. C14 rehearsed CI at ``cd378bb`` in a clean clone with an
+empty home folder and passed all 33 steps in 16.0 minutes.
