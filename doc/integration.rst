@@ -11,13 +11,13 @@ pins faces its partner.
 Outline and pins
 ================
 
-The outline is a rectangle of 2,755.2 x 1,719.9 um (4.739 mm2) within the 7 mm2 of the die plan,
-and it is frozen. The LEF gives it with every pin. The positions below are measured from the die's
-south-west corner in release 2.0's layout (run M11), and every figure in the table is unchanged
-since release 1.0. Pins on the west and east edges lie on Metal3 and Metal5, and pins on the north
-and south edges on Metal2 and Metal4.
+The outline is a rectangle of 2,525.28 x 1,742.58 um (4.401 mm2) within the 7 mm2 of the die
+plan. It was derived again for release 3.0 from release 2.0's routed netlist, and it is fixed from
+that release on. The LEF gives it with every pin. The positions below are measured from the die's
+south-west corner in release 3.0's layout (run M12). Pins on the west and east edges lie on Metal3
+and Metal5, and pins on the north and south edges on Metal2 and Metal4.
 
-.. list-table:: Signal pins in the layout of run M11
+.. list-table:: Signal pins in the layout of run M12
    :header-rows: 1
    :widths: 10 40 8 16 26
 
@@ -30,7 +30,7 @@ and south edges on Metal2 and Metal4.
      - ``hit0_*``
      - 66
      - Metal3, Metal5
-     - y = 1,157.5 to 1,186.9 um
+     - y = 1,158.4 to 1,186.9 um
    * - west
      - ``hit1_*``, ``core_clk``, ``core_rst_n``
      - 68
@@ -45,22 +45,22 @@ and south edges on Metal2 and Metal4.
      - ``hit3_*``
      - 66
      - Metal3, Metal5
-     - y = 154.6 to 184.0 um
+     - y = 154.6 to 184.8 um
    * - east
      - ``trig_valid``, ``trig_ready``, ``trig_data``
      - 66
      - Metal3, Metal5
-     - y = 832.4 to 887.0 um
+     - y = 844.2 to 898.8 um
    * - north
      - ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``
      - 95
      - Metal2, Metal4
-     - x = 802.6 to 885.1 um
+     - x = 810.2 to 892.8 um
    * - south
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 50
      - Metal2, Metal4
-     - x = 802.6 to 885.1 um
+     - x = 810.2 to 892.8 um
 
 Each stream's pins stand in front of the FIFO strip that serves it, and the records leave level
 with the hub. The north and south pins lie over the block's merge column.
@@ -69,16 +69,16 @@ Keep-out for the monitor
 ------------------------
 
 The block leaves a 200 x 200 um keep-out for the chip's process and temperature monitor at the
-south end of its central spine, between the two southern tiles. It spans x = 1,705.92 to
-1,905.92 um and y = 7.56 to 207.56 um. Its south side is the core's south edge, and the 7.56 um die
+south end of its central spine, between the two southern tiles. It spans x = 1,595.04 to
+1,795.04 um and y = 7.56 to 207.56 um. Its south side is the core's south edge, and the 7.56 um die
 margin below it is free. The keep-out holds no cells and no rows of the block, and the block keeps
 routing blockages over it on Metal1 to Metal5. Only TopMetal1 and TopMetal2 cross it, with five of
 the block's power straps on each, TopMetal1 running north-south and TopMetal2 east-west. The chip
 places the monitor there and routes to it from the south edge on Metal1 to Metal5. It must not use
-TopMetal1 or TopMetal2 where the block's straps run. The south scan pins end about 820 um west of
+TopMetal1 or TopMetal2 where the block's straps run. The south scan pins end about 700 um west of
 the keep-out.
 
-The floorplan check on the routed design of run M11 found no cell, row, signal wire or supply
+The floorplan check on the routed design of run M12 found no cell, row, signal wire or supply
 shape below TopMetal1 in the keep-out. The abstract leaves the keep-out open on Metal1 to Metal5:
 it obstructs those layers over the rest of the core and TopMetal1 over the whole core, and the
 TopMetal2 straps across the keep-out are pins.
@@ -87,9 +87,9 @@ Power
 =====
 
 The block has one supply, VDD at 1.2 V nominal, and VSS. Both pins are the block's TopMetal2
-straps, which are 2.2 um wide and run east-west over the core's width (x = 7.68 to 2,747.52 um).
+straps, which are 2.2 um wide and run east-west over the core's width (x = 7.68 to 2,517.60 um).
 Each net repeats every 75.6 um, and VDD and VSS alternate 37.8 um apart. The 23 VSS straps lie at
-y = 26.46 to 1,689.66 um and the 22 VDD straps at y = 64.26 to 1,651.86 um. The chip must connect
+y = 26.46 to 1,689.66 um and the 23 VDD straps at y = 64.26 to 1,727.46 um. The chip must connect
 every strap to its grid.
 
 Below the pins the block has TopMetal1 straps running north-south at the same pitch and Metal1
@@ -136,7 +136,7 @@ clock tree to the receivers and the event builder against that arrival. The Libe
 insertion delay as the shortest and longest clock tree path over the input slew. The table takes
 the rising edge.
 
-.. list-table:: Clock arrival after the block's clock pin, release 2.0 (run M11)
+.. list-table:: Clock arrival after the block's clock pin, release 3.0 (run M12)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -145,41 +145,41 @@ the rising edge.
      - typical
      - fast
    * - ``core_clk``, tree paths of the hand-off view at the smallest input slew
-     - 2.087 to 2.506 ns
-     - 1.271 to 1.562 ns
-     - 0.804 to 1.028 ns
+     - 1.217 to 1.868 ns
+     - 0.799 to 1.191 ns
+     - 0.553 to 0.806 ns
    * - ``core_clk``, mean arrival over the block's registers (sign-off)
-     - 2.571 ns
-     - 1.569 ns
-     - 1.001 ns
+     - 1.936 ns
+     - 1.206 ns
+     - 0.788 ns
    * - ``core_clk``, every flip-flop of the tiles and the top (``make flat-routed``)
-     - 2.297 to 2.715 ns
+     - 1.695 to 2.110 ns
      - not timed
-     - 0.909 to 1.088 ns
+     - 0.682 to 0.872 ns
    * - ``fabric_clk``, tree paths of the hand-off view at the smallest input slew
-     - 0.704 to 0.735 ns
-     - 0.452 to 0.474 ns
-     - 0.313 to 0.331 ns
+     - 0.495 to 0.532 ns
+     - 0.319 to 0.347 ns
+     - 0.218 to 0.245 ns
    * - ``fabric_clk``, mean arrival over the block's registers (sign-off)
-     - 0.756 ns
-     - 0.484 ns
-     - 0.335 ns
+     - 0.667 ns
+     - 0.418 ns
+     - 0.275 ns
 
 The skew limit of 0.6 ns on ``core_clk`` is internal to the block. It covers the skew between any
 two flip-flops of the top and the four tiles, because the claim loop runs from the tiles to the hub
 and back in single cycles, and the chip only delivers the clock to the pin. The block's own tree
 meets it, with the top's tree held to 0.15 ns of skew in clock tree synthesis, as the tile's is.
-The flat timing of run M11 measures 0.419 ns at the slow corner, from
-``u_tile3/g_entry[8].u_entry.e1_magnitude[13]`` at 2.297 ns to ``u_queue.g_slot[19].slot_word[9]``
-at 2.715 ns, and 0.179 ns at the fast corner. Every crossing of the claim loop meets setup and hold
-on these arrivals in the same run. The two ends of a crossing lie at most 0.314 ns apart
-(broadcast into ``u_tile2`` and ``u_tile3``), and the worst crossing slacks are +0.515 ns of setup
-(configuration into ``u_tile1``) and +0.369 ns of hold (broadcast into ``u_tile3``).
+The flat timing of run M12 measures 0.416 ns at the slow corner, from ``u_slice.spare_data[49]``
+at 1.695 ns to ``u_queue.g_slot[6].slot_word[48]`` at 2.110 ns, and 0.190 ns at the fast corner.
+Every crossing of the claim loop meets setup and hold on these arrivals in the same run. The two
+ends of a crossing lie at most 0.220 ns apart (broadcast into ``u_tile1``), and the worst crossing
+slacks are +0.526 ns of setup (configuration into ``u_tile3``) and +0.233 ns of hold (broadcast
+into ``u_tile0``).
 
 The SRAM clock pins are clocked ahead of their read-capture flip-flops on purpose, and the skew
-figure leaves them out. In M11 every SRAM leads its read-capture flops, ``u_table.g_macro[2]`` by
-the least, 0.137 ns. With derates, the earliest clock pin in the flow's clock report is an SRAM's
-at both corners.
+figure leaves them out. In M12 every SRAM leads its read-capture flops, the two SRAMs of
+``u_feeder2`` by the least, 0.167 ns. With derates, the earliest clock pin in the flow's clock
+report is an SRAM's at both corners.
 
 Resets
 ======
@@ -282,7 +282,7 @@ pin. The arrival of a pin is midway between its early and late arrival, and SRAM
 are left out. Apart from the reference pins and the clocks, which are propagated, the hand-off
 SDCs are the constraints with which the block was closed.
 
-.. list-table:: Reference pins of the port budgets, on the hand-off parasitics of run M11
+.. list-table:: Reference pins of the port budgets, on the hand-off parasitics of run M12
    :header-rows: 1
    :widths: 12 14 44 30
 
@@ -292,20 +292,20 @@ SDCs are the constraints with which the block was closed.
      - pin against the mean, slow, typical, fast
    * - ``trig_top``
      - ``core_clk``
-     - ``u_core_ctrl.velocity[7]$_DFFE_PP1P_/CLK``
-     - -0.9, +0.9, -0.8 ps
+     - ``u_table.row[37]$_DFF_P_/CLK``
+     - -1.9, +2.0, -1.6 ps
    * - ``trig_top``
      - ``fabric_clk``
-     - ``u_regs.window_length[7]$_DFFE_PP1P_/CLK``
-     - 0.0, -0.3, -0.2 ps
+     - ``u_command.g_request_hold.request_hold[107]$_DFFE_PP_/CLK``
+     - +1.2, 0.0, -0.8 ps
    * - ``trig_tile``
      - ``core_clk``
-     - ``g_entry[8].u_entry.entry_string[1]$_DFF_P_/CLK``
-     - +1.0, -1.0, -1.2 ps
+     - ``g_entry[5].u_entry.entry_time[37]$_DFF_P_/CLK``
+     - -0.5, +0.5, -0.8 ps
 
 Both modes of a level name the same pins. Sign-off times each corner in a session of its own, so it
 takes the nearest pin at each corner separately, while the hand-off needs one pin for all three
-views. This moves the figures of the check below by at most 1.9 ps.
+views. This moves the figures of the check below by at most 3.6 ps.
 
 Scan
 ====
@@ -314,7 +314,7 @@ The block has full scan in 24 chains, each in one clock domain. The scan ports a
 edge. The tile chains run straight from the top's ports through the tiles, with no top flip-flop on
 them.
 
-.. list-table:: Scan chains in the layout of run M11
+.. list-table:: Scan chains in the layout of run M12
    :header-rows: 1
    :widths: 28 14 30 28
 
@@ -423,13 +423,13 @@ Parasitics and the tile's views
 Each routed level is extracted twice. The router extracts it in its last stage, and the layout
 stages repair and report timing on that extraction. ``make extracted-LEVEL`` then extracts the
 final DEF again with OpenROAD's extractor, the rules and the via resistances that sign-off uses.
-In run M11 its SPEF equals sign-off's at both levels and all three corners, apart from the date
+In run M12 its SPEF equals sign-off's at both levels and all three corners, apart from the date
 line. Since release 2.0 the layout stages take their wire and via resistance from the technology
 LEF, as sign-off does, so the two extractions now differ mainly in capacitance. The table sums
-them over every net of M11's typical SPEF and gives the flow's routed setup slack at the slow
+them over every net of M12's typical SPEF and gives the flow's routed setup slack at the slow
 corner on each. The top is timed there with the tile's views from the same extraction.
 
-.. list-table:: The two extractions of run M11
+.. list-table:: The two extractions of run M12
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
@@ -441,22 +441,22 @@ corner on each. The top is timed there with the tile's views from the same extra
      - tile setup (ns)
      - top setup (ns)
    * - router, in ``finish.tcl``
-     - 3.763
-     - 153.09
-     - 5.437
-     - 424.84
-     - +0.311
-     - +0.298
+     - 3.772
+     - 152.17
+     - 5.191
+     - 408.78
+     - +0.378
+     - +0.315
    * - OpenROAD's extractor, as sign-off
-     - 3.780
-     - 147.67
-     - 5.462
-     - 421.45
-     - +0.403
-     - +0.296
+     - 3.789
+     - 147.28
+     - 5.214
+     - 405.78
+     - +0.446
+     - +0.305
 
-The router's extraction has about 0.5% less resistance at both levels and 3.7% (tile) and 0.8%
-(top) more capacitance. On it the flow sees 92 ps less setup slack at the tile and 2 ps more at
+The router's extraction has about 0.5% less resistance at both levels and 3.3% (tile) and 0.7%
+(top) more capacitance. On it the flow sees 68 ps less setup slack at the tile and 10 ps more at
 the top. Sign-off's figures are those of the second row.
 
 The tile therefore has two sets of timing views. The table gives the one that each step reads.
@@ -493,10 +493,10 @@ for each mode and corner, and compares the worst setup slack at the slow corner 
 slack at the fast corner with sign-off's figures. It reads the netlist, the SPEF of the corner and
 the SDC of the mode, the kit's SRAM Liberty and the flow's copy of the kit's cell Liberty, and at
 the top the tile's hand-off Liberty. The check fails when a figure differs from sign-off's by more
-than 10 ps, and it is a step of ``make signoff``. In run M11 every figure came within 1.9 ps of
+than 10 ps, and it is a step of ``make signoff``. In run M12 every figure came within 3.6 ps of
 sign-off's:
 
-.. list-table:: Run M11 against sign-off's figures, slack in ns
+.. list-table:: Run M12 against sign-off's figures, slack in ns
    :header-rows: 1
    :widths: 16 12 18 18 18 18
 
@@ -509,39 +509,39 @@ sign-off's:
    * - ``trig_tile``
      - func
      - setup, slow
-     - +0.4023
-     - +0.4023
+     - +0.4468
+     - +0.4468
      - 0.0000
    * - ``trig_tile``
      - func
      - hold, fast
-     - +0.1069
-     - +0.1081
-     - -0.0012
-   * - ``trig_tile``
-     - shift
-     - setup, slow
-     - +15.7049
-     - +15.7058
+     - +0.1059
+     - +0.1067
      - -0.0008
+   * - ``trig_tile``
+     - shift
+     - setup, slow
+     - +15.7486
+     - +15.7481
+     - +0.0005
    * - ``trig_top``
      - func
      - setup, slow
-     - +0.2967
-     - +0.2967
+     - +0.3049
+     - +0.3049
      - 0.0000
    * - ``trig_top``
      - func
      - hold, fast
-     - +0.0883
-     - +0.0883
-     - 0.0000
+     - +0.0746
+     - +0.0768
+     - -0.0022
    * - ``trig_top``
      - shift
      - setup, slow
-     - +10.5499
-     - +10.5480
-     - +0.0019
+     - +10.5842
+     - +10.5806
+     - +0.0036
 
 The shift hold figures equal the functional ones at both levels. The remaining differences come
 from the one reference pin that the hand-off SDC takes for all three corners (section Port
@@ -549,53 +549,55 @@ budgets).
 
 The block was closed, characterized and signed off with the copy of the kit's cell Liberty in the
 OpenROAD flow's platform (revision 0.1.3). The kit's ``libs.ref`` copy is revision 0.1.4 and has
-other delay tables. Run K4 timed the hand-off folders of M11's build with the 0.1.4 cells, with
-the tile's views written again from those cells as ``make handoff-sta-kit-views`` does. Its
-figures stand beside M11's sign-off figures below.
+other delay tables. Run K5 timed the hand-off folders of M12's build with the 0.1.4 cells, with
+the tile's views written again from those cells (``make handoff-sta-kit-views``). Its figures
+stand beside M12's sign-off figures below.
 
-.. list-table:: Run K4 against sign-off, slack in ns
+.. list-table:: Run K5 against sign-off, slack in ns
    :header-rows: 1
    :widths: 16 16 18 25 25
 
    * - block
      - mode
      - check
-     - revision 0.1.3 (sign-off, M11)
-     - revision 0.1.4 (K4)
+     - revision 0.1.3 (sign-off, M12)
+     - revision 0.1.4 (K5)
    * - ``trig_tile``
      - func
      - setup, slow
-     - +0.402
-     - +0.080
+     - +0.447
+     - +0.143
    * - ``trig_tile``
      - func, shift
      - hold, fast
-     - +0.108
-     - +0.047
+     - +0.107
+     - +0.057
    * - ``trig_tile``
      - shift
      - setup, slow
-     - +15.706
-     - +15.431
+     - +15.748
+     - +15.505
    * - ``trig_top``
      - func
      - setup, slow
-     - +0.297
-     - +0.224
+     - +0.305
+     - +0.225
    * - ``trig_top``
      - func, shift
      - hold, fast
-     - +0.088
-     - +0.045
+     - +0.077
+     - -0.003
    * - ``trig_top``
      - shift
      - setup, slow
-     - +10.548
-     - +10.332
+     - +10.581
+     - +10.316
 
-Every figure keeps a positive margin with the 0.1.4 cells, the smallest being the tile's hold at
-+0.047 ns. The block is still signed off with revision 0.1.3 only, and a chip flow must time it
-with that revision. The top's hand-off Liberty views were written from revision 0.1.3.
+With the 0.1.4 cells the top misses hold at the fast corner by 0.003 ns, on the path from the input
+``hit3_data[54]`` to ``u_feeder3.in_data[54]``, which is also its worst hold path in sign-off. Every
+other figure keeps a positive margin, the smallest being the tile's hold at +0.057 ns. The block is
+signed off with revision 0.1.3 only, and a chip flow must time it with that revision. The top's
+hand-off Liberty views were written from revision 0.1.3.
 
 SRAM models behind the views
 ----------------------------
@@ -608,7 +610,7 @@ internal path, its LEF is an abstract, and sign-off's DRC and LVS take its GDS a
 box. The project's simulations use the kit's behavioural model.
 
 Figures that rest on these models are therefore estimates. They are the top's worst setup path,
-which is an SRAM read (``u_feeder1.u_sram_low``, ``B_DOUT[25]``, in M11), its worst hold path,
-which ends at an SRAM data pin (``u_feeder3.u_sram_high``, ``A_DIN[0]``), every other path inside
+which is an SRAM read (``u_feeder2.u_sram_high``, ``B_DOUT[27]``, in M12), every other path inside
 the block that starts or ends at an SRAM pin, and the SRAMs' share of the power and of the IR
-drop. Power and IR drop are computed at the typical corner only.
+drop. The top's worst hold path in M12 runs from the input ``hit3_data[54]`` to a flip-flop. Power
+and IR drop are computed at the typical corner only.

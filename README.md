@@ -9,72 +9,72 @@ programmed majority. The design is one top level (`trig_top`, with 12 SRAMs) and
 
 ![trig_top after routing](runs/trig_top_routed.png)
 
-Release 2.0 is the current design. It keeps release 1.1's function, clock, outline, pins and
-SRAMs, and draws 23.2% less power than release 1.2 on the sustained part of the bench's
-workload: 153.2 mW for the block against 199.3 mW. The window tile's compare registers were cut
-to 38 flip-flops an entry, the feeders' data registers got clock gates, and both levels were laid
-out anew on the resistance that sign-off extracts. Run M11, `make signoff` in a clean clone at
-commit ba059b7 with an empty build folder, gave SIGNOFF PASS at `trig_tile` and `trig_top`, and
-all 11 of its own steps passed, among them the flat timing across the hierarchy with 0.419 ns of
-core skew against 0.6 ns (`runs/signoff_M11.txt`). The release runs L5 and L6, `signoff run
-signoff/NAME.toml --release` on M11's build, gave SIGNOFF PASS at both levels with nothing open.
-Releases 1.0 to 1.2 stay buildable at their own commits, as their sections below say. The top's
-global route still leaves tracks over its adjusted capacity at the mouths of the two table
-strips, detailed routing is clean there, and that item stays open in `signoff/pending`.
+Release 3.0 is the current design. It keeps release 2.0's function, RTL, clock, pin edges and
+SRAMs, and lays the block out on outlines derived again from release 2.0's routed netlist: the
+tile's die falls from 0.647 to 0.554 mm2 at 66.7% routed utilization, and the block's from 4.739 to
+4.401 mm2. The floorplan was drawn again for the new edges, with taller table strips, a lane west
+of the SRAM column and the tile's broadcast pins spread down its spine edge, which took the top's
+first global route from 402 to 36 tracks over capacity. Run M12, `make signoff` in a clean clone
+at commit 50ca5b5 with an empty build folder, gave SIGNOFF PASS at `trig_tile` and `trig_top` with
+the new outline goals, and all 11 of its own steps passed, among them the flat timing across the
+hierarchy with 0.416 ns of core skew against 0.6 ns (`runs/signoff_M12.txt`). The release runs L7
+and L8 are in the release 3.0 section below. Releases 1.0 to 2.0 stay buildable at their own
+commits, as their sections below say. What stays open is listed at the end of the release 3.0
+section and in `signoff/pending`.
 
 ## Targets and measured results
 
 Timing figures are sign-off's, on extracted parasitics with propagated clocks, 5% OCV and the
 locked uncertainty, unless the row names another check. Run names refer to `runs/index.rst`.
-Every figure is release 2.0's, from run M11, `make signoff` in a clean clone at ba059b7 with an
+Every figure is release 3.0's, from run M12, `make signoff` in a clean clone at 50ca5b5 with an
 empty build folder, unless the row names another run. The figures of earlier releases are in
 their own sections below and in the run records.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| core clock setup, slow corner (1.08 V, 125 C) | 6.4 ns, slack >= 0 | tile +0.402 ns, top +0.297 ns | ba059b7 M11 |
-| hold, fast corner | slack >= 0 | tile +0.108 ns, top +0.088 ns | ba059b7 M11 |
-| shift mode setup, slow corner | 40 ns, slack >= 0 | tile +15.706 ns, top +10.548 ns (from `scan_en`) | ba059b7 M11 |
-| claim-loop crossings, flat across the hierarchy | slack >= 0, no exception | all pass; worst setup +0.515 ns (configuration into u_tile1), +0.785 ns on the loop (trigger into u_tile2), worst hold +0.369 ns (broadcast into u_tile3) | ba059b7 M11, `make flat-routed` |
-| core skew across tiles and top | <= 0.6 ns | 0.419 ns slow, 0.179 ns fast | ba059b7 M11, `make flat-routed` |
-| SRAM clock pins against their read-capture flops | not late | every SRAM ahead, the closest by 0.137 ns | ba059b7 M11, `extracted/6_final.clock.rpt` |
-| throughput | 1.0 hit per cycle | 1.0 (`bench_hits_per_cycle`) | ba059b7 M11 |
-| latency, merge output to east pins | <= 16 cycles | 12 to 13 cycles | ba059b7 M11, `make unit` |
-| workload power, block (top with its four tiles) | at most 0.80 of release 1.2's 199.34 mW (goal 159.47 mW) | 153.19 mW (0.768) | ba059b7 M11 |
-| workload power, tile | at most 25.29 mW (goal) | 20.99 mW, from 31.62 | ba059b7 M11 |
-| static IR drop, tile share | <= 1% | 0.139% (VSS), 0.087% (VDD) | ba059b7 M11 |
-| static IR drop, top share | <= 2% | 0.274% (VDD), 0.222% (VSS) | ba059b7 M11 |
-| static IR drop, tile and top together | <= 3% | 0.360% (VDD), 0.360% (VSS) | ba059b7 M11, `make ir-total` |
-| outline, tile | 646,800 to 647,000 um2 (from 66%) | 770.88 x 839.16 um die (646,892 um2), core 755.52 x 824.04 um, unchanged since release 1.0 | ba059b7 M11, `goals` |
-| outline, top | 4,738,500 to 4,738,800 um2 (from 60%), within 7 mm2 | 2755.2 x 1719.9 um die (4,738,668 um2), core 2739.84 x 1704.78 um, unchanged | ba059b7 M11, `goals` |
-| tile utilization, routed | 56% on the kept outline (66% at the freeze) | 56.3% | ba059b7 M11, `make check-final-trig_tile` |
-| top utilization, routed (placeable area) | 60% | 62.2% | ba059b7 M11, `make check-final-trig_top` |
-| global-route overflow | none | tile none; top 402 tracks on 336 gcell edges, 504 after the repairs, at the table strips' mouths and in the spine at the tile pin corners (open) | ba059b7 M11, `5_route.log` |
-| scan chains | one domain, about 1,000 flops at most | tile 4 chains of 585 flops; top 24 chains (16 through the tiles) of up to 662 | ba059b7 M11, `make check-final-*` |
-| scan shift after each reset, both levels, SRAMs idle | every chain returns its pattern; no SRAM enable high, no word changed | tile 4 of 4 chains after two core resets; top 24 of 24 after the core, the fabric and both resets, every SRAM enable low in every shift cycle and 0 of 2,304 words changed | ba059b7 M11, `make scan-tile scan-top` |
-| no unknown control output after reset | none | pass | ba059b7 M11, `make xcheck` |
-| routed netlists equal to the RTL | proved | both register by register, the top's bits that reset to 1 paired with their complement (`tools/README.rst`) | ba059b7 M11, `make equiv-routed-*` |
-| hand-off timing | within 10 ps of sign-off, read without sign-off's SDC procedures | the hand-off SDCs name each clock's reference pin; timed from the hand-off folders alone, every figure of both levels, both modes and both corners within 1.9 ps of sign-off's | ba059b7 M11, `make handoff-sta` |
-| DRC, LVS, antennas, routing | clean | clean at both levels; the top's sign-off DRC without the kit's extra rules | ba059b7 M11 |
-| mutants caught, all / control | 85% / 70% | tile 97% / 100%, top 93% / 95%; the tile's survivor is the row-select bit that the simulator folds back into range, caught in M10's draw, and the top's three are those of `runs/mutants_top.rst`, which no legal stimulus at the ports can show | ba059b7 M11 |
-| lines / branches covered | 90% | tile 100% / 100%, top 100% / 99.6% | ba059b7 M11 |
-| tile cells (synthesis) | about 26,000 planned | 20,411 at TILE_ENTRIES = 18, 2,340 flops | ba059b7 M11 |
-| top cells (synthesis) | about 24,000 planned | 12,570 with the tiles as macros, 4,946 flops | ba059b7 M11 |
+| core clock setup, slow corner (1.08 V, 125 C) | 6.4 ns, slack >= 0 | tile +0.447 ns, top +0.305 ns | 50ca5b5 M12 |
+| hold, fast corner | slack >= 0 | tile +0.107 ns, top +0.077 ns | 50ca5b5 M12 |
+| shift mode setup, slow corner | 40 ns, slack >= 0 | tile +15.748 ns, top +10.581 ns (from `scan_en`) | 50ca5b5 M12 |
+| claim-loop crossings, flat across the hierarchy | slack >= 0, no exception | all pass; worst setup +0.526 ns (configuration into u_tile3), +1.216 ns on the loop (counts from u_tile1), worst hold +0.233 ns (broadcast into u_tile0) | 50ca5b5 M12, `make flat-routed` |
+| core skew across tiles and top | <= 0.6 ns | 0.416 ns slow, 0.190 ns fast | 50ca5b5 M12, `make flat-routed` |
+| SRAM clock pins against their read-capture flops | not late | every SRAM ahead, the closest by 0.167 ns | 50ca5b5 M12, `extracted/6_final.clock.rpt` |
+| throughput | 1.0 hit per cycle | 1.0 (`bench_hits_per_cycle`) | 50ca5b5 M12 |
+| latency, merge output to east pins | <= 16 cycles | 12 to 13 cycles | 50ca5b5 M12, `make unit` |
+| workload power, block (top with its four tiles) | at most 0.80 of release 1.2's 199.34 mW (goal 159.47 mW) | 156.11 mW (0.783); 153.19 mW in release 2.0 | 50ca5b5 M12 |
+| workload power, tile | at most 25.29 mW (goal) | 21.56 mW; 20.99 mW in release 2.0 | 50ca5b5 M12 |
+| static IR drop, tile share | <= 1% | 0.162% (VDD), 0.118% (VSS) | 50ca5b5 M12 |
+| static IR drop, top share | <= 2% | 0.243% (VDD), 0.260% (VSS) | 50ca5b5 M12 |
+| static IR drop, tile and top together | <= 3% | 0.405% (VDD), 0.378% (VSS) | 50ca5b5 M12, `make ir-total` |
+| outline, tile | 538,000 to 571,000 um2 (from 66%) | 651.84 x 850.5 um die (554,390 um2), core 636.48 x 835.38 um | 50ca5b5 M12, `goals` |
+| outline, top | 4,290,000 to 4,480,000 um2 (from 60%), within 7 mm2 | 2,525.28 x 1,742.58 um die (4,400,462 um2), core 2,509.92 x 1,727.46 um | 50ca5b5 M12, `goals` |
+| tile utilization, routed | 66% | 66.7% | 50ca5b5 M12, `make check-final-trig_tile` |
+| top utilization, routed (placeable area) | 60% | 59.6% | 50ca5b5 M12, `make check-final-trig_top` |
+| global-route overflow | none | tile 2 tracks on 2 gcell edges, 1 after the repairs; top 36 tracks on 28 edges, 46 after the repairs, at the table strips' east mouth (open) | 50ca5b5 M12, `5_route.log` |
+| scan chains | one domain, about 1,000 flops at most | tile 4 chains of 585 flops; top 24 chains (16 through the tiles) of up to 662 | 50ca5b5 M12, `make check-final-*` |
+| scan shift after each reset, both levels, SRAMs idle | every chain returns its pattern; no SRAM enable high, no word changed | tile 4 of 4 chains after two core resets; top 24 of 24 after the core, the fabric and both resets, every SRAM enable low in every shift cycle and 0 of 2,304 words changed | 50ca5b5 M12, `make scan-tile scan-top` |
+| no unknown control output after reset | none | pass | 50ca5b5 M12, `make xcheck` |
+| routed netlists equal to the RTL | proved | both register by register, the top's bits that reset to 1 paired with their complement (`tools/README.rst`) | 50ca5b5 M12, `make equiv-routed-*` |
+| hand-off timing | within 10 ps of sign-off, read without sign-off's SDC procedures | every figure of both levels, both modes and both corners within 3.6 ps of sign-off's | 50ca5b5 M12, `make handoff-sta` |
+| DRC, LVS, antennas, routing | clean | clean at both levels; the top's sign-off DRC without the kit's extra rules, which passed alone (X7), and the antenna deck that counts no driver joined on a higher metal (A3) | 50ca5b5 M12; X7, A3 on the same GDS |
+| mutants caught, all / control | 85% / 70% | tile 90% / 100%, top 93% / 95%; survivors listed in the release 3.0 section | 50ca5b5 M12 |
+| lines / branches covered | 90% | tile 100% / 100%, top 100% / 99.6% | 50ca5b5 M12 |
+| tile cells (synthesis) | about 26,000 planned | 20,411 at TILE_ENTRIES = 18, 2,340 flops | 50ca5b5 M12 |
+| top cells (synthesis) | about 24,000 planned | 12,548 with the tiles as macros, 4,946 flops | 50ca5b5 M12 |
 
 The cell counts lie far below the planned 26,000 a tile and 24,000 at the top, because an entry
 synthesizes to about 1,000 cells and the queue, the largest top unit, to about 3,000. The
 specification gives the figures by unit, and no logic was added to reach a size. The tile's
-utilization fell from 65.4% to 56.3% when release 2.0 took 882 flops out of it, since the
-outline is frozen. The one branch left uncovered at the top
+utilization fell from 65.4% to 56.3% when release 2.0 took 882 flops out of it in the kept
+outline, and release 3.0's new outline brings it back to 66.7%. The one branch left uncovered at the top
 (`rtl/trig_core_ctrl.sv`, line 173) is the control start state waiting for a busy copy crossing,
 which no reset of legal length can leave behind. An exclusion by that line would also drop the
 branch beside it, which the bench does reach, so the miss stands.
 
-The kit's extra DRC rules take over an hour at the top, so the top's sign-off configuration
-leaves them out, as a release run does for a design of this size. They pass in the tile's runs.
-On release 1.0's and 1.1's tops they were run alone (X3, X4) and passed, and the four Metal3 area
-markers that the deck logged are explained in `runs/metal3_markers.rst`. They were not run on
-release 2.0's top, and neither was the antenna deck with only real diodes counted (A2).
+The top's sign-off configuration leaves the kit's extra DRC rules out, as a release run does for a
+design of this size, and they pass in the tile's runs. They were run alone on the tops of
+releases 1.0 and 1.1 (X3, X4) and of release 3.0 (X7), and passed each time. On release 3.0's top
+they took 13.4 minutes. The release 3.0 section gives their markers and those of the antenna
+deck that counts no driver joined on a higher metal (A3). Neither was run on release 2.0's top.
 
 ## Release 1.0
 
@@ -260,6 +260,100 @@ Still open in release 2.0:
   to 20,000 random cycles. The project's own equivalence steps prove the routed netlists equal to
   the RTL in full.
 
+## Release 3.0
+
+Release 3.0 is commit 50ca5b5, which run M12 built from a clean clone with `make signoff` and
+signed off at both levels with the new outline goals. It keeps release 2.0's function, RTL,
+clocks, pin edges, SRAMs, `TILE_ENTRIES` = 18 and the locked bench, and derives both outlines
+again from release 2.0's routed netlist, at 66% in the tile and 60% at the top (specification,
+section Area and outline). The record is `runs/outline_3_0.rst`, from the derivation through the
+eight floorplan trials to the before-and-after table.
+
+![trig_tile after routing, release 3.0](runs/trig_tile_routed.png)
+
+| figure | release 2.0 (M11) | release 3.0 (M12) |
+|---|---|---|
+| tile die | 770.88 x 839.16 um, 0.647 mm2 | 651.84 x 850.5 um, 0.554 mm2 |
+| tile utilization, routed | 56.3% | 66.7% |
+| top die (the block) | 2,755.2 x 1,719.9 um, 4.739 mm2 | 2,525.28 x 1,742.58 um, 4.401 mm2 |
+| top utilization, routed (placeable area) | 62.2% | 59.6% |
+| four tiles, area | 2.588 mm2 | 2.218 mm2 |
+| setup, tile / top | +0.402 / +0.297 ns | +0.447 / +0.305 ns |
+| hold, tile / top | +0.108 / +0.088 ns | +0.107 / +0.077 ns |
+| core skew, flat, slow / fast | 0.419 / 0.179 ns | 0.416 / 0.190 ns |
+| power, tile / block | 20.99 / 153.19 mW | 21.56 / 156.11 mW |
+| IR drop, tile and top together, VDD / VSS | 0.360 / 0.360% | 0.405 / 0.378% |
+| top's first global route over capacity | 402 tracks (504 after repairs) | 36 tracks (46 after repairs) |
+
+What changed:
+
+* Die and core of both levels are new settings of the flow, and the floorplan check holds the
+  routed tile to 66% and the top to 60% within 3 points again. `check-bad-outline` still fails on
+  a die one site wider.
+* The top's core is 457 rows tall, since each table strip got three more rows for the row words
+  that leave it, and the SRAM column stands 7.68 um in from the core's west edge, so that the nets
+  between the strips have vertical tracks beside it (runs F2, F3).
+* The tile's trigger, count, clock, reset and write-control pins stay at the corner that faces
+  the hub, and the broadcast, configuration and scan pins are spread down the spine edge to 220 um
+  above the tile's south edge. The floorplan check fails on a claim-loop pin far from that corner
+  or a pin low on the edge (`check-bad-tile-pin`).
+* Each tile input has an antenna diode beside its pin, since sign-off's antenna check of the top
+  credits none of the top's diodes to a net that ends at a tile pin, and three such nets broke
+  the ratio in run T12.
+* Each SRAM of the west column is snapped to the track grid on its own, and the floorplan stops
+  if a macro leaves the core (run F8).
+* The floorplan review found four cases (`doc/design_review.rst`, cases 10 to 13).
+
+Run M12 gave SIGNOFF PASS at `trig_tile` and `trig_top` with `record` and the lock compared, and
+all 11 of its own steps passed (`runs/signoff_M12.txt`). The release runs L7 and L8, `signoff run
+signoff/NAME.toml --release` on M12's build, gave SIGNOFF PASS at both levels with nothing left
+out or open (`runs/signoff_release.txt`). The hand-off is `build/handoff/trig_tile` and
+`build/handoff/trig_top`, whose LEF and integration notes (`doc/integration.rst`) give the new
+outline and pin positions:
+
+| level | file | SHA-256 |
+|---|---|---|
+| trig_tile | trig_tile.gds | c96a2f5c8be8253b308bcb87386f67eb31123e6cf43a45d8d94588232986290f |
+| trig_top | trig_top.gds | 2f2b0127b0075e44aeee218e7b033bda0d2ff5cae941bd384ae942addf29106c |
+
+The kit's extra DRC rules, run alone on the released top (X7, `runs/signoff_trig_top_X7.txt`),
+passed with 862 rules in 13.4 minutes. The deck logged one Metal3 area marker inside `u_tile2`:
+a Metal3 landing between two vias of the tile's own, which sign-off's black-box copy of the tile
+keeps without its vias. Sign-off drops it as inside the black box, and the tile's own runs check
+the whole tile with the extra rules and have no marker there. The antenna deck changed so that
+no driver joined on a higher metal protects a net (A3, `runs/antenna_trig_top_A3.txt`) found
+0 items on the released top's GDS, and it fails on its two bad inputs.
+
+With the kit's 0.1.4 cells, and the tile's views written again from them (run K5), the top's hold
+falls to -0.003 ns at the hit input `hit3_data[54]`, while every other figure stays positive
+(tile setup +0.143 ns, top setup +0.225 ns). Release 2.0's layout kept +0.045 ns of hold at 0.1.4 (K4). The
+block is signed off with revision 0.1.3, which a chip flow must use. A routed hold margin of
+0.15 ns at the top would cover 0.1.4 (+0.033 ns in trial F9), but it took 3,639 hold buffers and
+was not taken (`runs/outline_3_0.rst`).
+
+Still open in release 3.0:
+
+* `top_global_overflow`: 36 tracks over the adjusted capacity at the top's first global route
+  (46 after the repairs), at the east mouth of the table strips; every such gcell edge has free
+  tracks, and detailed routing is clean. A fourth row in the strips (F7) and holding the hub's
+  registers in the spine (F5, F6) gave nothing.
+* `tile_hub_input_budget`: the tile is closed on the broadcast arriving 1.6 ns after the clock,
+  but the rebuffered wires to the spread tile pins bring it up to 4.4 ns after the launching
+  clock. The top's sign-off on the tile's views and the flat timing time the real arrival and
+  pass (+0.991 ns flat), so the tile's own budget does not hold this crossing.
+* The top's hold with the kit's 0.1.4 cells, -0.003 ns at `hit3_data[54]` (K5); the block is
+  signed off with 0.1.3.
+* Mutant survivors: at the tile 3 of 30 (`e3_causal` and `in_write` without their reset, whose
+  inputs are reset and whose clock runs through the reset, and a bit of the distance row's
+  select beyond the string's range, which the simulator folds back), at the top 2 of 30 and
+  1 of 20 control mutants, the three of `runs/mutants_top.rst`.
+* No equivalence proof runs with `scan_en` free, so the SRAM idle rule rests on the gate-level
+  scan check and the bench's shift phase.
+* Power is sign-off's figure from a simulation without cell delays, so glitch power is left out,
+  and the SRAMs' part rests on their Liberty tables (estimate).
+* Sign-off's `rtl` check leaves 8 of 7,030 compare points at the tile to 20,000 random cycles.
+  The project's own equivalence steps prove the routed netlists equal to the RTL in full.
+
 ## Building and testing
 
 The tools that the build needs are the installed `signoff` command (the project's sign-off),
@@ -276,14 +370,14 @@ levels side by side, synthesis and the equivalence of the tile's netlist, the la
 levels to GDS, and sign-off's early checks on each placed design. It then runs the project's own
 checks on that build. Each of them also runs once on a bad input that it must fail, as listed
 below. Each step logs to `build/ci/`, and a miss of the project's own checks passes there only
-while `signoff/pending` lists it. The rehearsal C13 in a clean clone with an empty home folder
-at 05b187a passed all 32 steps in 24.5 minutes (`runs/index.rst`).
+while `signoff/pending` lists it. The rehearsal C14 in a clean clone with an empty home folder
+at cd378bb passed all 33 steps in 16.0 minutes (`runs/index.rst`).
 
 | check | step | bad input, which must fail |
 |---|---|---|
 | the control unit's apply under a fabric reset | `unit` | `unit-apply-bad`, an apply that a fabric reset ends in its drain without a load |
 | router DRC, routed slack and wiring | `routed-ci` | `routed-bad`, a router report with one short |
-| floorplan, utilization and scan chains, stitched and routed | `check-LEVEL`, `check-final-LEVEL` | `check-bad-pin`, `check-bad-chain`, `check-bad-outline` |
+| floorplan, utilization, tile pin places and scan chains, stitched and routed | `check-LEVEL`, `check-final-LEVEL` | `check-bad-pin`, `check-bad-chain`, `check-bad-outline`, `check-bad-tile-pin`, a tile with its trigger pin moved to 100 um above its south edge |
 | flat timing and skew across the hierarchy | `flat-routed-ci` | `flat-bad`, with `u_tile1` clocked 0.9 ns late |
 | scan shift through every chain after each reset, with every SRAM enable low and every SRAM word kept while `scan_en` is high | `scan-tile`, `scan-top` | `scan-bad`, a tile chain stated one flop longer, and `scan-top-sram-bad`, a top without the SRAM gating |
 | no unknown control output after reset | `xcheck` | `xcheck-bad`, a one-cycle core reset |
@@ -313,7 +407,7 @@ Other targets: `make synth`, `make layout`, `make report-trig_top`, `make pictur
 `make congestion-trig_top`, `make unit`, `make sim PLUSARGS=+test=workload`, and
 `make run-trig_top SCRIPT=FILE STAGE=4_cts` to open a saved stage. `make handoff-sta-kit-cells`
 and `make handoff-sta-kit-views` time the hand-off folders with the kit's 0.1.4 cells, the second
-with the tile's views written again from those cells (runs K1 to K3). They measure and fail only
+with the tile's views written again from those cells (runs K1 to K5). They measure and fail only
 on a session that does not finish.
 
 ## Contents
