@@ -17,3 +17,7 @@ set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get
 # a small corner of the die.
 set_false_path -setup -from [get_ports scan_en] -to [get_clocks fabric_clk]
 set_max_delay 12.0 -from [get_ports scan_en] -to [get_clocks core_clk]
+
+# The hit inputs are the top's closest hold paths, and with the kit's 0.1.4 cells they missed hold
+# by 3 ps (run K5). Layout holds them 50 ps beyond the budget's minimum delay.
+set_input_delay {*}$core -min -0.05 $hit_inputs
