@@ -927,7 +927,7 @@ until the clock tree is built the clocks are ideal. Area is the die area.
      - +0.096
      - 36 / 46 tracks
      - 0
-     - tile 66.7%, top 59.6%; the release layout
+     - tile 66.7%, top 59.6%; the first release candidate
    * - T14, T15
      - 5252d23
      - trig_tile, trig_top
@@ -951,7 +951,7 @@ until the clock tree is built the clocks are ideal. Area is the die area.
    * - M12
      - 50ca5b5
      - trig_tile, trig_top
-     - make signoff, clean clone, the release
+     - make signoff, clean clone, first release candidate
      - +0.305
      - 0
      - +0.077
@@ -997,7 +997,7 @@ until the clock tree is built the clocks are ideal. Area is the die area.
      - +0.057 (tile), -0.003 (top)
      - n/a
      - n/a
-     - M12's layout, the release; the top misses hold at 0.1.4 by 3 ps at hit3_data[54]
+     - M12's layout; the top misses hold at 0.1.4 by 3 ps at hit3_data[54]
    * - C14
      - cd378bb
      - trig_tile, trig_top
@@ -1008,6 +1008,86 @@ until the clock tree is built the clocks are ideal. Area is the die area.
      - n/a
      - 0
      - 33 of 33 steps in 16.0 min, with an empty home folder
+   * - F10
+     - 1524fa0
+     - trig_top
+     - layout, 50 ps more hold on the hit inputs
+     - +0.294 (flow)
+     - 0
+     - +0.098
+     - 37 / 44 tracks
+     - 0
+     - 736 um2 more cells, top 59.7%; hold at 0.1.4 +0.026 ns
+   * - T16
+     - 1524fa0
+     - trig_top
+     - sign-off with --record on F10
+     - +0.323
+     - 0
+     - +0.093
+     - n/a
+     - 0
+     - SIGNOFF PASS; runs/signoff.csv renewed
+   * - M13
+     - c1f71e4
+     - trig_tile, trig_top
+     - make signoff, clean clone, the release
+     - +0.323
+     - 0
+     - +0.093
+     - 37 tracks, open
+     - 0 (router and KLayout)
+     - SIGNOFF PASS at both levels, 11 of 11 own steps, skew 0.424 ns; block 156.13 mW, 4.401 mm2
+   * - L9, L10
+     - c1f71e4
+     - trig_tile, trig_top
+     - release runs on M13's build
+     - +0.447 / +0.323
+     - 0
+     - +0.107 / +0.093
+     - n/a
+     - 0
+     - SIGNOFF PASS, release = true, nothing not run
+   * - X8
+     - c1f71e4
+     - trig_top
+     - the kit's extra DRC rules alone on M13's top GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 862 rules, 14.4 min; one marker inside the tile's black box, dropped
+   * - A4
+     - c1f71e4
+     - trig_top
+     - antenna deck, no driver joined on a higher metal counted
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 items in 31 rule categories, 20.6 min
+   * - K6
+     - c1f71e4
+     - trig_tile, trig_top
+     - hand-off folders, cells and tile views 0.1.4
+     - +0.143 (tile), +0.171 (top)
+     - n/a
+     - +0.057 (tile), +0.026 (top)
+     - n/a
+     - n/a
+     - M13's layout, the release; every figure positive at 0.1.4
+   * - C15
+     - c1f71e4
+     - trig_tile, trig_top
+     - CI rehearsal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 33 of 33 steps in 15.4 min, with an empty home folder
 
 .. [#] S1 is the trial synthesis of the working tree before the RTL was first committed
    (``synth_trial.rst``). Its slack is the synthesis tool's own estimate with estimated
@@ -1188,9 +1268,10 @@ those of the settings they ran, or scratch copies of the floorplan for the rejec
 the first whole sign-off on F3, whose antenna fault at the tile pins led to the tile's input
 diodes. T13, ``make signoff`` on F4, was cut off when its machine was replaced. T14 and T15
 recorded F8 at both levels, and M12 rebuilt it from a clean clone at ``50ca5b5`` with a copy of
-the locked files beside it (``signoff_M12.txt``); its GDS equal those of T14 and T15 byte for byte. L7 and L8 are
-the release runs on M12's build (``signoff_release.txt``). X7 ran the kit's extra DRC rules and
-A3 the changed antenna deck alone on the same top GDS (``signoff_trig_top_X7.txt``,
-``antenna_trig_top_A3.txt``). K5 timed M12's hand-off folders with the kit's 0.1.4 cells, and F9 tried a larger routed hold
-margin at the top against K5's hold miss. C14 rehearsed CI at ``cd378bb`` in a clean clone with an
-empty home folder and passed all 33 steps in 16.0 minutes.
+the locked files beside it (``signoff_M12.txt``), the first release candidate. L7, L8, X7, A3, K5
+and C14 ran on it. K5's hold miss at the kit's 0.1.4 cells led to F9 (not taken) and F10, which
+T16 recorded. M13 rebuilt the release from a clean clone at ``c1f71e4`` (``signoff_M13.txt``).
+L9 and L10 are the release runs on its build (``signoff_release.txt``), X8 and A4 ran the kit's
+extra DRC rules and the changed antenna deck alone on its top GDS (``signoff_trig_top_X8.txt``,
+``antenna_trig_top_A4.txt``), K6 timed its hand-off folders with the 0.1.4 cells, and C15
+rehearsed CI at ``c1f71e4`` in a clean clone with an empty home folder.
