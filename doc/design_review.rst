@@ -235,7 +235,7 @@ State at the release
 Each finding has a test in the repository. The bench runs are those of the top's bench, which
 sign-off runs at both levels in its bench check. The last whole sign-off of release 1.0 is run M5
 (a95dc68), that of release 1.1 is run M7, that of release 2.0 is run M11 and that of release 3.0
-is run M12, each ``make signoff`` in a clean clone, whose bench check runs every bench run named
+is run M13, each ``make signoff`` in a clean clone, whose bench check runs every bench run named
 below on the release's RTL.
 
 .. list-table::
@@ -320,7 +320,7 @@ below on the release's RTL.
      - ``make check-final-trig_tile`` holds the routed tile to its target within 3 points, and
        ``make check-bad-outline`` still fails on a die one site wider.
      - pass in M11 at 56.3% against 56%. Release 3.0 derives the outline again and holds the
-       tile to 66%, which passes in M12 at 66.7%.
+       tile to 66%, which passes in M13 at 66.7%.
    * - case 7
      - Sign-off's power check with the project's goals on ``power_mw``: the tile at most 25.29 mW
        and the block at most 159.47 mW on the workload window (``runs/power_2_0.rst``).
@@ -338,20 +338,20 @@ below on the release's RTL.
    * - case 10
      - ``make flat-routed`` times every broadcast crossing flat on sign-off's extraction, and the
        top's sign-off times it against the tile's views. Neither holds the tile's 1.6 ns budget.
-     - open. In M12 ``u_hub.broadcast_row[83]`` reaches the pin of ``u_tile2`` 4.36 ns after its
-       launching clock, through six buffers, and the crossing passes flat with +0.991 ns. Listed
+     - open. In M13 ``u_hub.broadcast_row[83]`` reaches the pin of ``u_tile2`` 4.51 ns after its
+       launching clock, through six buffers, and the crossing passes flat with +0.914 ns. Listed
        as ``tile_hub_input_budget`` in ``signoff/pending``.
    * - case 11
      - The top's global route in every layout run (``5_route.log``).
-     - open. In M12 36 tracks over capacity on 28 gcell edges at the first route, 46 after the
+     - open. In M13 37 tracks over capacity on 30 gcell edges at the first route, 44 after the
        repairs, at the table strips' east mouth. Listed as ``top_global_overflow``.
    * - case 12
      - The floorplan's own error on a macro outside the core, which fired on the old snapping in
        F8.
-     - fixed in 5252d23 and passes in M12
+     - fixed in 5252d23 and passes in M12 and M13
    * - case 13
      - The specification's figures against the floorplan check's report on the routed top
        (``make check-final-trig_top``).
-     - mended in the specification. On the release layout (run C14) the check reports the
+     - mended in the specification. On the release layouts (runs C14 and C15) the check reports the
        keep-out at (1,595.0, 7.6) to (1,795.0, 207.6) um in a 280.3 um spine and 848,824 um2
        placeable.

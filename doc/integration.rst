@@ -14,10 +14,10 @@ Outline and pins
 The outline is a rectangle of 2,525.28 x 1,742.58 um (4.401 mm2) within the 7 mm2 of the die
 plan. It was derived again for release 3.0 from release 2.0's routed netlist, and it is fixed from
 that release on. The LEF gives it with every pin. The positions below are measured from the die's
-south-west corner in release 3.0's layout (run M12). Pins on the west and east edges lie on Metal3
+south-west corner in release 3.0's layout (run M13). Pins on the west and east edges lie on Metal3
 and Metal5, and pins on the north and south edges on Metal2 and Metal4.
 
-.. list-table:: Signal pins in the layout of run M12
+.. list-table:: Signal pins in the layout of run M13
    :header-rows: 1
    :widths: 10 40 8 16 26
 
@@ -78,7 +78,7 @@ places the monitor there and routes to it from the south edge on Metal1 to Metal
 TopMetal1 or TopMetal2 where the block's straps run. The south scan pins end about 700 um west of
 the keep-out.
 
-The floorplan check on the routed design of run M12 found no cell, row, signal wire or supply
+The floorplan check on the routed design of run M13 found no cell, row, signal wire or supply
 shape below TopMetal1 in the keep-out. The abstract leaves the keep-out open on Metal1 to Metal5:
 it obstructs those layers over the rest of the core and TopMetal1 over the whole core, and the
 TopMetal2 straps across the keep-out are pins.
@@ -136,7 +136,7 @@ clock tree to the receivers and the event builder against that arrival. The Libe
 insertion delay as the shortest and longest clock tree path over the input slew. The table takes
 the rising edge.
 
-.. list-table:: Clock arrival after the block's clock pin, release 3.0 (run M12)
+.. list-table:: Clock arrival after the block's clock pin, release 3.0 (run M13)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -145,41 +145,41 @@ the rising edge.
      - typical
      - fast
    * - ``core_clk``, tree paths of the hand-off view at the smallest input slew
-     - 1.217 to 1.868 ns
-     - 0.799 to 1.191 ns
-     - 0.553 to 0.806 ns
+     - 1.219 to 1.873 ns
+     - 0.797 to 1.183 ns
+     - 0.531 to 0.798 ns
    * - ``core_clk``, mean arrival over the block's registers (sign-off)
-     - 1.936 ns
-     - 1.206 ns
-     - 0.788 ns
+     - 1.910 ns
+     - 1.191 ns
+     - 0.775 ns
    * - ``core_clk``, every flip-flop of the tiles and the top (``make flat-routed``)
-     - 1.695 to 2.110 ns
+     - 1.670 to 2.094 ns
      - not timed
-     - 0.682 to 0.872 ns
+     - 0.671 to 0.858 ns
    * - ``fabric_clk``, tree paths of the hand-off view at the smallest input slew
-     - 0.495 to 0.532 ns
-     - 0.319 to 0.347 ns
-     - 0.218 to 0.245 ns
+     - 0.483 to 0.531 ns
+     - 0.313 to 0.348 ns
+     - 0.215 to 0.245 ns
    * - ``fabric_clk``, mean arrival over the block's registers (sign-off)
-     - 0.667 ns
-     - 0.418 ns
-     - 0.275 ns
+     - 0.663 ns
+     - 0.415 ns
+     - 0.273 ns
 
 The skew limit of 0.6 ns on ``core_clk`` is internal to the block. It covers the skew between any
 two flip-flops of the top and the four tiles, because the claim loop runs from the tiles to the hub
 and back in single cycles, and the chip only delivers the clock to the pin. The block's own tree
 meets it, with the top's tree held to 0.15 ns of skew in clock tree synthesis, as the tile's is.
-The flat timing of run M12 measures 0.416 ns at the slow corner, from ``u_slice.spare_data[49]``
-at 1.695 ns to ``u_queue.g_slot[6].slot_word[48]`` at 2.110 ns, and 0.190 ns at the fast corner.
+The flat timing of run M13 measures 0.424 ns at the slow corner, from ``u_slice.spare_data[49]``
+at 1.670 ns to ``u_queue.g_slot[15].slot_word[59]`` at 2.094 ns, and 0.187 ns at the fast corner.
 Every crossing of the claim loop meets setup and hold on these arrivals in the same run. The two
-ends of a crossing lie at most 0.220 ns apart (broadcast into ``u_tile1``), and the worst crossing
-slacks are +0.526 ns of setup (configuration into ``u_tile3``) and +0.233 ns of hold (broadcast
+ends of a crossing lie at most 0.260 ns apart (broadcast into ``u_tile1``), and the worst crossing
+slacks are +0.601 ns of setup (configuration into ``u_tile2``) and +0.234 ns of hold (broadcast
 into ``u_tile0``).
 
 The SRAM clock pins are clocked ahead of their read-capture flip-flops on purpose, and the skew
-figure leaves them out. In M12 every SRAM leads its read-capture flops, the two SRAMs of
-``u_feeder2`` by the least, 0.167 ns. With derates, the earliest clock pin in the flow's clock
-report is an SRAM's at both corners.
+figure leaves them out. In M13 every SRAM leads its read-capture flops, ``u_feeder2.u_sram_high``
+by the least, 0.180 ns. With derates, the earliest clock pin in the flow's clock report is an
+SRAM's at both corners.
 
 Resets
 ======
@@ -280,9 +280,11 @@ corners, and for each clock takes the register clock pin whose arrival lies near
 arrival over the block's registers at every corner at once, the rule by which sign-off picks the
 pin. The arrival of a pin is midway between its early and late arrival, and SRAMs and clock gates
 are left out. Apart from the reference pins and the clocks, which are propagated, the hand-off
-SDCs are the constraints with which the block was closed.
+SDCs are the constraints with which the block was signed off. The layout itself held the hit
+inputs 50 ps beyond their minimum delay of 0 ns, as a margin for hold with other cell libraries,
+and the hand-off SDCs keep the budget's 0 ns.
 
-.. list-table:: Reference pins of the port budgets, on the hand-off parasitics of run M12
+.. list-table:: Reference pins of the port budgets, on the hand-off parasitics of run M13
    :header-rows: 1
    :widths: 12 14 44 30
 
@@ -292,12 +294,12 @@ SDCs are the constraints with which the block was closed.
      - pin against the mean, slow, typical, fast
    * - ``trig_top``
      - ``core_clk``
-     - ``u_table.row[37]$_DFF_P_/CLK``
-     - -1.9, +2.0, -1.6 ps
+     - ``u_core_ctrl.hit_count[26]$_DFFE_PP0P_/CLK``
+     - -0.3, +0.6, -1.1 ps
    * - ``trig_top``
      - ``fabric_clk``
-     - ``u_command.g_request_hold.request_hold[107]$_DFFE_PP_/CLK``
-     - +1.2, 0.0, -0.8 ps
+     - ``u_command.g_request_hold.request_hold[105]$_DFFE_PP_/CLK``
+     - +0.5, -0.1, -0.6 ps
    * - ``trig_tile``
      - ``core_clk``
      - ``g_entry[5].u_entry.entry_time[37]$_DFF_P_/CLK``
@@ -305,7 +307,7 @@ SDCs are the constraints with which the block was closed.
 
 Both modes of a level name the same pins. Sign-off times each corner in a session of its own, so it
 takes the nearest pin at each corner separately, while the hand-off needs one pin for all three
-views. This moves the figures of the check below by at most 3.6 ps.
+views. This moves the figures of the check below by at most 2.3 ps.
 
 Scan
 ====
@@ -314,7 +316,7 @@ The block has full scan in 24 chains, each in one clock domain. The scan ports a
 edge. The tile chains run straight from the top's ports through the tiles, with no top flip-flop on
 them.
 
-.. list-table:: Scan chains in the layout of run M12
+.. list-table:: Scan chains in the layout of run M13
    :header-rows: 1
    :widths: 28 14 30 28
 
@@ -423,13 +425,13 @@ Parasitics and the tile's views
 Each routed level is extracted twice. The router extracts it in its last stage, and the layout
 stages repair and report timing on that extraction. ``make extracted-LEVEL`` then extracts the
 final DEF again with OpenROAD's extractor, the rules and the via resistances that sign-off uses.
-In run M12 its SPEF equals sign-off's at both levels and all three corners, apart from the date
+In run M13 its SPEF equals sign-off's at both levels and all three corners, apart from the date
 line. Since release 2.0 the layout stages take their wire and via resistance from the technology
 LEF, as sign-off does, so the two extractions now differ mainly in capacitance. The table sums
-them over every net of M12's typical SPEF and gives the flow's routed setup slack at the slow
+them over every net of M13's typical SPEF and gives the flow's routed setup slack at the slow
 corner on each. The top is timed there with the tile's views from the same extraction.
 
-.. list-table:: The two extractions of run M12
+.. list-table:: The two extractions of run M13
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
 
@@ -443,21 +445,21 @@ corner on each. The top is timed there with the tile's views from the same extra
    * - router, in ``finish.tcl``
      - 3.772
      - 152.17
-     - 5.191
-     - 408.78
+     - 5.201
+     - 410.06
      - +0.378
-     - +0.315
+     - +0.294
    * - OpenROAD's extractor, as sign-off
      - 3.789
      - 147.28
-     - 5.214
-     - 405.78
+     - 5.223
+     - 407.07
      - +0.446
-     - +0.305
+     - +0.314
 
 The router's extraction has about 0.5% less resistance at both levels and 3.3% (tile) and 0.7%
-(top) more capacitance. On it the flow sees 68 ps less setup slack at the tile and 10 ps more at
-the top. Sign-off's figures are those of the second row.
+(top) more capacitance. On it the flow sees 68 ps less setup slack at the tile and 20 ps less at
+the top. Sign-off's parasitics are those of the second row.
 
 The tile therefore has two sets of timing views. The table gives the one that each step reads.
 
@@ -493,10 +495,10 @@ for each mode and corner, and compares the worst setup slack at the slow corner 
 slack at the fast corner with sign-off's figures. It reads the netlist, the SPEF of the corner and
 the SDC of the mode, the kit's SRAM Liberty and the flow's copy of the kit's cell Liberty, and at
 the top the tile's hand-off Liberty. The check fails when a figure differs from sign-off's by more
-than 10 ps, and it is a step of ``make signoff``. In run M12 every figure came within 3.6 ps of
+than 10 ps, and it is a step of ``make signoff``. In run M13 every figure came within 2.3 ps of
 sign-off's:
 
-.. list-table:: Run M12 against sign-off's figures, slack in ns
+.. list-table:: Run M13 against sign-off's figures, slack in ns
    :header-rows: 1
    :widths: 16 12 18 18 18 18
 
@@ -527,21 +529,21 @@ sign-off's:
    * - ``trig_top``
      - func
      - setup, slow
-     - +0.3049
-     - +0.3049
+     - +0.3231
+     - +0.3231
      - 0.0000
    * - ``trig_top``
      - func
      - hold, fast
-     - +0.0746
-     - +0.0768
-     - -0.0022
+     - +0.0915
+     - +0.0933
+     - -0.0018
    * - ``trig_top``
      - shift
      - setup, slow
-     - +10.5842
-     - +10.5806
-     - +0.0036
+     - +10.5962
+     - +10.5939
+     - +0.0023
 
 The shift hold figures equal the functional ones at both levels. The remaining differences come
 from the one reference pin that the hand-off SDC takes for all three corners (section Port
@@ -549,19 +551,19 @@ budgets).
 
 The block was closed, characterized and signed off with the copy of the kit's cell Liberty in the
 OpenROAD flow's platform (revision 0.1.3). The kit's ``libs.ref`` copy is revision 0.1.4 and has
-other delay tables. Run K5 timed the hand-off folders of M12's build with the 0.1.4 cells, with
+other delay tables. Run K6 timed the hand-off folders of M13's build with the 0.1.4 cells, with
 the tile's views written again from those cells (``make handoff-sta-kit-views``). Its figures
-stand beside M12's sign-off figures below.
+stand beside M13's sign-off figures below.
 
-.. list-table:: Run K5 against sign-off, slack in ns
+.. list-table:: Run K6 against sign-off, slack in ns
    :header-rows: 1
    :widths: 16 16 18 25 25
 
    * - block
      - mode
      - check
-     - revision 0.1.3 (sign-off, M12)
-     - revision 0.1.4 (K5)
+     - revision 0.1.3 (sign-off, M13)
+     - revision 0.1.4 (K6)
    * - ``trig_tile``
      - func
      - setup, slow
@@ -580,24 +582,26 @@ stand beside M12's sign-off figures below.
    * - ``trig_top``
      - func
      - setup, slow
-     - +0.305
-     - +0.225
+     - +0.323
+     - +0.171
    * - ``trig_top``
      - func, shift
      - hold, fast
-     - +0.077
-     - -0.003
+     - +0.093
+     - +0.026
    * - ``trig_top``
      - shift
      - setup, slow
-     - +10.581
-     - +10.316
+     - +10.594
+     - +10.333
 
-With the 0.1.4 cells the top misses hold at the fast corner by 0.003 ns, on the path from the input
-``hit3_data[54]`` to ``u_feeder3.in_data[54]``, which is also its worst hold path in sign-off. Every
-other figure keeps a positive margin, the smallest being the tile's hold at +0.057 ns. The block is
-signed off with revision 0.1.3 only, and a chip flow must time it with that revision. The top's
-hand-off Liberty views were written from revision 0.1.3.
+Every figure keeps a positive margin with the 0.1.4 cells. The smallest is the top's hold at the
+fast corner, +0.026 ns on the scan path from ``u_queue.g_slot[21].slot_word[4]`` to the scan data
+pin of ``u_queue.g_slot[18].slot_word[4]``. Release 3.0's first layout missed the top's hold by
+3 ps at ``hit3_data[54]`` with these cells (run K5 on M12), so the top's layout constraints now
+hold the hit inputs 50 ps beyond the budget's minimum delay. The block is signed off with revision
+0.1.3 only, and a chip flow must time it with that revision. The top's hand-off Liberty views were
+written from revision 0.1.3.
 
 SRAM models behind the views
 ----------------------------
@@ -610,7 +614,7 @@ internal path, its LEF is an abstract, and sign-off's DRC and LVS take its GDS a
 box. The project's simulations use the kit's behavioural model.
 
 Figures that rest on these models are therefore estimates. They are the top's worst setup path,
-which is an SRAM read (``u_feeder2.u_sram_high``, ``B_DOUT[27]``, in M12), every other path inside
+which is an SRAM read (``u_feeder2.u_sram_high``, ``B_DOUT[23]``, in M13), every other path inside
 the block that starts or ends at an SRAM pin, and the SRAMs' share of the power and of the IR
-drop. The top's worst hold path in M12 runs from the input ``hit3_data[54]`` to a flip-flop. Power
+drop. The top's worst hold path in M13 runs from the input ``scan_in[17]`` to a flip-flop. Power
 and IR drop are computed at the typical corner only.

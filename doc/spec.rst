@@ -926,7 +926,7 @@ settings of the flow, and the floorplan check fails when a built die or core dif
   clearance among them, and counts 848,824 um2 (run F8).
 * The die adds 16 sites (7.68 um) east and west and two rows (7.56 um) north and south.
 
-.. list-table:: Outline of release 3.0, with the routed utilization of run M12
+.. list-table:: Outline of release 3.0, with the routed utilization of run M13
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -941,17 +941,17 @@ settings of the flow, and the floorplan check fails when a built die or core dif
    * - ``trig_top``
      - 2,525.28 x 1,742.58 um, 4.401 mm2 (4.739 mm2 before)
      - 2,509.92 x 1,727.46 um
-     - 59.6% of 848,824 um2 placeable (target 60%; 62.2% in release 2.0)
+     - 59.7% of 848,824 um2 placeable (target 60%; 62.2% in release 2.0)
 
 The routed floorplan check holds each level within 3 points of its target. The die is well within
-the 7 mm2 of the die plan. The routed tile of run M12 holds 354,800 um2 of cells, 1.1% more than
+the 7 mm2 of the die plan. The routed tile of run M13 holds 354,800 um2 of cells, 1.1% more than
 M11's. The diodes at its 379 inputs (section Pins and edges) make 2,063 um2 of that, and the
 clock tree and repairs of the new floorplan the rest.
 
 Pins and edges
 --------------
 
-In the layout of release 3.0 (run M12) the top has 477 signal pins and the tile 394. Pins on the west and east
+In the layout of release 3.0 (run M13) the top has 477 signal pins and the tile 394. Pins on the west and east
 edges sit on Metal3 and Metal5, at least 0.84 um apart, and pins on the north and south edges on
 Metal2 and Metal4, at least 0.96 um apart. The integration notes give the top's pin positions.
 
@@ -991,14 +991,14 @@ a net that ends at a tile pin, so in run T12 three such nets broke the ratio (up
 Results
 =======
 
-The table gives the figures of release 3.0's whole sign-off, run M12 (``make signoff`` in a clean
-clone at 50ca5b5). Timing figures are sign-off's, on extracted parasitics with propagated clocks,
+The table gives the figures of release 3.0's whole sign-off, run M13 (``make signoff`` in a clean
+clone at c1f71e4). Timing figures are sign-off's, on extracted parasitics with propagated clocks,
 5% OCV and the locked uncertainty, unless the check named is another. Power and IR drop are
 computed at the typical corner on the bench's workload, power on its sustained window. Figures
 marked (estimate) rest on the kit's SRAM models, which the integration notes describe. Release
 1.x's figures are in ``runs/signoff_M9.txt`` and release 2.0's in ``runs/signoff_M11.txt``.
 
-.. list-table:: Results of run M12
+.. list-table:: Results of run M13
    :header-rows: 1
    :widths: 28 16 34 22
 
@@ -1008,85 +1008,85 @@ marked (estimate) rest on the kit's SRAM models, which the integration notes des
      - run and check
    * - setup, slow corner
      - slack >= 0
-     - tile +0.447 ns on the E1 compare, top +0.305 ns on an SRAM read path (estimate)
-     - M12, sign-off
+     - tile +0.447 ns on the E1 compare, top +0.323 ns on an SRAM read path (estimate)
+     - M13, sign-off
    * - hold, fast corner
      - slack >= 0
-     - tile +0.107 ns, top +0.077 ns from a hit input
-     - M12, sign-off
+     - tile +0.107 ns, top +0.093 ns on a scan path from ``scan_in[17]``
+     - M13, sign-off
    * - setup in the shift mode, slow corner
      - slack >= 0
-     - tile +15.748 ns, top +10.581 ns from ``scan_en``
-     - M12, sign-off
+     - tile +15.748 ns, top +10.594 ns from ``scan_en``
+     - M13, sign-off
    * - claim-loop crossings, flat across the hierarchy
      - slack >= 0, no exception
-     - setup +0.526 ns (configuration into ``u_tile3``) and +1.216 ns on the claim loop (counts
-       from ``u_tile1``), hold +0.233 ns (broadcast into ``u_tile0``)
-     - M12, ``make flat-routed``
+     - setup +0.601 ns (configuration into ``u_tile2``) and +1.196 ns on the claim loop (counts
+       from ``u_tile1``), hold +0.234 ns (broadcast into ``u_tile0``)
+     - M13, ``make flat-routed``
    * - core skew over the flip-flops of tiles and top
      - 0.6 ns
-     - 0.416 ns slow, 0.190 ns fast
-     - M12, ``make flat-routed``
+     - 0.424 ns slow, 0.187 ns fast
+     - M13, ``make flat-routed``
    * - SRAM clock pins against their read-capture flip-flops
      - not late
-     - every SRAM early, the closest by 0.167 ns
-     - M12, ``extracted/6_final.clock.rpt``
+     - every SRAM early, the closest by 0.180 ns
+     - M13, ``extracted/6_final.clock.rpt``
    * - throughput
      - 1.0 hit per cycle
      - 1.0
-     - M12, sign-off bench
+     - M13, sign-off bench
    * - latency, merge output to east pins
      - 16 cycles
      - 12 cycles, 13 with ``trig_ready`` random
-     - M12, ``make unit``
+     - M13, ``make unit``
    * - static IR drop, tile
      - 1%
      - VDD 0.162%, VSS 0.118%
-     - M12, sign-off
+     - M13, sign-off
    * - static IR drop, top
      - 2%
-     - VDD 0.243%, VSS 0.260%
-     - M12, sign-off
+     - VDD 0.240%, VSS 0.257%
+     - M13, sign-off
    * - static IR drop, tile and top together
      - 3%
-     - VDD 0.405%, VSS 0.378%
-     - M12, ``make ir-total``
+     - VDD 0.402%, VSS 0.375%
+     - M13, ``make ir-total``
    * - power on the workload's sustained window
      - block at most 159.47 mW, tile at most 25.29 mW (goals)
-     - tile 21.56 mW, block 156.11 mW with its tiles, including the SRAMs (estimate); release 2.0
+     - tile 21.56 mW, block 156.13 mW with its tiles, including the SRAMs (estimate); release 2.0
        drew 20.99 and 153.19 mW
-     - M12, sign-off
+     - M13, sign-off
    * - DRC, LVS, antennas and routing
      - clean
-     - clean at both levels, the top's DRC without the kit's extra rules, which pass alone (X7)
-     - M12, sign-off
+     - clean at both levels, the top's DRC without the kit's extra rules, which pass alone (X8)
+     - M13, sign-off
    * - scan shift after each reset
      - every chain returns its pattern, every SRAM idle
      - tile 4 of 4 chains after two core resets, top 24 of 24 after the core, the fabric and
        both resets, with every SRAM enable low and every word unchanged
-     - M12, ``make scan-tile scan-top``
+     - M13, ``make scan-tile scan-top``
    * - unknown control outputs after reset
      - none
      - none
-     - M12, ``make xcheck``
+     - M13, ``make xcheck``
    * - routed netlists against the RTL
      - equivalent
      - both register by register, the top's bits that reset to 1 paired with their complement and
        the tiles as black boxes
-     - M12, ``make equiv-routed-tile equiv-routed-top``
+     - M13, ``make equiv-routed-tile equiv-routed-top``
    * - lines and branches covered
      - 90%
      - tile 100% and 100%, top 100% and 99.6% (one branch, see below)
-     - M12, sign-off
+     - M13, sign-off
    * - mutants caught, all and control
      - 85% and 70%
      - tile 90% and 100%, top 93% and 95%
-     - M12, sign-off
+     - M13, sign-off
 
 The top's extra DRC rules are left out of its whole sign-off run, as a release run does for a
-design of this size. X3, X4 and X7 ran them alone on the tops of releases 1.0, 1.1 and 3.0, and
-A2 and A3 ran the kit's antenna deck, changed so that no driver joined on a higher metal protects
-a net, on the tops of releases 1.0 and 3.0. The tile's three surviving mutants in M12 take the
+design of this size. X3, X4 and X8 ran them alone on the tops of releases 1.0, 1.1 and 3.0, and
+A2 and A4 ran the kit's antenna deck, changed so that no driver joined on a higher metal protects
+a net, on the tops of releases 1.0 and 3.0. The tile's three surviving mutants in M13 take the
 reset from ``e3_causal`` and from ``in_write``, whose inputs are reset and whose clock runs
 through the reset, and flip a bit of the row select's shift amount beyond the string's range,
 which the simulator folds back into range. The top's three survivors are those of

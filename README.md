@@ -14,11 +14,11 @@ SRAMs, and lays the block out on outlines derived again from release 2.0's route
 tile's die falls from 0.647 to 0.554 mm2 at 66.7% routed utilization, and the block's from 4.739 to
 4.401 mm2. The floorplan was drawn again for the new edges, with taller table strips, a lane west
 of the SRAM column and the tile's broadcast pins spread down its spine edge, which took the top's
-first global route from 402 to 36 tracks over capacity. Run M12, `make signoff` in a clean clone
-at commit 50ca5b5 with an empty build folder, gave SIGNOFF PASS at `trig_tile` and `trig_top` with
+first global route from 402 to 37 tracks over capacity. Run M13, `make signoff` in a clean clone
+at commit c1f71e4 with an empty build folder, gave SIGNOFF PASS at `trig_tile` and `trig_top` with
 the new outline goals, and all 11 of its own steps passed, among them the flat timing across the
-hierarchy with 0.416 ns of core skew against 0.6 ns (`runs/signoff_M12.txt`). The release runs L7
-and L8 are in the release 3.0 section below. Releases 1.0 to 2.0 stay buildable at their own
+hierarchy with 0.424 ns of core skew against 0.6 ns (`runs/signoff_M13.txt`). The release runs L9
+and L10 are in the release 3.0 section below. Releases 1.0 to 2.0 stay buildable at their own
 commits, as their sections below say. What stays open is listed at the end of the release 3.0
 section and in `signoff/pending`.
 
@@ -26,40 +26,40 @@ section and in `signoff/pending`.
 
 Timing figures are sign-off's, on extracted parasitics with propagated clocks, 5% OCV and the
 locked uncertainty, unless the row names another check. Run names refer to `runs/index.rst`.
-Every figure is release 3.0's, from run M12, `make signoff` in a clean clone at 50ca5b5 with an
+Every figure is release 3.0's, from run M13, `make signoff` in a clean clone at c1f71e4 with an
 empty build folder, unless the row names another run. The figures of earlier releases are in
 their own sections below and in the run records.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| core clock setup, slow corner (1.08 V, 125 C) | 6.4 ns, slack >= 0 | tile +0.447 ns, top +0.305 ns | 50ca5b5 M12 |
-| hold, fast corner | slack >= 0 | tile +0.107 ns, top +0.077 ns | 50ca5b5 M12 |
-| shift mode setup, slow corner | 40 ns, slack >= 0 | tile +15.748 ns, top +10.581 ns (from `scan_en`) | 50ca5b5 M12 |
-| claim-loop crossings, flat across the hierarchy | slack >= 0, no exception | all pass; worst setup +0.526 ns (configuration into u_tile3), +1.216 ns on the loop (counts from u_tile1), worst hold +0.233 ns (broadcast into u_tile0) | 50ca5b5 M12, `make flat-routed` |
-| core skew across tiles and top | <= 0.6 ns | 0.416 ns slow, 0.190 ns fast | 50ca5b5 M12, `make flat-routed` |
-| SRAM clock pins against their read-capture flops | not late | every SRAM ahead, the closest by 0.167 ns | 50ca5b5 M12, `extracted/6_final.clock.rpt` |
-| throughput | 1.0 hit per cycle | 1.0 (`bench_hits_per_cycle`) | 50ca5b5 M12 |
-| latency, merge output to east pins | <= 16 cycles | 12 to 13 cycles | 50ca5b5 M12, `make unit` |
-| workload power, block (top with its four tiles) | at most 0.80 of release 1.2's 199.34 mW (goal 159.47 mW) | 156.11 mW (0.783); 153.19 mW in release 2.0 | 50ca5b5 M12 |
-| workload power, tile | at most 25.29 mW (goal) | 21.56 mW; 20.99 mW in release 2.0 | 50ca5b5 M12 |
-| static IR drop, tile share | <= 1% | 0.162% (VDD), 0.118% (VSS) | 50ca5b5 M12 |
-| static IR drop, top share | <= 2% | 0.243% (VDD), 0.260% (VSS) | 50ca5b5 M12 |
-| static IR drop, tile and top together | <= 3% | 0.405% (VDD), 0.378% (VSS) | 50ca5b5 M12, `make ir-total` |
-| outline, tile | 538,000 to 571,000 um2 (from 66%) | 651.84 x 850.5 um die (554,390 um2), core 636.48 x 835.38 um | 50ca5b5 M12, `goals` |
-| outline, top | 4,290,000 to 4,480,000 um2 (from 60%), within 7 mm2 | 2,525.28 x 1,742.58 um die (4,400,462 um2), core 2,509.92 x 1,727.46 um | 50ca5b5 M12, `goals` |
-| tile utilization, routed | 66% | 66.7% | 50ca5b5 M12, `make check-final-trig_tile` |
-| top utilization, routed (placeable area) | 60% | 59.6% | 50ca5b5 M12, `make check-final-trig_top` |
-| global-route overflow | none | tile 2 tracks on 2 gcell edges, 1 after the repairs; top 36 tracks on 28 edges, 46 after the repairs, at the table strips' east mouth (open) | 50ca5b5 M12, `5_route.log` |
-| scan chains | one domain, about 1,000 flops at most | tile 4 chains of 585 flops; top 24 chains (16 through the tiles) of up to 662 | 50ca5b5 M12, `make check-final-*` |
-| scan shift after each reset, both levels, SRAMs idle | every chain returns its pattern; no SRAM enable high, no word changed | tile 4 of 4 chains after two core resets; top 24 of 24 after the core, the fabric and both resets, every SRAM enable low in every shift cycle and 0 of 2,304 words changed | 50ca5b5 M12, `make scan-tile scan-top` |
-| no unknown control output after reset | none | pass | 50ca5b5 M12, `make xcheck` |
-| routed netlists equal to the RTL | proved | both register by register, the top's bits that reset to 1 paired with their complement (`tools/README.rst`) | 50ca5b5 M12, `make equiv-routed-*` |
-| hand-off timing | within 10 ps of sign-off, read without sign-off's SDC procedures | every figure of both levels, both modes and both corners within 3.6 ps of sign-off's | 50ca5b5 M12, `make handoff-sta` |
-| DRC, LVS, antennas, routing | clean | clean at both levels; the top's sign-off DRC without the kit's extra rules, which passed alone (X7), and the antenna deck that counts no driver joined on a higher metal (A3) | 50ca5b5 M12; X7, A3 on the same GDS |
-| mutants caught, all / control | 85% / 70% | tile 90% / 100%, top 93% / 95%; survivors listed in the release 3.0 section | 50ca5b5 M12 |
-| lines / branches covered | 90% | tile 100% / 100%, top 100% / 99.6% | 50ca5b5 M12 |
-| tile cells (synthesis) | about 26,000 planned | 20,411 at TILE_ENTRIES = 18, 2,340 flops | 50ca5b5 M12 |
-| top cells (synthesis) | about 24,000 planned | 12,548 with the tiles as macros, 4,946 flops | 50ca5b5 M12 |
+| core clock setup, slow corner (1.08 V, 125 C) | 6.4 ns, slack >= 0 | tile +0.447 ns, top +0.323 ns | c1f71e4 M13 |
+| hold, fast corner | slack >= 0 | tile +0.107 ns, top +0.093 ns | c1f71e4 M13 |
+| shift mode setup, slow corner | 40 ns, slack >= 0 | tile +15.748 ns, top +10.594 ns (from `scan_en`) | c1f71e4 M13 |
+| claim-loop crossings, flat across the hierarchy | slack >= 0, no exception | all pass; worst setup +0.601 ns (configuration into u_tile2), +1.196 ns on the loop (counts from u_tile1), worst hold +0.234 ns (broadcast into u_tile0) | c1f71e4 M13, `make flat-routed` |
+| core skew across tiles and top | <= 0.6 ns | 0.424 ns slow, 0.187 ns fast | c1f71e4 M13, `make flat-routed` |
+| SRAM clock pins against their read-capture flops | not late | every SRAM ahead, the closest by 0.180 ns | c1f71e4 M13, `extracted/6_final.clock.rpt` |
+| throughput | 1.0 hit per cycle | 1.0 (`bench_hits_per_cycle`) | c1f71e4 M13 |
+| latency, merge output to east pins | <= 16 cycles | 12 to 13 cycles | c1f71e4 M13, `make unit` |
+| workload power, block (top with its four tiles) | at most 0.80 of release 1.2's 199.34 mW (goal 159.47 mW) | 156.13 mW (0.783); 153.19 mW in release 2.0 | c1f71e4 M13 |
+| workload power, tile | at most 25.29 mW (goal) | 21.56 mW; 20.99 mW in release 2.0 | c1f71e4 M13 |
+| static IR drop, tile share | <= 1% | 0.162% (VDD), 0.118% (VSS) | c1f71e4 M13 |
+| static IR drop, top share | <= 2% | 0.240% (VDD), 0.257% (VSS) | c1f71e4 M13 |
+| static IR drop, tile and top together | <= 3% | 0.402% (VDD), 0.375% (VSS) | c1f71e4 M13, `make ir-total` |
+| outline, tile | 538,000 to 571,000 um2 (from 66%) | 651.84 x 850.5 um die (554,390 um2), core 636.48 x 835.38 um | c1f71e4 M13, `goals` |
+| outline, top | 4,290,000 to 4,480,000 um2 (from 60%), within 7 mm2 | 2,525.28 x 1,742.58 um die (4,400,462 um2), core 2,509.92 x 1,727.46 um | c1f71e4 M13, `goals` |
+| tile utilization, routed | 66% | 66.7% | c1f71e4 M13, `make check-final-trig_tile` |
+| top utilization, routed (placeable area) | 60% | 59.7% | c1f71e4 M13, `make check-final-trig_top` |
+| global-route overflow | none | tile 2 tracks on 2 gcell edges, 1 after the repairs; top 37 tracks on 30 edges, 44 after the repairs, at the table strips' east mouth (open) | c1f71e4 M13, `5_route.log` |
+| scan chains | one domain, about 1,000 flops at most | tile 4 chains of 585 flops; top 24 chains (16 through the tiles) of up to 662 | c1f71e4 M13, `make check-final-*` |
+| scan shift after each reset, both levels, SRAMs idle | every chain returns its pattern; no SRAM enable high, no word changed | tile 4 of 4 chains after two core resets; top 24 of 24 after the core, the fabric and both resets, every SRAM enable low in every shift cycle and 0 of 2,304 words changed | c1f71e4 M13, `make scan-tile scan-top` |
+| no unknown control output after reset | none | pass | c1f71e4 M13, `make xcheck` |
+| routed netlists equal to the RTL | proved | both register by register, the top's bits that reset to 1 paired with their complement (`tools/README.rst`) | c1f71e4 M13, `make equiv-routed-*` |
+| hand-off timing | within 10 ps of sign-off, read without sign-off's SDC procedures | every figure of both levels, both modes and both corners within 2.3 ps of sign-off's | c1f71e4 M13, `make handoff-sta` |
+| DRC, LVS, antennas, routing | clean | clean at both levels; the top's sign-off DRC without the kit's extra rules, which passed alone (X8), and the antenna deck that counts no driver joined on a higher metal (A4) | c1f71e4 M13; X8, A4 on the same GDS |
+| mutants caught, all / control | 85% / 70% | tile 90% / 100%, top 93% / 95%; survivors listed in the release 3.0 section | c1f71e4 M13 |
+| lines / branches covered | 90% | tile 100% / 100%, top 100% / 99.6% | c1f71e4 M13 |
+| tile cells (synthesis) | about 26,000 planned | 20,411 at TILE_ENTRIES = 18, 2,340 flops | c1f71e4 M13 |
+| top cells (synthesis) | about 24,000 planned | 12,548 with the tiles as macros, 4,946 flops | c1f71e4 M13 |
 
 The cell counts lie far below the planned 26,000 a tile and 24,000 at the top, because an entry
 synthesizes to about 1,000 cells and the queue, the largest top unit, to about 3,000. The
@@ -72,9 +72,9 @@ branch beside it, which the bench does reach, so the miss stands.
 
 The top's sign-off configuration leaves the kit's extra DRC rules out, as a release run does for a
 design of this size, and they pass in the tile's runs. They were run alone on the tops of
-releases 1.0 and 1.1 (X3, X4) and of release 3.0 (X7), and passed each time. On release 3.0's top
-they took 13.4 minutes. The release 3.0 section gives their markers and those of the antenna
-deck that counts no driver joined on a higher metal (A3). Neither was run on release 2.0's top.
+releases 1.0 and 1.1 (X3, X4) and of release 3.0 (X8), and passed each time. On release 3.0's top
+they took 14.4 minutes. The release 3.0 section gives their markers and those of the antenna
+deck that counts no driver joined on a higher metal (A4). Neither was run on release 2.0's top.
 
 ## Release 1.0
 
@@ -262,28 +262,28 @@ Still open in release 2.0:
 
 ## Release 3.0
 
-Release 3.0 is commit 50ca5b5, which run M12 built from a clean clone with `make signoff` and
+Release 3.0 is commit c1f71e4, which run M13 built from a clean clone with `make signoff` and
 signed off at both levels with the new outline goals. It keeps release 2.0's function, RTL,
 clocks, pin edges, SRAMs, `TILE_ENTRIES` = 18 and the locked bench, and derives both outlines
 again from release 2.0's routed netlist, at 66% in the tile and 60% at the top (specification,
 section Area and outline). The record is `runs/outline_3_0.rst`, from the derivation through the
-eight floorplan trials to the before-and-after table.
+ten layout trials (F1 to F10) to the before-and-after table.
 
 ![trig_tile after routing, release 3.0](runs/trig_tile_routed.png)
 
-| figure | release 2.0 (M11) | release 3.0 (M12) |
+| figure | release 2.0 (M11) | release 3.0 (M13) |
 |---|---|---|
 | tile die | 770.88 x 839.16 um, 0.647 mm2 | 651.84 x 850.5 um, 0.554 mm2 |
 | tile utilization, routed | 56.3% | 66.7% |
 | top die (the block) | 2,755.2 x 1,719.9 um, 4.739 mm2 | 2,525.28 x 1,742.58 um, 4.401 mm2 |
-| top utilization, routed (placeable area) | 62.2% | 59.6% |
+| top utilization, routed (placeable area) | 62.2% | 59.7% |
 | four tiles, area | 2.588 mm2 | 2.218 mm2 |
-| setup, tile / top | +0.402 / +0.297 ns | +0.447 / +0.305 ns |
-| hold, tile / top | +0.108 / +0.088 ns | +0.107 / +0.077 ns |
-| core skew, flat, slow / fast | 0.419 / 0.179 ns | 0.416 / 0.190 ns |
-| power, tile / block | 20.99 / 153.19 mW | 21.56 / 156.11 mW |
-| IR drop, tile and top together, VDD / VSS | 0.360 / 0.360% | 0.405 / 0.378% |
-| top's first global route over capacity | 402 tracks (504 after repairs) | 36 tracks (46 after repairs) |
+| setup, tile / top | +0.402 / +0.297 ns | +0.447 / +0.323 ns |
+| hold, tile / top | +0.108 / +0.088 ns | +0.107 / +0.093 ns |
+| core skew, flat, slow / fast | 0.419 / 0.179 ns | 0.424 / 0.187 ns |
+| power, tile / block | 20.99 / 153.19 mW | 21.56 / 156.13 mW |
+| IR drop, tile and top together, VDD / VSS | 0.360 / 0.360% | 0.402 / 0.375% |
+| top's first global route over capacity | 402 tracks (504 after repairs) | 37 tracks (44 after repairs) |
 
 What changed:
 
@@ -302,47 +302,49 @@ What changed:
   the ratio in run T12.
 * Each SRAM of the west column is snapped to the track grid on its own, and the floorplan stops
   if a macro leaves the core (run F8).
+* The top's layout constraints hold the hit inputs 50 ps beyond the budget's minimum delay. On
+  the first candidate (M12) the top missed hold by 3 ps at `hit3_data[54]` with the kit's 0.1.4
+  cells (run K5); the margin cost 736 um2 of cells (run F10).
 * The floorplan review found four cases (`doc/design_review.rst`, cases 10 to 13).
 
-Run M12 gave SIGNOFF PASS at `trig_tile` and `trig_top` with `record` and the lock compared, and
-all 11 of its own steps passed (`runs/signoff_M12.txt`). The release runs L7 and L8, `signoff run
-signoff/NAME.toml --release` on M12's build, gave SIGNOFF PASS at both levels with nothing left
-out or open (`runs/signoff_release.txt`). The hand-off is `build/handoff/trig_tile` and
+Run M13 gave SIGNOFF PASS at `trig_tile` and `trig_top` with `record` and the lock compared, and
+all 11 of its own steps passed (`runs/signoff_M13.txt`). The release runs L9 and L10, `signoff run
+signoff/NAME.toml --release` on M13's build, gave SIGNOFF PASS at both levels with nothing left
+out or open (`runs/signoff_release.txt`). The commits after c1f71e4 change only run records,
+the list of open items and documents; the design, the flow and the constraints are those of M13.
+The hand-off is `build/handoff/trig_tile` and
 `build/handoff/trig_top`, whose LEF and integration notes (`doc/integration.rst`) give the new
 outline and pin positions:
 
 | level | file | SHA-256 |
 |---|---|---|
 | trig_tile | trig_tile.gds | c96a2f5c8be8253b308bcb87386f67eb31123e6cf43a45d8d94588232986290f |
-| trig_top | trig_top.gds | 2f2b0127b0075e44aeee218e7b033bda0d2ff5cae941bd384ae942addf29106c |
+| trig_top | trig_top.gds | a8ad57a7c2e037deb28406acb8c2a023f99f10f88d916d389de69a01f7c5ad6c |
 
-The kit's extra DRC rules, run alone on the released top (X7, `runs/signoff_trig_top_X7.txt`),
-passed with 862 rules in 13.4 minutes. The deck logged one Metal3 area marker inside `u_tile2`:
-a Metal3 landing between two vias of the tile's own, which sign-off's black-box copy of the tile
+The kit's extra DRC rules, run alone on the released top (X8, `runs/signoff_trig_top_X8.txt`),
+passed with 862 rules in 14.4 minutes. The deck logged one Metal2 area marker inside `u_tile0`:
+a Metal2 landing under two vias of the tile's own, which sign-off's black-box copy of the tile
 keeps without its vias. Sign-off drops it as inside the black box, and the tile's own runs check
-the whole tile with the extra rules and have no marker there. The antenna deck changed so that
-no driver joined on a higher metal protects a net (A3, `runs/antenna_trig_top_A3.txt`) found
-0 items on the released top's GDS, and it fails on its two bad inputs.
+the whole tile with the extra rules and have no marker there. The first candidate's top (X7)
+showed the same kind of marker on Metal3 in `u_tile2`. The antenna deck changed so that no
+driver joined on a higher metal protects a net (A4, `runs/antenna_trig_top_A4.txt`) found
+0 items on the released top's GDS, and it fails on its two bad inputs (A3).
 
-With the kit's 0.1.4 cells, and the tile's views written again from them (run K5), the top's hold
-falls to -0.003 ns at the hit input `hit3_data[54]`, while every other figure stays positive
-(tile setup +0.143 ns, top setup +0.225 ns). Release 2.0's layout kept +0.045 ns of hold at 0.1.4 (K4). The
-block is signed off with revision 0.1.3, which a chip flow must use. A routed hold margin of
-0.15 ns at the top would cover 0.1.4 (+0.033 ns in trial F9), but it took 3,639 hold buffers and
-was not taken (`runs/outline_3_0.rst`).
+With the kit's 0.1.4 cells, and the tile's views written again from them (run K6), every figure
+keeps a positive margin, the smallest being the top's hold at +0.026 ns on a scan path in the
+record queue (tile setup +0.143 ns, top setup +0.171 ns). The block is signed off with revision
+0.1.3, which a chip flow must use.
 
 Still open in release 3.0:
 
-* `top_global_overflow`: 36 tracks over the adjusted capacity at the top's first global route
-  (46 after the repairs), at the east mouth of the table strips; every such gcell edge has free
+* `top_global_overflow`: 37 tracks over the adjusted capacity at the top's first global route
+  (44 after the repairs), at the east mouth of the table strips; every such gcell edge has free
   tracks, and detailed routing is clean. A fourth row in the strips (F7) and holding the hub's
   registers in the spine (F5, F6) gave nothing.
 * `tile_hub_input_budget`: the tile is closed on the broadcast arriving 1.6 ns after the clock,
-  but the rebuffered wires to the spread tile pins bring it up to 4.4 ns after the launching
+  but the rebuffered wires to the spread tile pins bring it up to 4.5 ns after the launching
   clock. The top's sign-off on the tile's views and the flat timing time the real arrival and
-  pass (+0.991 ns flat), so the tile's own budget does not hold this crossing.
-* The top's hold with the kit's 0.1.4 cells, -0.003 ns at `hit3_data[54]` (K5); the block is
-  signed off with 0.1.3.
+  pass (+0.914 ns flat), so the tile's own budget does not hold this crossing.
 * Mutant survivors: at the tile 3 of 30 (`e3_causal` and `in_write` without their reset, whose
   inputs are reset and whose clock runs through the reset, and a bit of the distance row's
   select beyond the string's range, which the simulator folds back), at the top 2 of 30 and
@@ -370,8 +372,8 @@ levels side by side, synthesis and the equivalence of the tile's netlist, the la
 levels to GDS, and sign-off's early checks on each placed design. It then runs the project's own
 checks on that build. Each of them also runs once on a bad input that it must fail, as listed
 below. Each step logs to `build/ci/`, and a miss of the project's own checks passes there only
-while `signoff/pending` lists it. The rehearsal C14 in a clean clone with an empty home folder
-at cd378bb passed all 33 steps in 16.0 minutes (`runs/index.rst`).
+while `signoff/pending` lists it. The rehearsal C15 in a clean clone with an empty home folder
+at c1f71e4 passed all 33 steps in 15.4 minutes (`runs/index.rst`).
 
 | check | step | bad input, which must fail |
 |---|---|---|
