@@ -38,8 +38,8 @@ The specification (section Area and outline) gives the derivation in full. In sh
 Floorplan trials
 ----------------
 
-Each trial ran both levels' layouts from the committed settings of its row, with the top on the
-tile's views of the same run. Overflow is the top's global route, first pass and after the
+Each trial ran the layouts from the settings of its row, with the top on the tile's views of the
+same build. F5 to F7, F9 and F10 changed the top alone. Overflow is the top's global route, first pass and after the
 routed repairs, in tracks over the adjusted capacity. Slack is the flow's routed figure on the
 router's extraction (setup at the slow corner, hold at the fast one), not sign-off's.
 
