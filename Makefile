@@ -224,8 +224,8 @@ early-trig_top: $(BUILD)/trig_top/3_place.def
 flat-routed-ci:
 	@rm -f $(BUILD)/flat/routed/summary.txt
 	@$(MAKE) --no-print-directory flat-routed || true
-	@test "$$(grep -c '^checked' $(BUILD)/flat/routed/summary.txt)" -eq 2 \
-	  || { echo "flat-routed-ci: the flat timing did not finish at both corners"; exit 1; }
+	@test "$$(grep -c '^checked' $(BUILD)/flat/routed/summary.txt)" -eq 4 \
+	  || { echo "flat-routed-ci: the flat timing did not finish at both corners in both modes"; exit 1; }
 	@status=0; \
 	for key in $$(awk '$$1 == "FAIL" {print "flat_" $$2 "_" $$3}' $(BUILD)/flat/routed/summary.txt | sort -u); do \
 	  if grep -q "^$$key " signoff/pending; then echo "open: $$key, listed in signoff/pending"; \
@@ -251,7 +251,8 @@ routed-bad:
 # continuous integration: every step runs, each in its own log, and the summary line counts them
 CI_STEPS = unit unit-apply-bad test-levels synth equiv-tile layout routed-ci routed-bad check-trig_tile check-trig_top \
 	check-final-trig_tile check-final-trig_top \
-	check-bad-pin check-bad-chain check-bad-outline check-bad-tile-pin early-trig_tile early-trig_top flat-routed-ci flat-bad \
+	check-bad-pin check-bad-chain check-bad-outline check-bad-tile-pin check-bad-spares early-trig_tile early-trig_top \
+	flat-routed-ci flat-bad flat-budget-bad \
 	scan-tile scan-top scan-top-sram-bad scan-bad xcheck xcheck-bad \
 	equiv-routed-tile equiv-routed-top equiv-routed-bad equiv-routed-top-bad ir-total-bad \
 	handoff-sta-bad sim-sram-bad

@@ -34,11 +34,26 @@ set_max_fanout 8 [current_design]
 
 set core [at_mean_arrival core_clk]
 
-# broadcast and trigger from the hub
-# Hub flops launch them, and they arrive 1.6 ns after the clock, 0.6 ns of skew included.
-set hub_inputs [get_ports {core_rst_n tile_index[*] hit_* write_tile[*] write_entry[*] window_clear gap[*] window_length[*] trigger}]
-set_input_delay {*}$core -max 1.6 $hub_inputs
-set_input_delay {*}$core -min 0.0 $hub_inputs
+# inputs from the top
+# Each budget is the latest arrival that release 3.0's routed top gave at these pins, counted
+# from the mean clock arrival over the tile's flops, plus at least 0.45 ns for later layouts of
+# the top. The flat timing holds every release's top to them.
+# The broadcast goes straight into the input register, so it takes most of the period.
+set broadcast_inputs [get_ports {tile_index[*] hit_* write_tile[*] write_entry[*] window_clear}]
+set_input_delay {*}$core -max 5.0 $broadcast_inputs
+set_input_delay {*}$core -min 0.0 $broadcast_inputs
+
+# The trigger closes the claim loop through the claimed mask and the popcounts.
+set_input_delay {*}$core -max 2.2 [get_ports trigger]
+set_input_delay {*}$core -min 0.0 [get_ports trigger]
+
+# Gap and window length feed the compare stages without an input register.
+set config_inputs [get_ports {gap[*] window_length[*]}]
+set_input_delay {*}$core -max 2.4 $config_inputs
+set_input_delay {*}$core -min 0.0 $config_inputs
+
+set_input_delay {*}$core -max 3.2 [get_ports core_rst_n]
+set_input_delay {*}$core -min 0.0 [get_ports core_rst_n]
 
 # counts to the hub
 # The counts leave tile flops at most 1.2 ns after the clock, which leaves 5.0 ns outside.
@@ -48,8 +63,12 @@ set_output_delay {*}$core -min 0.0 $hub_outputs
 
 # scan and test
 set core_half [expr {0.5 * $core_period}]
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -max $core_half $test_inputs
 set_input_delay {*}$core -min 0.0 $test_inputs
+
+# The chains enter from the top's last scan flops, which sit anywhere on the die.
+set_input_delay {*}$core -max 4.8 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max $core_half [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]

@@ -43,8 +43,13 @@ set_output_delay {*}$core -max $half $hub_outputs
 set_output_delay {*}$core -min 0.0 $hub_outputs
 
 # scan and test
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core -max $half $test_inputs
-set_input_delay {*}$core -min 0.0 $test_inputs
+# The top's scan ports take half the shift period outside the block, and its wires to the tiles
+# bring scan_en and the chains up to about 24 ns after the tile's mean clock arrival (release 3.1,
+# flat timing in the shift mode), so the tile takes them at 27 ns.
+set_input_delay {*}$core -max $half [get_ports test_mode]
+set_input_delay {*}$core -min 0.0 [get_ports test_mode]
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core -max 27.0 $scan_inputs
+set_input_delay {*}$core -min 0.0 $scan_inputs
 set_output_delay {*}$core -max $half [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]

@@ -575,6 +575,164 @@ if {$design eq "trig_tile"} {
   }
 }
 
+# spare clusters: complete, with every input driven, and within reach of the registers that a
+# late fix is most likely to touch
+set spare_kinds {nand2 2 nor2 2 and2 1 or2 1 xor2 1 inv 2 mux2 1 a21oi 1 o21ai 1 buf 1 flop 1 tielo 1 tiehi 1}
+set served $::env(SPARE_SERVED)
+set clusters [dict create]
+set spare_flops {}
+set open_inputs {}
+set served_flops {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^(spare_[cd][0-9]+_r[0-9]+)_([a-z0-9]+)_[0-9]+$} $name -> cluster kind]} {
+    if {$kind eq "flop"} {
+      lappend spare_flops [list $inst [clock_domain $inst]]
+    }
+    dict lappend clusters $cluster [list $kind $inst]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+        lappend open_inputs "$name/[[$iterm getMTerm] getName]"
+      }
+    }
+  } elseif {[regexp $served $name] && [[$inst getMaster] findMTerm CLK] ne "NULL" && [[$inst getMaster] findMTerm D] ne "NULL"} {
+    lappend served_flops $inst
+  }
+}
+set incomplete {}
+set sites {}
+dict for {cluster members} $clusters {
+  set counts [dict create]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach member $members {
+    lassign $member kind inst
+    dict incr counts $kind
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + [um $x]}]
+    set sum_y [expr {$sum_y + [um $y]}]
+  }
+  foreach {kind count} $spare_kinds {
+    if {![dict exists $counts $kind] || [dict get $counts $kind] < $count} {
+      lappend incomplete "$cluster $kind"
+    }
+  }
+  lappend sites [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $cluster]
+}
+result [expr {[dict size $clusters] > 0 && $incomplete eq {} && $open_inputs eq {}}] spare_cells \
+  "[dict size $clusters] clusters, [llength $incomplete] short of a cell [lrange $incomplete 0 3], [llength $open_inputs] open inputs [lrange $open_inputs 0 3]"
+
+set reach $::env(SPARE_REACH)
+set farthest {}
+foreach flop $served_flops {
+  lassign [$flop getLocation] x y
+  set x [um $x]
+  set y [um $y]
+  set best {}
+  foreach site $sites {
+    lassign $site site_x site_y cluster
+    set distance [expr {abs($x - $site_x) + abs($y - $site_y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $cluster]
+    }
+  }
+  if {$best ne {} && ($farthest eq {} || [lindex $best 0] > [lindex $farthest 0])} {
+    set farthest [list {*}$best [$flop getName]]
+  }
+}
+if {$farthest eq {}} {
+  result 0 spare_reach "no spare cluster, or no register to serve ([llength $served_flops] registers)"
+} else {
+  lassign $farthest distance cluster flop
+  result [expr {$distance <= $reach}] spare_reach [format \
+    "%d registers served, the farthest %.0f um from a cluster (Manhattan), at most %s: %s from %s" \
+    [llength $served_flops] $distance $reach $flop $cluster]
+}
+
+# Each served register has a spare flop of its own clock within reach.
+set flop_farthest {}
+set flop_missing {}
+foreach flop $served_flops {
+  set domain [clock_domain $flop]
+  lassign [$flop getLocation] x y
+  set best {}
+  foreach entry $spare_flops {
+    lassign $entry spare spare_domain
+    if {$spare_domain ne $domain} {
+      continue
+    }
+    lassign [$spare getLocation] spare_x spare_y
+    set distance [expr {[um [expr {abs($x - $spare_x) + abs($y - $spare_y)}]]}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance [$spare getName]]
+    }
+  }
+  if {$best eq {}} {
+    lappend flop_missing "[$flop getName] ($domain)"
+  } elseif {$flop_farthest eq {} || [lindex $best 0] > [lindex $flop_farthest 0]} {
+    set flop_farthest [list {*}$best [$flop getName] $domain]
+  }
+}
+if {$flop_farthest eq {} || $flop_missing ne {}} {
+  result 0 spare_flop_reach "[llength $flop_missing] registers without a spare flop of their clock [lrange $flop_missing 0 3]"
+} else {
+  lassign $flop_farthest distance spare flop domain
+  result [expr {$distance <= $reach}] spare_flop_reach [format \
+    "%d spare flops, the farthest from a register of its clock %.0f um, at most %s: %s (%s) from %s" \
+    [llength $spare_flops] $distance $reach $flop $domain $spare]
+}
+
+# A fix that adds one AND in every instance of the dense group must find that many within reach
+# of each of its registers: an and2, a mux2 with one input held low, or a nand2 with an inv.
+if {[info exists ::env(SPARE_DENSE)] && $::env(SPARE_DENSE) ne ""} {
+  lassign $::env(SPARE_DENSE) dense_pattern dense_count
+  set need $::env(SPARE_DENSE_NEED)
+  set capacity {}
+  dict for {cluster members} $clusters {
+    set counts [dict create and2 0 mux2 0 nand2 0 inv 0]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      lassign $member kind inst
+      if {[dict exists $counts $kind]} {
+        dict incr counts $kind
+      }
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + [um $x]}]
+      set sum_y [expr {$sum_y + [um $y]}]
+    }
+    lappend capacity [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] \
+      [expr {[dict get $counts and2] + [dict get $counts mux2] + min([dict get $counts nand2], [dict get $counts inv])}]]
+  }
+  set fewest {}
+  set group 0
+  foreach inst [$block getInsts] {
+    if {![regexp $dense_pattern [$inst getName]]} {
+      continue
+    }
+    incr group
+    lassign [$inst getLocation] x y
+    set x [um $x]
+    set y [um $y]
+    set ands 0
+    foreach site $capacity {
+      lassign $site site_x site_y count
+      if {abs($x - $site_x) + abs($y - $site_y) <= $reach} {
+        incr ands $count
+      }
+    }
+    if {$fewest eq {} || $ands < [lindex $fewest 0]} {
+      set fewest [list $ands [$inst getName]]
+    }
+  }
+  if {$fewest eq {}} {
+    result 0 spare_capacity "no register matches '$dense_pattern'"
+  } else {
+    result [expr {[lindex $fewest 0] >= $need}] spare_capacity \
+      "$group registers of '$dense_pattern', the worst has [lindex $fewest 0] spare ANDs within $reach um ([lindex $fewest 1]), at least $need"
+  }
+}
+
 puts "floorplan check: $passed passed, $failed failed"
 if {$failed > 0} {
   exit 1

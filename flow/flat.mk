@@ -28,26 +28,51 @@ endef
 $(eval $(call flat_export,trig_tile))
 $(eval $(call flat_export,trig_top))
 
-# One timing session: $(call flat_session,STAGE,CORNER,TILE_NETLIST TOP_NETLIST TILE_SPEF TOP_SPEF,OUT_DIR,EXTRA_SDC)
+# The tile's input budgets as its functional constraints give them, one line a port, written by
+# the timing tool from the routed tile, so that the flat check reads what the tile was closed on.
+TILE_BUDGETS ?= $(FLAT_DIR)/trig_tile_budgets.sdc
+TILE_BUDGETS_SHIFT ?= $(FLAT_DIR)/trig_tile_budgets_shift.sdc
+
+$(FLAT_DIR)/trig_tile_budgets%sdc: $(BUILD_DIR)/trig_tile/final/trig_tile.v $(FUNC_SDC_trig_tile) $(call mode_sdc,trig_tile,shift) \
+  $(FLOW_DIR)write_budgets.tcl
+	@mkdir -p $(@D)
+	@cd $(CURDIR) && env LIB_FILES='$(CELL_LIB_slow)' NETLIST=$< OUT=$@ \
+	  SDC_FILE=$(if $(findstring _shift,$@),$(call mode_sdc,trig_tile,shift),$(FUNC_SDC_trig_tile)) \
+	  $(FLAT_STA) $(FLOW_DIR)write_budgets.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	@echo "tile budgets: $$(grep -c '^set_input_delay' $@) input delays in $@"
+
+# The top's layout reads the tile's slow view with the budgets in its setup arcs, less a margin
+# for the difference between the layout's timing and the flat check's.
+TILE_BUDGET_MARGIN = 0.25
+CORE_PERIOD = 6.4
+CORE_SETUP_UNCERTAINTY = 0.19
+
+$(TILE_BUDGET_VIEW): $(call tile_view,slow) $(TILE_BUDGETS) $(FLOW_DIR)budget_view.py
+	python3 $(FLOW_DIR)budget_view.py $(call tile_view,slow) $(TILE_BUDGETS) $(TILE_VIEWS)/trig_tile_slow.latency $@ \
+	  --period $(CORE_PERIOD) --uncertainty $(CORE_SETUP_UNCERTAINTY) --margin $(TILE_BUDGET_MARGIN)
+
+# One timing session: $(call flat_session,STAGE,CORNER,TILE_NETLIST TOP_NETLIST TILE_SPEF TOP_SPEF,OUT_DIR,EXTRA_SDC[,BUDGETS[,MODE]])
 # A session that stops early leaves its summary without the closing line, which the verdict counts.
+flat_name = $(if $(filter shift,$(2)),$(1)_shift,$(1))
 define flat_session
 @mkdir -p $(4)
-@echo "== flat timing $(1) $(2)"
-@rm -f $(4)/$(2).summary
-@cd $(CURDIR) && env STAGE=$(1) CORNER=$(2) LIB_FILES='$(CELL_LIB_$(2)) $(call sram_libs,$(2))' \
+@echo "== flat timing $(1) $(2) $(or $(8),func)"
+@rm -f $(4)/$(call flat_name,$(2),$(8)).summary
+@cd $(CURDIR) && env STAGE=$(1) CORNER=$(2) MODE=$(or $(8),func) LIB_FILES='$(CELL_LIB_$(2)) $(call sram_libs,$(2))' \
   TILE_NETLIST=$(word 1,$(3)) TOP_NETLIST=$(word 2,$(3)) TILE_SPEF=$(word 3,$(3)) TOP_SPEF=$(word 4,$(3)) \
-  SDC_FILE=$(FLAT_SDC) EXTRA_SDC='$(5)' TILES='$(FLAT_TILES)' OUT_DIR=$(4) \
-  $(FLAT_STA) $(FLOW_DIR)flat_timing.tcl > $(4)/$(2).log 2>&1 || true
+  SDC_FILE=$(if $(filter shift,$(8)),$(FLAT_SDC_SHIFT),$(FLAT_SDC)) EXTRA_SDC='$(5)' TILES='$(FLAT_TILES)' OUT_DIR=$(4) \
+  TILE_BUDGETS=$(or $(6),$(TILE_BUDGETS)) \
+  $(FLAT_STA) $(FLOW_DIR)flat_timing.tcl > $(4)/$(call flat_name,$(2),$(8)).log 2>&1 || true
 endef
 
-# $(call flat_verdict,OUT_DIR): the summary of both corners, and failure on any FAIL line
+# $(call flat_verdict,OUT_DIR[,SESSIONS]): the summary of every session, and failure on any FAIL line
 define flat_verdict
-@for corner in $(FLAT_CORNERS); do \
-  if ! tail -n 1 $(1)/$$corner.summary 2>/dev/null | grep -q '^checked'; then \
-    echo "FAIL  run    $$corner session did not finish, see $(1)/$$corner.log" >> $(1)/$$corner.summary; \
+@for session in $(or $(2),$(FLAT_CORNERS)); do \
+  if ! tail -n 1 $(1)/$$session.summary 2>/dev/null | grep -q '^checked'; then \
+    echo "FAIL  run    $$session session did not finish, see $(1)/$$session.log" >> $(1)/$$session.summary; \
   fi; \
 done
-@cat $(foreach corner,$(FLAT_CORNERS),$(1)/$(corner).summary) > $(1)/summary.txt
+@cat $(foreach session,$(or $(2),$(FLAT_CORNERS)),$(1)/$(session).summary) > $(1)/summary.txt
 @cat $(1)/summary.txt
 @if grep -q '^FAIL' $(1)/summary.txt; then echo "flat timing: FAIL ($(1)/summary.txt)"; exit 1; fi
 @echo "flat timing: PASS"
@@ -66,14 +91,22 @@ flat-placed: $(FLAT_PLACED_INPUTS) $(FLAT_SDC) $(FLOW_DIR)flat_timing.tcl
 
 # routed: propagated clocks, each level's parasitics from OpenROAD's extractor at the session's
 # corner, as sign-off extracts them.
-FLAT_ROUTED = $(FLAT_DIR)/routed
-flat_routed_inputs = $(BUILD_DIR)/trig_tile/final/trig_tile.v $(BUILD_DIR)/trig_top/final/trig_top.v \
-  $(call extracted_spef,trig_tile,trig_tile,$(1)) $(call extracted_spef,trig_top,trig_top,$(1))
+FLAT_ROUTED ?= $(FLAT_DIR)/routed
+FLAT_TOP_LEVEL ?= trig_top
+flat_routed_inputs = $(BUILD_DIR)/trig_tile/final/trig_tile.v $(BUILD_DIR)/$(FLAT_TOP_LEVEL)/final/trig_top.v \
+  $(call extracted_spef,trig_tile,trig_tile,$(1)) $(call extracted_spef,$(FLAT_TOP_LEVEL),trig_top,$(1))
 
-flat-routed: $(foreach corner,$(FLAT_CORNERS),$(call flat_routed_inputs,$(corner))) $(FLAT_SDC) $(FLOW_DIR)flat_timing.tcl
+# The shift mode is timed as well, since the scan enable and the chains reach the tiles only there.
+FLAT_SDC_SHIFT ?= $(subst _func,_shift,$(FLAT_SDC))
+FLAT_ROUTED_SESSIONS = slow fast slow_shift fast_shift
+
+flat-routed: $(foreach corner,$(FLAT_CORNERS),$(call flat_routed_inputs,$(corner))) $(FLAT_SDC) $(FLAT_SDC_SHIFT) \
+  $(FLOW_DIR)flat_timing.tcl $(TILE_BUDGETS) $(TILE_BUDGETS_SHIFT)
 	$(call flat_session,routed,slow,$(call flat_routed_inputs,slow),$(FLAT_ROUTED),)
 	$(call flat_session,routed,fast,$(call flat_routed_inputs,fast),$(FLAT_ROUTED),)
-	$(call flat_verdict,$(FLAT_ROUTED))
+	$(call flat_session,routed,slow,$(call flat_routed_inputs,slow),$(FLAT_ROUTED),,$(TILE_BUDGETS_SHIFT),,shift)
+	$(call flat_session,routed,fast,$(call flat_routed_inputs,fast),$(FLAT_ROUTED),,$(TILE_BUDGETS_SHIFT),,shift)
+	$(call flat_verdict,$(FLAT_ROUTED),$(FLAT_ROUTED_SESSIONS))
 
 .PHONY: flat-routed
 
@@ -91,3 +124,16 @@ flat-bad: $(FLAT_PLACED_INPUTS) $(FLAT_SDC) $(FLOW_DIR)flat_timing.tcl $(FLAT_BA
 	@echo "flat-bad: the check failed as expected"
 
 .PHONY: flat-bad
+
+# The budget check must fail on release 3.0's tile budgets, which the routed top does not keep.
+FLAT_BUDGET_BAD = $(FLAT_DIR)/budget_bad
+FLAT_BUDGET_BAD_CASE = tests/cases/tile_budgets_release_3_0.sdc
+
+flat-budget-bad: $(call flat_routed_inputs,slow) $(FLAT_SDC) $(FLOW_DIR)flat_timing.tcl $(FLAT_BUDGET_BAD_CASE)
+	$(call flat_session,routed,slow,$(call flat_routed_inputs,slow),$(FLAT_BUDGET_BAD),,$(FLAT_BUDGET_BAD_CASE))
+	@tail -n 1 $(FLAT_BUDGET_BAD)/slow.summary | grep -q '^checked' || { echo "flat-budget-bad: the check did not finish"; exit 1; }
+	@grep '^FAIL  budget slow   max u_tile' $(FLAT_BUDGET_BAD)/slow.summary \
+	  || { echo "flat-budget-bad: the check passed the tile's release 3.0 budgets"; exit 1; }
+	@echo "flat-budget-bad: the check failed on release 3.0's budgets, as it must"
+
+.PHONY: flat-budget-bad

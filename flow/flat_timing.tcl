@@ -4,6 +4,8 @@
 set start [clock seconds]
 set stage $::env(STAGE)
 set corner $::env(CORNER)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set session [expr {$mode eq "func" ? $corner : "${corner}_$mode"}]
 set out_dir $::env(OUT_DIR)
 set tiles $::env(TILES)
 if {$corner eq "fast"} {
@@ -16,9 +18,9 @@ if {$corner eq "fast"} {
 set skew_limit 0.6
 
 file mkdir $out_dir
-set summary [open $out_dir/$corner.summary w]
+set summary [open $out_dir/$session.summary w]
 fconfigure $summary -buffering line
-set report $out_dir/$corner.rpt
+set report $out_dir/$session.rpt
 close [open $report w]
 set failed 0
 set items 0
@@ -29,15 +31,15 @@ proc item {passed kind name figure detail} {
   if {!$passed} {
     incr ::failed
   }
-  set line [format "%-4s  %-6s %-6s %-30s %10s  %s" [expr {$passed ? "PASS" : "FAIL"}] \
-    $kind $::corner $name $figure $detail]
+  set line [format "%-4s  %-6s %-10s %-30s %10s  %s" [expr {$passed ? "PASS" : "FAIL"}] \
+    $kind $::session $name $figure $detail]
   puts $::summary $line
   puts $line
 }
 
 proc finish {} {
   set line [format "checked %d items, %d failed: flat timing %s %s, %d s" \
-    $::items $::failed $::stage $::corner [expr {[clock seconds] - $::start}]]
+    $::items $::failed $::stage $::session [expr {[clock seconds] - $::start}]]
   puts $::summary $line
   puts $line
   close $::summary
@@ -241,6 +243,101 @@ report_checks -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -for
 if {$stage ne "routed"} {
   finish
 }
+
+# Tile input budgets. Each tile pin's data arrival, less the mean clock arrival over that tile's
+# registers, must lie within the budget that the tile was closed on: the latest arrival at the
+# slow corner under the -max budget, the earliest at the fast corner over the -min budget. The
+# arrival is read at the cells that the pin drives inside the tile, a few ps past the pin, which
+# errs late for the -max check and early for the -min check by that wire.
+set budgets {}
+set file [open $::env(TILE_BUDGETS)]
+foreach line [split [read $file] \n] {
+  if {[regexp {^set_input_delay (\S+) -clock \[get_clocks \{core_clk\}\] -(min|max) .*\[get_ports \{(\S+)\}\]$} \
+      $line -> value kind port]} {
+    dict set budgets $port $kind $value
+  }
+}
+close $file
+item [expr {[dict size $budgets] > 0}] budget "tile inputs" "[dict size $budgets] ports" \
+  "input budgets read from [file tail $::env(TILE_BUDGETS)]"
+
+set clock_mid {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  set name [get_full_name [$pin instance]]
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {[dict exists $registers $name] && $early ne "" && $late ne "" && abs($late) < 1e3} {
+    dict set clock_mid $name [expr {($early + $late) / 2}]
+  }
+}
+
+proc pin_arrival {pin delay} {
+  set found {}
+  foreach edge {rise fall} {
+    set value [get_property $pin arrival_${delay}_$edge]
+    if {$value ne "" && abs($value) < 1e3} {
+      lappend found $value
+    }
+  }
+  if {$found eq {}} {
+    return {}
+  }
+  return [expr {$delay eq "max" ? [tcl::mathfunc::max {*}$found] : [tcl::mathfunc::min {*}$found]}]
+}
+
+set kind [expr {$delay eq "max" ? "max" : "min"}]
+set out [open $report a]
+puts $out "== tile inputs, $kind arrival after the tile's mean clock arrival, against the budget"
+foreach tile $tiles {
+  set mids {}
+  dict for {name mid} $clock_mid {
+    if {[string match "$tile/*" $name]} {
+      lappend mids $mid
+    }
+  }
+  if {$mids eq {}} {
+    item 0 budget "$kind $tile" "no clock" "no register of $tile has a clock arrival"
+    continue
+  }
+  set reference [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
+  set worst {}
+  set timed 0
+  dict for {port limits} $budgets {
+    if {![dict exists $limits $kind]} {
+      continue
+    }
+    set budget [dict get $limits $kind]
+    set arrival {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $tile/$port] -filter "direction == input"] {
+      if {[get_property $pin is_hierarchical] || [sta::pin_sim_logic_value $pin] in {0 1}} {
+        continue
+      }
+      set value [pin_arrival $pin $delay]
+      if {$value ne "" && ($arrival eq "" || ($delay eq "max" ? $value > $arrival : $value < $arrival))} {
+        set arrival $value
+      }
+    }
+    if {$arrival eq ""} {
+      continue
+    }
+    incr timed
+    set after [expr {$arrival - $reference}]
+    set margin [expr {$delay eq "max" ? $budget - $after : $after - $budget}]
+    puts $out [format "%-8s %-24s %7.3f ns  budget %7.3f ns  margin %+.3f ns" $tile $port $after $budget $margin]
+    if {$worst eq {} || $margin < [lindex $worst 0]} {
+      set worst [list $margin $port $after $budget]
+    }
+  }
+  if {$worst eq {}} {
+    item 0 budget "$kind $tile" "no arrival" "no input pin of $tile with a budget has an arrival"
+    continue
+  }
+  lassign $worst margin port after budget
+  item [expr {$margin >= 0}] budget "$kind $tile" [ns $margin] \
+    [format "%d pins timed, worst %s at %.3f ns after the mean clock arrival %.3f ns, budget %.3f ns" \
+      $timed $port $after $reference $budget]
+}
+close $out
 
 # Skew is measured without the derates, as in the layout's own clock report, so it comes last.
 foreach kind {-cell_delay -net_delay} {

@@ -14,6 +14,8 @@ TILE_DIR := $(BUILD_DIR)/trig_tile
 TOP_DIR := $(BUILD_DIR)/trig_top
 TILE_VIEWS := $(TILE_DIR)/views
 tile_view = $(TILE_VIEWS)/trig_tile_$(1).lib
+# the tile's slow view with its input budgets, for the top's layout (flow/flat.mk)
+TILE_BUDGET_VIEW := $(TILE_VIEWS)/trig_tile_slow_budget.lib
 
 SYNTH_NETLIST_trig_tile ?= $(or $(TILE_NETLIST),$(TILE_DIR)/synth/trig_tile.v)
 SYNTH_NETLIST_trig_top ?= $(or $(TOP_NETLIST),$(TOP_DIR)/synth/trig_top.v)
@@ -61,7 +63,8 @@ TABLE_STRIP_ROWS := 3
 ENV_trig_tile = $(COMMON_ENV) DESIGN_NAME=trig_tile \
   DIE_AREA='$(DIE_AREA_trig_tile)' CORE_AREA='$(CORE_AREA_trig_tile)' \
   SYNTH_NETLIST_FILES=$(SYNTH_NETLIST_trig_tile) SDC_FILE=$(SDC_trig_tile) \
-  CORE_UTILIZATION=66 MAX_ROUTING_LAYER=Metal4 PLACE_DENSITY=0.72 \
+  CORE_UTILIZATION=66 MAX_ROUTING_LAYER=Metal4 PLACE_DENSITY=0.72 SPARE_PITCH=170 \
+  SPARE_SERVED='.' SPARE_DENSE='u_entry[.](claimed|p_claim|d_claim)[^a-z_] 5' \
   ADDITIONAL_LEFS='$(ADDITIONAL_LEFS_trig_tile)' LIB_FILES='$(CELL_LIB_slow)'
 INPUTS_trig_tile = $(SYNTH_NETLIST_trig_tile) $(SDC_trig_tile) $(FUNC_SDC_trig_tile)
 
@@ -69,10 +72,11 @@ INPUTS_trig_tile = $(SYNTH_NETLIST_trig_tile) $(SDC_trig_tile) $(FUNC_SDC_trig_t
 ENV_trig_top = $(COMMON_ENV) DESIGN_NAME=trig_top \
   DIE_AREA='$(DIE_AREA_trig_top)' CORE_AREA='$(CORE_AREA_trig_top)' \
   SYNTH_NETLIST_FILES=$(SYNTH_NETLIST_trig_top) SDC_FILE=$(SDC_trig_top) \
-  CORE_UTILIZATION=$(TOP_UTILIZATION) MAX_ROUTING_LAYER=Metal5 PLACE_DENSITY=0.68 \
+  CORE_UTILIZATION=$(TOP_UTILIZATION) MAX_ROUTING_LAYER=Metal5 PLACE_DENSITY=0.68 SPARE_PITCH=240 \
+  SPARE_SERVED='^u_(regs|command|copy|merge|hub|queue)\.' \
   ADDITIONAL_LEFS='$(ADDITIONAL_LEFS_trig_top)' \
-  LIB_FILES='$(CELL_LIB_slow) $(call sram_libs,slow) $(call tile_view,slow)'
-INPUTS_trig_top = $(SYNTH_NETLIST_trig_top) $(SDC_trig_top) $(FUNC_SDC_trig_top) $(TILE_VIEWS)/trig_tile.lef $(call tile_view,slow)
+  LIB_FILES='$(CELL_LIB_slow) $(call sram_libs,slow) $(TILE_BUDGET_VIEW)'
+INPUTS_trig_top = $(SYNTH_NETLIST_trig_top) $(SDC_trig_top) $(FUNC_SDC_trig_top) $(TILE_VIEWS)/trig_tile.lef $(TILE_BUDGET_VIEW)
 
 # From the clock tree on, stages time the slow and the fast corner together. The tree's trunk
 # gets a buffer at least every CTS_BUF_DISTANCE um. Hold into the SRAMs needs 0.1 ns of margin
@@ -137,7 +141,7 @@ $(BUILD_DIR)/$(1)/2_3_pdn.digest: $(BUILD_DIR)/$(1)/2_2_scan.odb $(SDC_$(1)) $(F
 $(BUILD_DIR)/$(1)/2_3_pdn.odb: $(BUILD_DIR)/$(1)/2_3_pdn.digest
 	$$(call run_stage,$(1),pdn,INPUT_DB=$(BUILD_DIR)/$(1)/2_2_scan.odb,2_3_pdn)
 
-$(BUILD_DIR)/$(1)/3_place.digest: $(BUILD_DIR)/$(1)/2_3_pdn.odb $(SDC_$(1)) $(FUNC_SDC_$(1)) $(FLOW_DIR)load.tcl $(FLOW_DIR)place.tcl FORCE
+$(BUILD_DIR)/$(1)/3_place.digest: $(BUILD_DIR)/$(1)/2_3_pdn.odb $(SDC_$(1)) $(FUNC_SDC_$(1)) $(FLOW_DIR)load.tcl $(FLOW_DIR)place.tcl $(FLOW_DIR)spares.tcl FORCE
 	$$(call digest,$$(ENV_$(1)))
 $(BUILD_DIR)/$(1)/3_place.odb: $(BUILD_DIR)/$(1)/3_place.digest
 	$$(call run_stage,$(1),place,INPUT_DB=$(BUILD_DIR)/$(1)/2_3_pdn.odb,3_place)
@@ -228,7 +232,14 @@ check-final-$(1): $(BUILD_DIR)/$(1)/6_final.odb
   check-final-$(1) stitch-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) run-$(1)
 endef
 
-check_floorplan = cd $(CURDIR) && env $(ENV_$(1)) DEF_FILE=$(2) \
+# Every register that the spares serve must lie within this distance of a cluster and of a spare
+# flop of its clock (Manhattan, um). In the tile, each claim register must find an AND within
+# that distance for each of the 18 entries.
+SPARE_REACH_trig_tile = 190
+SPARE_REACH_trig_top = 300
+SPARE_DENSE_NEED = 18
+
+check_floorplan = cd $(CURDIR) && env $(ENV_$(1)) SPARE_REACH=$(SPARE_REACH_$(1)) SPARE_DENSE_NEED=$(SPARE_DENSE_NEED) DEF_FILE=$(2) \
   $(OPENROAD) -no_splash -exit $(FLOW_DIR)check_floorplan.tcl
 
 $(eval $(call level_rules,trig_tile))
@@ -391,6 +402,17 @@ check-bad-tile-pin: $(TILE_DIR)/3_2_stitch.odb tests/cases/tile_pin_low.tcl
 	@grep -q "FAIL pin_corner" $(TILE_DIR)/bad_tile_pin.check.log
 	@grep -q "FAIL pin_keepout" $(TILE_DIR)/bad_tile_pin.check.log
 .PHONY: check-bad-tile-pin
+
+# The check must fail on a stitched tile whose west spare clusters were moved east.
+check-bad-spares: $(TILE_DIR)/3_2_stitch.odb tests/cases/spares_removed_west.tcl
+	@cd $(CURDIR) && env $(ENV_trig_tile) DEF_FILE=$(TILE_DIR)/3_2_stitch.def BAD_DEF=$(TILE_DIR)/bad_spares.def \
+	  $(OPENROAD) -no_splash -exit tests/cases/spares_removed_west.tcl > $(TILE_DIR)/bad_spares.log 2>&1
+	@grep '^moved' $(TILE_DIR)/bad_spares.log
+	@if $(call check_floorplan,trig_tile,$(TILE_DIR)/bad_spares.def) > $(TILE_DIR)/bad_spares.check.log 2>&1; then \
+	  echo "check-bad-spares: the check passed a tile without spares in its west half"; exit 1; fi
+	@grep -h "FAIL" $(TILE_DIR)/bad_spares.check.log
+	@grep -q "FAIL spare_reach" $(TILE_DIR)/bad_spares.check.log
+.PHONY: check-bad-spares
 
 # The top's netlist links the tile's slow view, so its synthesis waits for the views.
 $(BUILD)/trig_top/synth/inputs.sha256: $(TILE_VIEWS)/trig_tile.lef $(foreach corner,$(CORNERS),$(call tile_view,$(corner)))

@@ -93,9 +93,26 @@ puts "place: [llength $pin_registers] SRAM capture flops placed beside their pin
 # weighed the same way. Routability is weighed too, since the tile has only Metal2 to Metal4.
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+source $::env(FLOW_DIR)/spares.tcl
+
 # Every switching port gets a buffer of its own, as sign-off asks, though it costs a buffer
 # delay of the 1.2 ns and 1.6 ns that the tile keeps at its edge.
 buffer_ports
+
+# Repair would take a port buffer out where the logic behind the pin is fast enough without it,
+# so every buffer on a port net is kept as it is. The scan stitch replaces the scan ports' buffers
+# and keeps its own.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match scan_* [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
 estimate_parasitics -placement
 repair_design
 

@@ -14,6 +14,14 @@ if {[info exists ::env(VIEWS_DIR)]} {
 file mkdir $views
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(CORNER) $views/$::env(DESIGN_NAME)_$::env(CORNER).lib
 
+# The tile's budgets count from the mean clock arrival over its flops, which the top's layout
+# needs to hold them (flow/budget_view.py).
+if {$::env(DESIGN_NAME) eq "trig_tile"} {
+  set latency [open $views/$::env(DESIGN_NAME)_$::env(CORNER).latency w]
+  puts $latency [format "%.4f" [mean_clock_arrival core_clk]]
+  close $latency
+}
+
 # A level owns its signal layers and TopMetal1 over the core, so the abstract blocks them whole
 # and the next level's TopMetal1 straps stay off it. Metal5 keeps only the grid's via pads, and a
 # small bloat keeps those apart for the wires across it. At the top the keep-out stays open below

@@ -23,13 +23,29 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
-# port budgets, from the tile's share of the claim loop
-# Broadcast and trigger come from hub flops and arrive 1.6 ns after the clock; the counts leave
-# tile flops and have 5.0 ns outside. Both figures include 0.6 ns of skew between tile and top.
+# port budgets
+# Inputs: the latest arrival at the tile's pins in release 3.0's routed top, after the mean clock
+# arrival over the tile's flops, plus at least 0.45 ns. The counts leave tile flops and have
+# 5.0 ns outside, 0.6 ns of skew between tile and top included.
 [[timing.port]]
-name = ["core_rst_n", "tile_index*", "hit_*", "write_tile*", "write_entry*", "window_clear", "gap*", "window_length*", "trigger"]
+name = ["tile_index*", "hit_*", "write_tile*", "write_entry*", "window_clear"]
 modes = ["func"]
-input_ns = [0.0, 1.6]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "trigger"
+modes = ["func"]
+input_ns = [0.0, 2.2]
+
+[[timing.port]]
+name = ["gap*", "window_length*"]
+modes = ["func"]
+input_ns = [0.0, 2.4]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 3.2]
 
 [[timing.port]]
 name = ["count_a*", "count_b*"]
