@@ -201,9 +201,9 @@ ir-total-bad:
 .PHONY: test test-tile test-top test-levels
 test: test-top test-tile
 
-# both levels side by side, for CI
+# the tile, the top and the ECO's top side by side, for CI
 test-levels:
-	$(MAKE) --no-print-directory -j 2 test-top test-tile
+	$(MAKE) --no-print-directory -j 3 test-top test-tile test-eco
 
 test-top:
 	signoff run signoff/trig_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/test-trig_top
@@ -249,13 +249,15 @@ routed-bad:
 	  echo "routed-bad: a DRC marker passed"; exit 1; fi
 
 # continuous integration: every step runs, each in its own log, and the summary line counts them
-CI_STEPS = unit unit-apply-bad test-levels synth equiv-tile layout routed-ci routed-bad check-trig_tile check-trig_top \
+CI_STEPS = unit unit-apply-bad test-levels sim-eco-bad synth equiv-tile layout routed-ci routed-bad check-trig_tile check-trig_top \
 	check-final-trig_tile check-final-trig_top \
 	check-bad-pin check-bad-chain check-bad-outline check-bad-tile-pin check-bad-spares early-trig_tile early-trig_top \
 	flat-routed-ci flat-bad flat-budget-bad \
 	scan-tile scan-top scan-top-sram-bad scan-bad xcheck xcheck-bad \
 	equiv-routed-tile equiv-routed-top equiv-routed-bad equiv-routed-top-bad ir-total-bad \
-	handoff-sta-bad sim-sram-bad
+	handoff-sta-bad sim-sram-bad \
+	eco-release-base eco-release-base-bad eco-layout routed-eco check-final-trig_top_eco early-trig_top_eco \
+	eco-layers eco-layers-bad equiv-routed-eco equiv-routed-eco-bad
 
 .PHONY: ci
 ci:
@@ -273,17 +275,19 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off: both levels rebuilt to GDS and their hand-off views, the whole sign-off run of each
-# level, tile first, and the project's own checks on the same build. Each step runs even if one
+# Sign-off: the tile, release 3.1's top and the ECO's top rebuilt to GDS and their hand-off views,
+# the whole sign-off run of each, tile first, and the project's own checks on the same build. Each step runs even if one
 # before it failed, and the summary line counts them.
-SIGNOFF_STEPS = signoff-trig_tile signoff-trig_top unit flat-routed scan-tile scan-top xcheck \
-	equiv-routed-tile equiv-routed-top ir-total handoff-sta
+SIGNOFF_STEPS = signoff-trig_tile signoff-trig_top signoff-trig_top_eco unit flat-routed flat-routed-eco \
+	scan-tile scan-top scan-top-eco xcheck xcheck-eco \
+	equiv-routed-tile equiv-routed-top equiv-routed-eco ir-total ir-total-eco handoff-sta \
+	eco-release-base eco-layers
 
 .PHONY: signoff signoff-trig_tile signoff-trig_top
 signoff-trig_tile signoff-trig_top: signoff-%: layout handoff
 	signoff run signoff/$*.toml
 
-signoff: layout handoff
+signoff: layout eco-layout handoff
 	@mkdir -p $(BUILD)/signoff-log
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -305,6 +309,9 @@ SDC_trig_tile = $(TILE_SDC_FLOW)
 SDC_trig_top = $(TOP_SDC_FLOW)
 -include flow/flow.mk
 -include flow/flat.mk
+
+# release 3.2's ECO on release 3.1's routed top
+include eco/eco.mk
 
 # the hand-off folders timed alone against sign-off's figures
 include tests/handoff/handoff.mk
