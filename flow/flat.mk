@@ -119,7 +119,7 @@ flat-bad: $(FLAT_PLACED_INPUTS) $(FLAT_SDC) $(FLOW_DIR)flat_timing.tcl $(FLAT_BA
 	$(call flat_session,placed,fast,$(FLAT_PLACED_INPUTS),$(FLAT_BAD),$(FLAT_BAD_CASE))
 	@grep '^FAIL' $(FLAT_BAD)/fast.summary || { echo "flat-bad: the check passed a tile clocked late"; exit 1; }
 	@tail -n 1 $(FLAT_BAD)/fast.summary | grep -q '^checked' || { echo "flat-bad: the check did not finish"; exit 1; }
-	@grep -q '^FAIL  hold   fast   broadcast u_hub -> u_tile1 ' $(FLAT_BAD)/fast.summary \
+	@grep -qE '^FAIL  hold   fast +broadcast u_hub -> u_tile1 ' $(FLAT_BAD)/fast.summary \
 	  || { echo "flat-bad: the check failed, but not on the broadcast into u_tile1"; exit 1; }
 	@echo "flat-bad: the check failed as expected"
 
@@ -132,7 +132,7 @@ FLAT_BUDGET_BAD_CASE = tests/cases/tile_budgets_release_3_0.sdc
 flat-budget-bad: $(call flat_routed_inputs,slow) $(FLAT_SDC) $(FLOW_DIR)flat_timing.tcl $(FLAT_BUDGET_BAD_CASE)
 	$(call flat_session,routed,slow,$(call flat_routed_inputs,slow),$(FLAT_BUDGET_BAD),,$(FLAT_BUDGET_BAD_CASE))
 	@tail -n 1 $(FLAT_BUDGET_BAD)/slow.summary | grep -q '^checked' || { echo "flat-budget-bad: the check did not finish"; exit 1; }
-	@grep '^FAIL  budget slow   max u_tile' $(FLAT_BUDGET_BAD)/slow.summary \
+	@grep -E '^FAIL  budget slow +max u_tile' $(FLAT_BUDGET_BAD)/slow.summary \
 	  || { echo "flat-budget-bad: the check passed the tile's release 3.0 budgets"; exit 1; }
 	@echo "flat-budget-bad: the check failed on release 3.0's budgets, as it must"
 
