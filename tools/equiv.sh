@@ -127,7 +127,9 @@ if (( chains_off )); then
     rm "$work/net/with_chains.v"
     echo "equiv.sh: $(grep -c "SCE(1'b0)" "$work/net/$top.v") scan flops with their scan enable tied to 0"
 elif (( scan )); then
-    remove_outputs scan_out "$netlist" "$work/net/$top.v"
+    remove_outputs scan_out "$netlist" "$work/net/with_spares.v"
+    python3 "$tools/drop_spare_flops.py" "$work/net/with_spares.v" "$work/net/$top.v"
+    rm "$work/net/with_spares.v"
 else
     cp "$netlist" "$work/net/$top.v"
 fi
