@@ -38,10 +38,19 @@ set core [at_mean_arrival core_clk]
 # Each budget is the latest arrival that release 3.0's routed top gave at these pins, counted
 # from the mean clock arrival over the tile's flops, plus at least 0.45 ns for later layouts of
 # the top. The flat timing holds every release's top to them.
-# The broadcast goes straight into the input register, so it takes most of the period.
-set broadcast_inputs [get_ports {tile_index[*] hit_* write_tile[*] write_entry[*] window_clear}]
-set_input_delay {*}$core -max 5.0 $broadcast_inputs
-set_input_delay {*}$core -min 0.0 $broadcast_inputs
+# The hit's fields go straight into the input register, so they take most of the period.
+set hit_inputs [get_ports {hit_time[*] hit_string[*] hit_floor_delay[*] hit_row[*]}]
+set_input_delay {*}$core -max 5.0 $hit_inputs
+set_input_delay {*}$core -min 0.0 $hit_inputs
+
+# The write controls also decode the write position ahead of the input register.
+set control_inputs [get_ports {hit_valid write_tile[*] write_entry[*] window_clear}]
+set_input_delay {*}$core -max 2.4 $control_inputs
+set_input_delay {*}$core -min 0.0 $control_inputs
+
+# The top ties the tile index, so it keeps release 3.0's budget.
+set_input_delay {*}$core -max 1.6 [get_ports {tile_index[*]}]
+set_input_delay {*}$core -min 0.0 [get_ports {tile_index[*]}]
 
 # The trigger closes the claim loop through the claimed mask and the popcounts.
 set_input_delay {*}$core -max 2.2 [get_ports trigger]

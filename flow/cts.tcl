@@ -188,7 +188,7 @@ repair_design -cap_margin 15 -slew_margin 10
 
 # Hold into the SRAMs needs margin that the estimate does not show, so every end is repaired to
 # it. Setup comes first, then hold at the fast corner.
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -14,7 +14,7 @@ puts [format "eco: before, setup slow %.3f ns, hold fast %.3f ns" [worst_slack -
 # The tree's wires differ from their estimate by about 0.1 ns at the SRAMs and along the scan
 # chains. This extraction is nominal, so the margins cover the corners' 12 % of capacitance;
 # hold keeps 0.1 ns because sign-off read the top's hold about 30 ps below the flow.
-repair_routed_timing -setup_margin 0.1 -hold_margin $::env(ECO_HOLD_MARGIN) \
+repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -design_args [list -cap_margin 15 -slew_margin 10] \
   -route_args [list -output_drc $::env(RESULTS_DIR)/5_3_eco_drc.rpt]

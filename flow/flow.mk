@@ -90,9 +90,11 @@ INPUTS_trig_top = $(SYNTH_NETLIST_trig_top) $(SDC_trig_top) $(FUNC_SDC_trig_top)
 # registers 0.66 ns after the tiles' earliest flops (run M10), over the 0.6 ns that the claim
 # loop allows across tiles and top.
 LATE_ENV = CTS_BUF_DISTANCE=160 HOLD_SLACK_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
-LATE_ENV_trig_tile = $(LATE_ENV) FAST_LIB_FILES='$(CELL_LIB_fast)' CTS_MAX_SKEW=0.15 \
+# The tile's repairs keep 0.35 ns of setup margin, so that it keeps positive slack with the kit's
+# 0.1.4 cells too: at 0.05 ns its E1 compare came out 0.17 ns short with them (run K7).
+LATE_ENV_trig_tile = $(LATE_ENV) FAST_LIB_FILES='$(CELL_LIB_fast)' CTS_MAX_SKEW=0.15 SETUP_MARGIN=0.35 ECO_SETUP_MARGIN=0.35 \
   GRT_ADJUSTMENTS='Metal2 0.65 Metal3 0.15 Metal4 0.15'
-LATE_ENV_trig_top = $(LATE_ENV) FAST_LIB_FILES='$(CELL_LIB_fast) $(call sram_libs,fast) $(call tile_view,fast)' \
+LATE_ENV_trig_top = $(LATE_ENV) FAST_LIB_FILES='$(CELL_LIB_fast) $(call sram_libs,fast) $(call tile_view,fast)' SETUP_MARGIN=0.05 ECO_SETUP_MARGIN=0.1 \
   CTS_MAX_SKEW=0.15 GRT_ADJUSTMENTS='Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.15'
 LATE_INPUTS_trig_tile =
 LATE_INPUTS_trig_top = $(call tile_view,fast)

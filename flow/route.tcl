@@ -80,7 +80,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_clock_tree -judge_by skew -max_skew $::env(CTS_MAX_SKEW) -rounds 4 -more_rounds
 repair_design -cap_margin 15 -slew_margin 10
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental

@@ -28,9 +28,19 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 # arrival over the tile's flops, plus at least 0.45 ns. The counts leave tile flops and have
 # 5.0 ns outside, 0.6 ns of skew between tile and top included.
 [[timing.port]]
-name = ["tile_index*", "hit_*", "write_tile*", "write_entry*", "window_clear"]
+name = ["hit_time*", "hit_string*", "hit_floor_delay*", "hit_row*"]
 modes = ["func"]
 input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["hit_valid", "write_tile*", "write_entry*", "window_clear"]
+modes = ["func"]
+input_ns = [0.0, 2.4]
+
+[[timing.port]]
+name = "tile_index*"
+modes = ["func"]
+input_ns = [0.0, 1.6]
 
 [[timing.port]]
 name = "trigger"
