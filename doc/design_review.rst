@@ -229,14 +229,94 @@ limits and the claim loop's distances held. Four faults were shown.
      - low
      - The specification gives the measured widths and both counts of the placeable area.
 
+Releases 3.1 and 3.2: spares, tile budgets and the metal-only ECO
+==================================================================
+
+Before the spare plan, the tile's new input budgets and the ECO were laid out for release, they
+were reviewed against the requirements by working cases through the trial layouts: the fixes
+that each unit is likely to need against the clusters in reach, the spares against scan, the
+structure check and the tree, the ECO's nets against the keep-out and the layer limits, and each
+budget against the top's arrival at both corners and in both modes. The cluster content, the grid
+arithmetic, the tie fanout, the chain lengths, the ECO's decode and page-bit logic, its six
+changed nets and its layers held. Eight faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 10 36
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+   * - case 14
+     - The budgets were release 3.0's latest arrivals plus 0.45 ns. Release 3.1's own trial
+       layout brought ``window_length[17]`` into ``u_tile2`` 2.430 ns after the tile's mean
+       clock arrival, against 2.4 ns, because the top's layout times a tile input only against
+       the setup arc of the tile's view, which follows the tile's short path from the pin and
+       left the top 2 ns of slack. One re-layout moved the arrivals by 0.24 to 0.49 ns.
+     - high
+     - The top's layout reads a copy of the tile's slow view whose setup arcs hold each input's
+       budget less 0.25 ns (``flow/budget_view.py``), so the top keeps the budgets by its own
+       timing. Sign-off and the hand-off read the tile's own views.
+   * - case 15
+     - A change to the claim qualification adds one AND in each of the 18 entries. The claim
+       registers of all entries lie in an 81 x 140 um box at the pin corner, and the clusters in
+       reach held 12 ANDs, 4 for six of the entries.
+     - high
+     - Five more clusters stand beside the claim registers, which gives each claim register at
+       least 24 ANDs within reach. The floorplan check counts them (``spare_capacity``).
+   * - case 16
+     - The plan put the cost of an ECO wire at the tile's reach at about 0.1 ns and left out the
+       spare gate. A ``sg13g2_nand2_1`` driving the 55 fF of 190 um takes 0.31 to 0.46 ns at the
+       slow corner, and the tile's input registers have 0.08 ns of setup slack.
+     - medium
+     - The specification gives the cost as gate and wire, and says which paths can take a spare
+       gate and which cannot.
+   * - case 17
+     - In the shift mode ``scan_en`` reaches the tiles up to 24.05 ns and ``scan_in`` up to
+       21.47 ns after their mean clock arrival, against the tile's 20 ns, and the flat timing
+       timed the functional mode only, where ``scan_en`` is constant.
+     - medium
+     - The tile takes ``scan_en`` and ``scan_in`` at 27 ns in the shift mode, and the flat timing
+       checks the budgets in both modes.
+   * - case 18
+     - Each cluster's flop took the clock of the nearest flop. Near the crossings 24 of 36
+       ``u_command`` core flops had a fabric spare as their nearest, and the nearest core spare
+       was 330 to 556 um away.
+     - medium
+     - A cluster has one flop for each clock whose flops lie in its grid cell, and the floorplan
+       check finds a spare flop of its own clock within reach of every served register
+       (``spare_flop_reach``).
+   * - case 19
+     - Detailed placement legalized the clusters with the rest and moved them up to 138 um,
+       scattering their cells up to 142 um from the cluster's mean. Single kinds then lay out of
+       reach (the nearest ``and2`` 212 um from ``g_entry[0].u_entry.d_claim``).
+     - medium
+     - Each cluster is placed whole on the row grid in free space and fixed before detailed
+       placement, so it keeps its shape.
+   * - case 20
+     - The ECO's frozen table compares the top's own cells, and each tile is one cell there. A
+       rebuilt tile would change the base layers inside all four tile instances of both tops
+       without a finding.
+     - medium
+     - ``eco/release_3_1.sha256`` records release 3.1's tile and top GDS, and ``make
+       eco-release-base`` fails when the build that the ECO starts from differs.
+   * - case 21
+     - The plan said the feeders lie within about 500 um of a cluster (190 of their flops lie
+       farther, up to 941 um), that the table strips get no clusters (five stand there, for the
+       hub's row registers), and that a cluster is 229 um2 (217.7 um2).
+     - low
+     - The specification gives the measured figures.
+
 State at the release
 ====================
 
-Each finding has a test in the repository. The bench runs are those of the top's bench, which
+Each finding but cases 16 and 21 has a test in the repository. The bench runs are those of the top's bench, which
 sign-off runs at both levels in its bench check. The last whole sign-off of release 1.0 is run M5
 (a95dc68), that of release 1.1 is run M7, that of release 2.0 is run M11 and that of release 3.0
-is run M13, each ``make signoff`` in a clean clone, whose bench check runs every bench run named
-below on the release's RTL.
+is run M13, and that of releases 3.1 and 3.2 is run M15, each ``make signoff`` in a clean clone,
+whose bench check runs every bench run named below on the release's RTL. Cases 16 and 21 changed
+only the specification's figures, so they have no run of their own.
 
 .. list-table::
    :header-rows: 1
@@ -338,13 +418,14 @@ below on the release's RTL.
    * - case 10
      - ``make flat-routed`` times every broadcast crossing flat on sign-off's extraction, and the
        top's sign-off times it against the tile's views. Neither holds the tile's 1.6 ns budget.
-     - open. In M13 ``u_hub.broadcast_row[83]`` reaches the pin of ``u_tile2`` 4.51 ns after its
-       launching clock, through six buffers, and the crossing passes flat with +0.914 ns. Listed
-       as ``tile_hub_input_budget`` in ``signoff/pending``.
+     - open in release 3.0: in M13 ``u_hub.broadcast_row[83]`` reached the pin of ``u_tile2``
+       4.51 ns after its launching clock. Fixed in release 3.1 by the tile budgets of case 14,
+       which ``make flat-routed`` checks at every tile pin; in M15 every input keeps its budget.
    * - case 11
      - The top's global route in every layout run (``5_route.log``).
      - open. In M13 37 tracks over capacity on 30 gcell edges at the first route, 44 after the
-       repairs, at the table strips' east mouth. Listed as ``top_global_overflow``.
+       repairs, at the table strips' east mouth; in M15 6 on 6 edges, 10 on 10 after the
+       repairs, in the spine. Listed as ``top_global_overflow``.
    * - case 12
      - The floorplan's own error on a macro outside the core, which fired on the old snapping in
        F8.
@@ -355,3 +436,30 @@ below on the release's RTL.
      - mended in the specification. On the release layouts (runs C14 and C15) the check reports the
        keep-out at (1,595.0, 7.6) to (1,795.0, 207.6) um in a 280.3 um spine and 848,824 um2
        placeable.
+   * - case 14
+     - ``make flat-routed`` times every tile pin against the tile's budgets at both corners and in
+       both modes; ``make flat-budget-bad`` must fail on release 3.0's budgets.
+     - pass in M15: the latest input 0.671 ns inside its budget, the earliest 0.039 ns after the
+       clock, ``scan_en`` in shift 3.434 ns inside
+   * - case 15
+     - ``make check-final-trig_tile``, item ``spare_capacity``: each claim register has at least 18
+       ANDs within 190 um.
+     - pass in M15 with 24. No trial ECO in the tile was made.
+   * - case 16
+     - The specification's figures, from the slow Liberty and the routed tile's slack.
+     - mended in the specification; not tested by a run
+   * - case 17
+     - ``make flat-routed``, the shift sessions.
+     - pass in M15, ``scan_en`` 23.57 ns against 27 ns
+   * - case 18
+     - ``make check-final-LEVEL``, item ``spare_flop_reach``.
+     - pass in M15: 162 um in the tile and 246 um at the top, against 190 and 300
+   * - case 19
+     - ``make check-final-LEVEL``, item ``spare_reach``, and ``make check-bad-spares``.
+     - pass in M15: 159 um and 258 um
+   * - case 20
+     - ``make eco-release-base`` and ``make eco-release-base-bad``.
+     - pass in M15 and in CI
+   * - case 21
+     - The specification's figures against the floorplan check and the placement log.
+     - mended in the specification

@@ -8,6 +8,11 @@ west side and the event builder on its east side, with the AHB-Lite fabric to th
 test controller to the south. The block is placed unrotated (R0, north up), so that each group of
 pins faces its partner.
 
+Releases 3.1 and 3.2 keep release 3.0's outline, pins and keep-out, so the sections on them still
+give release 3.0's layout (run M13). The tile budgets, the spares, release 3.2's changed layers,
+the reference pins and the 0.1.4 comparison give those of run M15. Its clock arrivals, skew and
+chain lengths differ a little from M13's, and ``runs/signoff_M15.txt`` gives them.
+
 Outline and pins
 ================
 
@@ -284,7 +289,7 @@ SDCs are the constraints with which the block was signed off. The layout itself 
 inputs 50 ps beyond their minimum delay of 0 ns, as a margin for hold with other cell libraries,
 and the hand-off SDCs keep the budget's 0 ns.
 
-.. list-table:: Reference pins of the port budgets, on the hand-off parasitics of run M13
+.. list-table:: Reference pins of the port budgets, on the hand-off parasitics of run M15
    :header-rows: 1
    :widths: 12 14 44 30
 
@@ -292,22 +297,22 @@ and the hand-off SDCs keep the budget's 0 ns.
      - clock
      - reference pin
      - pin against the mean, slow, typical, fast
-   * - ``trig_top``
+   * - ``trig_top``, ``trig_top_eco``
      - ``core_clk``
-     - ``u_core_ctrl.hit_count[26]$_DFFE_PP0P_/CLK``
-     - -0.3, +0.6, -1.1 ps
-   * - ``trig_top``
+     - ``u_hub.seed_stage[0][50]$_DFF_P_/CLK``
+     - -3.7, +3.0, +3.2 ps
+   * - ``trig_top``, ``trig_top_eco``
      - ``fabric_clk``
-     - ``u_command.g_request_hold.request_hold[105]$_DFFE_PP_/CLK``
-     - +0.5, -0.1, -0.6 ps
+     - ``u_regs.response_value[11]$_DFFE_PP0P_/CLK``
+     - +3.4, -2.0, -3.7 ps
    * - ``trig_tile``
      - ``core_clk``
-     - ``g_entry[5].u_entry.entry_time[37]$_DFF_P_/CLK``
-     - -0.5, +0.5, -0.8 ps
+     - ``g_entry[12].u_entry.e1_magnitude[12]$_DFF_P_/CLK``
+     - +0.3, +0.7, +0.5 ps
 
 Both modes of a level name the same pins. Sign-off times each corner in a session of its own, so it
 takes the nearest pin at each corner separately, while the hand-off needs one pin for all three
-views. This moves the figures of the check below by at most 2.3 ps.
+views. This moves the figures of the check below by at most 4.9 ps (M15).
 
 Scan
 ====
@@ -379,11 +384,157 @@ a table word, so software must load the distance table again after a scan test u
 kept table writes off (interface specification, section Scan test). Release 1.0 runs the SRAMs in
 shift cycles too, and any scan load can change the table there.
 
+Tile port budgets
+-----------------
+
+The tile is hardened once and placed four times, and it was closed on the budgets below. Each
+counts from the mean clock arrival over the tile's flops, and every minimum budget is 0 ns. The
+last two columns give the latest and the earliest arrival that the routed top of release 3.1
+brings to any of the four tiles (run M15, ``make flat-routed``). The top's layout holds the
+inputs to their budgets less 0.25 ns, because it reads a copy of the tile's slow view whose setup
+arcs hold the budgets. A chip that places the tile elsewhere must keep the same budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 16 18 18
+
+   * - tile ports
+     - mode
+     - budget
+     - latest, slow
+     - earliest, fast
+   * - ``hit_time``, ``hit_string``, ``hit_floor_delay``, ``hit_row``
+     - func
+     - 5.0 ns in
+     - 4.31 ns
+     - 0.039 ns
+   * - ``hit_valid``, ``write_tile``, ``write_entry``, ``window_clear``
+     - func
+     - 2.4 ns in
+     - 1.55 ns
+     - 0.094 ns
+   * - ``trigger``
+     - func
+     - 2.2 ns in
+     - 1.31 ns
+     - 0.315 ns
+   * - ``gap``, ``window_length``
+     - func
+     - 2.4 ns in
+     - 1.73 ns
+     - 0.050 ns
+   * - ``core_rst_n``
+     - func
+     - 3.2 ns in
+     - 2.08 ns
+     - 0.289 ns
+   * - ``scan_in``
+     - func
+     - 4.8 ns in
+     - 3.96 ns
+     - 0.045 ns
+   * - ``tile_index``
+     - func
+     - 1.6 ns in
+     - tied
+     - tied
+   * - ``scan_en``, ``scan_in``
+     - shift
+     - 27 ns in
+     - 23.57 ns
+     -
+   * - every other input
+     - shift
+     - 20 ns in
+     - 4.31 ns
+     -
+   * - ``count_a``, ``count_b``
+     - func
+     - 5.0 ns out
+     -
+     -
+
+Spare cells and metal-only changes
+==================================
+
+From release 3.1 both levels carry spare cells in their base layers, so that a late fix can be
+made in metal and vias. A cluster has two each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and
+``sg13g2_inv_1``, one each of ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``,
+``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1`` and ``sg13g2_buf_2``, one
+``sg13g2_sdfrbpq_1`` for each clock nearby, four ``sg13g2_tielo`` and one ``sg13g2_tiehi``.
+Every input is tied, and the gates and ties are ``dont_touch``. The flops are clocked, reset high
+and stitched into the chains of their clock, so an ECO that uses one keeps the chains and the
+tree. Cells are named ``spare_cCC_rRR_KIND_N`` after their cluster's grid place, and the tile's
+claim-corner clusters ``spare_dNN_r00_KIND_N``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - level
+     - clusters
+     - cells
+     - where
+   * - ``trig_tile``
+     - 25
+     - 475 (1.9%)
+     - a 4 x 5 grid over the core, and five beside the claim registers at the pin corner
+   * - ``trig_top``
+     - 20
+     - 385 (1.4%)
+     - the grid cells that hold registers of the register file, the crossings, the merge, the hub
+       and the queue: the north end of the west column, the merge column and the spine
+
+Release 3.2 is the first metal-only change. Its change request and both revisions of the register
+map are in the interface specification (section Registers). The ECO starts from release 3.1's
+routed top, whose tile and top GDS ``eco/release_3_1.sha256`` records, and uses one spare
+``or2`` (``spare_c03_r07_or2_0``) and the tie net of ``spare_c03_r05``. The layers that differ
+between the two tops, found by a layer-by-layer comparison of their GDS (``make eco-layers``,
+run M15), are the masks that a chip holding release 3.1 must make again. No base layer differs.
+
+.. list-table:: Layers changed by release 3.2
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - layer
+     - GDS layer
+     - shapes that differ
+   * - Metal1
+     - 8/0
+     - 6
+   * - Via1
+     - 19/0
+     - 6
+   * - Metal2
+     - 10/0
+     - 57
+   * - Via2
+     - 29/0
+     - 32
+   * - Metal3
+     - 30/0
+     - 78
+   * - Via3
+     - 49/0
+     - 21
+   * - Metal4
+     - 50/0
+     - 50
+   * - Via4
+     - 66/0
+     - 12
+   * - Metal5
+     - 67/0
+     - 18
+
+TopVia1, TopMetal1, TopVia2 and TopMetal2 and every base layer are unchanged, and so is the tile.
+Release 3.2's hand-off folder is ``build/handoff/trig_top_eco``, with the same files as the top's.
+
 Hand-off views
 ==============
 
-``make handoff`` writes each level's views into a folder of its own, ``build/handoff/trig_top`` and
-``build/handoff/trig_tile``. Release 1.1's hand-off, with its ECO top, is built at that release's
+``make handoff`` writes each level's views into a folder of its own, ``build/handoff/trig_top``,
+``build/handoff/trig_top_eco`` (release 3.2) and ``build/handoff/trig_tile``. Release 1.1's hand-off, with its ECO top, is built at that release's
 own commit, 23db732. The top's folder holds the files below, and the tile's the same files for the
 tile. The top's netlist and parasitics name ``trig_tile`` as a cell, so a chip that runs a
 gate-level simulation, LVS or flat timing of the block also needs the tile's folder. Timing against
@@ -551,56 +702,57 @@ budgets).
 
 The block was closed, characterized and signed off with the copy of the kit's cell Liberty in the
 OpenROAD flow's platform (revision 0.1.3). The kit's ``libs.ref`` copy is revision 0.1.4 and has
-other delay tables. Run K6 timed the hand-off folders of M13's build with the 0.1.4 cells, with
-the tile's views written again from those cells (``make handoff-sta-kit-views``). Its figures
-stand beside M13's sign-off figures below.
+other delay tables. Run K8 timed the hand-off folders of M15's build (releases 3.1 and 3.2) with
+the 0.1.4 cells, with the tile's views written again from those cells (``make
+handoff-sta-kit-views``). Its figures stand beside M15's sign-off figures below; release 3.1's top
+and the ECO's top gave the same figures.
 
-.. list-table:: Run K6 against sign-off, slack in ns
+.. list-table:: Run K8 against sign-off, slack in ns
    :header-rows: 1
    :widths: 16 16 18 25 25
 
    * - block
      - mode
      - check
-     - revision 0.1.3 (sign-off, M13)
-     - revision 0.1.4 (K6)
+     - revision 0.1.3 (sign-off, M15)
+     - revision 0.1.4 (K8)
    * - ``trig_tile``
      - func
      - setup, slow
-     - +0.447
-     - +0.143
+     - +0.238
+     - +0.095
    * - ``trig_tile``
      - func, shift
      - hold, fast
-     - +0.107
-     - +0.057
+     - +0.079
+     - +0.031
    * - ``trig_tile``
      - shift
      - setup, slow
-     - +15.748
-     - +15.505
-   * - ``trig_top``
+     - +10.222
+     - +10.029
+   * - ``trig_top``, ``trig_top_eco``
      - func
      - setup, slow
-     - +0.323
-     - +0.171
-   * - ``trig_top``
+     - +0.181
+     - +0.151
+   * - ``trig_top``, ``trig_top_eco``
      - func, shift
      - hold, fast
-     - +0.093
-     - +0.026
-   * - ``trig_top``
+     - +0.111
+     - +0.065
+   * - ``trig_top``, ``trig_top_eco``
      - shift
      - setup, slow
-     - +10.594
-     - +10.333
+     - +11.962
+     - +11.791
 
-Every figure keeps a positive margin with the 0.1.4 cells. The smallest is the top's hold at the
-fast corner, +0.026 ns on the scan path from ``u_queue.g_slot[21].slot_word[4]`` to the scan data
-pin of ``u_queue.g_slot[18].slot_word[4]``. Release 3.0's first layout missed the top's hold by
-3 ps at ``hit3_data[54]`` with these cells (run K5 on M12), so the top's layout constraints now
-hold the hit inputs 50 ps beyond the budget's minimum delay. The block is signed off with revision
-0.1.3 only, and a chip flow must time it with that revision. The top's hand-off Liberty views were
+Every figure keeps a positive margin with the 0.1.4 cells. The smallest is the tile's hold at the
+fast corner, +0.031 ns from ``hit_row[191]`` into its input register. The first candidate of
+release 3.1 (M14) kept the tile's repairs at 0.05 ns of setup margin, and its E1 compare missed
+setup by 0.168 ns with these cells (run K7), so the tile's repairs now keep 0.35 ns. In release 3.0
+(K6) the smallest margin was the top's hold, +0.026 ns. The block is signed off with revision
+0.1.3 only, and a chip flow must time it with that revision. The hand-off Liberty views were
 written from revision 0.1.3.
 
 SRAM models behind the views

@@ -256,8 +256,8 @@ The register file is a 32-bit AHB-Lite slave on ``fabric_clk`` with a 4 KB addre
    * - 0x000
      - ID
      - RO
-     - 0x4D540100
-     - block identifier and version
+     - 0x4D540100, release 3.2: 0x4D540101
+     - block identifier and revision
    * - 0x004
      - STATUS
      - RO
@@ -361,8 +361,27 @@ MERGE
 
 TABLE_ADDR
    ``{page[8], string[7:3], word[2:0]}``. Word w of a row holds the distances to strings 4w to
-   4w+3. The address increments by one after every TABLE_DATA write that ends with OKAY, and wraps
-   from 0x1FF to 0. It is unchanged by a TABLE_DATA write that ends with ERROR.
+   4w+3. A write sets all nine bits. The address increments after every TABLE_DATA write that
+   ends with OKAY, and it is unchanged by a TABLE_DATA write that ends with ERROR. How it wraps
+   depends on the revision:
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 30 20 50
+
+      * - revision
+        - ID
+        - increment
+      * - releases 1.0 to 3.1
+        - 0x4D540100
+        - all nine bits count, so 0x0FF goes to 0x100 and 0x1FF to 0x000
+      * - release 3.2
+        - 0x4D540101
+        - bits 7:0 count and the page bit is kept, so 0x0FF wraps to 0x000 and 0x1FF to 0x100
+
+   With release 3.2 a load that runs past the end of its page writes the start of the same page
+   again and never the other page, which may be the active one. Software that loads a whole page
+   from its first word sees no difference.
 
 TABLE_DATA
    A write stores bits [7:0] as H from the addressed string to string 4w, [15:8] to 4w+1, [23:16]
@@ -566,51 +585,64 @@ pipeline.
      - width
      - stage
      - budget
-   * - ``core_clk``, ``core_rst_n`` (synchronized)
+   * - ``core_clk``
      - in
      - 1
      -
      -
+   * - ``core_rst_n`` (synchronized)
+     - in
+     - 1
+     -
+     - 3.2 ns outside, 3.01 ns inside
    * - ``tile_index``
      - in
      - 2
      - static
-     - tied to k at ``u_tilek``
-   * - ``hit_valid``, ``hit_time``, ``hit_string``
+     - tied to k at ``u_tilek``; 1.6 ns outside
+   * - ``hit_time``, ``hit_string``
      - in
-     - 1, 48, 5
+     - 48, 5
      - 3
-     - 1.6 ns outside, 4.6 ns inside
+     - 5.0 ns outside, 1.21 ns inside
    * - ``hit_floor_delay``, ``hit_row``
      - in
      - 15, 256
      - 3
-     - 1.6 ns outside, 4.6 ns inside
-   * - ``write_tile``, ``write_entry``, ``window_clear``
+     - 5.0 ns outside, 1.21 ns inside
+   * - ``hit_valid``, ``write_tile``, ``write_entry``, ``window_clear``
      - in
-     - 2, 5, 1
+     - 1, 2, 5, 1
      - 3
-     - 1.6 ns outside, 4.6 ns inside
+     - 2.4 ns outside, 3.81 ns inside
    * - ``gap``, ``window_length``
      - in
      - 16, 20
      - static
-     - 1.6 ns outside, 4.6 ns inside
+     - 2.4 ns outside, 3.81 ns inside
    * - ``trigger``
      - in
      - 1
      - 9
-     - 1.6 ns outside, 4.6 ns inside
+     - 2.2 ns outside, 4.01 ns inside
    * - ``count_a``, ``count_b``
      - out
      - 5, 5
      - 8
      - 1.2 ns inside, 5.0 ns outside
-   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - ``scan_in``
+     - in
+     - 4
+     -
+     - 4.8 ns outside in the functional mode, 50% of the period in shift
+   * - ``scan_en``, ``test_mode``, ``scan_out``
      - in/out
-     - 1, 1, 4, 4
+     - 1, 1, 4
      -
      - 50% of the period
 
 The widths of ``write_entry`` and the counts are for 18 entries per tile. Every path through these
-ports is a single-cycle path on ``core_clk``.
+ports is a single-cycle path on ``core_clk``. The budgets count from the mean clock arrival over the
+tile's flops. Since release 3.1 the input budgets are the latest arrivals of release 3.0's routed
+top plus at least 0.45 ns, every minimum budget is 0 ns, and the flat timing holds each release's
+top to them. Up to release 3.0 every input took 1.6 ns outside.

@@ -735,17 +735,22 @@ The 6.4 ns period leaves 6.21 ns after the 190 ps setup uncertainty, before 5% O
    * - AHB-Lite inputs and outputs
      - 10.81 ns
      - 9 ns outside a 20 ns period.
-   * - broadcast and trigger into a tile
-     - 4.61 ns inside
-     - 1.6 ns outside, which holds 0.6 ns of skew and 1.0 ns for the hub flip-flop and the wire.
-       Inside go the claim masks, the 16-input popcounts, the a and b select and setup.
+   * - broadcast into a tile
+     - 1.21 ns inside
+     - 5.0 ns outside (release 3.1, section Tile input budgets). Pins go straight into the tile's
+       input register.
+   * - trigger into a tile
+     - 4.01 ns inside
+     - 2.2 ns outside (release 3.1). Inside go the claim masks, the 16-input popcounts, the a and
+       b select and setup.
    * - counts out of a tile
      - 1.2 ns inside
      - 5.01 ns outside, which holds 0.6 ns of skew. The remaining 4.41 ns take the wire, the
        four-way sums, the compares with M, the select and setup, about 4.1 ns with OCV (estimate).
 
-The tile's port budgets are the project's own, and each outside figure includes the 0.6 ns of skew
-allowed between tile and top. A flat timing run across the hierarchy checks both loop crossings
+The tile's port budgets are the project's own. Up to release 3.0 each outside figure was planned
+to include the 0.6 ns of skew allowed between tile and top. Since release 3.1 the input budgets
+are measured from the routed top instead, skew included. A flat timing run across the hierarchy checks both loop crossings
 with the real skew. The SRAM figures come from the kit's Liberty for the macros, which is a
 characterized abstract model, so they are estimates, and so are the routed slacks of the paths
 that start or end at an SRAM pin. At the fast corner the SRAM clock-to-output is about 1.9 ns,
@@ -988,17 +993,262 @@ spread pins are long, and sign-off's antenna check of the top credits no diode o
 a net that ends at a tile pin, so in run T12 three such nets broke the ratio (up to 320 against
 200). The tile's abstract gives the diode's area on every input.
 
+Late changes
+============
+
+From release 3.1 the block carries spare cells, so that a fix found after the base masks are made
+can go into the metal and via layers alone. Release 3.2 is the first such fix.
+
+Spare cells
+-----------
+
+We sized the clusters from the fixes that each unit is likely to need late:
+
+* the register file (``u_regs`` and its crossings ``u_command`` and ``u_copy``): a changed reset
+  value or read value, a decode of one more offset, a field that counts or wraps differently.
+  These take two-input gates, an XOR for a count, a mux for a write select and tie cells for a
+  constant.
+* the merge and the hub: a changed compare or select, which takes an AOI or OAI, a mux and
+  inverters.
+* the record queue and the slices: a flag held one cycle longer, which takes a flop with a clock
+  that reaches it.
+* the tile's entries and its input and count registers: a changed qualification of a compare or
+  of a claim, which takes two-input gates and an AOI or OAI.
+
+Each cluster has the cells below. Every input is tied, the gates and ties are ``dont_touch``, so
+repair and resizing keep them, and the flop is left free, because the clock tree builder stops on
+a ``dont_touch`` sink.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 8 48
+
+   * - kind
+     - cell
+     - count
+     - inputs and use
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - tied low; decodes and qualifications
+   * - ``and2``, ``or2``
+     - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - tied low; a term added to or taken from a function
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 1
+     - tied low; a count or a parity bit
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 2
+     - tied low; polarity
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - tied low; a select
+   * - ``a21oi``, ``o21ai``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - tied low; and-or and or-and terms
+   * - ``buf``
+     - ``sg13g2_buf_2``
+     - 1
+     - tied low; drives a longer ECO wire
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 1 a clock
+     - one for each clock whose flops lie in the cluster's grid cell, on that clock's port. Data
+       tied low, reset tied high, scan enable on ``scan_en``. It is stitched into a chain of its
+       clock like every flop, so an ECO that uses it keeps the chains
+   * - ``tielo``, ``tiehi``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4 and 1
+     - the low ties take at most 8 inputs each, the fanout limit; the ties also give an ECO its
+       constants
+
+With one flop that is 19 cells and 217.7 um2 a cluster. The cells are named
+``spare_cCC_rRR_KIND_N``, after the cluster's column and row in the grid and the kind, and their
+tie nets ``spare_cCC_rRR_low_N`` and ``spare_cCC_rRR_high_0``, so that scripts find them by
+name. The extra clusters of the tile's claim corner are ``spare_dNN_r00``.
+
+The clusters are placed by ``flow/spares.tcl`` inside the placement stage, right after global
+placement, on a grid over the core. A grid cell keeps its cluster when registers of the units that
+the spares serve were placed in it. The cluster goes whole into free rows, within a quarter of the
+pitch of the cell's centre, clear of macro halos, blockages and the SRAM capture flops, and it is
+fixed there, so detailed placement moves the design's cells out of its way and not the cluster.
+
+A fix in the tile's claim logic changes all 18 entries at once, and the claim registers of every
+entry lie in an 81 x 140 um box at the pin corner. Five more clusters therefore stand beside them,
+which gives each claim register at least 18 ANDs within reach (an ``and2``, a ``mux2`` with one
+input held low, or a ``nand2`` with an ``inv``), enough for one more term in every entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - level
+     - grid
+     - registers served
+     - reach
+   * - ``trig_tile``
+     - 170 um pitch, 4 x 5 cells of 159 x 167 um
+     - every flop of the tile, so every entry and the input and count registers
+     - 190 um, half a cell each way (163 um) and legalization
+   * - ``trig_top``
+     - 240 um pitch, 11 x 8 cells of 228 x 216 um
+     - ``u_regs``, ``u_command``, ``u_copy``, ``u_merge``, ``u_hub``, ``u_queue``
+     - 300 um, half a cell each way (222 um), the slide (60 um) and legalization
+
+The reach is a Manhattan distance from each served register to the mean position of the nearest
+cluster's cells, and to the nearest spare flop of its own clock. A spare gate at the tile's full
+reach costs its wire (about 55 fF over 190 um) and its own delay, 0.31 to 0.46 ns at the slow
+corner for a ``sg13g2_nand2_1``. Paths with that much slack can take one: the claim masks and
+counts (about 2 ns of slack) and, within about 100 um, the entries' compare stages (0.3 ns). The
+tile's input registers keep about 0.1 ns, so a fix there must act on the register's output. At
+the top the served units are the fabric domain, which has more than 6 ns, and the hub and queue
+paths, which take a spare gate only where sign-off shows the slack. ``make check-final-LEVEL``
+fails when a cluster lacks a cell, a spare input is open, a served register is out of reach of a
+cluster or of a spare flop of its clock, or, in the tile, a claim register finds fewer than 18
+ANDs within reach. ``make check-bad-spares`` moves the tile's west clusters east and must fail on
+the reach.
+
+The feeders get no clusters of their own, and their registers lie up to 941 um from the nearest
+cluster (144 um at the median), so a late fix in a feeder takes a long ECO wire. The five clusters
+at the north end of the west column serve the hub's row registers, which the placer draws into
+the table strips.
+
+Tile input budgets
+------------------
+
+Up to release 3.0 the tile was closed on the broadcast and the trigger arriving 1.6 ns after its
+clock. The routed top of release 3.0 brought the broadcast up to 4.46 ns after the mean clock
+arrival over the tile's flops (``hit_row[83]`` into ``u_tile2``), so the tile's own sign-off
+rested on a budget that the top did not keep. From release 3.1 each tile input budget is the
+latest arrival that release 3.0's routed top gave at those pins, after the mean clock arrival over
+the tile's flops, plus at least 0.45 ns for later layouts of the top. The tile is closed against
+these budgets, and the top's layout is held to them: it reads a copy of the tile's slow view in
+which each input's setup arc is at least the period less the uncertainty, the mean clock arrival
+over the tile's flops and the budget less 0.25 ns (``flow/budget_view.py``). The top's own timing
+then keeps every budget, where before it timed an input only against the tile's short path from
+the pin and let the arrival drift by up to 0.49 ns between two layouts. Sign-off and the hand-off
+read the tile's own views. The output budget of the counts is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - tile inputs
+     - budget before
+     - latest in release 3.0
+     - budget
+     - latest in release 3.1
+   * - ``hit_time``, ``hit_string``, ``hit_floor_delay``, ``hit_row``
+     - 1.6 ns
+     - 4.46 ns
+     - 5.0 ns
+     - 4.31 ns
+   * - ``hit_valid``, ``write_tile``, ``write_entry``, ``window_clear``
+     - 1.6 ns
+     - 1.63 ns
+     - 2.4 ns
+     - 1.55 ns
+   * - ``trigger``
+     - 1.6 ns
+     - 1.72 ns
+     - 2.2 ns
+     - 1.31 ns
+   * - ``gap``, ``window_length``
+     - 1.6 ns
+     - 1.94 ns
+     - 2.4 ns
+     - 1.73 ns
+   * - ``core_rst_n``
+     - 1.6 ns
+     - 2.71 ns
+     - 3.2 ns
+     - 2.08 ns
+   * - ``scan_in``
+     - 3.2 ns
+     - 4.34 ns
+     - 4.8 ns
+     - 3.96 ns
+   * - ``tile_index``, tied at the top
+     - 1.6 ns
+     - constant
+     - 1.6 ns
+     - constant
+   * - ``scan_en``, ``scan_in`` in the shift mode
+     - 20 ns
+     - 24.05 ns (first layout of release 3.1)
+     - 27 ns
+     - 23.57 ns
+
+Every minimum budget stays 0 ns. The hit's fields go straight into the tile's input register, so a
+5.0 ns budget leaves 1.21 ns inside the tile for the port buffer, the wire and setup. The write
+controls also decode the write position, so they take 2.4 ns, which they keep by a wide margin.
+With the kit's 0.1.4 cells the tile's E1 compare and the write decode missed setup (run K7 on
+M14, the first candidate), so the tile's repairs keep 0.35 ns of setup margin. The trigger
+keeps 4.01 ns inside for the claimed masks and the popcounts. The flat timing (``make
+flat-routed``) times each tile pin of the routed top, at the cells that the pin drives, against
+the budgets that the timing tool writes out from the tile's constraints: the latest arrival at the
+slow corner against the maximum and the earliest at the fast corner against the minimum. It does so in
+both modes, since ``scan_en`` reaches the tiles only in the shift mode. It fails on any pin outside
+its budget, and ``make flat-budget-bad`` must fail on release 3.0's budgets.
+
+Release 3.2: the table address wraps within its page
+----------------------------------------------------
+
+The change request: a table load that runs past the end of its page must not write into the other
+page, which may be the one in use. ``TABLE_ADDR`` counts within its page, so that 0x0FF wraps to
+0x000 and 0x1FF to 0x100, and a write to ``TABLE_ADDR`` still sets all nine bits. ``ID`` reads
+0x4D540101. Nothing else changes.
+
+Release 3.1's RTL and scripts stay as they are. ``eco/table_page_wrap.patch`` changes a copy of
+the RTL (two lines of ``trig_regs.sv``) and ``eco/bench_table_page_wrap.patch`` a copy of the
+bench, which was written from the change request alone. In release 3.1's routed netlist the change
+needs:
+
+* ID bit 0. The read mux already decodes offset 0x000 for the ID's other bits. A spare ``or2``
+  takes that decode and the old input of the cell that drives ``ahb_hrdata[0]``, and drives that
+  cell in its place.
+* ``TABLE_ADDR`` bit 8. Synthesis flips the page bit with an XNOR of the bit and the inverted carry
+  out of bits 7:0. Its carry input moves to a spare ``tiehi`` net, the level that it has without a
+  carry, so the page bit holds.
+
+``flow/eco_patch.py`` finds these places by function, not by name: it simulates every net of the
+routed netlist on random values of the flops and ports, with the register address held at the
+register offsets in most samples, and picks the nets that carry the decode and the carry. It
+fails if it finds no decode or more or fewer than one such XNOR, or if the XNOR feeds anything but
+the page bit. ``flow/spare_eco.tcl`` then takes the nearest free spare ``or2`` and the nearest
+spare tie with a free load, reconnects the pins, removes the wires of the nets whose pins changed
+and routes them again, incrementally. No cell is added, removed, resized or moved, so the clock
+tree, the fill and every base layer stay. The changed nets are the port cell's old input, the
+decode, the new net of the OR's output, the OR's old tie net, the carry and the spare tie net, six
+in all. The router may push a neighbouring wire or two of each, so the ECO's sign-off allows 18 rerouted
+nets. Run M15 rerouted 6.
+
+The ECO's sign-off configuration (``signoff/trig_top_eco.toml``) takes the locked limits of the
+top and holds the ports, pins, pin order, outline, placement, clock tree and base layers of
+release 3.1's routed top by its ``[frozen]`` table. That table sees each tile as one cell, so
+``make eco-release-base`` also holds the build to release 3.1's tile and top GDS, whose checksums
+``eco/release_3_1.sha256`` records. ``make eco-layers`` compares the two tops' GDS layer by layer
+and fails on any layer that is not a metal or via layer; the integration notes list the layers
+that differ.
+
 Results
 =======
 
-The table gives the figures of release 3.0's whole sign-off, run M13 (``make signoff`` in a clean
-clone at c1f71e4). Timing figures are sign-off's, on extracted parasitics with propagated clocks,
-5% OCV and the locked uncertainty, unless the check named is another. Power and IR drop are
-computed at the typical corner on the bench's workload, power on its sustained window. Figures
-marked (estimate) rest on the kit's SRAM models, which the integration notes describe. Release
-1.x's figures are in ``runs/signoff_M9.txt`` and release 2.0's in ``runs/signoff_M11.txt``.
+The table gives the figures of the whole sign-off of releases 3.1 and 3.2, run M15 (``make
+signoff`` in a clean clone at 57a2280). The top's figures hold for release 3.1's top and the
+ECO's top alike. Timing figures are sign-off's, on extracted parasitics with propagated clocks, 5%
+OCV and the locked uncertainty, unless the check named is another. Power and IR drop are computed
+at the typical corner on the bench's workload, power on its sustained window. Figures marked
+(estimate) rest on the kit's SRAM models, which the integration notes describe. Release 1.x's
+figures are in ``runs/signoff_M9.txt``, release 2.0's in ``runs/signoff_M11.txt`` and release
+3.0's in ``runs/signoff_M13.txt``.
 
-.. list-table:: Results of run M13
+.. list-table:: Results of run M15
    :header-rows: 1
    :widths: 28 16 34 22
 
@@ -1008,85 +1258,90 @@ marked (estimate) rest on the kit's SRAM models, which the integration notes des
      - run and check
    * - setup, slow corner
      - slack >= 0
-     - tile +0.447 ns on the E1 compare, top +0.323 ns on an SRAM read path (estimate)
-     - M13, sign-off
+     - tile +0.238 ns from a pin of the hit into the input register, top +0.181 ns on an SRAM read
+       path (estimate)
+     - M15, sign-off
    * - hold, fast corner
      - slack >= 0
-     - tile +0.107 ns, top +0.093 ns on a scan path from ``scan_in[17]``
-     - M13, sign-off
+     - tile +0.079 ns, top +0.111 ns on a scan path
+     - M15, sign-off
    * - setup in the shift mode, slow corner
      - slack >= 0
-     - tile +15.748 ns, top +10.594 ns from ``scan_en``
-     - M13, sign-off
+     - tile +10.222 ns, top +11.962 ns from ``scan_en``
+     - M15, sign-off
    * - claim-loop crossings, flat across the hierarchy
      - slack >= 0, no exception
-     - setup +0.601 ns (configuration into ``u_tile2``) and +1.196 ns on the claim loop (counts
-       from ``u_tile1``), hold +0.234 ns (broadcast into ``u_tile0``)
-     - M13, ``make flat-routed``
+     - setup +0.979 ns (broadcast into ``u_tile2``) and +0.747 ns on the claim loop (counts from
+       ``u_tile2``), hold +0.188 ns (broadcast into ``u_tile0``)
+     - M15, ``make flat-routed``
+   * - tile input budgets
+     - every pin within its budget
+     - latest 0.671 ns inside, earliest 0.039 ns after the clock, shift 3.434 ns inside
+     - M15, ``make flat-routed``
    * - core skew over the flip-flops of tiles and top
      - 0.6 ns
-     - 0.424 ns slow, 0.187 ns fast
-     - M13, ``make flat-routed``
-   * - SRAM clock pins against their read-capture flip-flops
-     - not late
-     - every SRAM early, the closest by 0.180 ns
-     - M13, ``extracted/6_final.clock.rpt``
+     - 0.396 ns slow, 0.207 ns fast
+     - M15, ``make flat-routed``
    * - throughput
      - 1.0 hit per cycle
      - 1.0
-     - M13, sign-off bench
+     - M15, sign-off bench
    * - latency, merge output to east pins
      - 16 cycles
      - 12 cycles, 13 with ``trig_ready`` random
-     - M13, ``make unit``
+     - M15, ``make unit``
    * - static IR drop, tile
      - 1%
-     - VDD 0.162%, VSS 0.118%
-     - M13, sign-off
+     - VDD 0.155%, VSS 0.100%
+     - M15, sign-off
    * - static IR drop, top
      - 2%
-     - VDD 0.240%, VSS 0.257%
-     - M13, sign-off
+     - VDD 0.373%, VSS 0.308%
+     - M15, sign-off
    * - static IR drop, tile and top together
      - 3%
-     - VDD 0.402%, VSS 0.375%
-     - M13, ``make ir-total``
+     - VDD 0.528%, VSS 0.409%
+     - M15, ``make ir-total``
    * - power on the workload's sustained window
      - block at most 159.47 mW, tile at most 25.29 mW (goals)
-     - tile 21.56 mW, block 156.13 mW with its tiles, including the SRAMs (estimate); release 2.0
-       drew 20.99 and 153.19 mW
-     - M13, sign-off
+     - tile 21.94 mW, block 157.21 mW with its tiles, including the SRAMs (estimate); release 3.0
+       drew 21.56 and 156.13 mW
+     - M15, sign-off
    * - DRC, LVS, antennas and routing
      - clean
-     - clean at both levels, the top's DRC without the kit's extra rules, which pass alone (X8)
-     - M13, sign-off
+     - clean at all three levels, the tops' DRC without the kit's extra rules
+     - M15, sign-off
+   * - ECO: cells added, removed, resized and moved; nets rerouted; base layers
+     - 0; at most 18; unchanged
+     - 0; 6; unchanged (Metal1 to Metal5 and Via1 to Via4 differ)
+     - M15, sign-off ``frozen`` and ``make eco-layers``
    * - scan shift after each reset
      - every chain returns its pattern, every SRAM idle
-     - tile 4 of 4 chains after two core resets, top 24 of 24 after the core, the fabric and
-       both resets, with every SRAM enable low and every word unchanged
-     - M13, ``make scan-tile scan-top``
+     - tile 4 of 4 chains after two core resets; top and ECO's top 24 of 24 after the core, the fabric and both resets, every SRAM enable low in every shift cycle and 0 of 2,304 words changed
+     - M15, ``make scan-tile scan-top scan-top-eco``
    * - unknown control outputs after reset
      - none
-     - none
-     - M13, ``make xcheck``
+     - none, on release 3.1's and the ECO's RTL
+     - M15, ``make xcheck xcheck-eco``
    * - routed netlists against the RTL
      - equivalent
-     - both register by register, the top's bits that reset to 1 paired with their complement and
-       the tiles as black boxes
-     - M13, ``make equiv-routed-tile equiv-routed-top``
+     - the tile, the top and the ECO's top against the patched RTL, register by register, the
+       tiles as black boxes at the top
+     - M15, ``make equiv-routed-*``
    * - lines and branches covered
      - 90%
      - tile 100% and 100%, top 100% and 99.6% (one branch, see below)
-     - M13, sign-off
+     - M15, sign-off
    * - mutants caught, all and control
      - 85% and 70%
      - tile 90% and 100%, top 93% and 95%
-     - M13, sign-off
+     - M15, sign-off
 
 The top's extra DRC rules are left out of its whole sign-off run, as a release run does for a
-design of this size. X3, X4 and X8 ran them alone on the tops of releases 1.0, 1.1 and 3.0, and
+design of this size, and were not run on release 3.1's or 3.2's top. X3, X4 and X8 ran them alone
+on the tops of releases 1.0, 1.1 and 3.0, and
 A2 and A4 ran the kit's antenna deck, changed so that no driver joined on a higher metal protects
-a net, on the tops of releases 1.0 and 3.0. The tile's three surviving mutants in M13 take the
+a net, on the tops of releases 1.0 and 3.0. The tile's three surviving mutants in M13 and M15 take the
 reset from ``e3_causal`` and from ``in_write``, whose inputs are reset and whose clock runs
 through the reset, and flip a bit of the row select's shift amount beyond the string's range,
 which the simulator folds back into range. The top's three survivors are those of

@@ -1089,6 +1089,276 @@ until the clock tree is built the clocks are ideal. Area is the die area.
      - 0
      - 33 of 33 steps in 15.4 min, with an empty home folder
 
+   * - F11
+     - c1f71e4
+     - trig_top, four trig_tile
+     - flat timing with the tile budget check
+     - -2.861 (budget)
+     - n/a
+     - +0.049 (budget)
+     - n/a
+     - n/a
+     - release 3.0's build; every tile over its 1.6 ns budget
+   * - F12
+     - 2907030 (earlier settings)
+     - trig_tile, trig_top
+     - layout, spare grid, budgets from release 3.0
+     - +0.090 / +0.176 (flow)
+     - 0
+     - +0.097 / +0.099
+     - n/a
+     - 0
+     - tile reach 191 um over 180; budgets kept by 0.33 ns
+   * - T17
+     - 2907030 (earlier settings)
+     - trig_tile
+     - sign-off on F12
+     - +0.018
+     - 0
+     - +0.101
+     - n/a
+     - 0
+     - SIGNOFF FAIL: port_buffers, window_length[17]
+   * - F13
+     - 2907030 (earlier settings)
+     - trig_tile, trig_top
+     - layout, port buffers dont_touch
+     - +0.098 / +0.169 (flow)
+     - 0
+     - +0.124 / +0.096
+     - n/a
+     - 0
+     - window_length[17] 30 ps over its budget (review case 14)
+   * - T18
+     - 2907030 (earlier settings)
+     - trig_tile
+     - sign-off on F13
+     - +0.080
+     - 0
+     - +0.127
+     - n/a
+     - 0
+     - SIGNOFF PASS
+   * - F14
+     - 2907030 (earlier settings)
+     - trig_top
+     - layout with the tile's budget view
+     - +0.211 (flow)
+     - 0
+     - +0.096
+     - n/a
+     - 0
+     - every tile input 0.616 ns or more inside its budget
+   * - F15
+     - 2907030
+     - trig_tile, trig_top, trig_top_eco
+     - layout, spares whole and fixed, claim-corner clusters, shift budgets; ECO
+     - +0.099 / +0.205 (flow)
+     - 0
+     - +0.124 / +0.099
+     - 1 / 20 tracks
+     - 0
+     - tile 475 and top 365 spare cells; ECO 6 nets changed
+   * - T21
+     - 2907030
+     - trig_tile
+     - sign-off with --record on F15
+     - +0.087
+     - 0
+     - +0.136
+     - n/a
+     - 0
+     - SIGNOFF PASS; 21.87 mW
+   * - T22
+     - 2907030
+     - trig_top
+     - sign-off with --record on F15
+     - +0.205
+     - 0
+     - +0.099
+     - n/a
+     - 0
+     - SIGNOFF PASS; 157.98 mW
+   * - T23
+     - 829fe2c
+     - trig_top_eco
+     - sign-off with --record on F15's ECO
+     - +0.205
+     - 0
+     - +0.099
+     - n/a
+     - 0
+     - SIGNOFF PASS; 0 cells changed, 9 nets rerouted
+   * - C16
+     - 829fe2c
+     - all
+     - CI rehearsal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 41 of 46 steps; flat-bad and flat-budget-bad greps, spare flops in the equivalence
+   * - M14
+     - bac2e5c
+     - trig_tile, trig_top, trig_top_eco
+     - make signoff in a clean clone
+     - +0.087 / +0.205
+     - 0
+     - +0.136 / +0.099
+     - 1 / 20 tracks
+     - 0
+     - SIGNOFF PASS at all three levels, record compared; 19 of 19 own steps in 34.6 min; first candidate
+   * - C17
+     - bac2e5c
+     - all
+     - CI rehearsal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 46 of 46 steps in 23.6 min, with an empty home folder, beside M14
+   * - L11
+     - bac2e5c
+     - trig_tile
+     - release run on M14's build
+     - +0.087
+     - 0
+     - +0.136
+     - n/a
+     - 0
+     - SIGNOFF PASS with --release
+   * - L12
+     - bac2e5c
+     - trig_top
+     - release run on M14's build
+     - +0.205
+     - 0
+     - +0.099
+     - n/a
+     - 0
+     - SIGNOFF PASS with --release
+   * - L13
+     - bac2e5c
+     - trig_top_eco
+     - release run on M14's build
+     - +0.205
+     - 0
+     - +0.099
+     - n/a
+     - 0
+     - SIGNOFF PASS with --release
+   * - K7
+     - bac2e5c
+     - trig_tile, trig_top, trig_top_eco
+     - hand-off folders, cells and tile views 0.1.4
+     - -0.168 (tile), +0.100 (top)
+     - n/a
+     - +0.080 (tile), +0.041 (top)
+     - n/a
+     - n/a
+     - M14's layout; the tile's E1 compare 0.168 ns short, mended in 8d7d8df
+   * - F16
+     - 8d7d8df
+     - trig_tile, trig_top, trig_top_eco
+     - layout, tile setup margin 0.35 ns, write-control budgets
+     - +0.233 / +0.180 (flow)
+     - 0
+     - +0.079 / +0.111
+     - 1 / 6 tracks
+     - 0
+     - tile +0.095 ns with the 0.1.4 cells; every tile input 0.671 ns or more inside its budget
+   * - T24
+     - 8d7d8df
+     - trig_tile
+     - sign-off with --record on F16
+     - +0.238
+     - 0
+     - +0.079
+     - n/a
+     - 0
+     - SIGNOFF PASS; 21.94 mW
+   * - T25
+     - 8d7d8df
+     - trig_top
+     - sign-off with --record on F16
+     - +0.181
+     - 0
+     - +0.111
+     - n/a
+     - 0
+     - SIGNOFF PASS; 157.21 mW
+   * - T26
+     - 8d7d8df
+     - trig_top_eco
+     - sign-off with --record on F16's ECO
+     - +0.181
+     - 0
+     - +0.111
+     - n/a
+     - 0
+     - SIGNOFF PASS; 0 cells changed, 6 nets rerouted
+   * - M15
+     - 57a2280
+     - trig_tile, trig_top, trig_top_eco
+     - make signoff in a clean clone
+     - +0.238 / +0.181
+     - 0
+     - +0.079 / +0.111
+     - 1 / 6 tracks
+     - 0
+     - SIGNOFF PASS at all three levels, record compared; 19 of 19 own steps in 30.1 min; the release
+   * - C18
+     - 57a2280
+     - all
+     - CI rehearsal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 46 of 46 steps in 20.4 min, with an empty home folder, beside M15
+   * - L14
+     - 57a2280
+     - trig_tile
+     - release run on M15's build
+     - +0.238
+     - 0
+     - +0.079
+     - n/a
+     - 0
+     - SIGNOFF PASS with --release
+   * - L15
+     - 57a2280
+     - trig_top
+     - release run on M15's build
+     - +0.181
+     - 0
+     - +0.111
+     - n/a
+     - 0
+     - SIGNOFF PASS with --release
+   * - L16
+     - 57a2280
+     - trig_top_eco
+     - release run on M15's build
+     - +0.181
+     - 0
+     - +0.111
+     - n/a
+     - 0
+     - SIGNOFF PASS with --release
+   * - K8
+     - 57a2280
+     - trig_tile, trig_top, trig_top_eco
+     - hand-off folders, cells and tile views 0.1.4
+     - +0.095 (tile), +0.151 (top)
+     - n/a
+     - +0.031 (tile), +0.065 (top)
+     - n/a
+     - n/a
+     - M15's layout; every figure positive at 0.1.4, the same at both tops
 .. [#] S1 is the trial synthesis of the working tree before the RTL was first committed
    (``synth_trial.rst``). Its slack is the synthesis tool's own estimate with estimated
    wires and clock tree.
@@ -1275,3 +1545,17 @@ L9 and L10 are the release runs on its build (``signoff_release.txt``), X8 and A
 extra DRC rules and the changed antenna deck alone on its top GDS (``signoff_trig_top_X8.txt``,
 ``antenna_trig_top_A4.txt``), K6 timed its hand-off folders with the 0.1.4 cells, and C15
 rehearsed CI at ``c1f71e4`` in a clean clone with an empty home folder.
+
+Releases 3.1 and 3.2 are recorded in ``late_changes_3_1_3_2.rst``. F11 ran the new tile budget
+check on release 3.0's build. F12 to F15 were layouts of the working tree on the way to commit
+2907030, whose settings F15 ran; the earlier ones differ from it in the spares' placement, the port
+buffers and the tile view that the top reads. T17 failed the tile on a port without a buffer, and
+F13's top missed a tile budget, which the review found as well (case 14). T21 to T23 recorded F15
+at the three levels. C16 rehearsed CI at ``829fe2c``; its five misses are mended in ``bf9c4a3``
+and ``bac2e5c``. M14 rebuilt the three levels from a clean clone (``signoff_M14.txt``), the first
+candidate; L11 to L13 are the release runs on its build, and C17 rehearsed CI at the same commit.
+K7 timed M14's hand-off folders with the kit's 0.1.4 cells and found the tile 0.168 ns short, which
+``8d7d8df`` mends. F16 is the layout at that commit, T24 to T26 recorded it, M15 rebuilt the
+release from a clean clone (``signoff_M15.txt``), L14 to L16 are its release runs
+(``signoff_release.txt``), K8 timed its hand-off folders with the 0.1.4 cells, and C18 rehearsed
+CI at the same commit.

@@ -7,65 +7,68 @@ coincidence, and emits a trigger record when the unclaimed causal partners of a 
 programmed majority. The design is one top level (`trig_top`, with 12 SRAMs) and one window tile
 (`trig_tile`) that is hardened once and placed four times.
 
-![trig_top after routing](runs/trig_top_routed.png)
+![trig_top after routing, release 3.2](runs/trig_top_routed.png)
 
-Release 3.0 is the current design. It keeps release 2.0's function, RTL, clock, pin edges and
-SRAMs, and lays the block out on outlines derived again from release 2.0's routed netlist: the
-tile's die falls from 0.647 to 0.554 mm2 at 66.7% routed utilization, and the block's from 4.739 to
-4.401 mm2. The floorplan was drawn again for the new edges, with taller table strips, a lane west
-of the SRAM column and the tile's broadcast pins spread down its spine edge, which took the top's
-first global route from 402 to 37 tracks over capacity. Run M13, `make signoff` in a clean clone
-at commit c1f71e4 with an empty build folder, gave SIGNOFF PASS at `trig_tile` and `trig_top` with
-the new outline goals, and all 11 of its own steps passed, among them the flat timing across the
-hierarchy with 0.424 ns of core skew against 0.6 ns (`runs/signoff_M13.txt`). The release runs L9
-and L10 are in the release 3.0 section below. Releases 1.0 to 2.0 stay buildable at their own
-commits, as their sections below say. What stays open is listed at the end of the release 3.0
-section and in `signoff/pending`.
+Release 3.2 is the current design. It is release 3.1's routed top with one fix made in the
+metal and via layers alone: a table load that runs past the end of its page now wraps within that
+page, and `ID` reads 0x4D540101. Release 3.1 keeps release 3.0's function, RTL, outline, pins,
+SRAMs and clocks, and adds spare-cell clusters to both levels and tile input budgets that the top
+keeps. Run M15, `make signoff` in a clean clone at commit 57a2280 with an empty build folder,
+gave SIGNOFF PASS at `trig_tile`, release 3.1's `trig_top` and the ECO's top (`trig_top_eco`), and
+all 19 of its own steps passed (`runs/signoff_M15.txt`). The ECO's sign-off found no change to
+the ports, pins, outline, placement, clock tree or base layers of release 3.1's top, and no cell
+added, removed, resized or moved. Releases 1.0 to 3.0 stay buildable at their own commits, as their
+sections below say. What stays open is listed at the end of the release 3.2 section and in
+`signoff/pending`.
 
 ## Targets and measured results
 
 Timing figures are sign-off's, on extracted parasitics with propagated clocks, 5% OCV and the
 locked uncertainty, unless the row names another check. Run names refer to `runs/index.rst`.
-Every figure is release 3.0's, from run M13, `make signoff` in a clean clone at c1f71e4 with an
-empty build folder, unless the row names another run. The figures of earlier releases are in
-their own sections below and in the run records.
+Every figure is from run M15, `make signoff` in a clean clone at 57a2280 with an empty build
+folder. The top's figures hold for release 3.1's top and for the ECO's top alike, unless the row
+gives both. The figures of earlier releases are in their own sections below and in the run records.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| core clock setup, slow corner (1.08 V, 125 C) | 6.4 ns, slack >= 0 | tile +0.447 ns, top +0.323 ns | c1f71e4 M13 |
-| hold, fast corner | slack >= 0 | tile +0.107 ns, top +0.093 ns | c1f71e4 M13 |
-| shift mode setup, slow corner | 40 ns, slack >= 0 | tile +15.748 ns, top +10.594 ns (from `scan_en`) | c1f71e4 M13 |
-| claim-loop crossings, flat across the hierarchy | slack >= 0, no exception | all pass; worst setup +0.601 ns (configuration into u_tile2), +1.196 ns on the loop (counts from u_tile1), worst hold +0.234 ns (broadcast into u_tile0) | c1f71e4 M13, `make flat-routed` |
-| core skew across tiles and top | <= 0.6 ns | 0.424 ns slow, 0.187 ns fast | c1f71e4 M13, `make flat-routed` |
-| SRAM clock pins against their read-capture flops | not late | every SRAM ahead, the closest by 0.180 ns | c1f71e4 M13, `extracted/6_final.clock.rpt` |
-| throughput | 1.0 hit per cycle | 1.0 (`bench_hits_per_cycle`) | c1f71e4 M13 |
-| latency, merge output to east pins | <= 16 cycles | 12 to 13 cycles | c1f71e4 M13, `make unit` |
-| workload power, block (top with its four tiles) | at most 0.80 of release 1.2's 199.34 mW (goal 159.47 mW) | 156.13 mW (0.783); 153.19 mW in release 2.0 | c1f71e4 M13 |
-| workload power, tile | at most 25.29 mW (goal) | 21.56 mW; 20.99 mW in release 2.0 | c1f71e4 M13 |
-| static IR drop, tile share | <= 1% | 0.162% (VDD), 0.118% (VSS) | c1f71e4 M13 |
-| static IR drop, top share | <= 2% | 0.240% (VDD), 0.257% (VSS) | c1f71e4 M13 |
-| static IR drop, tile and top together | <= 3% | 0.402% (VDD), 0.375% (VSS) | c1f71e4 M13, `make ir-total` |
-| outline, tile | 538,000 to 571,000 um2 (from 66%) | 651.84 x 850.5 um die (554,390 um2), core 636.48 x 835.38 um | c1f71e4 M13, `goals` |
-| outline, top | 4,290,000 to 4,480,000 um2 (from 60%), within 7 mm2 | 2,525.28 x 1,742.58 um die (4,400,462 um2), core 2,509.92 x 1,727.46 um | c1f71e4 M13, `goals` |
-| tile utilization, routed | 66% | 66.7% | c1f71e4 M13, `make check-final-trig_tile` |
-| top utilization, routed (placeable area) | 60% | 59.7% | c1f71e4 M13, `make check-final-trig_top` |
-| global-route overflow | none | tile 2 tracks on 2 gcell edges, 1 after the repairs; top 37 tracks on 30 edges, 44 after the repairs, at the table strips' east mouth (open) | c1f71e4 M13, `5_route.log` |
-| scan chains | one domain, about 1,000 flops at most | tile 4 chains of 585 flops; top 24 chains (16 through the tiles) of up to 662 | c1f71e4 M13, `make check-final-*` |
-| scan shift after each reset, both levels, SRAMs idle | every chain returns its pattern; no SRAM enable high, no word changed | tile 4 of 4 chains after two core resets; top 24 of 24 after the core, the fabric and both resets, every SRAM enable low in every shift cycle and 0 of 2,304 words changed | c1f71e4 M13, `make scan-tile scan-top` |
-| no unknown control output after reset | none | pass | c1f71e4 M13, `make xcheck` |
-| routed netlists equal to the RTL | proved | both register by register, the top's bits that reset to 1 paired with their complement (`tools/README.rst`) | c1f71e4 M13, `make equiv-routed-*` |
-| hand-off timing | within 10 ps of sign-off, read without sign-off's SDC procedures | every figure of both levels, both modes and both corners within 2.3 ps of sign-off's | c1f71e4 M13, `make handoff-sta` |
-| DRC, LVS, antennas, routing | clean | clean at both levels; the top's sign-off DRC without the kit's extra rules, which passed alone (X8), and the antenna deck that counts no driver joined on a higher metal (A4) | c1f71e4 M13; X8, A4 on the same GDS |
-| mutants caught, all / control | 85% / 70% | tile 90% / 100%, top 93% / 95%; survivors listed in the release 3.0 section | c1f71e4 M13 |
-| lines / branches covered | 90% | tile 100% / 100%, top 100% / 99.6% | c1f71e4 M13 |
-| tile cells (synthesis) | about 26,000 planned | 20,411 at TILE_ENTRIES = 18, 2,340 flops | c1f71e4 M13 |
-| top cells (synthesis) | about 24,000 planned | 12,548 with the tiles as macros, 4,946 flops | c1f71e4 M13 |
+| core clock setup, slow corner (1.08 V, 125 C) | 6.4 ns, slack >= 0 | tile +0.238 ns, top +0.181 ns | 57a2280 M15 |
+| hold, fast corner | slack >= 0 | tile +0.079 ns, top +0.111 ns | 57a2280 M15 |
+| shift mode setup, slow corner | 40 ns, slack >= 0 | tile +10.222 ns, top +11.962 ns (from `scan_en`) | 57a2280 M15 |
+| claim-loop crossings, flat across the hierarchy | slack >= 0, no exception | all pass; worst setup +0.979 ns (broadcast into u_tile2), +0.747 ns on the loop (counts from u_tile2), worst hold +0.188 ns (broadcast into u_tile0) | 57a2280 M15, `make flat-routed` |
+| core skew across tiles and top | <= 0.6 ns | 0.396 ns slow, 0.207 ns fast | 57a2280 M15, `make flat-routed` |
+| tile input budgets kept by the top | each input within the tile's budget | every pin of the four tiles, latest margin +0.671 ns (slow), earliest +0.039 ns (fast), shift +3.434 ns | 57a2280 M15, `make flat-routed` |
+| throughput | 1.0 hit per cycle | 1.0 (`bench_hits_per_cycle`) | 57a2280 M15 |
+| latency, merge output to east pins | <= 16 cycles | 12 to 13 cycles | 57a2280 M15, `make unit` |
+| workload power, block (top with its four tiles) | goal 159.47 mW | 157.21 mW; 156.13 mW in release 3.0 | 57a2280 M15 |
+| workload power, tile | goal 25.29 mW | 21.94 mW; 21.56 mW in release 3.0 | 57a2280 M15 |
+| static IR drop, tile share | <= 1% | 0.155% (VDD), 0.100% (VSS) | 57a2280 M15 |
+| static IR drop, top share | <= 2% | 0.373% (VDD), 0.308% (VSS) | 57a2280 M15 |
+| static IR drop, tile and top together | <= 3% | 0.528% (VDD), 0.409% (VSS) | 57a2280 M15, `make ir-total` |
+| outline, tile | 538,000 to 571,000 um2 (from 66%) | 651.84 x 850.5 um die (554,390 um2), as in release 3.0 | 57a2280 M15, `goals` |
+| outline, top | 4,290,000 to 4,480,000 um2 (from 60%), within 7 mm2 | 2,525.28 x 1,742.58 um die (4,400,462 um2), as in release 3.0 | 57a2280 M15, `goals` |
+| tile utilization, routed | 66% | 68.0%, spares included | 57a2280 M15, `make check-final-trig_tile` |
+| top utilization, routed (placeable area) | 60% | 59.3%, spares included | 57a2280 M15, `make check-final-trig_top` |
+| spare cells | about 1 to 2% of the cells, every served register within reach | tile 475 (1.9%) in 25 clusters, farthest register 159 um of 190; top 385 (1.4%) in 20 clusters, 258 um of 300 | 57a2280 M15, `make check-final-*` |
+| ECO: cells added, removed, resized, moved; nets rerouted | 0, 0, 0, 0; at most 18 | 0, 0, 0, 0; 6 | 57a2280 M15, `frozen` and `goals` |
+| ECO: layers changed | metal and via layers only | Metal1 to Metal5 and Via1 to Via4; no base layer | 57a2280 M15, `make eco-layers` |
+| global-route overflow | none | tile 9 tracks on 9 gcell edges, 1 after the repairs; top 6 tracks on 6 edges, 10 on 10 after the repairs, in the spine beside the channel between the tile rows (open) | 57a2280 M15, `5_route.log` |
+| scan shift after each reset, all levels, SRAMs idle | every chain returns its pattern; no SRAM enable high, no word changed | tile 4 of 4 chains of 624 bits after two core resets; top and ECO's top 24 of 24 chains of up to 697 bits after the core, the fabric and both resets, every SRAM enable low in every shift cycle and 0 of 2,304 words changed | 57a2280 M15, `make scan-tile scan-top scan-top-eco` |
+| no unknown control output after reset | none | pass on release 3.1's and on the ECO's RTL | 57a2280 M15, `make xcheck xcheck-eco` |
+| routed netlists equal to the RTL | proved | the tile, the top and the ECO's top (against the patched RTL), register by register | 57a2280 M15, `make equiv-routed-*` |
+| hand-off timing | within 10 ps of sign-off, read without sign-off's SDC procedures | every figure of the three levels, both modes and both corners within 4.9 ps of sign-off's | 57a2280 M15, `make handoff-sta` |
+| kit's 0.1.4 cells (a measurement) | positive margin | every figure positive at all three levels; smallest the tile's hold +0.031 ns, tile setup +0.095 ns, top setup +0.151 ns and hold +0.065 ns | 57a2280 K8 |
+| DRC, LVS, antennas, routing | clean | clean at all three levels, the tops' DRC without the kit's extra rules | 57a2280 M15 |
+| mutants caught, all / control | 85% / 70% | tile 90% / 100%, top and ECO's top 93% / 95%; survivors listed in the release 3.2 section | 57a2280 M15 |
+| lines / branches covered | 90% | tile 100% / 100%, top and ECO's top 100% / 99.6% | 57a2280 M15 |
+| tile cells (synthesis) | about 26,000 planned | 20,405 at TILE_ENTRIES = 18 | 57a2280 M15 |
+| top cells (synthesis) | about 24,000 planned | 12,547 with the tiles as macros (12,527 from the ECO's RTL) | 57a2280 M15 |
 
 The cell counts lie far below the planned 26,000 a tile and 24,000 at the top, because an entry
 synthesizes to about 1,000 cells and the queue, the largest top unit, to about 3,000. The
 specification gives the figures by unit, and no logic was added to reach a size. The tile's
 utilization fell from 65.4% to 56.3% when release 2.0 took 882 flops out of it in the kept
-outline, and release 3.0's new outline brings it back to 66.7%. The one branch left uncovered at the top
+outline, release 3.0's new outline brought it back to 66.7%, and release 3.1's spares, port
+buffers and setup margin take it to 68.0%. The one branch left uncovered at the top
 (`rtl/trig_core_ctrl.sv`, line 173) is the control start state waiting for a busy copy crossing,
 which no reset of legal length can leave behind. An exclusion by that line would also drop the
 branch beside it, which the bench does reach, so the miss stands.
@@ -269,8 +272,6 @@ again from release 2.0's routed netlist, at 66% in the tile and 60% at the top (
 section Area and outline). The record is `runs/outline_3_0.rst`, from the derivation through the
 ten layout trials (F1 to F10) to the before-and-after table.
 
-![trig_tile after routing, release 3.0](runs/trig_tile_routed.png)
-
 | figure | release 2.0 (M11) | release 3.0 (M13) |
 |---|---|---|
 | tile die | 770.88 x 839.16 um, 0.647 mm2 | 651.84 x 850.5 um, 0.554 mm2 |
@@ -356,6 +357,138 @@ Still open in release 3.0:
 * Sign-off's `rtl` check leaves 8 of 7,030 compare points at the tile to 20,000 random cycles.
   The project's own equivalence steps prove the routed netlists equal to the RTL in full.
 
+## Release 3.1
+
+Release 3.1 is commit 8d7d8df. It keeps release 3.0's RTL, outline, pins, keep-out, SRAMs,
+clocks, locked limits and locked bench, and changes the layout in two ways (specification,
+section Late changes). The record is `runs/late_changes_3_1_3_2.rst`.
+
+![trig_tile after routing, release 3.1](runs/trig_tile_routed.png)
+
+Spare cells. Clusters of 19 cells (two `nand2`, two `nor2`, an `and2`, an `or2`, an `xor2`,
+two `inv`, a `mux2`, an `a21oi`, an `o21ai`, a `buf_2`, one scan flop for each clock nearby and
+five ties) are created right after global placement on a 170 um grid in the tile and a 240 um grid
+at the top, where only grid cells with registers of the register file, the crossings, the merge,
+the hub or the queue keep theirs. Five more clusters stand beside the tile's claim registers, so
+that a fix of one gate in each of the 18 entries finds its gates within reach. Each cluster is
+placed whole and fixed, its inputs are tied, the gates and ties are `dont_touch`, and its flops
+are stitched into the chains of their clock. Cells are named `spare_cCC_rRR_KIND_N`.
+
+| level | clusters | cells | area | farthest served register | reach |
+|---|---|---|---|---|---|
+| trig_tile | 25 | 475, 1.9% of 24,513 | 5,443 um2, 1.5% | 159 um | 190 um |
+| trig_top | 20 | 385, 1.4% of 26,672 | 4,672 um2, 0.9% | 258 um | 300 um |
+
+Tile budgets. The tile was closed on its inputs arriving 1.6 ns after its clock, and release
+3.0's top brought the broadcast 4.5 ns after it. The tile's budgets are now release 3.0's latest
+arrivals plus at least 0.45 ns, the tile is closed against them, and the top's layout reads a copy
+of the tile's slow view whose setup arcs hold them less 0.25 ns, so that the top keeps them. The
+flat timing checks every tile pin against them in both modes, and `flat-budget-bad` fails on
+release 3.0's budgets. `tile_hub_input_budget` has left `signoff/pending`.
+
+| tile inputs | budget before | latest, release 3.0 (M13) | budget | latest, release 3.1 (M15) |
+|---|---|---|---|---|
+| the hit's fields (`hit_time`, `hit_string`, `hit_floor_delay`, `hit_row`) | 1.6 ns | 4.46 ns | 5.0 ns | 4.31 ns |
+| write controls (`hit_valid`, `write_tile`, `write_entry`, `window_clear`) | 1.6 ns | 1.63 ns | 2.4 ns | 1.55 ns |
+| `trigger` | 1.6 ns | 1.72 ns | 2.2 ns | 1.31 ns |
+| `gap`, `window_length` | 1.6 ns | 1.94 ns | 2.4 ns | 1.73 ns |
+| `core_rst_n` | 1.6 ns | 2.71 ns | 3.2 ns | 2.08 ns |
+| `scan_in` | 3.2 ns | 4.34 ns | 4.8 ns | 3.96 ns |
+| `tile_index`, tied at the top | 1.6 ns | constant | 1.6 ns | constant |
+| `scan_en`, `scan_in` in shift | 20 ns | not timed | 27 ns | 23.57 ns |
+
+With the kit's 0.1.4 cells the first candidate's tile (M14) missed setup by 0.168 ns on its E1
+compare (K7). The tile's repairs now keep 0.35 ns of setup margin, and its write controls, which
+decode the write position ahead of the input register, take 2.4 ns in place of 5.0 ns.
+
+| figure | release 3.0 (M13) | release 3.1 (M15) |
+|---|---|---|
+| setup, tile / top | +0.447 / +0.323 ns | +0.238 / +0.181 ns |
+| hold, tile / top | +0.107 / +0.093 ns | +0.079 / +0.111 ns |
+| shift setup, tile / top | +15.748 / +10.594 ns | +10.222 / +11.962 ns |
+| core skew, flat, slow / fast | 0.424 / 0.187 ns | 0.396 / 0.207 ns |
+| power, tile / block | 21.56 / 156.13 mW | 21.94 / 157.21 mW |
+| IR drop, tile and top together, VDD / VSS | 0.402 / 0.375% | 0.528 / 0.409% |
+| utilization, tile / top | 66.7 / 59.7% | 68.0 / 59.3% |
+| first global route over capacity, tile / top | 2 / 37 tracks | 9 / 6 tracks |
+
+The tile's setup slack falls from +0.447 to +0.238 ns because its inputs now take most of the
+period outside it: the worst path runs from a pin of the hit into the input register. The port
+buffers are now `dont_touch`, since timing repair in the first trial took the buffer of
+`window_length[17]` out and sign-off failed the tile on it (T17). The tile's first global route
+leaves 9 tracks over capacity (2 before), since its fixed clusters and its larger setup margin
+take room; 1 is left after the repairs, as before.
+
+| level | file | SHA-256 |
+|---|---|---|
+| trig_tile | trig_tile.gds | 0f02680fa8f40e40cd6f82ad4f55ea8ae9323e7d41aff4e9b45e1f8e9b2cba53 |
+| trig_top (release 3.1) | trig_top.gds | 952cadc3f37936dc9ea8ce2ac7b1ed0cc256f18de242ddde5ed46d957e2ee336 |
+
+## Release 3.2
+
+Release 3.2 is release 3.1's routed top with a metal-only ECO, at commit 57a2280. The change
+request: a table load that runs past the end of its page must not write into the other page, so
+`TABLE_ADDR` counts within its page (0x0FF wraps to 0x000 and 0x1FF to 0x100), and `ID` reads
+0x4D540101. The interface specification describes both revisions.
+
+Release 3.1's RTL and scripts stay as they are. `eco/table_page_wrap.patch` changes two lines of a
+copy of the RTL, and `eco/bench_table_page_wrap.patch`, written from the change request, checks
+the wrap in both pages, the address kept by TABLE_DATA writes that end with ERROR, and the new ID;
+release 3.1's RTL fails it at those checks (`make sim-eco-bad`). The ECO stage
+(`flow/spare_eco.tcl`) runs on release 3.1's routed top. `flow/eco_patch.py` finds, by simulating
+the routed netlist, the read mux's decode of offset 0x000 and the XNOR that flips the page bit
+with the carry. The stage then ORs the decode into `ahb_hrdata[0]` through the spare
+`spare_c03_r07_or2_0` and ties the XNOR's carry input to the spare tie net of `spare_c03_r05`,
+removes the wires of the six nets whose pins changed, and routes them again. In M15 those are the
+decode `net10804`, the port cell's old input `net13878`, the OR's new output `eco_id_bit0`, the
+OR's old tie net `spare_c03_r07_low_1`, the carry `_02638_` and the tie net
+`spare_c03_r05_high_0`; synthesis names the first two and the carry, so they differ between builds
+of different sources.
+
+| figure | release 3.1 (M15) | release 3.2 (M15) |
+|---|---|---|
+| cells added, removed, resized, moved | | 0, 0, 0, 0 |
+| nets with changed pins / rerouted | | 6 / 6 (at most 18) |
+| GDS layers that differ | | Metal1 to Metal5, Via1 to Via4 |
+| setup / hold, top | +0.181 / +0.111 ns | +0.181 / +0.111 ns |
+| core skew, flat, slow / fast | 0.396 / 0.207 ns | 0.396 / 0.207 ns |
+| power, block | 157.21 mW | 157.21 mW |
+| top GDS SHA-256 | 952cadc3f37936dc9ea8ce2ac7b1ed0cc256f18de242ddde5ed46d957e2ee336 | ea49fa5cd34d7663efa534e16ebc0f787a52fdd0b8eeda74f393779a097b7ad7 |
+
+The release runs L14 to L16, `signoff run signoff/NAME.toml --release` on M15's build, gave
+SIGNOFF PASS at the tile, release 3.1's top and the ECO's top with nothing left out or open
+(`runs/signoff_release.txt`); L11 to L13 had passed on the first candidate, M14.
+
+`signoff/trig_top_eco.toml` takes the top's locked limits and a `[frozen]` table that holds the
+ports, pins, pin order, outline, placement, clock tree and base layers of release 3.1's routed
+top. `make eco-release-base` holds the build to release 3.1's recorded tile and top GDS
+(`eco/release_3_1.sha256`), since the frozen table sees each tile as one cell. The integration
+notes list the changed layers. The hand-off is `build/handoff/trig_top_eco`. The pictures of the
+top and the tile are drawn from the same layout as M15's (`make picture-trig_top_eco
+picture-trig_tile`).
+
+The plan of the spares, the budgets and the ECO was reviewed against the requirements before
+release, and eight faults were shown (`doc/design_review.rst`, cases 14 to 21). Among them, the
+first budgets lost their margin on the next layout of the top, a fix in all 18 entries had too few
+gates within reach, and the spares scattered in legalization; each changed the plan.
+
+Still open in release 3.2:
+
+* `top_global_overflow`: 6 tracks over the adjusted capacity at the top's first global route, 10
+  after the repairs, in the spine beside the channel between the tile rows; every such edge has
+  free tracks, and detailed routing is clean. The tile's first global route leaves 9.
+* Mutant survivors: at the tile 3 of 30 (`e3_causal` and `in_write` without their reset, and a bit
+  of the distance row's select beyond the string's range), at the top and the ECO's top 2 of 30
+  and 1 of 20 control mutants (`launch_access` and `u_tile0.e3_write` without their reset, and the
+  access state's idle match stuck at 1, as in `runs/mutants_top.rst`).
+* The tile's input registers keep little setup slack, so a late fix there can take no spare gate
+  in front of them; and the feeders' registers lie up to 941 um from a cluster.
+* No trial ECO in the tile was made; the claim corner's capacity rests on the floorplan check's count.
+* No equivalence proof runs with `scan_en` free, glitch power is left out, and the SRAMs' share of
+  power rests on their Liberty tables (estimate).
+* The kit's extra DRC rules and the strict antenna deck were not run on release 3.1's or the ECO's
+  top.
+
 ## Building and testing
 
 The tools that the build needs are the installed `signoff` command (the project's sign-off),
@@ -367,23 +500,29 @@ The test command is
 
     make ci
 
-It runs the unit testbenches, sign-off's lock, design, bench, coverage and mutant checks of both
-levels side by side, synthesis and the equivalence of the tile's netlist, the layout of both
-levels to GDS, and sign-off's early checks on each placed design. It then runs the project's own
-checks on that build. Each of them also runs once on a bad input that it must fail, as listed
+It runs the unit testbenches, sign-off's lock, design, bench, coverage and mutant checks of the
+tile, the top and the ECO's top side by side (the last with the patched RTL and bench), synthesis
+and the equivalence of the tile's netlist, the layout of both levels to GDS, the ECO on the routed
+top through routing and extraction, and sign-off's early checks on each placed or routed design.
+It then runs the project's own checks on that build. Each of them also runs once on a bad input that it must fail, as listed
 below. Each step logs to `build/ci/`, and a miss of the project's own checks passes there only
-while `signoff/pending` lists it. The rehearsal C15 in a clean clone with an empty home folder
-at c1f71e4 passed all 33 steps in 15.4 minutes (`runs/index.rst`).
+while `signoff/pending` lists it. The rehearsal C18 in a clean clone with an empty home folder
+at 57a2280 passed all 46 steps in 20.4 minutes, while M15 ran beside it (`runs/index.rst`).
 
 | check | step | bad input, which must fail |
 |---|---|---|
 | the control unit's apply under a fabric reset | `unit` | `unit-apply-bad`, an apply that a fabric reset ends in its drain without a load |
 | router DRC, routed slack and wiring | `routed-ci` | `routed-bad`, a router report with one short |
 | floorplan, utilization, tile pin places and scan chains, stitched and routed | `check-LEVEL`, `check-final-LEVEL` | `check-bad-pin`, `check-bad-chain`, `check-bad-outline`, `check-bad-tile-pin`, a tile with its trigger pin moved to 100 um above its south edge |
-| flat timing and skew across the hierarchy | `flat-routed-ci` | `flat-bad`, with `u_tile1` clocked 0.9 ns late |
+| spare clusters complete, tied and within reach, with a spare flop of each register's clock and the claim corner's ANDs | `check-final-LEVEL` | `check-bad-spares`, the tile's west clusters moved east |
+| flat timing and skew across the hierarchy, in both modes | `flat-routed-ci` | `flat-bad`, with `u_tile1` clocked 0.9 ns late |
+| tile input budgets kept by the top | `flat-routed-ci` | `flat-budget-bad`, release 3.0's budgets of four tile pins |
+| the ECO's top changes no base layer | `eco-layers` | `eco-layers-bad`, an Activ box planted in the ECO's top |
+| the ECO starts from release 3.1's tile and top | `eco-release-base` | `eco-release-base-bad`, a record with one digit changed |
+| the patched bench | the bench of `test-levels` (ECO's top) | `sim-eco-bad`, release 3.1's RTL, which must fail at the wrap in both pages and at the ID |
 | scan shift through every chain after each reset, with every SRAM enable low and every SRAM word kept while `scan_en` is high | `scan-tile`, `scan-top` | `scan-bad`, a tile chain stated one flop longer, and `scan-top-sram-bad`, a top without the SRAM gating |
 | no unknown control output after reset | `xcheck` | `xcheck-bad`, a one-cycle core reset |
-| routed netlists equal to the RTL | `equiv-routed-tile`, `equiv-routed-top` | `equiv-routed-bad`, a tile NAND2 turned into an AND2, and `equiv-routed-top-bad`, an inverter before one top flop |
+| routed netlists equal to the RTL | `equiv-routed-tile`, `equiv-routed-top`, `equiv-routed-eco` | `equiv-routed-bad`, a tile NAND2 turned into an AND2, `equiv-routed-top-bad`, an inverter before one top flop, and `equiv-routed-eco-bad`, the ECO's top against release 3.1's RTL |
 | the bench's shift phase | the bench of `test-levels` | `sim-sram-bad`, the RTL without the SRAM gating |
 | hand-off timing | `handoff-sta` (in `make signoff`) | `handoff-sta-bad`, the top's functional SDC sourcing a missing file |
 | IR-drop sum of both levels | `ir-total` (in `make signoff`) | `ir-total-bad`, the tile at its full share and the top just over its own |
@@ -397,19 +536,21 @@ and on nothing else: every chain returns its pattern, while in every phase an SR
 and SRAM words change. `make sim-sram-bad` runs the bench's shift phase
 (`+test=resets_traffic +seed=5`) on the same copy and must fail on the probe of the table word.
 
-`make signoff` rebuilds both levels to GDS and their hand-off views, runs the whole sign-off of the
-tile and the top, and runs the project's own checks on that build: `make unit flat-routed
-scan-tile scan-top xcheck equiv-routed-tile equiv-routed-top ir-total handoff-sta`. `make handoff`
+`make signoff` rebuilds both levels to GDS and their hand-off views, makes the ECO on release 3.1's
+routed top, runs the whole sign-off of the tile, release 3.1's top and the ECO's top, and runs the
+project's own checks on that build: `make unit flat-routed flat-routed-eco scan-tile scan-top
+scan-top-eco xcheck xcheck-eco equiv-routed-tile equiv-routed-top equiv-routed-eco ir-total
+ir-total-eco handoff-sta eco-release-base eco-layers`. `make handoff`
 writes each level's GDS, LEF, Liberty and SPEF at three corners, netlist and SDC to
 `build/handoff/`. `make handoff-sta` times those folders alone in OpenSTA and fails on any figure
 more than 10 ps from sign-off's. `make extracted-LEVEL` writes a level's parasitics from
 sign-off's extraction, the views from them and a routed report on them.
 
 Other targets: `make synth`, `make layout`, `make report-trig_top`, `make picture-trig_top`,
-`make congestion-trig_top`, `make unit`, `make sim PLUSARGS=+test=workload`, and
+`make congestion-trig_top`, `make unit`, `make sim PLUSARGS=+test=workload`, `make sim-eco PLUSARGS=+test=registers` (the patched bench on the patched RTL), and
 `make run-trig_top SCRIPT=FILE STAGE=4_cts` to open a saved stage. `make handoff-sta-kit-cells`
 and `make handoff-sta-kit-views` time the hand-off folders with the kit's 0.1.4 cells, the second
-with the tile's views written again from those cells (runs K1 to K5). They measure and fail only
+with the tile's views written again from those cells (runs K1 to K8). They measure and fail only
 on a session that does not finish.
 
 ## Contents
@@ -422,6 +563,8 @@ on a session that does not finish.
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts, one per stage |
 | `tools/` | tool commands, the synthesis script and tool versions |
-| `signoff/` | sign-off configurations of the tile and the top, locked limits and the list of open items |
+| `signoff/` | sign-off configurations of the tile, the top and the ECO's top, locked limits and the list of open items |
+| `eco/` | release 3.2's RTL and bench patches, its make rules and release 3.1's recorded GDS checksums |
+| `designs/` | design files of the tile and of the ECO's top |
 | `doc/` | specification, interface, review table and integration notes |
 | `runs/` | run table, run records, pictures and report excerpts |
