@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 6.4,
-      "target_ns": 6.4
+      "period_ns": 6.206,
+      "target_ns": 6.206
     },
     {
       "port": "fabric_clk",
@@ -56,18 +56,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +verilator+quiet",
-      "+test=backpressure +seed=2 +verilator+quiet",
-      "+test=table +seed=3 +verilator+quiet",
-      "+test=apply +seed=4 +verilator+quiet",
-      "+test=resets_traffic +seed=5 +verilator+rand+reset+2 +verilator+seed+5 +verilator+quiet",
-      "+test=resets_apply +seed=6 +verilator+rand+reset+2 +verilator+seed+6 +verilator+quiet",
-      "+test=resets_table +seed=7 +verilator+rand+reset+2 +verilator+seed+7 +verilator+quiet",
-      "+test=resets_counter +seed=8 +verilator+rand+reset+2 +verilator+seed+8 +verilator+quiet",
-      "+test=limits_decision +seed=9 +verilator+quiet",
-      "+test=limits_merge +seed=10 +verilator+quiet",
-      "+test=stale_claim +seed=11 +verilator+quiet",
-      "+test=registers +seed=12 +verilator+quiet"
+      "+test=workload +period_ns=6.206 +verilator+quiet",
+      "+test=backpressure +seed=2 +period_ns=6.206 +verilator+quiet",
+      "+test=table +seed=3 +period_ns=6.206 +verilator+quiet",
+      "+test=apply +seed=4 +period_ns=6.206 +verilator+quiet",
+      "+test=resets_traffic +seed=5 +verilator+rand+reset+2 +verilator+seed+5 +period_ns=6.206 +verilator+quiet",
+      "+test=resets_apply +seed=6 +verilator+rand+reset+2 +verilator+seed+6 +period_ns=6.206 +verilator+quiet",
+      "+test=resets_table +seed=7 +verilator+rand+reset+2 +verilator+seed+7 +period_ns=6.206 +verilator+quiet",
+      "+test=resets_counter +seed=8 +verilator+rand+reset+2 +verilator+seed+8 +period_ns=6.206 +verilator+quiet",
+      "+test=limits_decision +seed=9 +period_ns=6.206 +verilator+quiet",
+      "+test=limits_merge +seed=10 +period_ns=6.206 +verilator+quiet",
+      "+test=stale_claim +seed=11 +period_ns=6.206 +verilator+quiet",
+      "+test=registers +seed=12 +period_ns=6.206 +verilator+quiet"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,7 +1,7 @@
 # trig_top, functional mode
 source /opt/signoff/sdc.tcl
 
-set core_period 6.4
+set core_period 6.206
 set fabric_period 20.0
 
 # clocks

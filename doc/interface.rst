@@ -32,7 +32,8 @@ notes give each group's position and layers (section Outline and pins).
      - west
      -
      -
-     - 156.25 MHz, the receive word clock of the hit links
+     - 156.25 MHz, the receive word clock of the hit links, or 161.13 MHz, the 64-bit word clock
+       of 10GBASE-R receivers without rate adaptation (timing closed at 6.206 ns)
    * - ``core_rst_n``
      - in
      - 1
@@ -256,7 +257,7 @@ The register file is a 32-bit AHB-Lite slave on ``fabric_clk`` with a 4 KB addre
    * - 0x000
      - ID
      - RO
-     - 0x4D540100, release 3.2: 0x4D540101
+     - 0x4D540101 (0x4D540100 up to release 3.1)
      - block identifier and revision
    * - 0x004
      - STATUS
@@ -362,8 +363,10 @@ MERGE
 TABLE_ADDR
    ``{page[8], string[7:3], word[2:0]}``. Word w of a row holds the distances to strings 4w to
    4w+3. A write sets all nine bits. The address increments after every TABLE_DATA write that
-   ends with OKAY, and it is unchanged by a TABLE_DATA write that ends with ERROR. How it wraps
-   depends on the revision:
+   ends with OKAY, and it is unchanged by a TABLE_DATA write that ends with ERROR. Bits 7:0 count
+   and the page bit is kept, so 0x0FF wraps to 0x000 and 0x1FF to 0x100. A load that runs past
+   the end of its page writes the start of the same page again and never the other page, which
+   may be the active one. The revisions differ here:
 
    .. list-table::
       :header-rows: 1
@@ -375,13 +378,11 @@ TABLE_ADDR
       * - releases 1.0 to 3.1
         - 0x4D540100
         - all nine bits count, so 0x0FF goes to 0x100 and 0x1FF to 0x000
-      * - release 3.2
+      * - releases 3.2 and 4.0
         - 0x4D540101
         - bits 7:0 count and the page bit is kept, so 0x0FF wraps to 0x000 and 0x1FF to 0x100
 
-   With release 3.2 a load that runs past the end of its page writes the start of the same page
-   again and never the other page, which may be the active one. Software that loads a whole page
-   from its first word sees no difference.
+   Software that loads a whole page from its first word sees no difference.
 
 TABLE_DATA
    A write stores bits [7:0] as H from the addressed string to string 4w, [15:8] to 4w+1, [23:16]

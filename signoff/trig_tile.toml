@@ -24,43 +24,43 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 # port budgets
-# Inputs: the latest arrival at the tile's pins in release 3.0's routed top, after the mean clock
-# arrival over the tile's flops, plus at least 0.45 ns. The counts leave tile flops and have
-# 5.0 ns outside, 0.6 ns of skew between tile and top included.
+# Inputs: release 3.1's budgets less 0.2 ns at the 6.206 ns period, which release 3.1's routed top
+# kept by at least 0.47 ns, after the mean clock arrival over the tile's flops. The counts leave
+# tile flops and have 4.8 ns outside.
 [[timing.port]]
 name = ["hit_time*", "hit_string*", "hit_floor_delay*", "hit_row*"]
 modes = ["func"]
-input_ns = [0.0, 5.0]
+input_ns = [0.0, 4.8]
 
 [[timing.port]]
 name = ["hit_valid", "write_tile*", "write_entry*", "window_clear"]
 modes = ["func"]
-input_ns = [0.0, 2.4]
+input_ns = [0.0, 2.2]
 
 [[timing.port]]
 name = "tile_index*"
 modes = ["func"]
-input_ns = [0.0, 1.6]
+input_ns = [0.0, 1.4]
 
 [[timing.port]]
 name = "trigger"
 modes = ["func"]
-input_ns = [0.0, 2.2]
+input_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = ["gap*", "window_length*"]
 modes = ["func"]
-input_ns = [0.0, 2.4]
+input_ns = [0.0, 2.2]
 
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func"]
-input_ns = [0.0, 3.2]
+input_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = ["count_a*", "count_b*"]
 modes = ["func"]
-output_ns = [0.0, 5.0]
+output_ns = [0.0, 4.8]
 
 [[timing.port]]
 name = "*"
@@ -87,7 +87,8 @@ reason = "the scan interface is declared alike at both levels; the tile has no r
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
-# The tile's share of the power goal: 80% of release 1.2's 31.62 mW on the same window (run B1).
+# The tile's share of the power goal: release 2.0's energy per cycle (25.29 mW at 6.4 ns, 80% of
+# release 1.2's 31.62 mW on the same window, run B1) at the 6.206 ns clock.
 [[goal]]
 figure = "power_mw"
-max = 25.29
+max = 26.08

@@ -86,8 +86,8 @@ reason = "the slave takes 32-bit accesses only, so the byte address bits carry n
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
-# Release 2.0's power goal: the block (the top with its four tiles) at 80% of release 1.2's
-# 199.34 mW on the same window (run B1).
+# Release 2.0's energy per cycle for the block (the top with its four tiles): 159.47 mW at 6.4 ns,
+# 80% of release 1.2's 199.34 mW on the same window (run B1), is 164.45 mW at the 6.206 ns clock.
 [[goal]]
 figure = "power_mw"
-max = 159.47
+max = 164.45

@@ -77,28 +77,3 @@ equiv-routed-top-bad:
 	grep -qxF '$(BAD_REGISTER)' $(ROUTED_TOP_BAD_EQUIV)/ref/complemented.txt \
 	  || { echo "equiv-routed-top-bad: $(BAD_REGISTER) is not among the complemented bits"; exit 1; }
 	@echo "equiv-routed-top-bad: the inverted data input of $(BAD_REGISTER) was found, as it must be"
-
-# Release 3.2's ECO top against the patched RTL, and against release 3.1's RTL, from which it
-# must differ
-ECO_ROUTED_NETLIST ?= $(BUILD)/trig_top_eco/final/trig_top.v
-ECO_EQUIV ?= $(BUILD)/trig_top_eco/equiv_routed
-ECO_BAD_EQUIV ?= $(BUILD)/trig_top_eco/equiv_routed_bad
-
-.PHONY: equiv-routed-eco equiv-routed-eco-bad
-
-equiv-routed-eco: eco-sources
-	mkdir -p $(ECO_EQUIV)
-	printf '%s\n' $(ECO_RTL) > $(ECO_EQUIV)/files.f
-	$(call equivalence_routed,trig_top,$(ECO_EQUIV)/files.f,$(ECO_ROUTED_NETLIST),,$(ECO_EQUIV),core_clk fabric_clk,trig_tile)
-	@echo "equiv-routed-eco: the ECO's routed top equals the patched RTL, with the tiles as black boxes"
-
-equiv-routed-eco-bad:
-	mkdir -p $(ECO_BAD_EQUIV)
-	printf '%s\n' $(TOP_RTL) > $(ECO_BAD_EQUIV)/files.f
-	status=0; \
-	$(call equivalence_routed,trig_top,$(ECO_BAD_EQUIV)/files.f,$(ECO_ROUTED_NETLIST),,$(ECO_BAD_EQUIV),core_clk fabric_clk,trig_tile) \
-	  || status=$$?; \
-	if [ $$status -ne $(EQUIV_DIFFERENT) ]; then \
-	  echo "equiv-routed-eco-bad: the check ended with $$status, not with a difference"; exit 1; \
-	fi
-	@echo "equiv-routed-eco-bad: the ECO's top differs from release 3.1's RTL, as it must"

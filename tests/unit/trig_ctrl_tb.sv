@@ -3,7 +3,7 @@
 
 module trig_ctrl_tb;
 
-  localparam real CORE_PERIOD = 6.4;
+  localparam real CORE_PERIOD = 6.206;
   localparam real FABRIC_PERIOD = 20.0;
 
   // register offsets

@@ -5,7 +5,7 @@ module trig_top_smoke_tb;
 
   import trig_pkg::*;
 
-  localparam real CORE_PERIOD = 6.4;
+  localparam real CORE_PERIOD = 6.206;
   localparam real FABRIC_PERIOD = 20.0;
 
   // register offsets

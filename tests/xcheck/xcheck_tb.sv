@@ -5,7 +5,7 @@ module xcheck_tb;
 
   import trig_pkg::*;
 
-  localparam real CORE_PERIOD = 6.4;
+  localparam real CORE_PERIOD = 6.206;
   localparam real FABRIC_PERIOD = 20.0;
   localparam int CHECKED_CYCLES = 200;
   localparam int REPORTED_ERRORS = 10;
