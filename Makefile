@@ -104,11 +104,14 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 SEED ?= 1
 PLUSARGS ?=
 
+# Every bench run takes the core clock's period, since the bench's own default is an older one.
+BENCH_PERIOD = +period_ns=6.206
+
 .PHONY: sim
 sim:
 	mkdir -p $(BUILD)/sim
 	printf '%s\n' $(KIT_MODELS) $(TOP_RTL) $(BENCH_FILES) > $(BUILD)/sim/files.f
-	$(SIM) -f $(BUILD)/sim/files.f --top trig_tb --seed $(SEED) $(PLUSARGS)
+	$(SIM) -f $(BUILD)/sim/files.f --top trig_tb --seed $(SEED) $(BENCH_PERIOD) $(PLUSARGS)
 
 # copy of rtl/ without the SRAM idle gating, the bad input of the bench and of the scan shift
 SRAM_BAD_DIR = $(BUILD)/sram_bad
@@ -126,7 +129,7 @@ sram-bad-sources:
 
 # Without the gating a table write lands while scan_en is high, so the run with the shift phase
 # must fail on the probe of that word.
-SHIFT_RUN = +test=resets_traffic +seed=5
+SHIFT_RUN = +test=resets_traffic +seed=5 $(BENCH_PERIOD)
 SRAM_BAD_SIM = $(SRAM_BAD_DIR)/sim
 
 .PHONY: sim-sram-bad
@@ -201,9 +204,9 @@ ir-total-bad:
 .PHONY: test test-tile test-top test-levels
 test: test-top test-tile
 
-# the tile, the top and the ECO's top side by side, for CI
+# the tile and the top side by side, for CI
 test-levels:
-	$(MAKE) --no-print-directory -j 3 test-top test-tile test-eco
+	$(MAKE) --no-print-directory -j 2 test-top test-tile
 
 test-top:
 	signoff run signoff/trig_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/test-trig_top
@@ -249,15 +252,13 @@ routed-bad:
 	  echo "routed-bad: a DRC marker passed"; exit 1; fi
 
 # continuous integration: every step runs, each in its own log, and the summary line counts them
-CI_STEPS = unit unit-apply-bad test-levels sim-eco-bad synth equiv-tile layout routed-ci routed-bad check-trig_tile check-trig_top \
+CI_STEPS = unit unit-apply-bad test-levels synth equiv-tile layout routed-ci routed-bad check-trig_tile check-trig_top \
 	check-final-trig_tile check-final-trig_top \
-	check-bad-pin check-bad-chain check-bad-outline check-bad-tile-pin check-bad-spares early-trig_tile early-trig_top \
-	flat-routed-ci flat-bad flat-budget-bad \
+	check-bad-pin check-bad-chain check-bad-outline check-bad-tile-pin check-bad-spares check-bad-feeder-spares early-trig_tile early-trig_top \
+	flat-routed-ci flat-bad flat-budget-bad sram-lead-bad \
 	scan-tile scan-top scan-top-sram-bad scan-bad xcheck xcheck-bad \
 	equiv-routed-tile equiv-routed-top equiv-routed-bad equiv-routed-top-bad ir-total-bad \
-	handoff-sta-bad sim-sram-bad \
-	eco-release-base eco-release-base-bad eco-layout routed-eco check-final-trig_top_eco early-trig_top_eco \
-	eco-layers eco-layers-bad equiv-routed-eco equiv-routed-eco-bad
+	handoff-sta-bad sim-sram-bad
 
 .PHONY: ci
 ci:
@@ -275,19 +276,18 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off: the tile, release 3.1's top and the ECO's top rebuilt to GDS and their hand-off views,
-# the whole sign-off run of each, tile first, and the project's own checks on the same build. Each step runs even if one
-# before it failed, and the summary line counts them.
-SIGNOFF_STEPS = signoff-trig_tile signoff-trig_top signoff-trig_top_eco unit flat-routed flat-routed-eco \
-	scan-tile scan-top scan-top-eco xcheck xcheck-eco \
-	equiv-routed-tile equiv-routed-top equiv-routed-eco ir-total ir-total-eco handoff-sta \
-	eco-release-base eco-layers
+# Sign-off: both levels rebuilt to GDS and their hand-off views, the whole sign-off run of each,
+# tile first, and the project's own checks on the same build. Each step runs even if one before
+# it failed, and the summary line counts them.
+SIGNOFF_STEPS = signoff-trig_tile signoff-trig_top unit flat-routed \
+	scan-tile scan-top xcheck \
+	equiv-routed-tile equiv-routed-top ir-total handoff-sta
 
 .PHONY: signoff signoff-trig_tile signoff-trig_top
 signoff-trig_tile signoff-trig_top: signoff-%: layout handoff
 	signoff run signoff/$*.toml
 
-signoff: layout eco-layout handoff
+signoff: layout handoff
 	@mkdir -p $(BUILD)/signoff-log
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -309,9 +309,6 @@ SDC_trig_tile = $(TILE_SDC_FLOW)
 SDC_trig_top = $(TOP_SDC_FLOW)
 -include flow/flow.mk
 -include flow/flat.mk
-
-# release 3.2's ECO on release 3.1's routed top
-include eco/eco.mk
 
 # the hand-off folders timed alone against sign-off's figures
 include tests/handoff/handoff.mk

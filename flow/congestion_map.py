@@ -100,6 +100,11 @@ def main():
         colour = VERTICAL if direction == "Vertical" else HORIZONTAL
         paint(float(x1), float(y1), float(x2), float(y2), colour, every=3)
 
+    write_png(out_path, image, width, height)
+    print(f"congestion_map: {out_path} {width} x {height}")
+
+
+def write_png(out_path, image, width, height):
     raw = b"".join(b"\x00" + bytes(row) for row in image)
 
     def chunk(kind, data):
@@ -110,7 +115,6 @@ def main():
         out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
         out.write(chunk(b"IDAT", zlib.compress(raw, 9)))
         out.write(chunk(b"IEND", b""))
-    print(f"congestion_map: {out_path} {width} x {height}")
 
 
 if __name__ == "__main__":

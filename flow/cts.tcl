@@ -29,10 +29,8 @@ set cluster_size 8
 clock_tree_synthesis -sink_clustering_size $cluster_size \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -max_skew $::env(CTS_MAX_SKEW)
 
-# Each SRAM gets a clock buffer of its own, fed one level above its capture flops' leaf
-# buffers, so that it is clocked a buffer delay ahead of them and routing cannot make it late,
-# and its clock edge stays sharp (its clock-to-output grows fast with clock slew). Where that
-# net has no room, the pins go onto the leaves' parent, or a buffer there, or onto a leaf with room.
+# Each SRAM gets a clock buffer of its own, at first fed one or two levels above its capture
+# flops' nearest leaf buffer, where that net has room under the fanout limit.
 proc sink_count {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -58,13 +56,12 @@ foreach entry $sram_clocks {
   dict lappend sram_pins [$inst getName] $iterm
 }
 set loaded_nets {}
-set buffered 0
+set sram_buffers [dict create]
 set ahead_count 0
-set shared 0
-set direct 0
 dict for {name pins} $sram_pins {
   set inst [$block findInst $name]
   set leaves {}
+  set capture {}
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue
@@ -72,6 +69,7 @@ dict for {name pins} $sram_pins {
     foreach load [[$iterm getNet] getITerms] {
       if {[[$load getMTerm] getName] eq "D" && [is_flop [[$load getInst] getMaster]]} {
         lappend leaves [[[$load getInst] findITerm CLK] getNet]
+        lappend capture [[$load getInst] getName]
       }
     }
   }
@@ -104,51 +102,200 @@ dict for {name pins} $sram_pins {
     lappend feeds [list $parent $leaf_buffer 0]
   }
   set feeds [concat [lsearch -all -inline -index 2 $feeds 1] [lsearch -all -inline -index 2 $feeds 0]]
-  set target ""
+  set buffer ""
   foreach feed $feeds {
     lassign $feed net leaf_buffer ahead
-
-    # Where no net two levels up has room, a buffer on the leaves' parent would clock the SRAM
-    # with its flops, and routing can then make it late (21 ps at one FIFO SRAM). The pins go
-    # straight onto the parent instead, which keeps them a buffer delay ahead.
-    if {!$ahead && [sink_count $net] + [llength $pins] <= $cluster_size} {
-      set target $net
-      lappend loaded_nets $net
-      incr direct
-      break
-    }
     if {[sink_count $net] < $cluster_size} {
-      set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] [$leaf_buffer getName]_sram_$buffered]
+      set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] [$leaf_buffer getName]_sram_[dict size $sram_buffers]]
       lassign [$leaf_buffer getLocation] x y
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       [$buffer findITerm A] connect $net
-      lappend loaded_nets $net
       set target [odb::dbNet_create $block [$buffer getName]_out]
       $target setSigType CLOCK
       [$buffer findITerm X] connect $target
-      incr buffered
       incr ahead_count $ahead
       break
     }
   }
-  if {$target eq ""} {
-    foreach leaf $leaves {
-      if {[sink_count $leaf] + [llength $pins] <= $cluster_size} {
-        set target $leaf
-        incr shared
-        break
-      }
-    }
-  }
-  if {$target eq ""} {
-    error "cts: no leaf or parent net near [$inst getName] has room for its clock pins"
+  if {$buffer eq ""} {
+    error "cts: no net above the capture leaves of [$inst getName] has room for its clock buffer"
   }
   foreach iterm $pins {
     $iterm connect $target
   }
+  dict set sram_buffers $name [list $buffer $capture [lindex $pins 0]]
 }
-puts "cts: SRAM clocks through a buffer of their own $buffered ($ahead_count a level ahead), on the capture leaves' parent $direct, on a capture leaf $shared"
+puts "cts: [dict size $sram_buffers] SRAM clock buffers, $ahead_count of them two levels above a capture leaf"
+
+# SRAM clock lead. A read takes nearly the whole period, so each SRAM clock pin must lead the
+# earliest of its capture flops by SRAM_LEAD at the slow corner's estimate, and by no more than
+# SRAM_LEAD_MAX, which the setup of its inputs pays for. A buffer outside that window moves to
+# the tree net whose arrival puts its SRAM nearest the planned lead, and is placed beside that
+# net's driver. Only nets reached from the clock port through buffers and an even number of
+# inverters qualify, so that the SRAM keeps the polarity and the gating of its clock.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set sram_lead $::env(SRAM_LEAD)
+set sram_lead_max $::env(SRAM_LEAD_MAX)
+set sram_reach [dbu 1000]
+set sram_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+
+# The buffer of a moved SRAM stands beside its net's driver and drives the wire to the SRAM, which
+# the choice counts at 0.03 ns for each 100 um.
+set wire_delay_per_um 0.0003
+
+proc clock_arrival {inst_name pin_name} {
+  set value [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]
+  if {$value eq "" || abs($value) >= 1e3} {
+    error "cts: $inst_name/$pin_name has no clock arrival"
+  }
+  return $value
+}
+
+proc sram_lead_of {name} {
+  lassign [dict get $::sram_buffers $name] buffer capture pin
+  set first {}
+  foreach flop $capture {
+    set arrival [clock_arrival $flop CLK]
+    if {$first eq {} || $arrival < $first} {
+      set first $arrival
+    }
+  }
+  return [expr {$first - [clock_arrival $name [[$pin getMTerm] getName]]}]
+}
+
+# tree nets of the core clock, each with its driver and whether an odd number of inverters lies
+# between it and the port
+set tree_nets {}
+set port_net [[$block findBTerm core_clk] getNet]
+set queue [list [list $port_net 0]]
+while {$queue ne {}} {
+  set queue [lassign $queue entry]
+  lassign $entry net inverted
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName] -> kind] || [string match *_sram_* [$inst getName]]} {
+      continue
+    }
+    set out "NULL"
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} {
+        set out [$output getNet]
+      }
+    }
+    if {$out eq "NULL"} {
+      continue
+    }
+    set child_inverted [expr {$kind eq "inv" ? !$inverted : $inverted}]
+    lappend tree_nets [list $out $inst $child_inverted]
+    lappend queue [list $out $child_inverted]
+  }
+}
+puts "cts: [llength $tree_nets] tree nets of core_clk below the port"
+
+# how far a lead lies outside the window
+proc lead_miss {lead} {
+  return [expr {$lead < $::sram_lead ? $::sram_lead - $lead : max(0.0, $lead - $::sram_lead_max)}]
+}
+
+# Each SRAM remembers the nets that it has tried, with the lead that each gave, so that it tries
+# a net once and ends on the best of them.
+set tried [dict create]
+set moves 0
+for {set round 1} {$round <= 5} {incr round} {
+  estimate_parasitics -placement
+  set outside 0
+  dict for {name entry} $sram_buffers {
+    lassign $entry buffer capture pin
+    set lead [sram_lead_of $name]
+    dict set tried $name [[[$buffer findITerm A] getNet] getName] [list $lead [$buffer getLocation]]
+    if {$lead >= $sram_lead && $lead <= $sram_lead_max} {
+      continue
+    }
+    if {$round == 5} {
+      continue
+    }
+    incr outside
+
+    # The lead on another net is the lead now, plus how much earlier that net arrives than the
+    # buffer's input, less the time on the longer or shorter wire to the SRAM.
+    set input_net [[$buffer findITerm A] getNet]
+    set input_arrival [get_property [get_pins [[driver_inst $input_net] getName]/X] arrival_max_rise]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    lassign [$buffer getLocation] x y
+    set wire_now [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    set middle [expr {($sram_lead + $sram_lead_max) / 2}]
+    set best {}
+    foreach candidate $tree_nets {
+      lassign $candidate net driver inverted
+      if {$inverted || [dict exists $tried $name [$net getName]] || [sink_count $net] >= $cluster_size} {
+        continue
+      }
+      lassign [$driver getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance > $sram_reach} {
+        continue
+      }
+      set arrival [get_property [get_pins [$driver getName]/[expr {[$driver findITerm X] ne "NULL" ? "X" : "Y"}]] arrival_max_rise]
+      set predicted [expr {$lead + $input_arrival - $arrival - $wire_delay_per_um * ([um $distance] - $wire_now)}]
+      set miss [expr {abs($predicted - $middle)}]
+      if {$best eq {} || $miss < [lindex $best 0]} {
+        set best [list $miss $net $driver]
+      }
+    }
+    if {$best eq {}} {
+      puts [format "cts: %s leads by %.3f ns and no tree net within reach has room" $name $lead]
+      continue
+    }
+    lassign $best miss net driver
+    [$buffer findITerm A] connect $net
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer swapMaster $sram_buffer
+    lappend loaded_nets $net
+    incr moves
+    puts [format "cts: round %d, %s led by %.3f ns, its buffer now on %s" $round $name $lead [$net getName]]
+  }
+  if {!$outside} {
+    break
+  }
+}
+
+# back to the best net tried, where the last one was worse
+set returned 0
+dict for {name entry} $sram_buffers {
+  set buffer [lindex $entry 0]
+  set best {}
+  set current [[[$buffer findITerm A] getNet] getName]
+  dict for {net_name result} [dict get $tried $name] {
+    lassign $result lead location
+    if {$net_name ne $current && [sink_count [$block findNet $net_name]] >= $cluster_size} {
+      continue
+    }
+    if {$best eq {} || [lead_miss $lead] < [lead_miss [lindex $best 1]]} {
+      set best [list $net_name $lead $location]
+    }
+  }
+  lassign $best net_name lead location
+  if {$net_name ne $current} {
+    [$buffer findITerm A] connect [$block findNet $net_name]
+    $buffer setLocation {*}$location
+    incr returned
+  }
+}
+puts "cts: $returned SRAM clock buffers back on the best net that they tried"
+estimate_parasitics -placement
+dict for {name entry} $sram_buffers {
+  set buffer [lindex $entry 0]
+  lappend loaded_nets [[$buffer findITerm A] getNet]
+  puts [format "cts: %s lead %.3f ns, buffer %s on %s" $name [sram_lead_of $name] [$buffer getName] \
+    [[[$buffer findITerm A] getNet] getName]]
+}
+puts "cts: $moves moves of SRAM clock buffers in the tree"
 
 # The tree sized each driver for its own loads, without the SRAM buffers added above. A driver
 # whose edge is now slow delays the whole branch below it, the SRAM's capture flops included, so

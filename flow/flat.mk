@@ -44,12 +44,21 @@ $(FLAT_DIR)/trig_tile_budgets%sdc: $(BUILD_DIR)/trig_tile/final/trig_tile.v $(FU
 # The top's layout reads the tile's slow view with the budgets in its setup arcs, less a margin
 # for the difference between the layout's timing and the flat check's.
 TILE_BUDGET_MARGIN = 0.25
-CORE_PERIOD = 6.4
+CORE_PERIOD = 6.206
 CORE_SETUP_UNCERTAINTY = 0.19
 
 $(TILE_BUDGET_VIEW): $(call tile_view,slow) $(TILE_BUDGETS) $(FLOW_DIR)budget_view.py
 	python3 $(FLOW_DIR)budget_view.py $(call tile_view,slow) $(TILE_BUDGETS) $(TILE_VIEWS)/trig_tile_slow.latency $@ \
 	  --period $(CORE_PERIOD) --uncertainty $(CORE_SETUP_UNCERTAINTY) --margin $(TILE_BUDGET_MARGIN)
+
+# The fast copy holds the minimum budgets of both modes in the hold arcs, with a margin for the
+# estimate: release 4.0's first top brought hit_row[163] 23 ps before the mean clock arrival of
+# u_tile0 at the fast corner, and scan_en 0.53 ns before that of u_tile2.
+TILE_BUDGET_HOLD_MARGIN = 0.05
+
+$(TILE_BUDGET_VIEW_FAST): $(call tile_view,fast) $(TILE_BUDGETS) $(TILE_BUDGETS_SHIFT) $(FLOW_DIR)budget_view.py
+	python3 $(FLOW_DIR)budget_view.py $(call tile_view,fast) $(TILE_BUDGETS),$(TILE_BUDGETS_SHIFT) \
+	  $(TILE_VIEWS)/trig_tile_fast.latency $@ --hold --margin $(TILE_BUDGET_HOLD_MARGIN)
 
 # One timing session: $(call flat_session,STAGE,CORNER,TILE_NETLIST TOP_NETLIST TILE_SPEF TOP_SPEF,OUT_DIR,EXTRA_SDC[,BUDGETS[,MODE]])
 # A session that stops early leaves its summary without the closing line, which the verdict counts.
@@ -137,3 +146,16 @@ flat-budget-bad: $(call flat_routed_inputs,slow) $(FLAT_SDC) $(FLOW_DIR)flat_tim
 	@echo "flat-budget-bad: the check failed on release 3.0's budgets, as it must"
 
 .PHONY: flat-budget-bad
+
+# The lead check must fail on the routed top with one SRAM clock buffer four times slower.
+SRAM_LEAD_BAD = $(FLAT_DIR)/sram_lead_bad
+SRAM_LEAD_BAD_CASE = tests/cases/sram_clock_late.sdc
+
+sram-lead-bad: $(call flat_routed_inputs,slow) $(FLAT_SDC) $(FLOW_DIR)flat_timing.tcl $(SRAM_LEAD_BAD_CASE) $(TILE_BUDGETS)
+	$(call flat_session,routed,slow,$(call flat_routed_inputs,slow),$(SRAM_LEAD_BAD),$(SRAM_LEAD_BAD_CASE))
+	@tail -n 1 $(SRAM_LEAD_BAD)/slow.summary | grep -q '^checked' || { echo "sram-lead-bad: the check did not finish"; exit 1; }
+	@grep -E '^FAIL  lead   slow +SRAM u_feeder1 u_sram_low B ' $(SRAM_LEAD_BAD)/slow.summary \
+	  || { echo "sram-lead-bad: the check passed an SRAM clocked late"; exit 1; }
+	@echo "sram-lead-bad: the check failed on the late SRAM clock, as it must"
+
+.PHONY: sram-lead-bad

@@ -428,4 +428,64 @@ foreach crossing $crossings {
     [format "launch %.3f .. %.3f ns, capture %.3f .. %.3f ns" $launch_early $launch_late $capture_early $capture_late]
 }
 
+# SRAM clock lead, in the functional mode. A read takes nearly the whole period, so each SRAM's
+# clock pin must arrive ahead of the earliest flop that captures its read data, by 0.10 ns at the
+# slow corner and by any amount at the fast one, and the tree plans 0.25 ns (flow/cts.tcl). The
+# lead is read without derates, like the skew, from the late arrivals at the slow corner and the
+# early ones at the fast corner.
+set lead_floor [expr {$corner eq "slow" ? 0.10 : 0.0}]
+if {$mode eq "func"} {
+  set out [open $report a]
+  puts $out "== SRAM clock lead over the earliest read-capture flop, without derates"
+  set srams 0
+  foreach cell [all_registers -edge_triggered -cells] {
+    if {![get_property [get_lib_cells -of_objects $cell] is_memory]} {
+      continue
+    }
+    incr srams
+    set name [get_full_name $cell]
+    set measured 0
+    foreach clock_pin [get_pins -quiet [list $name/A_CLK $name/B_CLK]] {
+      set port [string index [get_property $clock_pin lib_pin_name] 0]
+      set capture {}
+      foreach output [get_pins -quiet $name/${port}_DOUT*] {
+        foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction == input"] {
+          set flop [get_full_name [$load instance]]
+          if {[get_property $load lib_pin_name] eq "D" && [dict exists $arrival_early $flop]} {
+            dict set capture $flop 1
+          }
+        }
+      }
+      if {![dict size $capture]} {
+        continue
+      }
+      incr measured
+      set sram_arrival [get_property $clock_pin arrival_${delay}_rise]
+      set first {}
+      foreach flop [dict keys $capture] {
+        set arrival [dict get [expr {$delay eq "max" ? $arrival_late : $arrival_early}] $flop]
+        if {$first eq {} || $arrival < [lindex $first 0]} {
+          set first [list $arrival $flop]
+        }
+      }
+      if {$sram_arrival eq "" || abs($sram_arrival) >= 1e3} {
+        item 0 lead "[get_full_name $clock_pin]" "no arrival" "the SRAM clock pin has no $delay arrival"
+        continue
+      }
+      lassign $first flop_arrival flop
+      set lead [expr {$flop_arrival - $sram_arrival}]
+      puts $out [format "%-44s %6.3f ns  %3d flops from %6.3f ns  lead %+.3f ns  %s" [get_full_name $clock_pin] \
+        $sram_arrival [dict size $capture] $flop_arrival $lead $flop]
+      item [expr {$lead >= $lead_floor}] lead "SRAM [lindex [split $name .] 0] [lindex [split $name .] 1] $port" [ns $lead] \
+        [format "clock pin at %.3f ns, earliest of %d capture flops at %.3f ns (%s), at least %.2f ns" \
+          $sram_arrival [dict size $capture] $flop_arrival $flop $lead_floor]
+    }
+    if {!$measured} {
+      item 0 lead "SRAM $name" "no capture" "no clock pin of the SRAM has flops on its read data"
+    }
+  }
+  close $out
+  item [expr {$srams == 12}] lead "SRAM count" $srams "SRAMs found in the top's netlist, 12 planned"
+}
+
 finish

@@ -16,6 +16,7 @@ TILE_VIEWS := $(TILE_DIR)/views
 tile_view = $(TILE_VIEWS)/trig_tile_$(1).lib
 # the tile's slow view with its input budgets, for the top's layout (flow/flat.mk)
 TILE_BUDGET_VIEW := $(TILE_VIEWS)/trig_tile_slow_budget.lib
+TILE_BUDGET_VIEW_FAST := $(TILE_VIEWS)/trig_tile_fast_budget.lib
 
 SYNTH_NETLIST_trig_tile ?= $(or $(TILE_NETLIST),$(TILE_DIR)/synth/trig_tile.v)
 SYNTH_NETLIST_trig_top ?= $(or $(TOP_NETLIST),$(TOP_DIR)/synth/trig_top.v)
@@ -59,12 +60,14 @@ DIE_AREA_trig_top = 0 0 2525.28 1742.58
 CORE_AREA_trig_top = 7.68 7.56 2517.6 1735.02
 TABLE_STRIP_ROWS := 3
 
-# tile: 66 % of its core, signals on Metal2 to Metal4
+# tile: 66 % of its core, signals on Metal2 to Metal4. Eight spare clusters stand along the claim
+# registers, which spread 344 um along the north edge at 6.206 ns: five round their middle left
+# g_entry[10]'s p_claim 12 spare ANDs within reach, of the 18 needed, and six along them 16 (run F17).
 ENV_trig_tile = $(COMMON_ENV) DESIGN_NAME=trig_tile \
   DIE_AREA='$(DIE_AREA_trig_tile)' CORE_AREA='$(CORE_AREA_trig_tile)' \
   SYNTH_NETLIST_FILES=$(SYNTH_NETLIST_trig_tile) SDC_FILE=$(SDC_trig_tile) \
   CORE_UTILIZATION=66 MAX_ROUTING_LAYER=Metal4 PLACE_DENSITY=0.72 SPARE_PITCH=170 \
-  SPARE_SERVED='.' SPARE_DENSE='u_entry[.](claimed|p_claim|d_claim)[^a-z_] 5' \
+  SPARE_SERVED='.' SPARE_DENSE='u_entry[.](claimed|p_claim|d_claim)[^a-z_] 8' \
   ADDITIONAL_LEFS='$(ADDITIONAL_LEFS_trig_tile)' LIB_FILES='$(CELL_LIB_slow)'
 INPUTS_trig_tile = $(SYNTH_NETLIST_trig_tile) $(SDC_trig_tile) $(FUNC_SDC_trig_tile)
 
@@ -73,7 +76,7 @@ ENV_trig_top = $(COMMON_ENV) DESIGN_NAME=trig_top \
   DIE_AREA='$(DIE_AREA_trig_top)' CORE_AREA='$(CORE_AREA_trig_top)' \
   SYNTH_NETLIST_FILES=$(SYNTH_NETLIST_trig_top) SDC_FILE=$(SDC_trig_top) \
   CORE_UTILIZATION=$(TOP_UTILIZATION) MAX_ROUTING_LAYER=Metal5 PLACE_DENSITY=0.68 SPARE_PITCH=240 \
-  SPARE_SERVED='^u_(regs|command|copy|merge|hub|queue)\.' \
+  SPARE_SERVED='.' \
   ADDITIONAL_LEFS='$(ADDITIONAL_LEFS_trig_top)' \
   LIB_FILES='$(CELL_LIB_slow) $(call sram_libs,slow) $(TILE_BUDGET_VIEW)'
 INPUTS_trig_top = $(SYNTH_NETLIST_trig_top) $(SDC_trig_top) $(FUNC_SDC_trig_top) $(TILE_VIEWS)/trig_tile.lef $(TILE_BUDGET_VIEW)
@@ -86,18 +89,22 @@ INPUTS_trig_top = $(SYNTH_NETLIST_trig_top) $(SDC_trig_top) $(FUNC_SDC_trig_top)
 # open. At the top the shares are three times what the routed top of run R5 used that way in its
 # densest area, the spine: wires shorter than a gcell took 9.4 % of the Metal2 tracks and 6.1 %
 # of the Metal3 tracks (runs/congestion_top.rst). The top's tree is held to 0.15 ns of skew, as the
-# tile's: at 0.25 ns it spent the limit on skew on purpose and clocked the feeders' gated input
+# tile's was up to release 3.2: at 0.25 ns it spent the limit on skew on purpose and clocked the feeders' gated input
 # registers 0.66 ns after the tiles' earliest flops (run M10), over the 0.6 ns that the claim
 # loop allows across tiles and top.
-LATE_ENV = CTS_BUF_DISTANCE=160 HOLD_SLACK_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+LATE_ENV = CTS_BUF_DISTANCE=160 SRAM_LEAD=0.25 SRAM_LEAD_MAX=0.6 HOLD_SLACK_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 # The tile's repairs keep 0.35 ns of setup margin, so that it keeps positive slack with the kit's
-# 0.1.4 cells too: at 0.05 ns its E1 compare came out 0.17 ns short with them (run K7).
-LATE_ENV_trig_tile = $(LATE_ENV) FAST_LIB_FILES='$(CELL_LIB_fast)' CTS_MAX_SKEW=0.15 SETUP_MARGIN=0.35 ECO_SETUP_MARGIN=0.35 \
+# 0.1.4 cells too: at 0.05 ns its E1 compare came out 0.17 ns short with them (run K7). The
+# tile's tree may take 0.2 ns of skew: at 6.206 ns and 0.15 ns the tree builder's tree with skew
+# on purpose passed the limit by 2 ps, and the balanced tree that it built instead was 0.65 ns
+# longer (run F17). The top then needed a tree 1 ns longer, and scan_en reached u_tile2 0.53 ns
+# before the tile's mean clock arrival at the fast corner.
+LATE_ENV_trig_tile = $(LATE_ENV) FAST_LIB_FILES='$(CELL_LIB_fast)' CTS_MAX_SKEW=0.2 SETUP_MARGIN=0.35 ECO_SETUP_MARGIN=0.35 \
   GRT_ADJUSTMENTS='Metal2 0.65 Metal3 0.15 Metal4 0.15'
-LATE_ENV_trig_top = $(LATE_ENV) FAST_LIB_FILES='$(CELL_LIB_fast) $(call sram_libs,fast) $(call tile_view,fast)' SETUP_MARGIN=0.05 ECO_SETUP_MARGIN=0.1 \
+LATE_ENV_trig_top = $(LATE_ENV) FAST_LIB_FILES='$(CELL_LIB_fast) $(call sram_libs,fast) $(TILE_BUDGET_VIEW_FAST)' SETUP_MARGIN=0.05 ECO_SETUP_MARGIN=0.1 \
   CTS_MAX_SKEW=0.15 GRT_ADJUSTMENTS='Metal2 0.3 Metal3 0.2 Metal4 0.15 Metal5 0.15'
 LATE_INPUTS_trig_tile =
-LATE_INPUTS_trig_top = $(call tile_view,fast)
+LATE_INPUTS_trig_top = $(TILE_BUDGET_VIEW_FAST)
 
 # cell layouts for the GDS, blocks first
 GDS_trig_tile = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
@@ -196,6 +203,10 @@ $(BUILD_DIR)/$(1)/congestion.png: $(BUILD_DIR)/$(1)/5_2_route.odb $(FLOW_DIR)con
 	@python3 $(FLOW_DIR)congestion_map.py $(BUILD_DIR)/$(1)/5_1_grt.def "$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS_$(1))" \
 	  $(BUILD_DIR)/$(1)/5_1_congestion.rpt $$@
 
+# the routed level with its spare clusters marked
+$(BUILD_DIR)/$(1)/spares.png: $(BUILD_DIR)/$(1)/6_final.odb $(FLOW_DIR)spare_map.py $(FLOW_DIR)congestion_map.py
+	@python3 $(FLOW_DIR)spare_map.py $(BUILD_DIR)/$(1)/final/$(1).def "$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS_$(1))" $$@
+
 # placed timing with the flow's constraints and with the functional ones
 $(BUILD_DIR)/$(1)/3_place.timing.rpt: $(BUILD_DIR)/$(1)/3_place.odb $(FLOW_DIR)report.tcl $(SDC_$(1)) $(FUNC_SDC_$(1))
 	$$(call run_stage,$(1),report,INPUT_DB=$(BUILD_DIR)/$(1)/3_place.odb REPORT=$(BUILD_DIR)/$(1)/3_place.flow.rpt,3_place.flow_report)
@@ -207,6 +218,7 @@ scan-$(1): $(BUILD_DIR)/$(1)/2_2_scan.odb
 pdn-$(1): $(BUILD_DIR)/$(1)/2_3_pdn.odb
 place-$(1): $(BUILD_DIR)/$(1)/3_place.odb
 picture-$(1): $(BUILD_DIR)/$(1)/layout.png
+spares-picture-$(1): $(BUILD_DIR)/$(1)/spares.png
 congestion-$(1): $(BUILD_DIR)/$(1)/congestion.png
 report-$(1): $(BUILD_DIR)/$(1)/3_place.timing.rpt
 stitch-$(1): $(BUILD_DIR)/$(1)/3_2_stitch.odb
@@ -230,7 +242,7 @@ check-$(1): $(BUILD_DIR)/$(1)/3_2_stitch.odb
 check-final-$(1): $(BUILD_DIR)/$(1)/6_final.odb
 	@$$(call check_floorplan,$(1),$(BUILD_DIR)/$(1)/final/$(1).def)
 
-.PHONY: floorplan-$(1) scan-$(1) pdn-$(1) place-$(1) picture-$(1) congestion-$(1) report-$(1) check-$(1) \
+.PHONY: floorplan-$(1) scan-$(1) pdn-$(1) place-$(1) picture-$(1) spares-picture-$(1) congestion-$(1) report-$(1) check-$(1) \
   check-final-$(1) stitch-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) run-$(1)
 endef
 
@@ -415,6 +427,17 @@ check-bad-spares: $(TILE_DIR)/3_2_stitch.odb tests/cases/spares_removed_west.tcl
 	@grep -h "FAIL" $(TILE_DIR)/bad_spares.check.log
 	@grep -q "FAIL spare_reach" $(TILE_DIR)/bad_spares.check.log
 .PHONY: check-bad-spares
+
+# The check must fail on a stitched top whose FIFO strips lost their spare clusters to the east.
+check-bad-feeder-spares: $(TOP_DIR)/3_2_stitch.odb tests/cases/spares_removed_feeders.tcl
+	@cd $(CURDIR) && env $(ENV_trig_top) DEF_FILE=$(TOP_DIR)/3_2_stitch.def BAD_DEF=$(TOP_DIR)/bad_spares.def \
+	  $(OPENROAD) -no_splash -exit tests/cases/spares_removed_feeders.tcl > $(TOP_DIR)/bad_spares.log 2>&1
+	@grep '^moved' $(TOP_DIR)/bad_spares.log
+	@if $(call check_floorplan,trig_top,$(TOP_DIR)/bad_spares.def) > $(TOP_DIR)/bad_spares.check.log 2>&1; then \
+	  echo "check-bad-feeder-spares: the check passed a top without spares beside its feeders"; exit 1; fi
+	@grep -h "FAIL" $(TOP_DIR)/bad_spares.check.log
+	@grep -q "FAIL spare_reach.* u_feeder" $(TOP_DIR)/bad_spares.check.log
+.PHONY: check-bad-feeder-spares
 
 # The top's netlist links the tile's slow view, so its synthesis waits for the views.
 $(BUILD)/trig_top/synth/inputs.sha256: $(TILE_VIEWS)/trig_tile.lef $(foreach corner,$(CORNERS),$(call tile_view,$(corner)))

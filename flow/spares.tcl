@@ -145,6 +145,7 @@ proc clocks_near {center_x center_y half_x half_y} {
 
 # the cells of one cluster, packed into rows 24 um wide
 set footprint_x [dbu 24]
+set narrow_footprint [expr {[$flop_master getWidth] + [dbu 0.48]}]
 proc cluster_masters {clock_count} {
   set masters {}
   foreach {kind master_name count} $::spare_kinds {
@@ -174,8 +175,8 @@ proc cluster_rows {masters} {
 
 # A free place for a cluster of the given rows near a point, on the row and site grid, searched
 # in rings out to the given reach. Returns {x row_index} or nothing.
-proc free_place {center_x center_y reach height} {
-  set step [dbu 5]
+proc free_place {center_x center_y reach height {step_um 5}} {
+  set step [dbu $step_um]
   for {set ring 0} {$ring <= $reach} {incr ring $step} {
     foreach {dx dy} [list 0 0 $ring 0 -$ring 0 0 $ring 0 -$ring $ring $ring -$ring -$ring $ring -$ring -$ring $ring] {
       set y [expr {$center_y + $dy - $height * $::row_height / 2}]
@@ -315,10 +316,14 @@ for {set column 0} {$column < $columns} {incr column} {
     # A grid cell keeps its cluster only if registers of the units that the spares serve were
     # placed in it.
     set near 0
+    set sum_x 0.0
+    set sum_y 0.0
     foreach entry $flops {
       lassign $entry inst x y
       if {abs($x - $center_x) <= $step_x / 2 && abs($y - $center_y) <= $step_y / 2 && [regexp $served [$inst getName]]} {
         incr near
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
       }
     }
     if {$near == 0} {
@@ -326,9 +331,24 @@ for {set column 0} {$column < $columns} {incr column} {
       continue
     }
 
-    # Out of a macro's halo or a blockage, by up to a quarter pitch each way.
+    # Out of a macro's halo or a blockage, by up to a quarter pitch each way. Where SRAMs cover
+    # the middle of the grid cell, as beside the FIFO strips, the cluster goes near the middle of
+    # the registers that it serves instead.
     set place [free_place $center_x $center_y [expr {$spare_pitch / 4}] $height]
     if {$place eq {}} {
+      set place [free_place [expr {round($sum_x / $near)}] [expr {round($sum_y / $near)}] [expr {$spare_pitch / 2}] $height]
+    }
+
+    # In a lane too narrow for the usual footprint, as between the east tiles and the core's edge
+    # where the register slice stands, the cluster is packed into rows as wide as its flop.
+    set wide_footprint $footprint_x
+    if {$place eq {}} {
+      set footprint_x $narrow_footprint
+      set place [free_place [expr {round($sum_x / $near)}] [expr {round($sum_y / $near)}] [expr {$spare_pitch / 2}] \
+        [cluster_rows [cluster_masters 2]] 1]
+    }
+    if {$place eq {}} {
+      set footprint_x $wide_footprint
       lappend dropped "$name (no free area)"
       continue
     }
@@ -337,28 +357,34 @@ for {set column 0} {$column < $columns} {incr column} {
       error "spares: no clocked flop in the grid cell of $name"
     }
     build_cluster $name {*}$place $clocks
+    set footprint_x $wide_footprint
   }
 }
 
-# extra clusters beside the dense group, as near to its centre as they fit
+# extra clusters beside the dense group, spread along it: the group's registers are split by
+# their place along its longer side into as many runs as there are clusters, and each cluster goes
+# as near to the middle of its run as it fits
 if {$dense_pattern ne ""} {
-  set sum_x 0.0
-  set sum_y 0.0
-  set members 0
+  set members {}
   foreach entry $flops {
     lassign $entry inst x y
     if {[regexp $dense_pattern [$inst getName]]} {
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr members
+      lappend members [list $x $y]
     }
   }
-  if {$members == 0} {
+  if {$members eq {}} {
     error "spares: no register matches '$dense_pattern'"
   }
-  set center_x [expr {round($sum_x / $members)}]
-  set center_y [expr {round($sum_y / $members)}]
+  set xs [lmap member $members {lindex $member 0}]
+  set ys [lmap member $members {lindex $member 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set members [lsort -integer -index $axis $members]
   for {set index 0} {$index < $dense_count} {incr index} {
+    set first [expr {$index * [llength $members] / $dense_count}]
+    set last [expr {($index + 1) * [llength $members] / $dense_count - 1}]
+    set run [lrange $members $first $last]
+    set center_x [expr {round([tcl::mathop::+ {*}[lmap member $run {lindex $member 0}]] / double([llength $run]))}]
+    set center_y [expr {round([tcl::mathop::+ {*}[lmap member $run {lindex $member 1}]] / double([llength $run]))}]
     set place [free_place $center_x $center_y $spare_pitch $height]
     if {$place eq {}} {
       error "spares: no free area for dense cluster $index"
@@ -366,8 +392,7 @@ if {$dense_pattern ne ""} {
     set clocks [clocks_near $center_x $center_y $spare_pitch $spare_pitch]
     build_cluster [format "spare_d%02d_r00" $index] {*}$place $clocks
   }
-  puts [format "spares: %d clusters beside the %d registers of '%s' at (%.1f, %.1f) um" \
-    $dense_count $members $dense_pattern [um $center_x] [um $center_y]]
+  puts [format "spares: %d clusters along the %d registers of '%s'" $dense_count [llength $members] $dense_pattern]
 }
 
 puts [format "spares: %d clusters of %d cells, %.0f um2" $clusters $spare_count $spare_area]
