@@ -147,7 +147,7 @@ flat-budget-bad: $(call flat_routed_inputs,slow) $(FLAT_SDC) $(FLOW_DIR)flat_tim
 
 .PHONY: flat-budget-bad
 
-# The lead check must fail on the routed top with one SRAM clock buffer four times slower.
+# The lead check must fail on the routed top with one SRAM clock buffer ten times slower.
 SRAM_LEAD_BAD = $(FLAT_DIR)/sram_lead_bad
 SRAM_LEAD_BAD_CASE = tests/cases/sram_clock_late.sdc
 
