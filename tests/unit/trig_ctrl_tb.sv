@@ -710,7 +710,7 @@ module trig_ctrl_tb;
 
     // defaults
     $display("run: reset values");
-    expect32(ID, 32'h4D54_0100);
+    expect32(ID, 32'h4D54_0101);
     expect32(STATUS, 32'h0000_0003);
     expect32(MAJORITY, 32'd3);
     expect32(VELOCITY, 32'd160);
@@ -740,7 +740,7 @@ module trig_ctrl_tb;
     write32(TABLE_ADDR, 32'hFFFF_FFFF);
     expect32(TABLE_ADDR, 32'h1FF);
     write32(ID, 32'h0);
-    expect32(ID, 32'h4D54_0100);
+    expect32(ID, 32'h4D54_0101);
     write32(12'h100, 32'h1234_5678);
     expect32(12'h100, 32'h0);
     expect32(APPLY, 32'h0);
@@ -787,7 +787,7 @@ module trig_ctrl_tb;
     write32(TABLE_ADDR, 32'h1FF);
     write32(TABLE_DATA, 32'h1357_9BDF);
     check(table_half(9'h1FF) == 64'h1357_9BDF, "last table word not written");
-    expect32(TABLE_ADDR, 32'h000);
+    expect32(TABLE_ADDR, 32'h100);
 
     // page swap
     $display("run: page swap");
@@ -848,7 +848,7 @@ module trig_ctrl_tb;
       access_with_core_reset(1'b1, TABLE_DATA, data_word, offset * CORE_PERIOD / 2.0 + 2.1, 1'b0, error);
       check(table_half(address9) == new_half || (error && table_half(address9) == old_half),
             $sformatf("table word after core reset at %0d is neither old nor new, or OKAY without write", offset));
-      expect32(TABLE_ADDR, {23'd0, error ? address9 : address9 + 9'd1});
+      expect32(TABLE_ADDR, {23'd0, error ? address9 : {address9[8], address9[7:0] + 8'd1}});
       access_with_core_reset(1'b0, HIT_COUNT, 32'd0, offset * CORE_PERIOD / 2.0 + 4.5, 1'b0, error);
       access_with_core_reset(1'b1, PAGE, 32'(offset & 1), offset * CORE_PERIOD / 2.0 + 1.3, 1'b0, error);
     end
