@@ -308,15 +308,68 @@ changed nets and its layers held. Eight faults were shown.
      - low
      - The specification gives the measured figures.
 
+Release 4.0: the 161.13 MHz speed grade
+=======================================
+
+Before the first layout at 6.206 ns, the specification's new budgets and the clock plan were
+reviewed against the requirements by timing release 3.1's routed design at the new period: the
+SRAM reads and inputs at both corners with the planned lead, each tile budget against the top's
+arrival at both corners, the tile's own paths, the claim loop, the scan and reset paths, the core
+skew, and the power and IR figures scaled to the faster clock. The tile budgets (worst margin
++0.471 ns at the slow corner, +0.039 ns at the fast one), the claim loop (+0.553 ns flat), the
+SRAM inputs (setup +1.030 ns, hold +0.118 ns), the scan and reset paths, the skew (0.396 ns) and
+the power arithmetic (about 162.1 mW against 164.45 mW) held. Four faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 10 36
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+   * - case 22
+     - The tile's sign-off configuration still required release 3.1's port budgets (``-max`` of at
+       least 5.0 ns on the hit fields, 2.4 on the write controls, 2.2 on ``trigger`` and so on),
+       while the new constraints give 0.2 ns less on each, so sign-off's ``sdc`` item fails on
+       every group.
+     - high
+     - ``signoff/trig_tile.toml`` takes the release 4.0 budgets with the constraints.
+   * - case 23
+     - The plan moved an SRAM's own buffer up the tree one level at a time. ``u_feeder3.u_sram_low``
+       had no buffer of its own (its pins hung on a tree net, lead +0.169 ns), and the first step
+       up from ``u_feeder2.u_sram_low`` (lead -0.087 ns, read slack -0.013 ns) lands on a net
+       that already has 8 loads, the kit's fanout limit on clock nets too.
+     - medium
+     - Every SRAM gets a buffer of its own. A buffer moves to the tree net, with room under the
+       limit and within 600 um, whose arrival puts the lead nearest the middle of 0.25 to 0.6 ns,
+       and no further than 0.6 ns, which the inputs' setup slack (1.03 ns) pays for.
+   * - case 24
+     - The plan's lead check failed only below 0 ns, while the read keeps about the lead less
+       0.01 ns of slack (four FIFO SRAMs on release 3.1: lead +0.117 to +0.170 ns, read slack
+       +0.109 to +0.161 ns). Its OCV figure for the parted clock paths was 0.1 ns, against about
+       0.13 ns for 1.2 to 1.3 ns of latency on each side.
+     - low
+     - The lead must be at least 0.10 ns at the slow corner, and the specification gives the
+       measured relation.
+   * - case 25
+     - The specification gave the fast read time as 1.9 ns (the Liberty's least is 1.848 ns,
+       1.76 ns with OCV), the core reset pin's margin as 1.14 ns (that is the recovery check; the
+       pin kept 5.155 ns), and the reset lengths and clocks at 6.4 ns.
+     - low
+     - The specification gives the figures at 6.206 ns.
+
 State at the release
 ====================
 
-Each finding but cases 16 and 21 has a test in the repository. The bench runs are those of the top's bench, which
-sign-off runs at both levels in its bench check. The last whole sign-off of release 1.0 is run M5
-(a95dc68), that of release 1.1 is run M7, that of release 2.0 is run M11 and that of release 3.0
-is run M13, and that of releases 3.1 and 3.2 is run M15, each ``make signoff`` in a clean clone,
-whose bench check runs every bench run named below on the release's RTL. Cases 16 and 21 changed
-only the specification's figures, so they have no run of their own.
+Each finding but cases 16, 21 and 25 has a test in the repository. The bench runs are those of
+the top's bench, which sign-off runs at both levels in its bench check. The last whole sign-off of
+release 1.0 is run M5 (a95dc68), that of release 1.1 is run M7, that of release 2.0 is run M11,
+that of release 3.0 is run M13, that of releases 3.1 and 3.2 is run M15 and that of release 4.0
+is run M17, each ``make signoff`` in a clean clone, whose bench check runs every bench run named
+below on the release's RTL. Cases 16, 21 and 25 changed only the specification's figures, so they
+have no run of their own. Since release 4.0 the ECO level of release 3.2 stands only at its own
+commit, so the tests of case 20 run there.
 
 .. list-table::
    :header-rows: 1
@@ -463,3 +516,22 @@ only the specification's figures, so they have no run of their own.
    * - case 21
      - The specification's figures against the floorplan check and the placement log.
      - mended in the specification
+   * - case 22
+     - Sign-off's ``sdc`` check of the tile, which holds the constraints to the configuration's
+       port budgets.
+     - pass in T27 and M17
+   * - case 23
+     - The clock-tree stage's log names each SRAM's own buffer and its lead at the estimate, and
+       ``make flat-routed`` measures every lead on the routed top; sign-off's ``electrical`` check
+       holds the fanout of every clock net to 8.
+     - pass in M17: 12 SRAMs with a buffer of their own, leads of 0.27 to 0.50 ns at the estimate
+       and +0.233 to +0.636 ns routed at the slow corner
+   * - case 24
+     - ``make flat-routed`` fails a lead under 0.10 ns at the slow corner, and ``make
+       sram-lead-bad`` must fail. No bad input lands between 0 and 0.10 ns in every layout, so
+       the threshold itself is read from the script.
+     - pass in M17 and in CI; on F19's build a buffer four times slower gave +0.076 ns, which
+       failed
+   * - case 25
+     - The specification's figures.
+     - mended in the specification; not tested by a run

@@ -8,10 +8,12 @@ west side and the event builder on its east side, with the AHB-Lite fabric to th
 test controller to the south. The block is placed unrotated (R0, north up), so that each group of
 pins faces its partner.
 
-Releases 3.1 and 3.2 keep release 3.0's outline, pins and keep-out, so the sections on them still
-give release 3.0's layout (run M13). The tile budgets, the spares, release 3.2's changed layers,
-the reference pins and the 0.1.4 comparison give those of run M15. Its clock arrivals, skew and
-chain lengths differ a little from M13's, and ``runs/signoff_M15.txt`` gives them.
+Release 4.0 closes ``core_clk`` at 6.206 ns (161.13 MHz) and keeps release 3.0's outline, pins
+and keep-out, so the sections on them still give release 3.0's layout (run M13). No pin, SRAM or
+tile moved for release 4.0, and the power grid is release 3.1's. The tile budgets,
+the spares, the SRAM lead, the reference pins and the 0.1.4 comparison give those of run M17,
+``make signoff`` at 2299da5, and ``runs/signoff_M17.txt`` gives its clock arrivals, skew and chain
+lengths.
 
 Outline and pins
 ================
@@ -122,9 +124,10 @@ Clocks
      - requirement
    * - ``core_clk``
      - west
-     - 156.25 MHz
-     - The receive word clock of the 10GBASE-R receivers. The four hit streams and the record
-       stream are synchronous to it. It must run during a core reset.
+     - up to 161.13 MHz
+     - The word clock of the 10GBASE-R receivers, 156.25 MHz after rate adaptation or 161.13 MHz
+       (10.3125 Gb/s / 64) without it. The block is closed at 6.206 ns. The four hit streams and
+       the record stream are synchronous to it. It must run during a core reset.
    * - ``fabric_clk``
      - north
      - 50 MHz
@@ -182,9 +185,12 @@ slacks are +0.601 ns of setup (configuration into ``u_tile2``) and +0.234 ns of 
 into ``u_tile0``).
 
 The SRAM clock pins are clocked ahead of their read-capture flip-flops on purpose, and the skew
-figure leaves them out. In M13 every SRAM leads its read-capture flops, ``u_feeder2.u_sram_high``
-by the least, 0.180 ns. With derates, the earliest clock pin in the flow's clock report is an
-SRAM's at both corners.
+figure leaves them out. From release 4.0 each SRAM has a clock buffer of its own, placed in the
+tree for a lead of 0.25 to 0.6 ns at the slow corner's estimate. In M17 the flat timing measures
++0.233 to +0.636 ns at the slow corner and +0.075 to +0.275 ns at the fast one, without derates.
+A chip flow that rebuilds the block's tree must keep every SRAM clock pin at least 0.10 ns ahead
+of its read-capture flops at the slow corner, since the reads take 5.9 ns of the 6.016 ns left
+after the uncertainty.
 
 Resets
 ======
@@ -269,7 +275,7 @@ assume a driver like ``sg13g2_buf_4`` and its outputs a load of 10 fF.
    * - ``core_rst_n``
      - west
      - asynchronous
-     - at most 6.4 ns from the pin to the synchronizer, 40 ns in shift
+     - at most 6.206 ns from the pin to the synchronizer, 40 ns in shift
    * - ``fabric_rst_n``
      - north
      - asynchronous
@@ -289,7 +295,7 @@ SDCs are the constraints with which the block was signed off. The layout itself 
 inputs 50 ps beyond their minimum delay of 0 ns, as a margin for hold with other cell libraries,
 and the hand-off SDCs keep the budget's 0 ns.
 
-.. list-table:: Reference pins of the port budgets, on the hand-off parasitics of run M15
+.. list-table:: Reference pins of the port budgets, on the hand-off parasitics of run M17
    :header-rows: 1
    :widths: 12 14 44 30
 
@@ -297,22 +303,22 @@ and the hand-off SDCs keep the budget's 0 ns.
      - clock
      - reference pin
      - pin against the mean, slow, typical, fast
-   * - ``trig_top``, ``trig_top_eco``
+   * - ``trig_top``
      - ``core_clk``
-     - ``u_hub.seed_stage[0][50]$_DFF_P_/CLK``
-     - -3.7, +3.0, +3.2 ps
-   * - ``trig_top``, ``trig_top_eco``
+     - ``u_queue.g_slot[14].slot_word[36]$_DFF_P_/CLK``
+     - +0.7, -1.0, -0.5 ps
+   * - ``trig_top``
      - ``fabric_clk``
-     - ``u_regs.response_value[11]$_DFFE_PP0P_/CLK``
-     - +3.4, -2.0, -3.7 ps
+     - ``u_regs.gap[3]$_DFFE_PP0P_/CLK``
+     - -2.1, -1.6, -2.0 ps
    * - ``trig_tile``
      - ``core_clk``
-     - ``g_entry[12].u_entry.e1_magnitude[12]$_DFF_P_/CLK``
-     - +0.3, +0.7, +0.5 ps
+     - ``g_entry[6].u_entry.entry_time[9]$_DFF_P_/CLK``
+     - +0.1, -0.3, -0.6 ps
 
 Both modes of a level name the same pins. Sign-off times each corner in a session of its own, so it
 takes the nearest pin at each corner separately, while the hand-off needs one pin for all three
-views. This moves the figures of the check below by at most 4.9 ps (M15).
+views. This moves the figures of the check below by at most 2.3 ps (M17).
 
 Scan
 ====
@@ -321,7 +327,7 @@ The block has full scan in 24 chains, each in one clock domain. The scan ports a
 edge. The tile chains run straight from the top's ports through the tiles, with no top flip-flop on
 them.
 
-.. list-table:: Scan chains in the layout of run M13
+.. list-table:: Scan chains in the layout of run M17
    :header-rows: 1
    :widths: 28 14 30 28
 
@@ -332,15 +338,18 @@ them.
    * - 16, four in each tile
      - ``core_clk``
      - ``scan_in[4k+j]``, ``scan_out[4k+j]`` for chain j of tile k
-     - 585
+     - 592
    * - 7 in the top
      - ``core_clk``
      - ``scan_in[22:16]``, ``scan_out[22:16]``
-     - 662, and 660 on chain 22
+     - 669, and 665 on chain 22
    * - 1 in the top
      - ``fabric_clk``
      - ``scan_in[23]``, ``scan_out[23]``
-     - 314
+     - 320
+
+The spare flops of release 4.0 lengthen the chains: 28 in each tile and 53 at the top, where
+release 3.0 (M13) had 585, 662 and 314 flip-flops per chain.
 
 .. list-table::
    :header-rows: 1
@@ -353,7 +362,7 @@ them.
    * - functional
      - 0
      - 0
-     - 156.25 MHz and 50 MHz
+     - up to 161.13 MHz and 50 MHz
    * - shift
      - 1
      - 1
@@ -387,12 +396,14 @@ shift cycles too, and any scan load can change the table there.
 Tile port budgets
 -----------------
 
-The tile is hardened once and placed four times, and it was closed on the budgets below. Each
-counts from the mean clock arrival over the tile's flops, and every minimum budget is 0 ns. The
-last two columns give the latest and the earliest arrival that the routed top of release 3.1
-brings to any of the four tiles (run M15, ``make flat-routed``). The top's layout holds the
-inputs to their budgets less 0.25 ns, because it reads a copy of the tile's slow view whose setup
-arcs hold the budgets. A chip that places the tile elsewhere must keep the same budgets.
+The tile is hardened once and placed four times, and it was closed on the budgets below, each
+0.2 ns smaller than release 3.1's. Each counts from the mean clock arrival over the tile's flops,
+and every minimum budget is 0 ns. The last two columns give the latest and the earliest arrival
+that the routed top of release 4.0 brings to any of the four tiles (run M17, ``make
+flat-routed``). The top's layout holds the inputs to their maximum budgets less 0.25 ns and to
+their minimum budgets plus 0.05 ns, because it reads copies of the tile's slow and fast views whose
+setup and hold arcs hold the budgets. A chip that places the tile elsewhere must keep the same
+budgets.
 
 .. list-table::
    :header-rows: 1
@@ -405,52 +416,52 @@ arcs hold the budgets. A chip that places the tile elsewhere must keep the same 
      - earliest, fast
    * - ``hit_time``, ``hit_string``, ``hit_floor_delay``, ``hit_row``
      - func
-     - 5.0 ns in
-     - 4.31 ns
-     - 0.039 ns
+     - 4.8 ns in
+     - 3.92 ns
+     - 0.180 ns
    * - ``hit_valid``, ``write_tile``, ``write_entry``, ``window_clear``
      - func
-     - 2.4 ns in
-     - 1.55 ns
-     - 0.094 ns
+     - 2.2 ns in
+     - 1.66 ns
+     - 0.218 ns
    * - ``trigger``
      - func
-     - 2.2 ns in
-     - 1.31 ns
-     - 0.315 ns
+     - 2.0 ns in
+     - 1.17 ns
+     - 0.246 ns
    * - ``gap``, ``window_length``
      - func
-     - 2.4 ns in
-     - 1.73 ns
-     - 0.050 ns
+     - 2.2 ns in
+     - 1.76 ns
+     - 0.166 ns
    * - ``core_rst_n``
      - func
-     - 3.2 ns in
-     - 2.08 ns
-     - 0.289 ns
+     - 3.0 ns in
+     - 1.77 ns
+     - 0.456 ns
    * - ``scan_in``
      - func
-     - 4.8 ns in
-     - 3.96 ns
-     - 0.045 ns
+     - 4.6 ns in
+     - 4.29 ns
+     - 0.246 ns
    * - ``tile_index``
      - func
-     - 1.6 ns in
+     - 1.4 ns in
      - tied
      - tied
    * - ``scan_en``, ``scan_in``
      - shift
      - 27 ns in
-     - 23.57 ns
+     - 24.41 ns
      -
    * - every other input
      - shift
      - 20 ns in
-     - 4.31 ns
+     - 3.92 ns
      -
    * - ``count_a``, ``count_b``
      - func
-     - 5.0 ns out
+     - 4.8 ns out
      -
      -
 
@@ -465,9 +476,10 @@ made in metal and vias. A cluster has two each of ``sg13g2_nand2_1``, ``sg13g2_n
 Every input is tied, and the gates and ties are ``dont_touch``. The flops are clocked, reset high
 and stitched into the chains of their clock, so an ECO that uses one keeps the chains and the
 tree. Cells are named ``spare_cCC_rRR_KIND_N`` after their cluster's grid place, and the tile's
-claim-corner clusters ``spare_dNN_r00_KIND_N``.
+claim clusters ``spare_dNN_r00_KIND_N``. ``runs/trig_top_spares.png`` and
+``runs/trig_tile_spares.png`` mark every cluster of release 4.0 (``make spares-picture-LEVEL``).
 
-.. list-table::
+.. list-table:: Spare cells of release 4.0 (run M17)
    :header-rows: 1
    :widths: 16 14 14 56
 
@@ -476,66 +488,27 @@ claim-corner clusters ``spare_dNN_r00_KIND_N``.
      - cells
      - where
    * - ``trig_tile``
-     - 25
-     - 475 (1.9%)
-     - a 4 x 5 grid over the core, and five beside the claim registers at the pin corner
+     - 28
+     - 532 (2.2%)
+     - a 4 x 5 grid over the core, and eight along the claim registers at the north edge
    * - ``trig_top``
-     - 20
-     - 385 (1.4%)
-     - the grid cells that hold registers of the register file, the crossings, the merge, the hub
-       and the queue: the north end of the west column, the merge column and the spine
+     - 47
+     - 899 (3.3%)
+     - every grid cell that holds a register of the top: the FIFO and table strips, the merge
+       column, the spine and the 20 um lane of the east register slice, where the clusters are
+       packed as wide as their flop
 
-Release 3.2 is the first metal-only change. Its change request and both revisions of the register
-map are in the interface specification (section Registers). The ECO starts from release 3.1's
-routed top, whose tile and top GDS ``eco/release_3_1.sha256`` records, and uses one spare
-``or2`` (``spare_c03_r07_or2_0``) and the tie net of ``spare_c03_r05``. The layers that differ
-between the two tops, found by a layer-by-layer comparison of their GDS (``make eco-layers``,
-run M15), are the masks that a chip holding release 3.1 must make again. No base layer differs.
-
-.. list-table:: Layers changed by release 3.2
-   :header-rows: 1
-   :widths: 30 20 50
-
-   * - layer
-     - GDS layer
-     - shapes that differ
-   * - Metal1
-     - 8/0
-     - 6
-   * - Via1
-     - 19/0
-     - 6
-   * - Metal2
-     - 10/0
-     - 57
-   * - Via2
-     - 29/0
-     - 32
-   * - Metal3
-     - 30/0
-     - 78
-   * - Via3
-     - 49/0
-     - 21
-   * - Metal4
-     - 50/0
-     - 50
-   * - Via4
-     - 66/0
-     - 12
-   * - Metal5
-     - 67/0
-     - 18
-
-TopVia1, TopMetal1, TopVia2 and TopMetal2 and every base layer are unchanged, and so is the tile.
-Release 3.2's hand-off folder is ``build/handoff/trig_top_eco``, with the same files as the top's.
+Release 3.2 was the first metal-only change, made on release 3.1's routed top with one spare
+``or2`` and one spare tie net; it changed Metal1 to Metal5 and Via1 to Via4 and no base layer.
+Release 4.0 is a new layout of both levels, so a chip that holds release 3.1 or 3.2 makes every
+mask of the block again.
 
 Hand-off views
 ==============
 
-``make handoff`` writes each level's views into a folder of its own, ``build/handoff/trig_top``,
-``build/handoff/trig_top_eco`` (release 3.2) and ``build/handoff/trig_tile``. Release 1.1's hand-off, with its ECO top, is built at that release's
-own commit, 23db732. The top's folder holds the files below, and the tile's the same files for the
+``make handoff`` writes each level's views into a folder of its own, ``build/handoff/trig_top``
+and ``build/handoff/trig_tile``. Release 3.2's hand-off, with its ECO top, and release 1.1's are
+built at those releases' commits (57a2280 and 23db732). The top's folder holds the files below, and the tile's the same files for the
 tile. The top's netlist and parasitics name ``trig_tile`` as a cell, so a chip that runs a
 gate-level simulation, LVS or flat timing of the block also needs the tile's folder. Timing against
 the top's own Liberty views does not.
@@ -646,10 +619,10 @@ for each mode and corner, and compares the worst setup slack at the slow corner 
 slack at the fast corner with sign-off's figures. It reads the netlist, the SPEF of the corner and
 the SDC of the mode, the kit's SRAM Liberty and the flow's copy of the kit's cell Liberty, and at
 the top the tile's hand-off Liberty. The check fails when a figure differs from sign-off's by more
-than 10 ps, and it is a step of ``make signoff``. In run M13 every figure came within 2.3 ps of
+than 10 ps, and it is a step of ``make signoff``. In run M17 every figure came within 2.3 ps of
 sign-off's:
 
-.. list-table:: Run M13 against sign-off's figures, slack in ns
+.. list-table:: Run M17 against sign-off's figures, slack in ns
    :header-rows: 1
    :widths: 16 12 18 18 18 18
 
@@ -662,38 +635,38 @@ sign-off's:
    * - ``trig_tile``
      - func
      - setup, slow
-     - +0.4468
-     - +0.4468
-     - 0.0000
+     - +0.3103
+     - +0.3105
+     - -0.0002
    * - ``trig_tile``
      - func
      - hold, fast
-     - +0.1059
-     - +0.1067
-     - -0.0008
+     - +0.0843
+     - +0.0842
+     - +0.0001
    * - ``trig_tile``
      - shift
      - setup, slow
-     - +15.7486
-     - +15.7481
-     - +0.0005
+     - +10.5271
+     - +10.5274
+     - -0.0002
    * - ``trig_top``
      - func
      - setup, slow
-     - +0.3231
-     - +0.3231
+     - +0.2079
+     - +0.2079
      - 0.0000
    * - ``trig_top``
      - func
      - hold, fast
-     - +0.0915
-     - +0.0933
-     - -0.0018
+     - +0.1004
+     - +0.1004
+     - 0.0000
    * - ``trig_top``
      - shift
      - setup, slow
-     - +10.5962
-     - +10.5939
+     - +11.7807
+     - +11.7785
      - +0.0023
 
 The shift hold figures equal the functional ones at both levels. The remaining differences come
@@ -702,58 +675,58 @@ budgets).
 
 The block was closed, characterized and signed off with the copy of the kit's cell Liberty in the
 OpenROAD flow's platform (revision 0.1.3). The kit's ``libs.ref`` copy is revision 0.1.4 and has
-other delay tables. Run K8 timed the hand-off folders of M15's build (releases 3.1 and 3.2) with
-the 0.1.4 cells, with the tile's views written again from those cells (``make
-handoff-sta-kit-views``). Its figures stand beside M15's sign-off figures below; release 3.1's top
-and the ECO's top gave the same figures.
+other delay tables. Run K9 timed the hand-off folders of M17's build with the 0.1.4 cells, with
+the tile's views written again from those cells (``make handoff-sta-kit-views``). Its figures
+stand beside M17's sign-off figures below.
 
-.. list-table:: Run K8 against sign-off, slack in ns
+.. list-table:: Run K9 against sign-off, slack in ns
    :header-rows: 1
    :widths: 16 16 18 25 25
 
    * - block
      - mode
      - check
-     - revision 0.1.3 (sign-off, M15)
-     - revision 0.1.4 (K8)
+     - revision 0.1.3 (sign-off, M17)
+     - revision 0.1.4 (K9)
    * - ``trig_tile``
      - func
      - setup, slow
-     - +0.238
-     - +0.095
+     - +0.311
+     - +0.069
    * - ``trig_tile``
      - func, shift
      - hold, fast
-     - +0.079
-     - +0.031
+     - +0.084
+     - +0.010
    * - ``trig_tile``
      - shift
      - setup, slow
-     - +10.222
-     - +10.029
-   * - ``trig_top``, ``trig_top_eco``
+     - +10.527
+     - +10.333
+   * - ``trig_top``
      - func
      - setup, slow
-     - +0.181
-     - +0.151
-   * - ``trig_top``, ``trig_top_eco``
+     - +0.208
+     - +0.028
+   * - ``trig_top``
      - func, shift
      - hold, fast
-     - +0.111
-     - +0.065
-   * - ``trig_top``, ``trig_top_eco``
+     - +0.100
+     - +0.059
+   * - ``trig_top``
      - shift
      - setup, slow
-     - +11.962
-     - +11.791
+     - +11.779
+     - +11.529
 
-Every figure keeps a positive margin with the 0.1.4 cells. The smallest is the tile's hold at the
-fast corner, +0.031 ns from ``hit_row[191]`` into its input register. The first candidate of
-release 3.1 (M14) kept the tile's repairs at 0.05 ns of setup margin, and its E1 compare missed
-setup by 0.168 ns with these cells (run K7), so the tile's repairs now keep 0.35 ns. In release 3.0
-(K6) the smallest margin was the top's hold, +0.026 ns. The block is signed off with revision
-0.1.3 only, and a chip flow must time it with that revision. The hand-off Liberty views were
-written from revision 0.1.3.
+Every figure keeps a positive margin with the 0.1.4 cells at 6.206 ns. The smallest is the tile's
+hold at the fast corner, +0.010 ns from ``hit_time[14]`` into its input register, and the top's
+setup keeps +0.028 ns, from a FIFO's capture flop into the merge's issue register. Release 3.1's
+smallest was the tile's hold, +0.031 ns at 6.4 ns (K8). The first candidate of release 3.1 (M14)
+kept the tile's repairs at 0.05 ns of setup margin, and its E1 compare missed setup by 0.168 ns
+with these cells (run K7), so the tile's repairs keep 0.35 ns. The block is signed off with
+revision 0.1.3 only, and a chip flow must time it with that revision. The hand-off Liberty views
+were written from revision 0.1.3.
 
 SRAM models behind the views
 ----------------------------

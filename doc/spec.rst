@@ -8,7 +8,9 @@ The design
 markaryd-trig is the causal cluster trigger of the shore-station trigger ASIC of a deep-sea
 neutrino telescope. The array has about 2,000 optical modules, and the shore station carries four
 of these chips, each serving a sector of up to 32 strings of 32 floors. The block is built in IHP
-SG13G2 and runs at 156.25 MHz, the receive word clock of the 10GBASE-R links that bring the hits.
+SG13G2 for 156.25 MHz, the receive word clock of the 10GBASE-R links that bring the hits, and
+closes its timing at 161.13 MHz (6.206 ns), so that a derivative chip can also clock it from its
+receivers' 64-bit word clock (section Speed grade 161.13 MHz).
 
 Each hit is a local coincidence on one optical module, with a 48-bit time in ns, the string, the
 floor and a local multiplicity. Four hit streams arrive on the west edge. The block merges them into
@@ -416,7 +418,7 @@ tied off, and ``A_DLY`` and ``B_DLY`` are tied to 1. Each macro sits behind a wr
 Clocks and crossings
 ====================
 
-``core_clk`` (156.25 MHz, 6.4 ns) clocks the feeders, the merge, the table, the hub, the tiles and
+``core_clk`` (closed at 6.206 ns, 161.13 MHz, for the 156.25 MHz of the hit links) clocks the feeders, the merge, the table, the hub, the tiles and
 the record queue. ``fabric_clk`` (50 MHz, 20 ns, asynchronous to the core) clocks only the AHB-Lite
 slave and its registers. In the scan shift mode both run at 25 MHz. The setup uncertainty is 190 ps
 and the hold uncertainty 50 ps. Setup is met at the slow corner (1.08 V, 125 C) and hold also at
@@ -440,7 +442,7 @@ own reset, so a request left over from before a reset is never served. A request
 the other side was reset drops its request, and an AHB access waiting on it ends with ERROR.
 
 The crossing paths are constrained with ``set_max_delay -ignore_clock_latency`` of one core period
-(6.4 ns) and ``set_false_path -hold``. The reason is that the holding registers are stable from
+(6.206 ns) and ``set_false_path -hold``. The reason is that the holding registers are stable from
 before the request rises until after the acknowledge, and the receiver samples them only after two
 synchronizer stages, so only the skew between their bits matters.
 
@@ -533,10 +535,10 @@ the receiving clock after it changes.
        with ERROR.
      - 1 fabric cycle, 80 ns in all
    * - The core's synchronizers show both lines low.
-     - 3 core cycles, 99.2 ns in all
+     - 3 core cycles, 98.6 ns in all
 
-The domain stays in reset for as many edges as the pin is sampled low, so 99.2 ns (15.5 cycles)
-is needed and 32 cycles (204.8 ns) give a factor of two.
+The domain stays in reset for as many edges as the pin is sampled low, so 98.6 ns (15.9 cycles
+at 6.206 ns) is needed and 32 cycles (198.6 ns) give a factor of two.
 
 .. list-table:: Fabric reset, counted from the pin falling
    :header-rows: 1
@@ -547,15 +549,15 @@ is needed and 32 cycles (204.8 ns) give a factor of two.
    * - The domain is cleared, ``fabric_ready``, the command request and the copy acknowledge fall.
      - 0
    * - The core's synchronizers show all three low.
-     - 3 core cycles, 19.2 ns
+     - 3 core cycles, 18.6 ns
    * - The core drops a pending copy request and takes the defaults, and drops its command
        acknowledge.
-     - 1 core cycle, 25.6 ns in all
+     - 1 core cycle, 24.8 ns in all
    * - The fabric's synchronizers show both lines low, and the ``core_ready`` that the fabric sees
        includes every copy that it served before the reset.
-     - 3 fabric cycles, 85.6 ns in all
+     - 3 fabric cycles, 84.8 ns in all
 
-85.6 ns is 4.3 fabric cycles, so 8 cycles (160 ns) give a factor of 1.9. The two release edges of
+84.8 ns is 4.2 fabric cycles, so 8 cycles (160 ns) give a factor of 1.9. The two release edges of
 the fabric synchronizer add another 40 ns. The fabric's minimum also makes sure that the core sees
 ``fabric_ready`` low for every fabric reset, which the copy needs.
 
@@ -666,8 +668,9 @@ Clock tree
 ``core_clk`` enters on the west edge. Its trunk serves the FIFO and table strips on its way to the
 hub, and from there drives the four tile clock pins, which lie at the pin corners. The tiles'
 insertion delay is taken from their timing views, and the skew across tiles and top must stay
-within 0.6 ns because the claim loop spans both. The SRAM clock pins must not be more than about
-0.25 ns late against their capture flip-flops (see the read path below). ``fabric_clk`` enters on
+within 0.6 ns because the claim loop spans both. Each SRAM clock pin leads the flip-flops that
+capture its read data, by a buffer of its own that taps the tree above them (section Speed grade
+161.13 MHz). ``fabric_clk`` enters on
 the north edge and drives a small tree for the AHB slave and the fabric side of the crossings.
 
 Sizes and margins
@@ -707,7 +710,8 @@ whenever a stage is added between the merge and the queue's read port or on the 
 Timing budgets at the slow corner
 ---------------------------------
 
-The 6.4 ns period leaves 6.21 ns after the 190 ps setup uncertainty, before 5% OCV.
+The 6.206 ns period of release 4.0 leaves 6.016 ns after the 190 ps setup uncertainty, before 5%
+OCV. Up to release 3.2 the period was 6.4 ns, and section Speed grade 161.13 MHz gives what changed.
 
 .. list-table::
    :header-rows: 1
@@ -717,43 +721,44 @@ The 6.4 ns period leaves 6.21 ns after the 190 ps setup uncertainty, before 5% O
      - budget
      - use
    * - SRAM read to capture flip-flop
-     - 6.21 ns
-     - 5.33 ns clock-to-output at the slow corner, 0.27 ns OCV, 0.34 ns scan flip-flop setup,
-       5.94 ns in all. The SRAM clock pin may be at most about 0.25 ns late (estimate).
+     - 6.016 ns
+     - 5.30 ns clock-to-output of the worst two-port bit at the slow corner, 0.27 ns OCV, 0.32 ns
+       scan flip-flop setup, 5.89 ns in all (estimate). The SRAM clock pin leads its capture
+       flip-flops by at least 0.10 ns.
    * - hit inputs
-     - 3.61 ns
+     - 3.42 ns
      - 2.6 ns outside. Pins go straight into the input registers.
    * - ``hit*_ready``
-     - 3.61 ns
+     - 3.42 ns
      - 2.6 ns outside. A flip-flop gated with ``core_ready`` and ``quiesce``.
    * - ``trig_ready``
-     - 3.01 ns
+     - 2.82 ns
      - 3.2 ns outside. Reaches only the slice registers.
    * - ``trig_valid``, ``trig_data``
-     - 3.01 ns
+     - 2.82 ns
      - 3.2 ns outside. Slice flip-flops, valid through the ``quiesce`` gate.
    * - AHB-Lite inputs and outputs
      - 10.81 ns
      - 9 ns outside a 20 ns period.
    * - broadcast into a tile
-     - 1.21 ns inside
-     - 5.0 ns outside (release 3.1, section Tile input budgets). Pins go straight into the tile's
-       input register.
+     - 1.22 ns inside
+     - 4.8 ns outside (section Speed grade 161.13 MHz). Pins go straight into the tile's input
+       register.
    * - trigger into a tile
-     - 4.01 ns inside
-     - 2.2 ns outside (release 3.1). Inside go the claim masks, the 16-input popcounts, the a and
-       b select and setup.
+     - 4.02 ns inside
+     - 2.0 ns outside. Inside go the claim masks, the 16-input popcounts, the a and b select and
+       setup.
    * - counts out of a tile
-     - 1.2 ns inside
-     - 5.01 ns outside, which holds 0.6 ns of skew. The remaining 4.41 ns take the wire, the
-       four-way sums, the compares with M, the select and setup, about 4.1 ns with OCV (estimate).
+     - 1.22 ns inside
+     - 4.8 ns outside. The wire, the four-way sums, the compares with M, the select and setup take
+       about 4.1 ns with OCV (estimate), and the flat timing measures the rest.
 
 The tile's port budgets are the project's own. Up to release 3.0 each outside figure was planned
 to include the 0.6 ns of skew allowed between tile and top. Since release 3.1 the input budgets
 are measured from the routed top instead, skew included. A flat timing run across the hierarchy checks both loop crossings
 with the real skew. The SRAM figures come from the kit's Liberty for the macros, which is a
 characterized abstract model, so they are estimates, and so are the routed slacks of the paths
-that start or end at an SRAM pin. At the fast corner the SRAM clock-to-output is about 1.9 ns,
+that start or end at an SRAM pin. At the fast corner the SRAM clock-to-output is at least 1.85 ns,
 which leaves no hold risk at the capture flip-flops.
 
 Area and outline
@@ -1077,11 +1082,18 @@ placement, on a grid over the core. A grid cell keeps its cluster when registers
 the spares serve were placed in it. The cluster goes whole into free rows, within a quarter of the
 pitch of the cell's centre, clear of macro halos, blockages and the SRAM capture flops, and it is
 fixed there, so detailed placement moves the design's cells out of its way and not the cluster.
+Where SRAMs or tiles cover the middle of the cell, as over the FIFO strips, the cluster goes near
+the middle of the registers that it serves instead. In the 20 um lane between the east tiles and
+the core's edge, where the register slice stands, it is packed into rows as wide as its flop
+(17.28 um) in place of 24 um.
 
-A fix in the tile's claim logic changes all 18 entries at once, and the claim registers of every
-entry lie in an 81 x 140 um box at the pin corner. Five more clusters therefore stand beside them,
-which gives each claim register at least 18 ANDs within reach (an ``and2``, a ``mux2`` with one
-input held low, or a ``nand2`` with an ``inv``), enough for one more term in every entry.
+A fix in the tile's claim logic changes all 18 entries at once. The claim registers of every
+entry stand along the tile's north edge, over 344 um at 6.206 ns (in an 81 x 140 um box at the pin
+corner up to release 3.2). Eight more clusters therefore stand along them, each at the middle of
+one eighth of the registers taken in order along the edge, which gives each claim register at
+least 18 ANDs within reach (an ``and2``, a ``mux2`` with one input held low, or a ``nand2`` with
+an ``inv``), enough for one more term in every entry. Five clusters round the registers' middle,
+as in release 3.1, left 12.
 
 .. list-table::
    :header-rows: 1
@@ -1097,7 +1109,9 @@ input held low, or a ``nand2`` with an ``inv``), enough for one more term in eve
      - 190 um, half a cell each way (163 um) and legalization
    * - ``trig_top``
      - 240 um pitch, 11 x 8 cells of 228 x 216 um
-     - ``u_regs``, ``u_command``, ``u_copy``, ``u_merge``, ``u_hub``, ``u_queue``
+     - every flop of the top, the feeders, the table strips and the register slice included (up
+       to release 3.2 only ``u_regs``, ``u_command``, ``u_copy``, ``u_merge``, ``u_hub`` and
+       ``u_queue``)
      - 300 um, half a cell each way (222 um), the slide (60 um) and legalization
 
 The reach is a Manhattan distance from each served register to the mean position of the nearest
@@ -1111,12 +1125,12 @@ paths, which take a spare gate only where sign-off shows the slack. ``make check
 fails when a cluster lacks a cell, a spare input is open, a served register is out of reach of a
 cluster or of a spare flop of its clock, or, in the tile, a claim register finds fewer than 18
 ANDs within reach. ``make check-bad-spares`` moves the tile's west clusters east and must fail on
-the reach.
+the reach, and ``make check-bad-feeder-spares`` moves the top's clusters out of the west quarter
+of the core, over the FIFO strips, and must fail on the reach of a feeder's register.
 
-The feeders get no clusters of their own, and their registers lie up to 941 um from the nearest
-cluster (144 um at the median), so a late fix in a feeder takes a long ECO wire. The five clusters
-at the north end of the west column serve the hub's row registers, which the placer draws into
-the table strips.
+Up to release 3.2 the feeders had no clusters of their own, and their registers lay up to 941 um
+from the nearest cluster. From release 4.0 every register of the top is served, so clusters stand
+in the FIFO and table strips and along the register slice as well.
 
 Tile input budgets
 ------------------
@@ -1204,51 +1218,203 @@ page, which may be the one in use. ``TABLE_ADDR`` counts within its page, so tha
 0x000 and 0x1FF to 0x100, and a write to ``TABLE_ADDR`` still sets all nine bits. ``ID`` reads
 0x4D540101. Nothing else changes.
 
-Release 3.1's RTL and scripts stay as they are. ``eco/table_page_wrap.patch`` changes a copy of
-the RTL (two lines of ``trig_regs.sv``) and ``eco/bench_table_page_wrap.patch`` a copy of the
-bench, which was written from the change request alone. In release 3.1's routed netlist the change
-needs:
+Release 3.2 made this change as a metal-only ECO on release 3.1's routed top, with two spare
+cells: a spare ``or2`` added the ID's bit 0 to the read mux's decode of offset 0x000, and the
+carry input of the XNOR that flips the page bit moved to a spare ``tiehi`` net. Its scripts, its
+sign-off configuration and its patches stand at that release's commit, which the README names.
+From release 4.0 the change is part of ``rtl/trig_regs.sv`` and the bench, and both levels are
+laid out again.
 
-* ID bit 0. The read mux already decodes offset 0x000 for the ID's other bits. A spare ``or2``
-  takes that decode and the old input of the cell that drives ``ahb_hrdata[0]``, and drives that
-  cell in its place.
-* ``TABLE_ADDR`` bit 8. Synthesis flips the page bit with an XNOR of the bit and the inverted carry
-  out of bits 7:0. Its carry input moves to a spare ``tiehi`` net, the level that it has without a
-  carry, so the page bit holds.
+Speed grade 161.13 MHz
+======================
 
-``flow/eco_patch.py`` finds these places by function, not by name: it simulates every net of the
-routed netlist on random values of the flops and ports, with the register address held at the
-register offsets in most samples, and picks the nets that carry the decode and the carry. It
-fails if it finds no decode or more or fewer than one such XNOR, or if the XNOR feeds anything but
-the page bit. ``flow/spare_eco.tcl`` then takes the nearest free spare ``or2`` and the nearest
-spare tie with a free load, reconnects the pins, removes the wires of the nets whose pins changed
-and routes them again, incrementally. No cell is added, removed, resized or moved, so the clock
-tree, the fill and every base layer stay. The changed nets are the port cell's old input, the
-decode, the new net of the OR's output, the OR's old tie net, the carry and the spare tie net, six
-in all. The router may push a neighbouring wire or two of each, so the ECO's sign-off allows 18 rerouted
-nets. Run M15 rerouted 6.
+Release 4.0 closes ``core_clk`` at 6.206 ns, so that a derivative chip can clock the block from
+its 10GBASE-R receivers' 64-bit word clock (10.3125 Gb/s / 64 = 161.13 MHz) without their
+rate-adaptation FIFOs. The function, pins, outline, keep-out, SRAM places, power grid and spare
+plan are release 3.2's, and so are the fabric and shift clocks, the uncertainty, the OCV and the
+port budgets in ns. The block still takes one hit per cycle. The budgets below were derived from
+release 3.1's routed top, timed flat at 6.206 ns by the flat timing script with the new
+constraints, before the first layout at the new period.
 
-The ECO's sign-off configuration (``signoff/trig_top_eco.toml``) takes the locked limits of the
-top and holds the ports, pins, pin order, outline, placement, clock tree and base layers of
-release 3.1's routed top by its ``[frozen]`` table. That table sees each tile as one cell, so
-``make eco-release-base`` also holds the build to release 3.1's tile and top GDS, whose checksums
-``eco/release_3_1.sha256`` records. ``make eco-layers`` compares the two tops' GDS layer by layer
-and fails on any layer that is not a metal or via layer; the integration notes list the layers
-that differ.
+On release 3.1's layout the new period leaves the top 13 ps short on one SRAM read and the tile
+with about 0.19 ns less on its own paths:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 38
+
+   * - worst path of release 3.1 at 6.206 ns, slow corner
+     - slack
+     - cause
+   * - ``u_feeder2.u_sram_low`` read into ``capture_data[24]``
+     - -0.013 ns
+     - SRAM clock pin 0.087 ns after the earliest capture flop
+   * - ``u_feeder1.u_sram_high`` read
+     - +0.11 ns
+     - lead 0.12 ns
+   * - spine slice, merge issue registers
+     - +0.14 to +0.19 ns
+     - long wires across the cluster
+   * - tile E1 compare (``e1_candidate``), inside each tile
+     - +0.19 ns
+     - the tile's own logic
+
+SRAM clock lead
+---------------
+
+A read from a two-port SRAM takes 5.30 ns from its clock pin at the slow corner, for the worst
+bit with its routed load (the Liberty tables give 5.25 to 5.45 ns over load and clock slew). With
+5% OCV that is 5.57 ns, and the capture flop's setup adds 0.32 ns, so 5.89 of the 6.016 ns are
+used and 0.13 ns remain. The clock paths of the SRAM and of its capture flops also part below
+the tree's second level, and each keeps 1.2 to 1.3 ns of latency of its own there, which OCV
+stretches against the other by about 0.13 ns. On release 3.1's top the read slack at 6.206 ns
+came out 0.01 ns below the lead, so a lead of 0.10 ns still leaves about +0.09 ns. A one-port table SRAM reads in 5.15 ns, which leaves
+0.29 ns. So every SRAM clock pin must arrive at or ahead of its capture flops. In release 3.1 the
+tree hung each SRAM one level above the leaf buffer of its nearest capture flops, but the capture
+flops of one SRAM sit under several branches, and the lead over the earliest of them ranged from
+-0.087 to +0.247 ns (flat timing at the slow corner, without derates). Each 0.1 ns of lead gives
+the read about 0.1 ns of slack.
+
+We plan a lead of 0.25 to 0.6 ns. After the tree is built, ``flow/cts.tcl`` gives each SRAM a
+clock buffer of its own and times its clock pin against the earliest of its capture flops at
+the slow corner's estimate. A buffer whose SRAM leads by less than 0.25 ns or more than 0.6 ns
+moves to another tree net within 1,000 um of the SRAM. The lead there is predicted as the lead
+now, plus how much earlier that net arrives than the buffer's input, less 0.03 ns for each 100 um
+that the wire to the SRAM grows, and the net whose prediction lies nearest 0.425 ns is taken. The
+buffer becomes a ``sg13g2_buf_8`` beside that net's driver. Only nets that the clock port reaches
+through buffers and an even number of inverters qualify, so an SRAM never takes an inverted or a
+gated clock, and a net keeps at most eight loads. Each SRAM tries a net once, in up to four
+rounds, and ends on the best that it tried. The lead takes the same amount from the setup slack
+of the SRAM's inputs, whose worst is 1.03 ns at 6.206 ns (a table SRAM's ``A_BM``), so a lead of
+up to 0.6 ns is harmless there. At the fast corner a lead helps the hold of the SRAM inputs (worst
++0.12 ns in release 3.1), since the SRAM samples earlier, and the read data take at least 1.85 ns
+(1.76 ns with OCV), so the capture flops keep their hold whatever the lead (at least +1.59 ns in
+release 3.1).
+
+The flat timing measures the lead on the routed top at both corners, without derates, against the
+earliest flop whose D pin an output of the SRAM's read port drives. It fails on a lead under
+0.10 ns at the slow corner or under 0 ns at the fast corner, and on fewer than 12 SRAMs found.
+``make sram-lead-bad`` must fail on the routed top with the clock buffer of ``u_feeder1.u_sram_low``
+made ten times slower. On M17's routed top the leads are +0.233 to +0.636 ns at the slow corner
+and +0.075 to +0.275 ns at the fast one. The largest passes the 0.6 ns aimed at, since routing
+moves the estimate, and costs the table SRAM's inputs that much of their 1 ns of setup slack.
+
+The SRAMs are no flip-flops, so the core skew (at most 0.6 ns over the flip-flops of tiles and top)
+does not count them. Their buffers load the tree nets above the leaves, and the flat timing keeps
+measuring the skew.
+
+Claim loop
+----------
+
+In release 3.1 the claim loop kept +0.747 ns flat (counts from ``u_tile2`` into the decision) at
+6.4 ns, which is about +0.55 ns at 6.206 ns. No multicycle or false path goes on it. The trigger
+enters a tile with 2.0 ns outside and 4.02 ns inside for the claimed masks, the popcounts, the
+select and setup, as before. The counts keep 1.22 ns inside the tile and 4.8 ns outside.
+
+Tile budgets at 6.206 ns
+------------------------
+
+Each input budget is 0.2 ns smaller than release 3.1's, so that the tile keeps release 3.1's
+internal time on every input path (6 ps more). Release 3.1's routed top delivered every input at
+least 0.47 ns inside the new budgets. The flat timing times the routed top of release 4.0 against
+them, and ``make flat-budget-bad`` still fails on release 3.0's budgets. Each new figure is
+release 3.1's latest arrival plus the margin in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - tile inputs
+     - release 3.1
+     - release 4.0
+     - latest in release 3.1
+     - margin
+   * - ``hit_time``, ``hit_string``, ``hit_floor_delay``, ``hit_row``
+     - 5.0 ns
+     - 4.8 ns
+     - 4.31 ns
+     - 0.49 ns
+   * - ``hit_valid``, ``write_tile``, ``write_entry``, ``window_clear``
+     - 2.4 ns
+     - 2.2 ns
+     - 1.55 ns
+     - 0.65 ns
+   * - ``trigger``
+     - 2.2 ns
+     - 2.0 ns
+     - 1.31 ns
+     - 0.69 ns
+   * - ``gap``, ``window_length``
+     - 2.4 ns
+     - 2.2 ns
+     - 1.73 ns
+     - 0.47 ns
+   * - ``core_rst_n``
+     - 3.2 ns
+     - 3.0 ns
+     - 2.08 ns
+     - 0.92 ns
+   * - ``scan_in``
+     - 4.8 ns
+     - 4.6 ns
+     - 3.96 ns
+     - 0.64 ns
+   * - ``tile_index``, tied at the top
+     - 1.6 ns
+     - 1.4 ns
+     - constant
+     -
+   * - ``count_a``, ``count_b`` (output, outside)
+     - 5.0 ns
+     - 4.8 ns
+     -
+     -
+
+The shift-mode budgets (27 ns for ``scan_en`` and ``scan_in``) stay, since the shift clock stays
+at 40 ns. The tile's repairs keep 0.35 ns of setup margin, as in release 3.1, so that the kit's
+0.1.4 cells leave it positive.
+
+The top's layout holds the minimum budgets too. Its fast copy of the tile's view raises every
+input's hold arc to the tile's mean clock arrival plus the budget (0 ns) and 0.05 ns, as the slow
+copy raises the setup arcs (``flow/budget_view.py --hold``). The first top at 6.206 ns, laid out
+against the tile's own fast view, brought ``hit_row[163]`` into ``u_tile0`` 23 ps before the
+tile's mean clock arrival at the fast corner, and ``scan_en`` into ``u_tile2`` 0.53 ns before it
+in the shift mode (run F17).
+
+The tile's tree may take 0.2 ns of skew, where it took 0.15 ns up to release 3.2. At 0.15 ns the
+tree builder's tree with skew on purpose passed the limit by 2 ps at 6.206 ns, and the balanced
+tree that it built in its place put the tile's flops 0.65 ns later (1.94 to 2.03 ns at the slow
+corner's estimate, against 1.38 to 1.45 ns). The top then built a tree 1 ns longer to match, with
+221 more buffers, and ``scan_en`` was the input that came too early.
+
+Hold, resets, scan and power
+----------------------------
+
+Hold is checked at the fast corner with the SRAM lead in place, in sign-off and in the flat
+timing. On release 3.1's top at 6.206 ns the core reset pin kept 5.16 ns of its one-period
+bound (set_max_delay), the recovery checks from the reset synchronizer kept 1.14 ns, and the
+crossings' bounds of one core period kept 1.23 ns. Scan shift runs at 40 ns in both modes, so the new period does not reach it.
+
+Dynamic power grows with the clock. Release 2.0's energy per cycle gives goals of 164.45 mW for
+the block (159.47 x 6.4 / 6.206) and 26.08 mW for the tile (25.29 x 6.4 / 6.206). Release 3.1
+drew 157.21 and 21.94 mW at 6.4 ns, so we expect about 162 and 22.6 mW, 1.4% and 13% inside
+the goals, before the extra repair buffers of the faster clock. The static IR drop grows with
+the current by about 3%, from 0.528% to about 0.55% for tile and top together, against 3%. The
+shares stay 1% in the tile and 2% at the top.
 
 Results
 =======
 
-The table gives the figures of the whole sign-off of releases 3.1 and 3.2, run M15 (``make
-signoff`` in a clean clone at 57a2280). The top's figures hold for release 3.1's top and the
-ECO's top alike. Timing figures are sign-off's, on extracted parasitics with propagated clocks, 5%
-OCV and the locked uncertainty, unless the check named is another. Power and IR drop are computed
-at the typical corner on the bench's workload, power on its sustained window. Figures marked
-(estimate) rest on the kit's SRAM models, which the integration notes describe. Release 1.x's
-figures are in ``runs/signoff_M9.txt``, release 2.0's in ``runs/signoff_M11.txt`` and release
-3.0's in ``runs/signoff_M13.txt``.
+The table gives the figures of the whole sign-off of release 4.0, run M17 (``make signoff`` in a
+clean clone at 2299da5), at the 6.206 ns period. Timing figures are sign-off's, on extracted
+parasitics with propagated clocks, 5% OCV and the locked uncertainty, unless the check named is
+another. Power and IR drop are computed at the typical corner on the bench's workload, power on
+its sustained window. Figures marked (estimate) rest on the kit's SRAM models, which the
+integration notes describe. Release 1.x's figures are in ``runs/signoff_M9.txt``, release 2.0's in
+``runs/signoff_M11.txt``, release 3.0's in ``runs/signoff_M13.txt`` and those of releases 3.1 and
+3.2 in ``runs/signoff_M15.txt``.
 
-.. list-table:: Results of run M15
+.. list-table:: Results of run M17
    :header-rows: 1
    :widths: 28 16 34 22
 
@@ -1257,91 +1423,95 @@ figures are in ``runs/signoff_M9.txt``, release 2.0's in ``runs/signoff_M11.txt`
      - measured
      - run and check
    * - setup, slow corner
-     - slack >= 0
-     - tile +0.238 ns from a pin of the hit into the input register, top +0.181 ns on an SRAM read
-       path (estimate)
-     - M15, sign-off
+     - slack >= 0 at 6.206 ns
+     - tile +0.311 ns, top +0.208 ns from a FIFO's capture flops into the merge's issue register
+     - M17, sign-off
    * - hold, fast corner
      - slack >= 0
-     - tile +0.079 ns, top +0.111 ns on a scan path
-     - M15, sign-off
+     - tile +0.084 ns, top +0.100 ns into an SRAM's write data
+     - M17, sign-off
    * - setup in the shift mode, slow corner
      - slack >= 0
-     - tile +10.222 ns, top +11.962 ns from ``scan_en``
-     - M15, sign-off
+     - tile +10.527 ns, top +11.779 ns
+     - M17, sign-off
    * - claim-loop crossings, flat across the hierarchy
      - slack >= 0, no exception
-     - setup +0.979 ns (broadcast into ``u_tile2``) and +0.747 ns on the claim loop (counts from
-       ``u_tile2``), hold +0.188 ns (broadcast into ``u_tile0``)
-     - M15, ``make flat-routed``
+     - +0.994 ns on the claim loop (counts from ``u_tile0``), worst crossing setup +0.916 ns
+       (window length into ``u_tile2``), hold +0.344 ns (broadcast into ``u_tile2``)
+     - M17, ``make flat-routed``
+   * - SRAM clock lead over the earliest read-capture flop
+     - 0.10 ns slow, 0 ns fast
+     - +0.233 to +0.636 ns slow, +0.075 to +0.275 ns fast
+     - M17, ``make flat-routed``
    * - tile input budgets
      - every pin within its budget
-     - latest 0.671 ns inside, earliest 0.039 ns after the clock, shift 3.434 ns inside
-     - M15, ``make flat-routed``
+     - latest 0.307 ns inside (``scan_in`` into ``u_tile3``), earliest 0.166 ns after the clock,
+       shift 2.595 ns inside
+     - M17, ``make flat-routed``
    * - core skew over the flip-flops of tiles and top
      - 0.6 ns
-     - 0.396 ns slow, 0.207 ns fast
-     - M15, ``make flat-routed``
+     - 0.446 ns slow, 0.232 ns fast
+     - M17, ``make flat-routed``
    * - throughput
      - 1.0 hit per cycle
      - 1.0
-     - M15, sign-off bench
+     - M17, sign-off bench
    * - latency, merge output to east pins
      - 16 cycles
      - 12 cycles, 13 with ``trig_ready`` random
-     - M15, ``make unit``
+     - M17, ``make unit``
    * - static IR drop, tile
      - 1%
-     - VDD 0.155%, VSS 0.100%
-     - M15, sign-off
+     - VDD 0.208%, VSS 0.120%
+     - M17, sign-off
    * - static IR drop, top
      - 2%
-     - VDD 0.373%, VSS 0.308%
-     - M15, sign-off
+     - VDD 0.302%, VSS 0.312%
+     - M17, sign-off
    * - static IR drop, tile and top together
      - 3%
-     - VDD 0.528%, VSS 0.409%
-     - M15, ``make ir-total``
+     - VDD 0.510%, VSS 0.432%
+     - M17, ``make ir-total``
    * - power on the workload's sustained window
-     - block at most 159.47 mW, tile at most 25.29 mW (goals)
-     - tile 21.94 mW, block 157.21 mW with its tiles, including the SRAMs (estimate); release 3.0
-       drew 21.56 and 156.13 mW
-     - M15, sign-off
+     - block at most 164.45 mW, tile at most 26.08 mW (goals)
+     - tile 22.76 mW, block 163.04 mW with its tiles, including the SRAMs (estimate); release 3.1
+       drew 21.94 and 157.21 mW at 6.4 ns
+     - M17, sign-off
    * - DRC, LVS, antennas and routing
      - clean
-     - clean at all three levels, the tops' DRC without the kit's extra rules
-     - M15, sign-off
-   * - ECO: cells added, removed, resized and moved; nets rerouted; base layers
-     - 0; at most 18; unchanged
-     - 0; 6; unchanged (Metal1 to Metal5 and Via1 to Via4 differ)
-     - M15, sign-off ``frozen`` and ``make eco-layers``
+     - clean at both levels, the top's DRC without the kit's extra rules
+     - M17, sign-off
+   * - spare cells
+     - every served register within reach
+     - tile 532 cells in 28 clusters, farthest register 158 um of 190, 20 ANDs by each claim
+       register; top 899 cells in 47 clusters, every register served, farthest 199 um of 300
+     - M17, ``make check-final-LEVEL``
    * - scan shift after each reset
      - every chain returns its pattern, every SRAM idle
-     - tile 4 of 4 chains after two core resets; top and ECO's top 24 of 24 after the core, the fabric and both resets, every SRAM enable low in every shift cycle and 0 of 2,304 words changed
-     - M15, ``make scan-tile scan-top scan-top-eco``
+     - see ``runs/signoff_M17.txt``
+     - M17, ``make scan-tile scan-top``
    * - unknown control outputs after reset
      - none
-     - none, on release 3.1's and the ECO's RTL
-     - M15, ``make xcheck xcheck-eco``
+     - none
+     - M17, ``make xcheck``
    * - routed netlists against the RTL
      - equivalent
-     - the tile, the top and the ECO's top against the patched RTL, register by register, the
-       tiles as black boxes at the top
-     - M15, ``make equiv-routed-*``
+     - the tile and the top, register by register, the tiles as black boxes at the top
+     - M17, ``make equiv-routed-*``
    * - lines and branches covered
      - 90%
      - tile 100% and 100%, top 100% and 99.6% (one branch, see below)
-     - M15, sign-off
+     - M17, sign-off
    * - mutants caught, all and control
      - 85% and 70%
      - tile 90% and 100%, top 93% and 95%
-     - M15, sign-off
+     - M17, sign-off
 
 The top's extra DRC rules are left out of its whole sign-off run, as a release run does for a
-design of this size, and were not run on release 3.1's or 3.2's top. X3, X4 and X8 ran them alone
-on the tops of releases 1.0, 1.1 and 3.0, and
-A2 and A4 ran the kit's antenna deck, changed so that no driver joined on a higher metal protects
-a net, on the tops of releases 1.0 and 3.0. The tile's three surviving mutants in M13 and M15 take the
+design of this size. X3, X4, X8 and X9 ran them alone on the tops of releases 1.0, 1.1, 3.0 and
+4.0, and A2, A4 and A5 ran the kit's antenna deck, changed so that no driver joined on a higher
+metal protects a net, on the tops of releases 1.0, 3.0 and 4.0. Neither ran on release 3.1's or
+3.2's top. The tile's three surviving mutants in M13, M15 and M17 take the
 reset from ``e3_causal`` and from ``in_write``, whose inputs are reset and whose clock runs
 through the reset, and flip a bit of the row select's shift amount beyond the string's range,
 which the simulator folds back into range. The top's three survivors are those of

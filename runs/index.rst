@@ -1359,6 +1359,136 @@ until the clock tree is built the clocks are ideal. Area is the die area.
      - n/a
      - n/a
      - M15's layout; every figure positive at 0.1.4, the same at both tops
+   * - F17
+     - pre-d63b94e
+     - trig_tile, trig_top
+     - layout at 6.206 ns, first SRAM lead loop
+     - +0.139 / +0.190 (flow)
+     - 0
+     - +0.084 / +0.101
+     - n/a
+     - 0
+     - flat fails two minimum tile budgets (hit_row[163] -0.023 ns, scan_en -0.531 ns in shift); tile tree 0.65 ns longer, top tree 1 ns longer; slice 892 um from a spare cluster
+   * - F18
+     - pre-cf93d3e
+     - trig_tile, trig_top
+     - tile tree skew 0.2 ns, fast budget view, narrow clusters
+     - +0.323 / -0.042 (flow)
+     - -0.042
+     - +0.107 / +0.109
+     - n/a
+     - 0
+     - one FIFO read short on the flow's extraction, its SRAM left at a lead of -0.037 ns; claim registers 12 and then 16 spare ANDs within reach
+   * - F19
+     - cf93d3e
+     - trig_tile, trig_top
+     - layout, lead search 1,000 um, eight claim clusters
+     - +0.295 / +0.208 (flow)
+     - 0
+     - +0.080 / +0.099
+     - 4 / 17 tracks
+     - 0
+     - flat timing passes in both modes; SRAM leads +0.233 to +0.636 ns; every floorplan check passes
+   * - T27
+     - cf93d3e
+     - trig_tile
+     - sign-off with --record on F19
+     - +0.311
+     - 0
+     - +0.084
+     - n/a
+     - 0
+     - SIGNOFF PASS; 22.76 mW
+   * - T28
+     - cf93d3e
+     - trig_top
+     - sign-off with --record on F19
+     - +0.208
+     - 0
+     - +0.100
+     - n/a
+     - 0
+     - SIGNOFF PASS; block 163.04 mW against 164.45
+   * - C19
+     - e532475
+     - all
+     - CI rehearsal in a clean clone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - stopped after its unit step failed: the control unit's bench still expected the old TABLE_ADDR wrap and ID; M16 beside it stopped too
+   * - M17
+     - 2299da5
+     - trig_tile, trig_top
+     - make signoff in a clean clone
+     - +0.311 / +0.208
+     - 0
+     - +0.084 / +0.100
+     - 4 / 17 tracks
+     - 0
+     - SIGNOFF PASS at both levels, record compared; 11 of 11 steps in 21.8 min; GDS equal to F19's
+   * - C20
+     - 2299da5
+     - all
+     - CI rehearsal in a clean clone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 37 of 37 steps in 20.0 min, with an empty home folder, beside M17
+   * - L17
+     - 2299da5
+     - trig_tile
+     - release run on M17's build
+     - +0.311
+     - 0
+     - +0.084
+     - n/a
+     - 0
+     - SIGNOFF PASS with --release
+   * - L18
+     - 2299da5
+     - trig_top
+     - release run on M17's build
+     - +0.208
+     - 0
+     - +0.100
+     - n/a
+     - 0
+     - SIGNOFF PASS with --release
+   * - X9
+     - cf93d3e
+     - trig_top
+     - the kit's extra DRC rules alone on F19's top GDS (M17's, byte for byte)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - drc passes with the extra rules, 13.4 min; one marker (M3.d) inside u_tile0's black box, dropped
+   * - A5
+     - cf93d3e
+     - trig_top
+     - antenna deck, no driver joined on a higher metal counted, on the same GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 items in 31 rule categories, 15.1 min; the deck fails its bad inputs
+   * - K9
+     - 2299da5
+     - trig_tile, trig_top
+     - hand-off folders, cells and tile views 0.1.4
+     - +0.069 (tile), +0.028 (top)
+     - n/a
+     - +0.010 (tile), +0.059 (top)
+     - n/a
+     - n/a
+     - M17's layout; every figure positive at 0.1.4
 .. [#] S1 is the trial synthesis of the working tree before the RTL was first committed
    (``synth_trial.rst``). Its slack is the synthesis tool's own estimate with estimated
    wires and clock tree.
@@ -1559,3 +1689,14 @@ K7 timed M14's hand-off folders with the kit's 0.1.4 cells and found the tile 0.
 release from a clean clone (``signoff_M15.txt``), L14 to L16 are its release runs
 (``signoff_release.txt``), K8 timed its hand-off folders with the 0.1.4 cells, and C18 rehearsed
 CI at the same commit.
+
+Release 4.0 is recorded in ``speed_grade_4_0.rst``. Before any layout, release 3.1's build was
+timed flat at 6.206 ns and reviewed (design review cases 22 to 25). F17 and F18 were layouts of the
+working tree at 6.206 ns; their figures come from the flow's own extraction and the flat timing,
+and their databases were not kept. F19 is the layout of ``cf93d3e``, which T27 and T28 recorded
+and M17 rebuilt byte for byte from a clean clone at ``2299da5`` (``signoff_M17.txt``). C19 and
+M16, at ``e532475``, stopped when C19's unit step failed on the control unit's bench, which
+``2299da5`` mends. L17 and L18 are the release runs on M17's build (``signoff_release.txt``), X9
+and A5 ran the kit's extra DRC rules and the changed antenna deck alone on the top's GDS
+(``signoff_trig_top_X9.txt``, ``antenna_trig_top_A5.txt``), K9 timed M17's hand-off folders with
+the 0.1.4 cells, and C20 rehearsed CI at ``2299da5`` beside M17.

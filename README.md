@@ -1,83 +1,154 @@
 # markaryd-trig
 
 markaryd-trig is the causal cluster trigger of a neutrino telescope's shore-station trigger ASIC,
-implemented in IHP SG13G2 at 156.25 MHz. It merges four 64-bit hit streams into one time-ordered
-stream of one hit per cycle, tests each hit against the 72 hits issued before it for causal
-coincidence, and emits a trigger record when the unclaimed causal partners of a hit reach the
-programmed majority. The design is one top level (`trig_top`, with 12 SRAMs) and one window tile
-(`trig_tile`) that is hardened once and placed four times.
+implemented in IHP SG13G2. It merges four 64-bit hit streams into one time-ordered stream of one
+hit per cycle, tests each hit against the 72 hits issued before it for causal coincidence, and
+emits a trigger record when the unclaimed causal partners of a hit reach the programmed majority.
+The design is one top level (`trig_top`, with 12 SRAMs) and one window tile (`trig_tile`) that is
+hardened once and placed four times.
 
-![trig_top after routing, release 3.2](runs/trig_top_routed.png)
+![trig_top after routing, release 4.0](runs/trig_top_routed.png)
 
-Release 3.2 is the current design. It is release 3.1's routed top with one fix made in the
-metal and via layers alone: a table load that runs past the end of its page now wraps within that
-page, and `ID` reads 0x4D540101. Release 3.1 keeps release 3.0's function, RTL, outline, pins,
-SRAMs and clocks, and adds spare-cell clusters to both levels and tile input budgets that the top
-keeps. Run M15, `make signoff` in a clean clone at commit 57a2280 with an empty build folder,
-gave SIGNOFF PASS at `trig_tile`, release 3.1's `trig_top` and the ECO's top (`trig_top_eco`), and
-all 19 of its own steps passed (`runs/signoff_M15.txt`). The ECO's sign-off found no change to
-the ports, pins, outline, placement, clock tree or base layers of release 3.1's top, and no cell
-added, removed, resized or moved. Releases 1.0 to 3.0 stay buildable at their own commits, as their
-sections below say. What stays open is listed at the end of the release 3.2 section and in
-`signoff/pending`.
+Release 4.0 is the current design. It meets the 156.25 MHz of the requirements by closing
+`core_clk` at 6.206 ns (161.13 MHz), the 64-bit word clock of 10GBASE-R receivers without their
+rate-adaptation FIFOs, so that a derivative chip can clock the block from them. It keeps release
+3.2's function, pins, outline, keep-out, SRAMs and spare plan: release 3.2's table-address fix is
+now in the RTL, every SRAM clock pin leads its read-capture flops by a planned amount, and the
+spares reach every register of the top. Run M17, `make signoff` in a clean clone at commit
+2299da5 with an empty build folder, gave SIGNOFF PASS at `trig_tile` and `trig_top`, and all 11
+of its steps passed, the two whole sign-offs and the project's own checks (`runs/signoff_M17.txt`). Releases 1.0 to 3.2 stay buildable at their own
+commits, as their sections below say. What stays open is listed at the end of the release 4.0
+section and in `signoff/pending`.
 
 ## Targets and measured results
 
 Timing figures are sign-off's, on extracted parasitics with propagated clocks, 5% OCV and the
 locked uncertainty, unless the row names another check. Run names refer to `runs/index.rst`.
-Every figure is from run M15, `make signoff` in a clean clone at 57a2280 with an empty build
-folder. The top's figures hold for release 3.1's top and for the ECO's top alike, unless the row
-gives both. The figures of earlier releases are in their own sections below and in the run records.
+Every figure is from run M17, `make signoff` in a clean clone at 2299da5 with an empty build
+folder, unless the row names another run. The figures of earlier releases are in their own
+sections below and in the run records.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| core clock setup, slow corner (1.08 V, 125 C) | 6.4 ns, slack >= 0 | tile +0.238 ns, top +0.181 ns | 57a2280 M15 |
-| hold, fast corner | slack >= 0 | tile +0.079 ns, top +0.111 ns | 57a2280 M15 |
-| shift mode setup, slow corner | 40 ns, slack >= 0 | tile +10.222 ns, top +11.962 ns (from `scan_en`) | 57a2280 M15 |
-| claim-loop crossings, flat across the hierarchy | slack >= 0, no exception | all pass; worst setup +0.979 ns (broadcast into u_tile2), +0.747 ns on the loop (counts from u_tile2), worst hold +0.188 ns (broadcast into u_tile0) | 57a2280 M15, `make flat-routed` |
-| core skew across tiles and top | <= 0.6 ns | 0.396 ns slow, 0.207 ns fast | 57a2280 M15, `make flat-routed` |
-| tile input budgets kept by the top | each input within the tile's budget | every pin of the four tiles, latest margin +0.671 ns (slow), earliest +0.039 ns (fast), shift +3.434 ns | 57a2280 M15, `make flat-routed` |
-| throughput | 1.0 hit per cycle | 1.0 (`bench_hits_per_cycle`) | 57a2280 M15 |
-| latency, merge output to east pins | <= 16 cycles | 12 to 13 cycles | 57a2280 M15, `make unit` |
-| workload power, block (top with its four tiles) | goal 159.47 mW | 157.21 mW; 156.13 mW in release 3.0 | 57a2280 M15 |
-| workload power, tile | goal 25.29 mW | 21.94 mW; 21.56 mW in release 3.0 | 57a2280 M15 |
-| static IR drop, tile share | <= 1% | 0.155% (VDD), 0.100% (VSS) | 57a2280 M15 |
-| static IR drop, top share | <= 2% | 0.373% (VDD), 0.308% (VSS) | 57a2280 M15 |
-| static IR drop, tile and top together | <= 3% | 0.528% (VDD), 0.409% (VSS) | 57a2280 M15, `make ir-total` |
-| outline, tile | 538,000 to 571,000 um2 (from 66%) | 651.84 x 850.5 um die (554,390 um2), as in release 3.0 | 57a2280 M15, `goals` |
-| outline, top | 4,290,000 to 4,480,000 um2 (from 60%), within 7 mm2 | 2,525.28 x 1,742.58 um die (4,400,462 um2), as in release 3.0 | 57a2280 M15, `goals` |
-| tile utilization, routed | 66% | 68.0%, spares included | 57a2280 M15, `make check-final-trig_tile` |
-| top utilization, routed (placeable area) | 60% | 59.3%, spares included | 57a2280 M15, `make check-final-trig_top` |
-| spare cells | about 1 to 2% of the cells, every served register within reach | tile 475 (1.9%) in 25 clusters, farthest register 159 um of 190; top 385 (1.4%) in 20 clusters, 258 um of 300 | 57a2280 M15, `make check-final-*` |
-| ECO: cells added, removed, resized, moved; nets rerouted | 0, 0, 0, 0; at most 18 | 0, 0, 0, 0; 6 | 57a2280 M15, `frozen` and `goals` |
-| ECO: layers changed | metal and via layers only | Metal1 to Metal5 and Via1 to Via4; no base layer | 57a2280 M15, `make eco-layers` |
-| global-route overflow | none | tile 9 tracks on 9 gcell edges, 1 after the repairs; top 6 tracks on 6 edges, 10 on 10 after the repairs, in the spine beside the channel between the tile rows (open) | 57a2280 M15, `5_route.log` |
-| scan shift after each reset, all levels, SRAMs idle | every chain returns its pattern; no SRAM enable high, no word changed | tile 4 of 4 chains of 624 bits after two core resets; top and ECO's top 24 of 24 chains of up to 697 bits after the core, the fabric and both resets, every SRAM enable low in every shift cycle and 0 of 2,304 words changed | 57a2280 M15, `make scan-tile scan-top scan-top-eco` |
-| no unknown control output after reset | none | pass on release 3.1's and on the ECO's RTL | 57a2280 M15, `make xcheck xcheck-eco` |
-| routed netlists equal to the RTL | proved | the tile, the top and the ECO's top (against the patched RTL), register by register | 57a2280 M15, `make equiv-routed-*` |
-| hand-off timing | within 10 ps of sign-off, read without sign-off's SDC procedures | every figure of the three levels, both modes and both corners within 4.9 ps of sign-off's | 57a2280 M15, `make handoff-sta` |
-| kit's 0.1.4 cells (a measurement) | positive margin | every figure positive at all three levels; smallest the tile's hold +0.031 ns, tile setup +0.095 ns, top setup +0.151 ns and hold +0.065 ns | 57a2280 K8 |
-| DRC, LVS, antennas, routing | clean | clean at all three levels, the tops' DRC without the kit's extra rules | 57a2280 M15 |
-| mutants caught, all / control | 85% / 70% | tile 90% / 100%, top and ECO's top 93% / 95%; survivors listed in the release 3.2 section | 57a2280 M15 |
-| lines / branches covered | 90% | tile 100% / 100%, top and ECO's top 100% / 99.6% | 57a2280 M15 |
-| tile cells (synthesis) | about 26,000 planned | 20,405 at TILE_ENTRIES = 18 | 57a2280 M15 |
-| top cells (synthesis) | about 24,000 planned | 12,547 with the tiles as macros (12,527 from the ECO's RTL) | 57a2280 M15 |
+| core clock setup, slow corner (1.08 V, 125 C) | 6.206 ns (locked; the requirements' 6.4 ns), slack >= 0 | tile +0.311 ns, top +0.208 ns | 2299da5 M17 |
+| hold, fast corner | slack >= 0 | tile +0.084 ns, top +0.100 ns | 2299da5 M17 |
+| shift mode setup, slow corner | 40 ns, slack >= 0 | tile +10.527 ns, top +11.779 ns | 2299da5 M17 |
+| claim-loop crossings, flat across the hierarchy | slack >= 0, no exception | all pass; +0.994 ns on the loop (counts from u_tile0 into the decision), worst crossing setup +0.916 ns (window length into u_tile2), worst hold +0.344 ns (broadcast into u_tile2) | 2299da5 M17, `make flat-routed` |
+| core skew across tiles and top | <= 0.6 ns | 0.446 ns slow, 0.232 ns fast | 2299da5 M17, `make flat-routed` |
+| SRAM clock lead over the earliest read-capture flop | >= 0.10 ns slow, >= 0 fast | +0.233 to +0.636 ns slow, +0.075 to +0.275 ns fast, all 12 SRAMs | 2299da5 M17, `make flat-routed` |
+| tile input budgets kept by the top | each input within the tile's budget | every pin of the four tiles, latest margin +0.307 ns (slow), earliest +0.166 ns (fast), shift +2.595 ns | 2299da5 M17, `make flat-routed` |
+| throughput | 1.0 hit per cycle | 1.0 (`bench_hits_per_cycle`, bench at 6.206 ns) | 2299da5 M17 |
+| latency, merge output to east pins | <= 16 cycles | 12 to 13 cycles | 2299da5 M17, `make unit` |
+| workload power, block (top with its four tiles) | goal 164.45 mW (release 2.0's energy per cycle at 6.206 ns) | 163.04 mW | 2299da5 M17 |
+| workload power, tile | goal 26.08 mW | 22.76 mW | 2299da5 M17 |
+| static IR drop, tile share | <= 1% | 0.208% (VDD), 0.120% (VSS) | 2299da5 M17 |
+| static IR drop, top share | <= 2% | 0.302% (VDD), 0.312% (VSS) | 2299da5 M17 |
+| static IR drop, tile and top together | <= 3% | 0.510% (VDD), 0.432% (VSS) | 2299da5 M17, `make ir-total` |
+| outline, tile | 538,000 to 571,000 um2 (from 66%) | 651.84 x 850.5 um die (554,390 um2), as in release 3.0 | 2299da5 M17, `goals` |
+| outline, top | 4,290,000 to 4,480,000 um2 (from 60%), within 7 mm2 | 2,525.28 x 1,742.58 um die (4,400,502 um2), as in release 3.0 | 2299da5 M17, `goals` |
+| tile utilization, routed | 66% | 68.5%, spares included | 2299da5 M17, `make check-final-trig_tile` |
+| top utilization, routed (placeable area) | 60% | 61.0%, spares included | 2299da5 M17, `make check-final-trig_top` |
+| spare cells | every served register within reach | tile 532 in 28 clusters, farthest register 158 um of 190, 20 spare ANDs by each claim register (18 needed); top 899 in 47 clusters, every register served, farthest 199 um of 300 | 2299da5 M17, `make check-final-*` |
+| global-route overflow | none | tile 4 tracks on 4 gcell edges at the first route, 3 after the repairs; top 17 on 17 edges, 24 after the repairs (6 in release 3.1), at the second table strip's east mouth (open) | 2299da5 M17, `5_route.log` |
+| scan shift after each reset, both levels, SRAMs idle | every chain returns its pattern; no SRAM enable high, no word changed | tile 4 of 4 chains of 624 bits after two core resets; top 24 of 24 chains of up to 701 bits after the core, the fabric and both resets, every SRAM enable low in every shift cycle and 0 of 2,304 words changed | 2299da5 M17, `make scan-tile scan-top` |
+| no unknown control output after reset | none | pass | 2299da5 M17, `make xcheck` |
+| routed netlists equal to the RTL | proved | the tile and the top, register by register | 2299da5 M17, `make equiv-routed-*` |
+| hand-off timing | within 10 ps of sign-off, read without sign-off's SDC procedures | every figure of both levels, both modes and both corners within 2.3 ps of sign-off's | 2299da5 M17, `make handoff-sta` |
+| kit's 0.1.4 cells (a measurement) | positive margin | every figure positive at both levels; smallest the tile's hold +0.010 ns, tile setup +0.069 ns, top setup +0.028 ns and hold +0.059 ns | 2299da5 K9 |
+| DRC, LVS, antennas, routing | clean | clean at both levels | 2299da5 M17 |
+| the kit's extra DRC rules and the strict antenna deck on the top | clean | extra rules pass (one marker inside `u_tile0`'s black box, dropped by sign-off); strict antenna deck 0 items in 31 rule categories | cf93d3e X9, A5 (M17's GDS, byte for byte) |
+| mutants caught, all / control | 85% / 70% | tile 90% / 100%, top 93% / 95% | 2299da5 M17 |
+| lines / branches covered | 90% | tile 100% / 100%, top 100% / 99.6% | 2299da5 M17 |
+| tile cells (synthesis) | about 26,000 planned | 20,439 at TILE_ENTRIES = 18 | 2299da5 M17 |
+| top cells (synthesis) | about 24,000 planned | 12,560 with the tiles as macros | 2299da5 M17 |
 
 The cell counts lie far below the planned 26,000 a tile and 24,000 at the top, because an entry
 synthesizes to about 1,000 cells and the queue, the largest top unit, to about 3,000. The
-specification gives the figures by unit, and no logic was added to reach a size. The tile's
-utilization fell from 65.4% to 56.3% when release 2.0 took 882 flops out of it in the kept
-outline, release 3.0's new outline brought it back to 66.7%, and release 3.1's spares, port
-buffers and setup margin take it to 68.0%. The one branch left uncovered at the top
-(`rtl/trig_core_ctrl.sv`, line 173) is the control start state waiting for a busy copy crossing,
-which no reset of legal length can leave behind. An exclusion by that line would also drop the
-branch beside it, which the bench does reach, so the miss stands.
+specification gives the figures by unit, and no logic was added to reach a size. The one branch
+left uncovered at the top (`rtl/trig_core_ctrl.sv`, line 173) is the control start state waiting
+for a busy copy crossing, which no reset of legal length can leave behind. An exclusion by that
+line would also drop the branch beside it, which the bench does reach, so the miss stands.
 
 The top's sign-off configuration leaves the kit's extra DRC rules out, as a release run does for a
-design of this size, and they pass in the tile's runs. They were run alone on the tops of
-releases 1.0 and 1.1 (X3, X4) and of release 3.0 (X8), and passed each time. On release 3.0's top
-they took 14.4 minutes. The release 3.0 section gives their markers and those of the antenna
-deck that counts no driver joined on a higher metal (A4). Neither was run on release 2.0's top.
+design of this size, and they pass in the tile's runs. They were run alone on the tops of releases
+1.0, 1.1, 3.0 and 4.0 (X3, X4, X8, X9), and the strict antenna deck on those of releases 1.0, 3.0
+and 4.0 (A2, A4, A5).
+
+## Release 4.0
+
+Release 4.0 is commit 2299da5. The locked limits hold `core_clk` at 6.206 ns, and the locked
+bench is release 3.2's, with every run at `+period_ns=6.206`. The specification (section Speed
+grade 161.13 MHz) derives the budgets at the new period, and `runs/speed_grade_4_0.rst` records
+the layouts that closed it.
+
+![trig_top's spare clusters, release 4.0](runs/trig_top_spares.png)
+
+![trig_tile after routing, release 4.0](runs/trig_tile_routed.png) ![trig_tile's spare clusters, release 4.0](runs/trig_tile_spares.png)
+
+* Function. Release 3.2's change is in `rtl/trig_regs.sv`: `TABLE_ADDR` counts within its page and
+  `ID` reads 0x4D540101. The ECO level `trig_top_eco` and `eco/` left main.
+* SRAM clock lead. On release 3.1's layout the SRAM clock pins led their earliest capture flops by
+  -0.087 to +0.247 ns, and one FIFO read missed 6.206 ns by 13 ps. Each SRAM now has a clock
+  buffer of its own, which the clock-tree stage moves to the tree net that puts its lead nearest
+  0.25 to 0.6 ns. The flat timing fails a lead under 0.10 ns at the slow corner (`sram-lead-bad`
+  must fail on a buffer ten times slower).
+* Spares. Every register of the top is served, the feeders, the table strips and the east
+  register slice included (190 feeder flops lay up to 941 um from a cluster in release 3.2). The
+  slice's lane is 20 um wide, so its clusters are packed as wide as their flop. The tile's claim
+  registers spread 344 um along its north edge at the new period, and eight clusters stand along
+  them. `check-bad-feeder-spares` must fail on a top whose FIFO strips lost their clusters.
+* Tile budgets. Each input budget is 0.2 ns smaller, so the tile keeps release 3.1's internal time,
+  and the counts leave 4.8 ns outside. The top's layout holds the minimum budgets as well as the
+  maximum ones, and the tile's tree may take 0.2 ns of skew (at 0.15 ns its tree came out 0.65 ns
+  longer and pulled the top's tree 1 ns longer).
+
+| figure | release 3.1 and 3.2 (M15, 6.4 ns) | release 4.0 (M17, 6.206 ns) |
+|---|---|---|
+| setup, tile / top | +0.238 / +0.181 ns | +0.311 / +0.208 ns |
+| hold, tile / top | +0.079 / +0.111 ns | +0.084 / +0.100 ns |
+| SRAM lead, slow (flat) | -0.087 to +0.247 ns at 6.206 ns on release 3.1's layout | +0.233 to +0.636 ns |
+| claim loop, flat | +0.747 ns (+0.553 ns at 6.206 ns) | +0.994 ns |
+| core skew, flat, slow / fast | 0.396 / 0.207 ns | 0.446 / 0.232 ns |
+| power, tile / block | 21.94 / 157.21 mW | 22.76 / 163.04 mW |
+| IR drop, tile and top together, VDD / VSS | 0.528 / 0.409% | 0.510 / 0.432% |
+| utilization, tile / top | 68.0 / 59.3% | 68.5 / 61.0% |
+| spare cells, tile / top | 475 / 385 | 532 / 899 |
+| first global route over capacity, tile / top | 9 / 6 tracks | 4 / 17 tracks |
+| kit's 0.1.4 cells, smallest margin | tile hold +0.031 ns (K8) | tile hold +0.010 ns, top setup +0.028 ns (K9) |
+
+| level | file | SHA-256 |
+|---|---|---|
+| trig_tile | trig_tile.gds | 9cbb358784f0c2f46a25af6c3527340aadbd6b5b91778f011b70464e03248aed |
+| trig_top | trig_top.gds | 17bb2f894ecf71d126c277b63f18b10c4b395844a7340b6375026e5469172dae |
+
+The release runs L17 and L18, `signoff run signoff/NAME.toml --release` on M17's build, gave
+SIGNOFF PASS at the tile and the top with nothing left out or open (`runs/signoff_release.txt`).
+The kit's extra DRC rules (X9) and the strict antenna deck (A5) ran alone on the same top GDS and
+found nothing but one extra-rule marker inside a tile's black box, which the tile's own runs
+cover (`runs/signoff_trig_top_X9.txt`, `runs/antenna_trig_top_A5.txt`). CI rehearsal C20 passed
+all 37 steps in 20.0 minutes in a clean clone at 2299da5.
+
+Before the first layout at 6.206 ns the budgets and the clock plan were reviewed against the
+requirements on release 3.1's layout, and four faults were shown (`doc/design_review.rst`, cases
+22 to 25): the tile's sign-off configuration still held the old budgets, the planned lead loop
+could neither handle an SRAM without a buffer of its own nor step past a full net, the lead check
+failed only below 0 ns, and some figures of the specification were stale.
+
+Still open in release 4.0:
+
+* `top_global_overflow`: 17 tracks over the adjusted capacity at the top's first global route, 24
+  after the repairs, against 6 in release 3.1. Fourteen of the edges lie at the east mouth of the
+  second table strip, where the faster clock made repair string 22 rebuffer cells on the row
+  words beside a fixed spare cluster. Every such edge has free tracks, and detailed routing is
+  clean.
+* Mutant survivors: at the tile 3 of 30, at the top 2 of 30 and 1 of 20 control mutants, as in
+  release 3.2.
+* The block power keeps 1.4 mW (0.9%) of its goal at the new clock, most of it the SRAMs' and
+  tiles' own (estimate, on the SRAMs' Liberty tables).
+* The kit's 0.1.4 cells leave thin margins at 6.206 ns: the tile's hold +0.010 ns and the top's
+  setup +0.028 ns (K9). The block is signed off with the flow's 0.1.3 copy only.
+* No trial ECO in the tile was made; the claim corner's capacity rests on the floorplan check's
+  count. No equivalence proof runs with `scan_en` free, and glitch power is left out.
 
 ## Release 1.0
 
@@ -363,8 +434,6 @@ Release 3.1 is commit 8d7d8df. It keeps release 3.0's RTL, outline, pins, keep-o
 clocks, locked limits and locked bench, and changes the layout in two ways (specification,
 section Late changes). The record is `runs/late_changes_3_1_3_2.rst`.
 
-![trig_tile after routing, release 3.1](runs/trig_tile_routed.png)
-
 Spare cells. Clusters of 19 cells (two `nand2`, two `nor2`, an `and2`, an `or2`, an `xor2`,
 two `inv`, a `mux2`, an `a21oi`, an `o21ai`, a `buf_2`, one scan flop for each clock nearby and
 five ties) are created right after global placement on a 170 um grid in the tile and a 240 um grid
@@ -426,24 +495,24 @@ take room; 1 is left after the repairs, as before.
 
 ## Release 3.2
 
-Release 3.2 is release 3.1's routed top with a metal-only ECO, at commit 57a2280. The change
-request: a table load that runs past the end of its page must not write into the other page, so
-`TABLE_ADDR` counts within its page (0x0FF wraps to 0x000 and 0x1FF to 0x100), and `ID` reads
-0x4D540101. The interface specification describes both revisions.
+Release 3.2 is release 3.1's routed top with a metal-only ECO, at commit 57a2280; its documents
+are those of commit 2277e83. It rebuilds with `make signoff` in a clean clone of that commit, with
+copies of that commit's locked files beside it (run M15), which also makes the ECO's top
+`trig_top_eco` and signs it off. The change request: a table load that runs past the end of its
+page must not write into the other page, so `TABLE_ADDR` counts within its page (0x0FF wraps to
+0x000 and 0x1FF to 0x100), and `ID` reads 0x4D540101. The interface specification describes
+both revisions. From release 4.0 the change is in the RTL, and the ECO level, its patches
+(`eco/`) and its scripts stand only at that commit.
 
-Release 3.1's RTL and scripts stay as they are. `eco/table_page_wrap.patch` changes two lines of a
-copy of the RTL, and `eco/bench_table_page_wrap.patch`, written from the change request, checks
-the wrap in both pages, the address kept by TABLE_DATA writes that end with ERROR, and the new ID;
-release 3.1's RTL fails it at those checks (`make sim-eco-bad`). The ECO stage
-(`flow/spare_eco.tcl`) runs on release 3.1's routed top. `flow/eco_patch.py` finds, by simulating
-the routed netlist, the read mux's decode of offset 0x000 and the XNOR that flips the page bit
-with the carry. The stage then ORs the decode into `ahb_hrdata[0]` through the spare
+At that commit, release 3.1's RTL and scripts stay as they are. `eco/table_page_wrap.patch`
+changes two lines of a copy of the RTL, and `eco/bench_table_page_wrap.patch`, written from the
+change request, checks the wrap in both pages, the address kept by TABLE_DATA writes that end with
+ERROR, and the new ID; release 3.1's RTL fails it at those checks (`make sim-eco-bad`). The ECO
+stage (`flow/spare_eco.tcl`) runs on release 3.1's routed top. `flow/eco_patch.py` finds, by
+simulating the routed netlist, the read mux's decode of offset 0x000 and the XNOR that flips the
+page bit with the carry. The stage then ORs the decode into `ahb_hrdata[0]` through the spare
 `spare_c03_r07_or2_0` and ties the XNOR's carry input to the spare tie net of `spare_c03_r05`,
-removes the wires of the six nets whose pins changed, and routes them again. In M15 those are the
-decode `net10804`, the port cell's old input `net13878`, the OR's new output `eco_id_bit0`, the
-OR's old tie net `spare_c03_r07_low_1`, the carry `_02638_` and the tie net
-`spare_c03_r05_high_0`; synthesis names the first two and the carry, so they differ between builds
-of different sources.
+removes the wires of the six nets whose pins changed, and routes them again.
 
 | figure | release 3.1 (M15) | release 3.2 (M15) |
 |---|---|---|
@@ -457,37 +526,15 @@ of different sources.
 
 The release runs L14 to L16, `signoff run signoff/NAME.toml --release` on M15's build, gave
 SIGNOFF PASS at the tile, release 3.1's top and the ECO's top with nothing left out or open
-(`runs/signoff_release.txt`); L11 to L13 had passed on the first candidate, M14.
+(`runs/signoff_release.txt`); L11 to L13 had passed on the first candidate, M14. The ECO's sign-off
+configuration held the ports, pins, pin order, outline, placement, clock tree and base layers of
+release 3.1's routed top by its `[frozen]` table. The plan of the spares, the budgets and the ECO
+was reviewed against the requirements before release, and eight faults were shown
+(`doc/design_review.rst`, cases 14 to 21).
 
-`signoff/trig_top_eco.toml` takes the top's locked limits and a `[frozen]` table that holds the
-ports, pins, pin order, outline, placement, clock tree and base layers of release 3.1's routed
-top. `make eco-release-base` holds the build to release 3.1's recorded tile and top GDS
-(`eco/release_3_1.sha256`), since the frozen table sees each tile as one cell. The integration
-notes list the changed layers. The hand-off is `build/handoff/trig_top_eco`. The pictures of the
-top and the tile are drawn from the same layout as M15's (`make picture-trig_top_eco
-picture-trig_tile`).
-
-The plan of the spares, the budgets and the ECO was reviewed against the requirements before
-release, and eight faults were shown (`doc/design_review.rst`, cases 14 to 21). Among them, the
-first budgets lost their margin on the next layout of the top, a fix in all 18 entries had too few
-gates within reach, and the spares scattered in legalization; each changed the plan.
-
-Still open in release 3.2:
-
-* `top_global_overflow`: 6 tracks over the adjusted capacity at the top's first global route, 10
-  after the repairs, in the spine beside the channel between the tile rows; every such edge has
-  free tracks, and detailed routing is clean. The tile's first global route leaves 9.
-* Mutant survivors: at the tile 3 of 30 (`e3_causal` and `in_write` without their reset, and a bit
-  of the distance row's select beyond the string's range), at the top and the ECO's top 2 of 30
-  and 1 of 20 control mutants (`launch_access` and `u_tile0.e3_write` without their reset, and the
-  access state's idle match stuck at 1, as in `runs/mutants_top.rst`).
-* The tile's input registers keep little setup slack, so a late fix there can take no spare gate
-  in front of them; and the feeders' registers lie up to 941 um from a cluster.
-* No trial ECO in the tile was made; the claim corner's capacity rests on the floorplan check's count.
-* No equivalence proof runs with `scan_en` free, glitch power is left out, and the SRAMs' share of
-  power rests on their Liberty tables (estimate).
-* The kit's extra DRC rules and the strict antenna deck were not run on release 3.1's or the ECO's
-  top.
+Left open at release 3.2: the top's first global route 6 tracks over capacity, the mutant
+survivors, no trial ECO in the tile, the feeders' registers up to 941 um from a cluster, and the
+kit's extra DRC rules and the strict antenna deck not run on release 3.1's or the ECO's top.
 
 ## Building and testing
 
@@ -501,28 +548,26 @@ The test command is
     make ci
 
 It runs the unit testbenches, sign-off's lock, design, bench, coverage and mutant checks of the
-tile, the top and the ECO's top side by side (the last with the patched RTL and bench), synthesis
-and the equivalence of the tile's netlist, the layout of both levels to GDS, the ECO on the routed
-top through routing and extraction, and sign-off's early checks on each placed or routed design.
-It then runs the project's own checks on that build. Each of them also runs once on a bad input that it must fail, as listed
-below. Each step logs to `build/ci/`, and a miss of the project's own checks passes there only
-while `signoff/pending` lists it. The rehearsal C18 in a clean clone with an empty home folder
-at 57a2280 passed all 46 steps in 20.4 minutes, while M15 ran beside it (`runs/index.rst`).
+tile and the top side by side, synthesis and the equivalence of the tile's netlist, the layout of
+both levels to GDS, and sign-off's early checks on each placed or routed design. It then runs the
+project's own checks on that build. Each of them also runs once on a bad input that it must
+fail, as listed below. Each step logs to `build/ci/`, and a miss of the project's own checks
+passes there only while `signoff/pending` lists it. The rehearsal C20 in a clean clone with an
+empty home folder at 2299da5 passed all 37 steps in 20.0 minutes, while M17 ran beside it
+(`runs/index.rst`).
 
 | check | step | bad input, which must fail |
 |---|---|---|
 | the control unit's apply under a fabric reset | `unit` | `unit-apply-bad`, an apply that a fabric reset ends in its drain without a load |
 | router DRC, routed slack and wiring | `routed-ci` | `routed-bad`, a router report with one short |
 | floorplan, utilization, tile pin places and scan chains, stitched and routed | `check-LEVEL`, `check-final-LEVEL` | `check-bad-pin`, `check-bad-chain`, `check-bad-outline`, `check-bad-tile-pin`, a tile with its trigger pin moved to 100 um above its south edge |
-| spare clusters complete, tied and within reach, with a spare flop of each register's clock and the claim corner's ANDs | `check-final-LEVEL` | `check-bad-spares`, the tile's west clusters moved east |
+| spare clusters complete, tied and within reach of every register, with a spare flop of each register's clock and the claim registers' ANDs | `check-final-LEVEL` | `check-bad-spares`, the tile's west clusters moved east, and `check-bad-feeder-spares`, the top's clusters moved off the FIFO strips |
 | flat timing and skew across the hierarchy, in both modes | `flat-routed-ci` | `flat-bad`, with `u_tile1` clocked 0.9 ns late |
 | tile input budgets kept by the top | `flat-routed-ci` | `flat-budget-bad`, release 3.0's budgets of four tile pins |
-| the ECO's top changes no base layer | `eco-layers` | `eco-layers-bad`, an Activ box planted in the ECO's top |
-| the ECO starts from release 3.1's tile and top | `eco-release-base` | `eco-release-base-bad`, a record with one digit changed |
-| the patched bench | the bench of `test-levels` (ECO's top) | `sim-eco-bad`, release 3.1's RTL, which must fail at the wrap in both pages and at the ID |
+| SRAM clock lead over the read-capture flops | `flat-routed-ci` | `sram-lead-bad`, the clock buffer of `u_feeder1.u_sram_low` ten times slower |
 | scan shift through every chain after each reset, with every SRAM enable low and every SRAM word kept while `scan_en` is high | `scan-tile`, `scan-top` | `scan-bad`, a tile chain stated one flop longer, and `scan-top-sram-bad`, a top without the SRAM gating |
 | no unknown control output after reset | `xcheck` | `xcheck-bad`, a one-cycle core reset |
-| routed netlists equal to the RTL | `equiv-routed-tile`, `equiv-routed-top`, `equiv-routed-eco` | `equiv-routed-bad`, a tile NAND2 turned into an AND2, `equiv-routed-top-bad`, an inverter before one top flop, and `equiv-routed-eco-bad`, the ECO's top against release 3.1's RTL |
+| routed netlists equal to the RTL | `equiv-routed-tile`, `equiv-routed-top` | `equiv-routed-bad`, a tile NAND2 turned into an AND2, and `equiv-routed-top-bad`, an inverter before one top flop |
 | the bench's shift phase | the bench of `test-levels` | `sim-sram-bad`, the RTL without the SRAM gating |
 | hand-off timing | `handoff-sta` (in `make signoff`) | `handoff-sta-bad`, the top's functional SDC sourcing a missing file |
 | IR-drop sum of both levels | `ir-total` (in `make signoff`) | `ir-total-bad`, the tile at its full share and the top just over its own |
@@ -536,18 +581,17 @@ and on nothing else: every chain returns its pattern, while in every phase an SR
 and SRAM words change. `make sim-sram-bad` runs the bench's shift phase
 (`+test=resets_traffic +seed=5`) on the same copy and must fail on the probe of the table word.
 
-`make signoff` rebuilds both levels to GDS and their hand-off views, makes the ECO on release 3.1's
-routed top, runs the whole sign-off of the tile, release 3.1's top and the ECO's top, and runs the
-project's own checks on that build: `make unit flat-routed flat-routed-eco scan-tile scan-top
-scan-top-eco xcheck xcheck-eco equiv-routed-tile equiv-routed-top equiv-routed-eco ir-total
-ir-total-eco handoff-sta eco-release-base eco-layers`. `make handoff`
+`make signoff` rebuilds both levels to GDS and their hand-off views, runs the whole sign-off of
+the tile and the top, and runs the project's own checks on that build: `make unit flat-routed
+scan-tile scan-top xcheck equiv-routed-tile equiv-routed-top ir-total handoff-sta`. `make handoff`
 writes each level's GDS, LEF, Liberty and SPEF at three corners, netlist and SDC to
 `build/handoff/`. `make handoff-sta` times those folders alone in OpenSTA and fails on any figure
 more than 10 ps from sign-off's. `make extracted-LEVEL` writes a level's parasitics from
 sign-off's extraction, the views from them and a routed report on them.
 
 Other targets: `make synth`, `make layout`, `make report-trig_top`, `make picture-trig_top`,
-`make congestion-trig_top`, `make unit`, `make sim PLUSARGS=+test=workload`, `make sim-eco PLUSARGS=+test=registers` (the patched bench on the patched RTL), and
+`make spares-picture-trig_top` (the spare clusters marked), `make congestion-trig_top`, `make
+unit`, `make sim PLUSARGS=+test=workload` (every bench run at 6.206 ns), and
 `make run-trig_top SCRIPT=FILE STAGE=4_cts` to open a saved stage. `make handoff-sta-kit-cells`
 and `make handoff-sta-kit-views` time the hand-off folders with the kit's 0.1.4 cells, the second
 with the tile's views written again from those cells (runs K1 to K8). They measure and fail only
@@ -563,8 +607,7 @@ on a session that does not finish.
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts, one per stage |
 | `tools/` | tool commands, the synthesis script and tool versions |
-| `signoff/` | sign-off configurations of the tile, the top and the ECO's top, locked limits and the list of open items |
-| `eco/` | release 3.2's RTL and bench patches, its make rules and release 3.1's recorded GDS checksums |
-| `designs/` | design files of the tile and of the ECO's top |
+| `signoff/` | sign-off configurations of the tile and the top, locked limits and the list of open items |
+| `designs/` | design file of the tile |
 | `doc/` | specification, interface, review table and integration notes |
 | `runs/` | run table, run records, pictures and report excerpts |
