@@ -77,6 +77,21 @@ foreach blockage [$block getBlockages] {
   lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# The strips between the SRAMs send their wires out of their east ends, so no cluster stands
+# within 40 um of the SRAM column's east edge, on either side.
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    lappend sram_boxes [$inst getBBox]
+  }
+}
+if {$sram_boxes ne {}} {
+  set column_east [tcl::mathfunc::max {*}[lmap box $sram_boxes {$box xMax}]]
+  set column_south [tcl::mathfunc::min {*}[lmap box $sram_boxes {$box yMin}]]
+  set column_north [tcl::mathfunc::max {*}[lmap box $sram_boxes {$box yMax}]]
+  lappend obstacles [list [expr {$column_east - [dbu 40]}] $column_south [expr {$column_east + [dbu 40]}] $column_north]
+}
+
 proc clear_of_obstacles {x1 y1 x2 y2} {
   foreach box $::obstacles {
     lassign $box bx1 by1 bx2 by2
