@@ -17,19 +17,19 @@ trig_tile,wire_length_um,979515
 trig_top,bench_hits_per_cycle,1
 trig_top,bench_workload_end_ns,81321.8
 trig_top,bench_workload_start_ns,53624.4
-trig_top,cell_area_um2,513698
+trig_top,cell_area_um2,520170
 trig_top,core_area_um2,4.33579e+06
 trig_top,die_area_um2,4.4005e+06
 trig_top,excepted_endpoints,12412
 trig_top,exceptions,17
-trig_top,hold_slack_ns,0.100362
+trig_top,hold_slack_ns,0.099278
 trig_top,max_delays_ns,66.206
 trig_top,period_ns,6.206
-trig_top,power_mw,163.04
-trig_top,setup_slack_ns,0.207943
+trig_top,power_mw,163.107
+trig_top,setup_slack_ns,0.215286
 trig_top,synth_cells,12560
 trig_top,timed_endpoints,31289
-trig_top,wire_length_um,2.61494e+06
+trig_top,wire_length_um,2.6372e+06
 trig_top_eco,bench_hits_per_cycle,1
 trig_top_eco,bench_workload_end_ns,81956.7
 trig_top_eco,bench_workload_start_ns,53393.5

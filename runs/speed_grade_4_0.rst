@@ -87,12 +87,40 @@ capture flops. The claim loop keeps +0.994 ns, more than release 3.1's +0.747 ns
 the tile's shorter tree puts its count registers 0.19 ns after the hub's decision registers rather
 than 0.3 ns.
 
-Global routing of the top leaves 17 tracks over the adjusted capacity on 17 gcell edges at its
-first route (24 after the repairs), against 6 in release 3.1. Fourteen of those edges lie at the
-east mouth of the second table strip (x 763 to 792 um, y 1,411 to 1,476 um), where the faster clock
-made repair string 22 rebuffer cells on the row words leaving the strip, beside the fixed spare
-cluster ``spare_c03_r06``. Every such edge still has free tracks, and detailed routing is clean.
-The tile's first route leaves 4 tracks (9 in release 3.1).
+Global routing of F19's top left 17 tracks over the adjusted capacity on 17 gcell edges at its
+first route (24 after the repairs), against 6 in release 3.1. Fourteen of those edges lay at the
+east mouth of the second table strip (x 763 to 792 um, y 1,411 to 1,476 um), where the faster
+clock made repair string 22 rebuffer cells on the row words leaving the strip, and where the
+fixed spare cluster ``spare_c03_r06`` stood right in front of the mouth (x 809 to 831 um), taking
+the pins and tracks that those wires need (``trig_top_congestion_F19.png``). The tile's first
+route left 4 tracks (9 in release 3.1).
+
+F20: spares out of the strips' mouths
+-------------------------------------
+
+Two attempts were judged at global route, each a full layout of the top in a scratch build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - clusters kept clear of
+     - first global route over capacity
+     - after the repairs
+   * - nothing (F19)
+     - 17 tracks on 17 edges
+     - 24 on 24
+   * - the 40 um east of the SRAM column
+     - 52 tracks on 43 edges
+     - 49 on 42
+   * - 40 um on either side of the SRAM column's east edge (F20)
+     - 4 tracks on 4 edges
+     - 6 on 6
+
+Keeping the clusters east of the column alone moved those of the merge column west into the
+strips' own mouths, which made it worse. With the band on both sides they stand 44 um east of the
+column, and the strips' wires leave freely. F20 is the layout of ``7f3462d``; its flat timing and
+floorplan checks pass, and T29 recorded its top (the tile is F19's, byte for byte).
 
 .. list-table:: Before and after, slow corner unless named
    :header-rows: 1
