@@ -366,7 +366,7 @@ Each finding but cases 16, 21 and 25 has a test in the repository. The bench run
 the top's bench, which sign-off runs at both levels in its bench check. The last whole sign-off of
 release 1.0 is run M5 (a95dc68), that of release 1.1 is run M7, that of release 2.0 is run M11,
 that of release 3.0 is run M13, that of releases 3.1 and 3.2 is run M15 and that of release 4.0
-is run M17, each ``make signoff`` in a clean clone, whose bench check runs every bench run named
+is run M18, each ``make signoff`` in a clean clone, whose bench check runs every bench run named
 below on the release's RTL. Cases 16, 21 and 25 changed only the specification's figures, so they
 have no run of their own. Since release 4.0 the ECO level of release 3.2 stands only at its own
 commit, so the tests of case 20 run there.
@@ -519,18 +519,18 @@ commit, so the tests of case 20 run there.
    * - case 22
      - Sign-off's ``sdc`` check of the tile, which holds the constraints to the configuration's
        port budgets.
-     - pass in T27 and M17
+     - pass in T27, M17 and M18
    * - case 23
      - The clock-tree stage's log names each SRAM's own buffer and its lead at the estimate, and
        ``make flat-routed`` measures every lead on the routed top; sign-off's ``electrical`` check
        holds the fanout of every clock net to 8.
-     - pass in M17: 12 SRAMs with a buffer of their own, leads of 0.27 to 0.50 ns at the estimate
-       and +0.233 to +0.636 ns routed at the slow corner
+     - pass in M18: 12 SRAMs with a buffer of their own, and +0.219 to +0.577 ns routed at the
+       slow corner (+0.233 to +0.636 ns in M17)
    * - case 24
      - ``make flat-routed`` fails a lead under 0.10 ns at the slow corner, and ``make
        sram-lead-bad`` must fail. No bad input lands between 0 and 0.10 ns in every layout, so
        the threshold itself is read from the script.
-     - pass in M17 and in CI; on F19's build a buffer four times slower gave +0.076 ns, which
+     - pass in M18 and in CI; on F19's build a buffer four times slower gave +0.076 ns, which
        failed
    * - case 25
      - The specification's figures.

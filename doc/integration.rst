@@ -11,8 +11,8 @@ pins faces its partner.
 Release 4.0 closes ``core_clk`` at 6.206 ns (161.13 MHz) and keeps release 3.0's outline, pins
 and keep-out, so the sections on them still give release 3.0's layout (run M13). No pin, SRAM or
 tile moved for release 4.0, and the power grid is release 3.1's. The tile budgets,
-the spares, the SRAM lead, the reference pins and the 0.1.4 comparison give those of run M17,
-``make signoff`` at 2299da5, and ``runs/signoff_M17.txt`` gives its clock arrivals, skew and chain
+the spares, the SRAM lead, the reference pins and the 0.1.4 comparison give those of run M18,
+``make signoff`` at 6d055f8, and ``runs/signoff_M18.txt`` gives its clock arrivals, skew and chain
 lengths.
 
 Outline and pins
@@ -186,8 +186,8 @@ into ``u_tile0``).
 
 The SRAM clock pins are clocked ahead of their read-capture flip-flops on purpose, and the skew
 figure leaves them out. From release 4.0 each SRAM has a clock buffer of its own, placed in the
-tree for a lead of 0.25 to 0.6 ns at the slow corner's estimate. In M17 the flat timing measures
-+0.233 to +0.636 ns at the slow corner and +0.075 to +0.275 ns at the fast one, without derates.
+tree for a lead of 0.25 to 0.6 ns at the slow corner's estimate. In M18 the flat timing measures
++0.219 to +0.577 ns at the slow corner and +0.052 to +0.242 ns at the fast one, without derates.
 A chip flow that rebuilds the block's tree must keep every SRAM clock pin at least 0.10 ns ahead
 of its read-capture flops at the slow corner, since the reads take 5.9 ns of the 6.016 ns left
 after the uncertainty.
@@ -295,7 +295,7 @@ SDCs are the constraints with which the block was signed off. The layout itself 
 inputs 50 ps beyond their minimum delay of 0 ns, as a margin for hold with other cell libraries,
 and the hand-off SDCs keep the budget's 0 ns.
 
-.. list-table:: Reference pins of the port budgets, on the hand-off parasitics of run M17
+.. list-table:: Reference pins of the port budgets, on the hand-off parasitics of run M18
    :header-rows: 1
    :widths: 12 14 44 30
 
@@ -305,20 +305,20 @@ and the hand-off SDCs keep the budget's 0 ns.
      - pin against the mean, slow, typical, fast
    * - ``trig_top``
      - ``core_clk``
-     - ``u_queue.g_slot[14].slot_word[36]$_DFF_P_/CLK``
-     - +0.7, -1.0, -0.5 ps
+     - ``u_hub.broadcast_row[228]$_DFF_P_/CLK``
+     - -0.8, +1.9, +0.0 ps
    * - ``trig_top``
      - ``fabric_clk``
-     - ``u_regs.gap[3]$_DFFE_PP0P_/CLK``
-     - -2.1, -1.6, -2.0 ps
+     - ``u_regs.window_length[7]$_DFFE_PP1P_/CLK``
+     - -0.4, -0.8, -1.5 ps
    * - ``trig_tile``
      - ``core_clk``
      - ``g_entry[6].u_entry.entry_time[9]$_DFF_P_/CLK``
-     - +0.1, -0.3, -0.6 ps
+     - +0.1, +0.6, +0.2 ps
 
 Both modes of a level name the same pins. Sign-off times each corner in a session of its own, so it
 takes the nearest pin at each corner separately, while the hand-off needs one pin for all three
-views. This moves the figures of the check below by at most 2.3 ps (M17).
+views. This moves the figures of the check below by at most 3.1 ps (M18).
 
 Scan
 ====
@@ -327,7 +327,7 @@ The block has full scan in 24 chains, each in one clock domain. The scan ports a
 edge. The tile chains run straight from the top's ports through the tiles, with no top flip-flop on
 them.
 
-.. list-table:: Scan chains in the layout of run M17
+.. list-table:: Scan chains in the layout of run M18
    :header-rows: 1
    :widths: 28 14 30 28
 
@@ -399,7 +399,7 @@ Tile port budgets
 The tile is hardened once and placed four times, and it was closed on the budgets below, each
 0.2 ns smaller than release 3.1's. Each counts from the mean clock arrival over the tile's flops,
 and every minimum budget is 0 ns. The last two columns give the latest and the earliest arrival
-that the routed top of release 4.0 brings to any of the four tiles (run M17, ``make
+that the routed top of release 4.0 brings to any of the four tiles (run M18, ``make
 flat-routed``). The top's layout holds the inputs to their maximum budgets less 0.25 ns and to
 their minimum budgets plus 0.05 ns, because it reads copies of the tile's slow and fast views whose
 setup and hold arcs hold the budgets. A chip that places the tile elsewhere must keep the same
@@ -417,33 +417,33 @@ budgets.
    * - ``hit_time``, ``hit_string``, ``hit_floor_delay``, ``hit_row``
      - func
      - 4.8 ns in
-     - 3.92 ns
-     - 0.180 ns
+     - 4.30 ns
+     - 0.190 ns
    * - ``hit_valid``, ``write_tile``, ``write_entry``, ``window_clear``
      - func
      - 2.2 ns in
-     - 1.66 ns
-     - 0.218 ns
+     - 1.89 ns
+     - 0.236 ns
    * - ``trigger``
      - func
      - 2.0 ns in
-     - 1.17 ns
-     - 0.246 ns
+     - 1.57 ns
+     - 0.298 ns
    * - ``gap``, ``window_length``
      - func
      - 2.2 ns in
-     - 1.76 ns
-     - 0.166 ns
+     - 1.92 ns
+     - 0.200 ns
    * - ``core_rst_n``
      - func
      - 3.0 ns in
-     - 1.77 ns
-     - 0.456 ns
+     - 2.27 ns
+     - 0.427 ns
    * - ``scan_in``
      - func
      - 4.6 ns in
-     - 4.29 ns
-     - 0.246 ns
+     - 4.26 ns
+     - 0.235 ns
    * - ``tile_index``
      - func
      - 1.4 ns in
@@ -452,12 +452,12 @@ budgets.
    * - ``scan_en``, ``scan_in``
      - shift
      - 27 ns in
-     - 24.41 ns
-     -
+     - 24.04 ns
+     - 0.129 ns
    * - every other input
      - shift
      - 20 ns in
-     - 3.92 ns
+     - 4.30 ns
      -
    * - ``count_a``, ``count_b``
      - func
@@ -479,7 +479,7 @@ tree. Cells are named ``spare_cCC_rRR_KIND_N`` after their cluster's grid place,
 claim clusters ``spare_dNN_r00_KIND_N``. ``runs/trig_top_spares.png`` and
 ``runs/trig_tile_spares.png`` mark every cluster of release 4.0 (``make spares-picture-LEVEL``).
 
-.. list-table:: Spare cells of release 4.0 (run M17)
+.. list-table:: Spare cells of release 4.0 (run M18)
    :header-rows: 1
    :widths: 16 14 14 56
 
@@ -495,8 +495,9 @@ claim clusters ``spare_dNN_r00_KIND_N``. ``runs/trig_top_spares.png`` and
      - 47
      - 899 (3.3%)
      - every grid cell that holds a register of the top: the FIFO and table strips, the merge
-       column, the spine and the 20 um lane of the east register slice, where the clusters are
-       packed as wide as their flop
+       column (at least 40 um clear of the SRAM column, in front of the strips' mouths), the spine
+       and the 20 um lane of the east register slice, where the clusters are packed as wide as
+       their flop
 
 Release 3.2 was the first metal-only change, made on release 3.1's routed top with one spare
 ``or2`` and one spare tie net; it changed Metal1 to Metal5 and Via1 to Via4 and no base layer.
@@ -619,10 +620,10 @@ for each mode and corner, and compares the worst setup slack at the slow corner 
 slack at the fast corner with sign-off's figures. It reads the netlist, the SPEF of the corner and
 the SDC of the mode, the kit's SRAM Liberty and the flow's copy of the kit's cell Liberty, and at
 the top the tile's hand-off Liberty. The check fails when a figure differs from sign-off's by more
-than 10 ps, and it is a step of ``make signoff``. In run M17 every figure came within 2.3 ps of
+than 10 ps, and it is a step of ``make signoff``. In run M18 every figure came within 3.1 ps of
 sign-off's:
 
-.. list-table:: Run M17 against sign-off's figures, slack in ns
+.. list-table:: Run M18 against sign-off's figures, slack in ns
    :header-rows: 1
    :widths: 16 12 18 18 18 18
 
@@ -653,21 +654,21 @@ sign-off's:
    * - ``trig_top``
      - func
      - setup, slow
-     - +0.2079
-     - +0.2079
+     - +0.2153
+     - +0.2153
      - 0.0000
    * - ``trig_top``
      - func
      - hold, fast
-     - +0.1004
-     - +0.1004
+     - +0.0993
+     - +0.0993
      - 0.0000
    * - ``trig_top``
      - shift
      - setup, slow
-     - +11.7807
-     - +11.7785
-     - +0.0023
+     - +11.7621
+     - +11.7590
+     - +0.0031
 
 The shift hold figures equal the functional ones at both levels. The remaining differences come
 from the one reference pin that the hand-off SDC takes for all three corners (section Port
@@ -675,19 +676,20 @@ budgets).
 
 The block was closed, characterized and signed off with the copy of the kit's cell Liberty in the
 OpenROAD flow's platform (revision 0.1.3). The kit's ``libs.ref`` copy is revision 0.1.4 and has
-other delay tables. Run K9 timed the hand-off folders of M17's build with the 0.1.4 cells, with
+other delay tables. Run K10 timed the hand-off folders of M18's build with the 0.1.4 cells, with
 the tile's views written again from those cells (``make handoff-sta-kit-views``). Its figures
-stand beside M17's sign-off figures below.
+stand beside M18's sign-off figures below. K9 timed the first candidate, M17, whose tile is the
+same and whose top kept +0.028 ns of setup with these cells.
 
-.. list-table:: Run K9 against sign-off, slack in ns
+.. list-table:: Run K10 against sign-off, slack in ns
    :header-rows: 1
    :widths: 16 16 18 25 25
 
    * - block
      - mode
      - check
-     - revision 0.1.3 (sign-off, M17)
-     - revision 0.1.4 (K9)
+     - revision 0.1.3 (sign-off, M18)
+     - revision 0.1.4 (K10)
    * - ``trig_tile``
      - func
      - setup, slow
@@ -706,22 +708,22 @@ stand beside M17's sign-off figures below.
    * - ``trig_top``
      - func
      - setup, slow
-     - +0.208
-     - +0.028
+     - +0.215
+     - +0.168
    * - ``trig_top``
      - func, shift
      - hold, fast
-     - +0.100
-     - +0.059
+     - +0.099
+     - +0.052
    * - ``trig_top``
      - shift
      - setup, slow
-     - +11.779
-     - +11.529
+     - +11.759
+     - +11.530
 
 Every figure keeps a positive margin with the 0.1.4 cells at 6.206 ns. The smallest is the tile's
 hold at the fast corner, +0.010 ns from ``hit_time[14]`` into its input register, and the top's
-setup keeps +0.028 ns, from a FIFO's capture flop into the merge's issue register. Release 3.1's
+hold keeps +0.052 ns. Release 3.1's
 smallest was the tile's hold, +0.031 ns at 6.4 ns (K8). The first candidate of release 3.1 (M14)
 kept the tile's repairs at 0.05 ns of setup margin, and its E1 compare missed setup by 0.168 ns
 with these cells (run K7), so the tile's repairs keep 0.35 ns. The block is signed off with

@@ -1085,7 +1085,9 @@ fixed there, so detailed placement moves the design's cells out of its way and n
 Where SRAMs or tiles cover the middle of the cell, as over the FIFO strips, the cluster goes near
 the middle of the registers that it serves instead. In the 20 um lane between the east tiles and
 the core's edge, where the register slice stands, it is packed into rows as wide as its flop
-(17.28 um) in place of 24 um.
+(17.28 um) in place of 24 um. No cluster stands within 40 um of the SRAM column's east edge, on
+either side, because the strips' wires leave there: a cluster in front of the second table strip's
+mouth left 17 tracks of global-route overflow at the top (run F19), and 4 without it (F20).
 
 A fix in the tile's claim logic changes all 18 entries at once. The claim registers of every
 entry stand along the tile's north edge, over 344 um at 6.206 ns (in an 81 x 140 um box at the pin
@@ -1295,9 +1297,8 @@ The flat timing measures the lead on the routed top at both corners, without der
 earliest flop whose D pin an output of the SRAM's read port drives. It fails on a lead under
 0.10 ns at the slow corner or under 0 ns at the fast corner, and on fewer than 12 SRAMs found.
 ``make sram-lead-bad`` must fail on the routed top with the clock buffer of ``u_feeder1.u_sram_low``
-made ten times slower. On M17's routed top the leads are +0.233 to +0.636 ns at the slow corner
-and +0.075 to +0.275 ns at the fast one. The largest passes the 0.6 ns aimed at, since routing
-moves the estimate, and costs the table SRAM's inputs that much of their 1 ns of setup slack.
+made ten times slower. On M18's routed top the leads are +0.219 to +0.577 ns at the slow corner
+and +0.052 to +0.242 ns at the fast one.
 
 The SRAMs are no flip-flops, so the core skew (at most 0.6 ns over the flip-flops of tiles and top)
 does not count them. Their buffers load the tree nets above the leaves, and the flat timing keeps
@@ -1405,8 +1406,8 @@ shares stay 1% in the tile and 2% at the top.
 Results
 =======
 
-The table gives the figures of the whole sign-off of release 4.0, run M17 (``make signoff`` in a
-clean clone at 2299da5), at the 6.206 ns period. Timing figures are sign-off's, on extracted
+The table gives the figures of the whole sign-off of release 4.0, run M18 (``make signoff`` in a
+clean clone at 6d055f8), at the 6.206 ns period. Timing figures are sign-off's, on extracted
 parasitics with propagated clocks, 5% OCV and the locked uncertainty, unless the check named is
 another. Power and IR drop are computed at the typical corner on the bench's workload, power on
 its sustained window. Figures marked (estimate) rest on the kit's SRAM models, which the
@@ -1414,7 +1415,7 @@ integration notes describe. Release 1.x's figures are in ``runs/signoff_M9.txt``
 ``runs/signoff_M11.txt``, release 3.0's in ``runs/signoff_M13.txt`` and those of releases 3.1 and
 3.2 in ``runs/signoff_M15.txt``.
 
-.. list-table:: Results of run M17
+.. list-table:: Results of run M18
    :header-rows: 1
    :widths: 28 16 34 22
 
@@ -1424,94 +1425,95 @@ integration notes describe. Release 1.x's figures are in ``runs/signoff_M9.txt``
      - run and check
    * - setup, slow corner
      - slack >= 0 at 6.206 ns
-     - tile +0.311 ns, top +0.208 ns from a FIFO's capture flops into the merge's issue register
-     - M17, sign-off
+     - tile +0.311 ns, top +0.215 ns on a FIFO SRAM's read into its capture flop (estimate)
+     - M18, sign-off
    * - hold, fast corner
      - slack >= 0
-     - tile +0.084 ns, top +0.100 ns into an SRAM's write data
-     - M17, sign-off
+     - tile +0.084 ns, top +0.099 ns on a scan path in a feeder
+     - M18, sign-off
    * - setup in the shift mode, slow corner
      - slack >= 0
-     - tile +10.527 ns, top +11.779 ns
-     - M17, sign-off
+     - tile +10.527 ns, top +11.759 ns
+     - M18, sign-off
    * - claim-loop crossings, flat across the hierarchy
      - slack >= 0, no exception
-     - +0.994 ns on the claim loop (counts from ``u_tile0``), worst crossing setup +0.916 ns
-       (window length into ``u_tile2``), hold +0.344 ns (broadcast into ``u_tile2``)
-     - M17, ``make flat-routed``
+     - +1.163 ns on the claim loop (counts from ``u_tile0``), worst crossing setup +0.792 ns
+       (window length into ``u_tile2``), hold +0.346 ns (broadcast into ``u_tile0``)
+     - M18, ``make flat-routed``
    * - SRAM clock lead over the earliest read-capture flop
      - 0.10 ns slow, 0 ns fast
-     - +0.233 to +0.636 ns slow, +0.075 to +0.275 ns fast
-     - M17, ``make flat-routed``
+     - +0.219 to +0.577 ns slow, +0.052 to +0.242 ns fast
+     - M18, ``make flat-routed``
    * - tile input budgets
      - every pin within its budget
-     - latest 0.307 ns inside (``scan_in`` into ``u_tile3``), earliest 0.166 ns after the clock,
-       shift 2.595 ns inside
-     - M17, ``make flat-routed``
+     - latest 0.284 ns inside (``window_length`` into ``u_tile2``), earliest 0.129 ns after the
+       clock (``scan_en`` in the shift mode), shift 2.965 ns inside
+     - M18, ``make flat-routed``
    * - core skew over the flip-flops of tiles and top
      - 0.6 ns
-     - 0.446 ns slow, 0.232 ns fast
-     - M17, ``make flat-routed``
+     - 0.472 ns slow, 0.253 ns fast
+     - M18, ``make flat-routed``
    * - throughput
      - 1.0 hit per cycle
      - 1.0
-     - M17, sign-off bench
+     - M18, sign-off bench
    * - latency, merge output to east pins
      - 16 cycles
      - 12 cycles, 13 with ``trig_ready`` random
-     - M17, ``make unit``
+     - M18, ``make unit``
    * - static IR drop, tile
      - 1%
      - VDD 0.208%, VSS 0.120%
-     - M17, sign-off
+     - M18, sign-off
    * - static IR drop, top
      - 2%
-     - VDD 0.302%, VSS 0.312%
-     - M17, sign-off
+     - VDD 0.296%, VSS 0.244%
+     - M18, sign-off
    * - static IR drop, tile and top together
      - 3%
-     - VDD 0.510%, VSS 0.432%
-     - M17, ``make ir-total``
+     - VDD 0.504%, VSS 0.364%
+     - M18, ``make ir-total``
    * - power on the workload's sustained window
      - block at most 164.45 mW, tile at most 26.08 mW (goals)
-     - tile 22.76 mW, block 163.04 mW with its tiles, including the SRAMs (estimate); release 3.1
+     - tile 22.76 mW, block 163.11 mW with its tiles, including the SRAMs (estimate); release 3.1
        drew 21.94 and 157.21 mW at 6.4 ns
-     - M17, sign-off
+     - M18, sign-off
    * - DRC, LVS, antennas and routing
      - clean
-     - clean at both levels, the top's DRC without the kit's extra rules
-     - M17, sign-off
+     - clean at both levels, the top's DRC without the kit's extra rules (X10 ran them alone)
+     - M18, sign-off
    * - spare cells
      - every served register within reach
      - tile 532 cells in 28 clusters, farthest register 158 um of 190, 20 ANDs by each claim
-       register; top 899 cells in 47 clusters, every register served, farthest 199 um of 300
-     - M17, ``make check-final-LEVEL``
+       register; top 899 cells in 47 clusters, every register served, farthest 227 um of 300
+     - M18's commit, ``make check-final-LEVEL`` in C21
    * - scan shift after each reset
      - every chain returns its pattern, every SRAM idle
-     - see ``runs/signoff_M17.txt``
-     - M17, ``make scan-tile scan-top``
+     - tile 4 of 4 chains after two core resets; top 24 of 24 after the core, the fabric and both
+       resets, every SRAM enable low in every shift cycle and 0 of 2,304 words changed
+     - M18, ``make scan-tile scan-top``
    * - unknown control outputs after reset
      - none
      - none
-     - M17, ``make xcheck``
+     - M18, ``make xcheck``
    * - routed netlists against the RTL
      - equivalent
      - the tile and the top, register by register, the tiles as black boxes at the top
-     - M17, ``make equiv-routed-*``
+     - M18, ``make equiv-routed-*``
    * - lines and branches covered
      - 90%
      - tile 100% and 100%, top 100% and 99.6% (one branch, see below)
-     - M17, sign-off
+     - M18, sign-off
    * - mutants caught, all and control
      - 85% and 70%
      - tile 90% and 100%, top 93% and 95%
-     - M17, sign-off
+     - M18, sign-off
 
 The top's extra DRC rules are left out of its whole sign-off run, as a release run does for a
-design of this size. X3, X4, X8 and X9 ran them alone on the tops of releases 1.0, 1.1, 3.0 and
-4.0, and A2, A4 and A5 ran the kit's antenna deck, changed so that no driver joined on a higher
+design of this size. X3, X4, X8 and X10 ran them alone on the tops of releases 1.0, 1.1, 3.0 and
+4.0, and A2, A4 and A6 ran the kit's antenna deck, changed so that no driver joined on a higher
 metal protects a net, on the tops of releases 1.0, 3.0 and 4.0. Neither ran on release 3.1's or
-3.2's top. The tile's three surviving mutants in M13, M15 and M17 take the
+3.2's top. The tile's three surviving mutants in M13, M15 and M18 take the
 reset from ``e3_causal`` and from ``in_write``, whose inputs are reset and whose clock runs
 through the reset, and flip a bit of the row select's shift amount beyond the string's range,
 which the simulator folds back into range. The top's three survivors are those of

@@ -66,8 +66,8 @@ loop now searches 1,000 um, counts 0.03 ns for each 100 um of added wire, makes 
 ``sg13g2_buf_8``, and ends each SRAM on the best net that it tried. Six and then eight claim
 clusters were tried in the tile; six left 16 ANDs within reach and eight give 20.
 
-F19: the release layout
------------------------
+F19: the first candidate
+------------------------
 
 F19 is the layout of ``cf93d3e``, which T27 and T28 signed off and M17 rebuilt from a clean clone.
 At the tree's estimate every SRAM leads by 0.27 to 0.50 ns. On the routed top the flat timing
@@ -129,35 +129,35 @@ floorplan checks pass, and T29 recorded its top (the tile is F19's, byte for byt
    * - figure
      - release 3.1, 6.4 ns (M15)
      - release 3.1 at 6.206 ns, flat
-     - release 4.0 (T27, T28)
+     - release 4.0 (M18)
    * - setup, tile / top (sign-off)
      - +0.238 / +0.181 ns
      - tile +0.19 ns (E1), top -0.013 ns
-     - +0.311 / +0.208 ns
+     - +0.311 / +0.215 ns
    * - hold, tile / top, fast (sign-off)
      - +0.079 / +0.111 ns
      - n/a
-     - +0.084 / +0.100 ns
+     - +0.084 / +0.099 ns
    * - SRAM lead, slow / fast (flat)
      - not measured
      - -0.087 to +0.247 ns / -0.040 to +0.091 ns
-     - +0.233 to +0.636 ns / +0.075 to +0.275 ns
+     - +0.219 to +0.577 ns / +0.052 to +0.242 ns
    * - claim loop, counts into the decision (flat)
      - +0.747 ns
      - +0.553 ns
-     - +0.994 ns
+     - +1.163 ns
    * - core skew, slow / fast (flat)
      - 0.396 / 0.207 ns
      - 0.396 / 0.207 ns
-     - 0.446 / 0.232 ns
+     - 0.472 / 0.253 ns
    * - power, tile / block (sign-off)
      - 21.94 / 157.21 mW
      - about 22.6 / 162.1 mW (scaled)
-     - 22.76 / 163.04 mW
+     - 22.76 / 163.11 mW
    * - top tree, levels / buffers
      - 13 / 1,340
      -
-     - 14 / 1,415
+     - 14 / 1,428
    * - spare cells, tile / top
      - 475 / 385
      -
@@ -165,7 +165,10 @@ floorplan checks pass, and T29 recorded its top (the tile is F19's, byte for byt
    * - first global route over capacity, tile / top
      - 9 / 6 tracks
      -
-     - 4 / 17 tracks
+     - 4 / 4 tracks
 
-Not run or not met here: no trial ECO inside the tile was made; the top's overflow stays above
-release 3.1's, with its cause above, in ``signoff/pending``.
+The kit's 0.1.4 cells (K10 on M18's build) keep every figure positive, the tile's hold by
++0.010 ns, its setup by +0.069 ns, and the top's setup and hold by +0.168 and +0.052 ns.
+
+Not run or not met here: no trial ECO inside the tile was made, and the top's remaining overflow
+(4 tracks at the first route, 6 after the repairs) stays in ``signoff/pending``.

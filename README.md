@@ -14,9 +14,9 @@ Release 4.0 is the current design. It meets the 156.25 MHz of the requirements b
 rate-adaptation FIFOs, so that a derivative chip can clock the block from them. It keeps release
 3.2's function, pins, outline, keep-out, SRAMs and spare plan: release 3.2's table-address fix is
 now in the RTL, every SRAM clock pin leads its read-capture flops by a planned amount, and the
-spares reach every register of the top. Run M17, `make signoff` in a clean clone at commit
-2299da5 with an empty build folder, gave SIGNOFF PASS at `trig_tile` and `trig_top`, and all 11
-of its steps passed, the two whole sign-offs and the project's own checks (`runs/signoff_M17.txt`). Releases 1.0 to 3.2 stay buildable at their own
+spares reach every register of the top. Run M18, `make signoff` in a clean clone at commit
+6d055f8 with an empty build folder, gave SIGNOFF PASS at `trig_tile` and `trig_top`, and all 11
+of its steps passed, the two whole sign-offs and the project's own checks (`runs/signoff_M18.txt`). Releases 1.0 to 3.2 stay buildable at their own
 commits, as their sections below say. What stays open is listed at the end of the release 4.0
 section and in `signoff/pending`.
 
@@ -24,43 +24,43 @@ section and in `signoff/pending`.
 
 Timing figures are sign-off's, on extracted parasitics with propagated clocks, 5% OCV and the
 locked uncertainty, unless the row names another check. Run names refer to `runs/index.rst`.
-Every figure is from run M17, `make signoff` in a clean clone at 2299da5 with an empty build
+Every figure is from run M18, `make signoff` in a clean clone at 6d055f8 with an empty build
 folder, unless the row names another run. The figures of earlier releases are in their own
 sections below and in the run records.
 
 | target | required | measured | commit, run |
 |---|---|---|---|
-| core clock setup, slow corner (1.08 V, 125 C) | 6.206 ns (locked; the requirements' 6.4 ns), slack >= 0 | tile +0.311 ns, top +0.208 ns | 2299da5 M17 |
-| hold, fast corner | slack >= 0 | tile +0.084 ns, top +0.100 ns | 2299da5 M17 |
-| shift mode setup, slow corner | 40 ns, slack >= 0 | tile +10.527 ns, top +11.779 ns | 2299da5 M17 |
-| claim-loop crossings, flat across the hierarchy | slack >= 0, no exception | all pass; +0.994 ns on the loop (counts from u_tile0 into the decision), worst crossing setup +0.916 ns (window length into u_tile2), worst hold +0.344 ns (broadcast into u_tile2) | 2299da5 M17, `make flat-routed` |
-| core skew across tiles and top | <= 0.6 ns | 0.446 ns slow, 0.232 ns fast | 2299da5 M17, `make flat-routed` |
-| SRAM clock lead over the earliest read-capture flop | >= 0.10 ns slow, >= 0 fast | +0.233 to +0.636 ns slow, +0.075 to +0.275 ns fast, all 12 SRAMs | 2299da5 M17, `make flat-routed` |
-| tile input budgets kept by the top | each input within the tile's budget | every pin of the four tiles, latest margin +0.307 ns (slow), earliest +0.166 ns (fast), shift +2.595 ns | 2299da5 M17, `make flat-routed` |
-| throughput | 1.0 hit per cycle | 1.0 (`bench_hits_per_cycle`, bench at 6.206 ns) | 2299da5 M17 |
-| latency, merge output to east pins | <= 16 cycles | 12 to 13 cycles | 2299da5 M17, `make unit` |
-| workload power, block (top with its four tiles) | goal 164.45 mW (release 2.0's energy per cycle at 6.206 ns) | 163.04 mW | 2299da5 M17 |
-| workload power, tile | goal 26.08 mW | 22.76 mW | 2299da5 M17 |
-| static IR drop, tile share | <= 1% | 0.208% (VDD), 0.120% (VSS) | 2299da5 M17 |
-| static IR drop, top share | <= 2% | 0.302% (VDD), 0.312% (VSS) | 2299da5 M17 |
-| static IR drop, tile and top together | <= 3% | 0.510% (VDD), 0.432% (VSS) | 2299da5 M17, `make ir-total` |
-| outline, tile | 538,000 to 571,000 um2 (from 66%) | 651.84 x 850.5 um die (554,390 um2), as in release 3.0 | 2299da5 M17, `goals` |
-| outline, top | 4,290,000 to 4,480,000 um2 (from 60%), within 7 mm2 | 2,525.28 x 1,742.58 um die (4,400,502 um2), as in release 3.0 | 2299da5 M17, `goals` |
-| tile utilization, routed | 66% | 68.5%, spares included | 2299da5 M17, `make check-final-trig_tile` |
-| top utilization, routed (placeable area) | 60% | 61.0%, spares included | 2299da5 M17, `make check-final-trig_top` |
-| spare cells | every served register within reach | tile 532 in 28 clusters, farthest register 158 um of 190, 20 spare ANDs by each claim register (18 needed); top 899 in 47 clusters, every register served, farthest 199 um of 300 | 2299da5 M17, `make check-final-*` |
-| global-route overflow | none | tile 4 tracks on 4 gcell edges at the first route, 3 after the repairs; top 17 on 17 edges, 24 after the repairs (6 in release 3.1), at the second table strip's east mouth (open) | 2299da5 M17, `5_route.log` |
-| scan shift after each reset, both levels, SRAMs idle | every chain returns its pattern; no SRAM enable high, no word changed | tile 4 of 4 chains of 624 bits after two core resets; top 24 of 24 chains of up to 701 bits after the core, the fabric and both resets, every SRAM enable low in every shift cycle and 0 of 2,304 words changed | 2299da5 M17, `make scan-tile scan-top` |
-| no unknown control output after reset | none | pass | 2299da5 M17, `make xcheck` |
-| routed netlists equal to the RTL | proved | the tile and the top, register by register | 2299da5 M17, `make equiv-routed-*` |
-| hand-off timing | within 10 ps of sign-off, read without sign-off's SDC procedures | every figure of both levels, both modes and both corners within 2.3 ps of sign-off's | 2299da5 M17, `make handoff-sta` |
-| kit's 0.1.4 cells (a measurement) | positive margin | every figure positive at both levels; smallest the tile's hold +0.010 ns, tile setup +0.069 ns, top setup +0.028 ns and hold +0.059 ns | 2299da5 K9 |
-| DRC, LVS, antennas, routing | clean | clean at both levels | 2299da5 M17 |
-| the kit's extra DRC rules and the strict antenna deck on the top | clean | extra rules pass (one marker inside `u_tile0`'s black box, dropped by sign-off); strict antenna deck 0 items in 31 rule categories | cf93d3e X9, A5 (M17's GDS, byte for byte) |
-| mutants caught, all / control | 85% / 70% | tile 90% / 100%, top 93% / 95% | 2299da5 M17 |
-| lines / branches covered | 90% | tile 100% / 100%, top 100% / 99.6% | 2299da5 M17 |
-| tile cells (synthesis) | about 26,000 planned | 20,439 at TILE_ENTRIES = 18 | 2299da5 M17 |
-| top cells (synthesis) | about 24,000 planned | 12,560 with the tiles as macros | 2299da5 M17 |
+| core clock setup, slow corner (1.08 V, 125 C) | 6.206 ns (locked; the requirements' 6.4 ns), slack >= 0 | tile +0.311 ns, top +0.215 ns | 6d055f8 M18 |
+| hold, fast corner | slack >= 0 | tile +0.084 ns, top +0.099 ns | 6d055f8 M18 |
+| shift mode setup, slow corner | 40 ns, slack >= 0 | tile +10.527 ns, top +11.759 ns | 6d055f8 M18 |
+| claim-loop crossings, flat across the hierarchy | slack >= 0, no exception | all pass; +1.163 ns on the loop (counts from u_tile0 into the decision), worst crossing setup +0.792 ns (window length into u_tile2), worst hold +0.346 ns (broadcast into u_tile0) | 6d055f8 M18, `make flat-routed` |
+| core skew across tiles and top | <= 0.6 ns | 0.472 ns slow, 0.253 ns fast | 6d055f8 M18, `make flat-routed` |
+| SRAM clock lead over the earliest read-capture flop | >= 0.10 ns slow, >= 0 fast | +0.219 to +0.577 ns slow, +0.052 to +0.242 ns fast, all 12 SRAMs | 6d055f8 M18, `make flat-routed` |
+| tile input budgets kept by the top | each input within the tile's budget | every pin of the four tiles, latest margin +0.284 ns (slow), earliest +0.129 ns (fast, `scan_en` in shift), shift +2.965 ns | 6d055f8 M18, `make flat-routed` |
+| throughput | 1.0 hit per cycle | 1.0 (`bench_hits_per_cycle`, bench at 6.206 ns) | 6d055f8 M18 |
+| latency, merge output to east pins | <= 16 cycles | 12 to 13 cycles | 6d055f8 M18, `make unit` |
+| workload power, block (top with its four tiles) | goal 164.45 mW (release 2.0's energy per cycle at 6.206 ns) | 163.11 mW | 6d055f8 M18 |
+| workload power, tile | goal 26.08 mW | 22.76 mW | 6d055f8 M18 |
+| static IR drop, tile share | <= 1% | 0.208% (VDD), 0.120% (VSS) | 6d055f8 M18 |
+| static IR drop, top share | <= 2% | 0.296% (VDD), 0.244% (VSS) | 6d055f8 M18 |
+| static IR drop, tile and top together | <= 3% | 0.504% (VDD), 0.364% (VSS) | 6d055f8 M18, `make ir-total` |
+| outline, tile | 538,000 to 571,000 um2 (from 66%) | 651.84 x 850.5 um die (554,390 um2), as in release 3.0 | 6d055f8 M18, `goals` |
+| outline, top | 4,290,000 to 4,480,000 um2 (from 60%), within 7 mm2 | 2,525.28 x 1,742.58 um die (4,400,502 um2), as in release 3.0 | 6d055f8 M18, `goals` |
+| tile utilization, routed | 66% | 68.5%, spares included | 6d055f8 C21, `make check-final-trig_tile` |
+| top utilization, routed (placeable area) | 60% | 61.3%, spares included | 6d055f8 C21, `make check-final-trig_top` |
+| spare cells | every served register within reach | tile 532 in 28 clusters, farthest register 158 um of 190, 20 spare ANDs by each claim register (18 needed); top 899 in 47 clusters, every register served, farthest 227 um of 300 | 6d055f8 C21, `make check-final-*` |
+| global-route overflow | none | tile 4 tracks on 4 gcell edges at the first route, 3 after the repairs; top 4 on 4 edges, 6 after the repairs (6 and 10 in release 3.1), five of them in the spine beside the channel between the tile rows (open) | 6d055f8 M18, `5_route.log` |
+| scan shift after each reset, both levels, SRAMs idle | every chain returns its pattern; no SRAM enable high, no word changed | tile 4 of 4 chains of 624 bits after two core resets; top 24 of 24 chains of up to 701 bits after the core, the fabric and both resets, every SRAM enable low in every shift cycle and 0 of 2,304 words changed | 6d055f8 M18, `make scan-tile scan-top` |
+| no unknown control output after reset | none | pass | 6d055f8 M18, `make xcheck` |
+| routed netlists equal to the RTL | proved | the tile and the top, register by register | 6d055f8 M18, `make equiv-routed-*` |
+| hand-off timing | within 10 ps of sign-off, read without sign-off's SDC procedures | every figure of both levels, both modes and both corners within 3.1 ps of sign-off's | 6d055f8 M18, `make handoff-sta` |
+| kit's 0.1.4 cells (a measurement) | positive margin | every figure positive at both levels; smallest the tile's hold +0.010 ns, tile setup +0.069 ns, top setup +0.168 ns and hold +0.052 ns | 6d055f8 K10 |
+| DRC, LVS, antennas, routing | clean | clean at both levels | 6d055f8 M18 |
+| the kit's extra DRC rules and the strict antenna deck on the top | clean | extra rules pass with no marker; strict antenna deck 0 items in 31 rule categories | 7f3462d X10, A6 (M18's GDS, byte for byte) |
+| mutants caught, all / control | 85% / 70% | tile 90% / 100%, top 93% / 95% | 6d055f8 M18 |
+| lines / branches covered | 90% | tile 100% / 100%, top 100% / 99.6% | 6d055f8 M18 |
+| tile cells (synthesis) | about 26,000 planned | 20,439 at TILE_ENTRIES = 18 | 6d055f8 M18 |
+| top cells (synthesis) | about 24,000 planned | 12,560 with the tiles as macros | 6d055f8 M18 |
 
 The cell counts lie far below the planned 26,000 a tile and 24,000 at the top, because an entry
 synthesizes to about 1,000 cells and the queue, the largest top unit, to about 3,000. The
@@ -71,12 +71,12 @@ line would also drop the branch beside it, which the bench does reach, so the mi
 
 The top's sign-off configuration leaves the kit's extra DRC rules out, as a release run does for a
 design of this size, and they pass in the tile's runs. They were run alone on the tops of releases
-1.0, 1.1, 3.0 and 4.0 (X3, X4, X8, X9), and the strict antenna deck on those of releases 1.0, 3.0
-and 4.0 (A2, A4, A5).
+1.0, 1.1, 3.0 and 4.0 (X3, X4, X8, X10), and the strict antenna deck on those of releases 1.0, 3.0
+and 4.0 (A2, A4, A6).
 
 ## Release 4.0
 
-Release 4.0 is commit 2299da5. The locked limits hold `core_clk` at 6.206 ns, and the locked
+Release 4.0 is commit 6d055f8 (its layout is that of 7f3462d). The locked limits hold `core_clk` at 6.206 ns, and the locked
 bench is release 3.2's, with every run at `+period_ns=6.206`. The specification (section Speed
 grade 161.13 MHz) derives the budgets at the new period, and `runs/speed_grade_4_0.rst` records
 the layouts that closed it.
@@ -102,31 +102,36 @@ the layouts that closed it.
   maximum ones, and the tile's tree may take 0.2 ns of skew (at 0.15 ns its tree came out 0.65 ns
   longer and pulled the top's tree 1 ns longer).
 
-| figure | release 3.1 and 3.2 (M15, 6.4 ns) | release 4.0 (M17, 6.206 ns) |
+| figure | release 3.1 and 3.2 (M15, 6.4 ns) | release 4.0 (M18, 6.206 ns) |
 |---|---|---|
-| setup, tile / top | +0.238 / +0.181 ns | +0.311 / +0.208 ns |
-| hold, tile / top | +0.079 / +0.111 ns | +0.084 / +0.100 ns |
-| SRAM lead, slow (flat) | -0.087 to +0.247 ns at 6.206 ns on release 3.1's layout | +0.233 to +0.636 ns |
-| claim loop, flat | +0.747 ns (+0.553 ns at 6.206 ns) | +0.994 ns |
-| core skew, flat, slow / fast | 0.396 / 0.207 ns | 0.446 / 0.232 ns |
-| power, tile / block | 21.94 / 157.21 mW | 22.76 / 163.04 mW |
-| IR drop, tile and top together, VDD / VSS | 0.528 / 0.409% | 0.510 / 0.432% |
-| utilization, tile / top | 68.0 / 59.3% | 68.5 / 61.0% |
+| setup, tile / top | +0.238 / +0.181 ns | +0.311 / +0.215 ns |
+| hold, tile / top | +0.079 / +0.111 ns | +0.084 / +0.099 ns |
+| SRAM lead, slow (flat) | -0.087 to +0.247 ns at 6.206 ns on release 3.1's layout | +0.219 to +0.577 ns |
+| claim loop, flat | +0.747 ns (+0.553 ns at 6.206 ns) | +1.163 ns |
+| core skew, flat, slow / fast | 0.396 / 0.207 ns | 0.472 / 0.253 ns |
+| power, tile / block | 21.94 / 157.21 mW | 22.76 / 163.11 mW |
+| IR drop, tile and top together, VDD / VSS | 0.528 / 0.409% | 0.504 / 0.364% |
+| utilization, tile / top | 68.0 / 59.3% | 68.5 / 61.3% |
 | spare cells, tile / top | 475 / 385 | 532 / 899 |
-| first global route over capacity, tile / top | 9 / 6 tracks | 4 / 17 tracks |
-| kit's 0.1.4 cells, smallest margin | tile hold +0.031 ns (K8) | tile hold +0.010 ns, top setup +0.028 ns (K9) |
+| first global route over capacity, tile / top | 9 / 6 tracks | 4 / 4 tracks |
+| kit's 0.1.4 cells, smallest margin | tile hold +0.031 ns (K8) | tile hold +0.010 ns, top hold +0.052 ns (K10) |
 
 | level | file | SHA-256 |
 |---|---|---|
 | trig_tile | trig_tile.gds | 9cbb358784f0c2f46a25af6c3527340aadbd6b5b91778f011b70464e03248aed |
-| trig_top | trig_top.gds | 17bb2f894ecf71d126c277b63f18b10c4b395844a7340b6375026e5469172dae |
+| trig_top | trig_top.gds | 8876336a6de6c4c9179337701ca134c7a35f05f6e8425b5d37d2408a39847b45 |
 
-The release runs L17 and L18, `signoff run signoff/NAME.toml --release` on M17's build, gave
+The release runs L19 and L20, `signoff run signoff/NAME.toml --release` on M18's build, gave
 SIGNOFF PASS at the tile and the top with nothing left out or open (`runs/signoff_release.txt`).
-The kit's extra DRC rules (X9) and the strict antenna deck (A5) ran alone on the same top GDS and
-found nothing but one extra-rule marker inside a tile's black box, which the tile's own runs
-cover (`runs/signoff_trig_top_X9.txt`, `runs/antenna_trig_top_A5.txt`). CI rehearsal C20 passed
-all 37 steps in 20.0 minutes in a clean clone at 2299da5.
+The kit's extra DRC rules (X10) and the strict antenna deck (A6) ran alone on the same top GDS and
+found nothing (`runs/signoff_trig_top_X10.txt`, `runs/antenna_trig_top_A6.txt`). CI rehearsal C21
+passed all 37 steps in 20.9 minutes in a clean clone at 6d055f8.
+
+The first candidate, M17 at 2299da5, also passed everything, with its release runs L17 and L18,
+but its top's first global route left 17 tracks over capacity, 14 of them at the mouth of a table
+strip where a spare cluster stood in the way of the row words. From 7f3462d the clusters keep
+40 um clear of the SRAM column's east edge, and the first route leaves 4 tracks, fewer than release
+3.1's 6 (`runs/speed_grade_4_0.rst`).
 
 Before the first layout at 6.206 ns the budgets and the clock plan were reviewed against the
 requirements on release 3.1's layout, and four faults were shown (`doc/design_review.rst`, cases
@@ -136,17 +141,16 @@ failed only below 0 ns, and some figures of the specification were stale.
 
 Still open in release 4.0:
 
-* `top_global_overflow`: 17 tracks over the adjusted capacity at the top's first global route, 24
-  after the repairs, against 6 in release 3.1. Fourteen of the edges lie at the east mouth of the
-  second table strip, where the faster clock made repair string 22 rebuffer cells on the row
-  words beside a fixed spare cluster. Every such edge has free tracks, and detailed routing is
-  clean.
+* `top_global_overflow`: 4 tracks over the adjusted capacity at the top's first global route, 6
+  after the repairs (6 and 10 in release 3.1), in the spine beside the channel between the tile
+  rows and at the first table strip's mouth. Every such edge has free tracks, and detailed routing
+  is clean.
 * Mutant survivors: at the tile 3 of 30, at the top 2 of 30 and 1 of 20 control mutants, as in
   release 3.2.
-* The block power keeps 1.4 mW (0.9%) of its goal at the new clock, most of it the SRAMs' and
+* The block power keeps 1.3 mW (0.8%) of its goal at the new clock, most of it the SRAMs' and
   tiles' own (estimate, on the SRAMs' Liberty tables).
-* The kit's 0.1.4 cells leave thin margins at 6.206 ns: the tile's hold +0.010 ns and the top's
-  setup +0.028 ns (K9). The block is signed off with the flow's 0.1.3 copy only.
+* The kit's 0.1.4 cells leave a thin margin at 6.206 ns: the tile's hold +0.010 ns (K10). The block
+  is signed off with the flow's 0.1.3 copy only.
 * No trial ECO in the tile was made; the claim corner's capacity rests on the floorplan check's
   count. No equivalence proof runs with `scan_en` free, and glitch power is left out.
 
@@ -552,8 +556,8 @@ tile and the top side by side, synthesis and the equivalence of the tile's netli
 both levels to GDS, and sign-off's early checks on each placed or routed design. It then runs the
 project's own checks on that build. Each of them also runs once on a bad input that it must
 fail, as listed below. Each step logs to `build/ci/`, and a miss of the project's own checks
-passes there only while `signoff/pending` lists it. The rehearsal C20 in a clean clone with an
-empty home folder at 2299da5 passed all 37 steps in 20.0 minutes, while M17 ran beside it
+passes there only while `signoff/pending` lists it. The rehearsal C21 in a clean clone with an
+empty home folder at 6d055f8 passed all 37 steps in 20.9 minutes, while M18 ran beside it
 (`runs/index.rst`).
 
 | check | step | bad input, which must fail |
