@@ -209,8 +209,9 @@ clocks. The block synchronizes them itself.
      - 32 ``core_clk`` cycles
      - Sampled by the block's synchronizer, so ``core_clk`` must run. ``hit*_ready`` and
        ``trig_valid`` are low from the third ``core_clk`` edge after the assertion. After the
-       release the block fetches its configuration from the registers, and only then raises
-       ``hit*_ready`` (STATUS ``core_ready``). The distance table is kept.
+       release the block fetches its configuration from the registers, and then raises
+       ``hit*_ready``. STATUS shows ``core_ready`` up to three ``fabric_clk`` cycles later. The
+       distance table is kept.
    * - ``fabric_rst_n``
      - 8 ``fabric_clk`` cycles
      - Clears the registers at once and is released through two flip-flops. ``ahb_hreadyout``

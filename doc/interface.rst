@@ -335,9 +335,9 @@ STATUS
    ``core_ready`` is 1 when the core is out of reset and its configuration copy has landed. It is
    synchronized into the fabric domain and lags the core by up to three ``fabric_clk`` cycles.
    ``page_known`` is 1 when the fabric knows the core's active page. It is 0 after a fabric reset
-   until the fabric has asked the core, which takes one command round trip while the core runs,
-   and it is set at once when the core is not ready. ``active_page`` is the PAGE value and is valid
-   when ``page_known`` is 1.
+   until the fabric, which asks the core as soon as it leaves reset, has the answer, which takes
+   one command round trip while the core runs. It is set at once when the core is not ready.
+   ``active_page`` is the PAGE value and is valid when ``page_known`` is 1.
 
 APPLY
    A write sends M, V, G, L, the stream enables and the wait limit to the core. The core stops the
@@ -398,7 +398,9 @@ PAGE
 
 HIT_COUNT, TRIGGER_COUNT, PASS_COUNT
    32-bit counts that wrap. They are sampled in the core when the read reaches it, cleared by a core
-   reset only, and kept through an apply and a fabric reset.
+   reset only, and kept through an apply and a fabric reset. HIT_COUNT and PASS_COUNT count an
+   issue at the edge after it. TRIGGER_COUNT counts a trigger when it is decided in D, nine cycles
+   after HIT_COUNT counted its hit.
 
 Access rules
 ------------
@@ -464,9 +466,12 @@ Core reset
   the counters. The table contents are kept.
 * The release is counted in the same way. Four edges after the synchronizer first captures the
   high pin, the domain leaves reset. The core then fetches the configuration and active page from
-  the registers (the defaults if the fabric is in reset too), and ``hit*_ready`` rises only when
-  that copy has landed and STATUS shows ``core_ready``. The first hit can be taken at the first
-  edge at which ``hit*_ready`` is high.
+  the registers (the defaults if the fabric is in reset too). ``hit*_ready`` rises when that copy
+  has landed, and STATUS shows ``core_ready`` up to three ``fabric_clk`` cycles later.
+  ``hit*_ready`` rises at most four ``core_clk`` cycles plus four ``fabric_clk`` cycles after the
+  domain leaves reset, and up to one cycle of each clock later where a synchronizer samples the
+  copy request or its answer as it changes. The first hit can be taken at the first edge at which
+  ``hit*_ready`` is high.
 * Register accesses that need the core end with ERROR while it is in reset. Other accesses work.
 
 Fabric reset
@@ -536,8 +541,15 @@ Apply against traffic
 
 Register access while the core is in reset
    The accesses that need the core end with ERROR, as in the table above. Configuration registers
-   and TABLE_ADDR can be read and written, and values written then take effect when the core leaves
-   reset, without an APPLY. A PAGE read returns PAGE, which is the page that the core will take.
+   and TABLE_ADDR can be read and written, and a configuration write takes effect as given under
+   Configuration write against the copy. A PAGE read returns PAGE, which is the page that the core
+   will take.
+
+Configuration write against the copy
+   A write that ends before the fabric answers the core's copy request takes effect with the copy,
+   and a later one at the next APPLY. The answer can come while STATUS still shows
+   ``core_ready`` = 0, so software that writes the configuration during a core reset writes APPLY
+   once ``core_ready`` reads 1.
 
 Register access while the fabric is in reset
    No access reaches the slave. The core keeps running with its shadow configuration.

@@ -83,7 +83,8 @@ model predicts the issue order from the following rules, so they are exact.
   its oldest hit not yet issued is eligible. Hits of one stream are issued in arrival order.
 * Each enabled stream has a starve count, the number of consecutive cycles up to and including the
   current one in which it had no eligible hit. It is zero in a cycle in which the stream has one,
-  and it saturates at 255.
+  and it saturates at 255. A core reset clears the starve counts, and the first cycle after the
+  domain leaves reset is not counted.
 * The merge issues at the edge that ends a cycle when nothing holds it, at least one enabled stream
   has an eligible hit, and every enabled stream either has an eligible hit or has a starve count
   of at least the wait limit. The merge is held by a lack of record-queue credits, by a waiting
@@ -437,9 +438,11 @@ loaded at the request and have no reset.
   has landed) into the fabric, and ``fabric_ready`` (the fabric is out of reset) into the core.
 
 A reset of the sending side only drops the request, and never changes data that the other side is
-capturing. Each serving side takes a request only after it has seen the request line low since its
-own reset, so a request left over from before a reset is never served. A requester that learns that
-the other side was reset drops its request, and an AHB access waiting on it ends with ERROR.
+capturing. Each serving side takes any request that it sees after its own reset. With resets of
+at least their minimum lengths (section Minimum reset lengths), the requester has dropped a request
+left over from before a reset before the serving side leaves reset, so such a request is never
+served. A requester that learns that the other side was reset drops its request, and an AHB access
+waiting on it ends with ERROR.
 
 The crossing paths are constrained with ``set_max_delay -ignore_clock_latency`` of one core period
 (6.206 ns) and ``set_false_path -hold``. The reason is that the holding registers are stable from
@@ -495,10 +498,9 @@ the high pin, the domain leaves reset and ``quiesce`` falls.
 
 When the core leaves reset it asks the fabric for a full copy of the configuration and the active
 page, and keeps every ``hit*_ready`` low until the copy has landed. If the fabric is in reset at
-that time, or enters reset before it answers, the core takes the defaults. The core therefore always
-resumes with the values that the registers hold, which are the defaults whenever the fabric was
-reset too. Values written to the configuration registers while the core is in reset take effect
-with the copy, without an apply.
+that time, or enters reset before it answers, the core takes the defaults. The core therefore
+resumes with the values that the registers hold when the fabric answers its copy request, which
+are the defaults whenever the fabric was reset too.
 
 When the fabric leaves reset while the core runs, it asks the core for its active page before it
 takes any access that needs the core. While the core is in reset or waiting for its copy, the
@@ -1459,7 +1461,7 @@ integration notes describe. Release 1.x's figures are in ``runs/signoff_M9.txt``
      - M18, sign-off bench
    * - latency, merge output to east pins
      - 16 cycles
-     - 12 cycles, 13 with ``trig_ready`` random
+     - 12 cycles with the queue empty and ``trig_ready`` high
      - M18, ``make unit``
    * - static IR drop, tile
      - 1%

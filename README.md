@@ -38,7 +38,7 @@ sections below and in the run records.
 | SRAM clock lead over the earliest read-capture flop | >= 0.10 ns slow, >= 0 fast | +0.219 to +0.577 ns slow, +0.052 to +0.242 ns fast, all 12 SRAMs | 6d055f8 M18, `make flat-routed` |
 | tile input budgets kept by the top | each input within the tile's budget | every pin of the four tiles, latest margin +0.284 ns (slow), earliest +0.129 ns (fast, `scan_en` in shift), shift +2.965 ns | 6d055f8 M18, `make flat-routed` |
 | throughput | 1.0 hit per cycle | 1.0 (`bench_hits_per_cycle`, bench at 6.206 ns) | 6d055f8 M18 |
-| latency, merge output to east pins | <= 16 cycles | 12 to 13 cycles | 6d055f8 M18, `make unit` |
+| latency, merge output to east pins | <= 16 cycles without contention | 12 cycles (queue empty, `trig_ready` high) | 6d055f8 M18, `make unit` |
 | workload power, block (top with its four tiles) | goal 164.45 mW (release 2.0's energy per cycle at 6.206 ns) | 163.11 mW | 6d055f8 M18 |
 | workload power, tile | goal 26.08 mW | 22.76 mW | 6d055f8 M18 |
 | static IR drop, tile share | <= 1% | 0.208% (VDD), 0.120% (VSS) | 6d055f8 M18 |
